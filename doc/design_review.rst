@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, in passes that worked concrete
+cases through it and reported only faults that they could show. A second set of cases came later from reading
+the revised plan. Every finding that held is listed here with the fix that the specification now carries and
+the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Four-line beats that an instruction's four beats share need 1.25 reads per cycle from one read port,
+       so intake settles at 0.8 beats per cycle.
+     - high
+     - Signatures in flops, so a new line is placed without a read. Reads never exceed inserts, and drains
+       take the read slots that inserts leave free.
+     - ``test=workload`` (``beats_per_cycle`` at least 0.99)
+   * - R2
+     - Two eight-line beats accepted back to back put the second beat's last line in the queue 13 cycles
+       after acceptance, and a wait for credits had no bound.
+     - high
+     - Five cycles to the queue, ``in_ready`` dropped after a multi-pass beat, credits for two worst-case
+       beats before acceptance (5 + 3 + 3 = 11).
+     - ``test=multipass``, and the latency checker on every beat of every run
+   * - R3
+     - A line spilled to a victim entry in P1 is missed by the next insert of its key in P0, which takes a
+       second entry, so the line reaches the L1 twice.
+     - high
+     - Every insert searches the victim buffer, corrected by the previous P1. A victim hit wins over a free
+       way, and victim drains pass through P1.
+     - ``test=victim``, the pipeline model
+   * - R4
+     - A core reset during a multi-pass beat leaves the closed clock gate's stage valid, and lines from before
+       the reset reach the emptied bank.
+     - high
+     - The clock-gate wrapper forces its enable while reset is asserted.
+     - ``test=resets``, the four-state reset check
+   * - R5
+     - With ``reg_req`` synchronized straight into the core, a write issued during a register reset is
+       still done, and a core reset can cut ``reg_ack`` short.
+     - high
+     - A front end in the ``reg_clk`` domain with its own request, acknowledge and read-data flops.
+     - ``test=resets``
+   * - R6
+     - Two-entry drain buffers in a four-cycle credit loop let one bank drain only every other cycle, and
+       lines of different banks left out of stamp order.
+     - high
+     - Six-entry drain buffers, each bank's oldest stamp reported, and the L1 stage sends the oldest line
+       only.
+     - ``test=flush`` (one bank at one line per cycle), the order check in every run
+   * - R7
+     - A 4,000-cycle L1 stall wraps the 12-bit stamp, and a held head looks young again.
+     - medium
+     - The stamp counter stops while the L1 stage holds a refused line (and steps once per pass).
+     - ``test=stall``
+   * - R8
+     - With a full victim buffer, a second overflow arrives while the first sits in the only retry register.
+     - medium
+     - A queue entry leaves only when P1 commits it, so the queue head is the retry. The op behind an
+       overflow is squashed and replayed, and a line takes its stamp when its pass is steered.
+     - ``test=overflow``
+   * - R9
+     - Twenty-four warps that load one line all fall into one bucket and overflow.
+     - medium
+     - The bucket folds warp ID and instruction tag in with the line tag.
+     - ``test=broadcast`` (OVERFLOWS stays 0)
+   * - R10
+     - The first bank outline was off the row grid, the SRAMs had no halos, scan flops were left out of the
+       area and the die had no margin for the clock trunk.
+     - medium
+     - Dimensions in row pairs, SRAM halos, the outline sized with scan flops, margin strips on the left and
+       bottom.
+     - The floorplan check in CI, insertion delay after the clock tree
+   * - R11
+     - An insert hitting a way while that way drains loses its lanes. The kit's SRAM model ORs writes, so a
+       reused way keeps old lanes.
+     - medium
+     - The drain takes the forwarded words, the same-location drain hold, and the project's own SRAM model
+       with the LEF's pins and masked writes.
+     - ``test=sameway``
+   * - R12
+     - A warp that reuses an instruction tag while lines of the earlier instruction are held merges the two.
+     - low
+     - The interface states when a pair is free, which the address unit sees from the L1 requests.
+     - The bench's reuse assertion, seen to fire on a deliberate reuse
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A victim entry's ticket drains in the same cycle as an insert that hits it, so the insert's lanes are
+       ORed into an entry that is being sent and cleared.
+     - high
+     - The arbiter holds the drain for a cycle when the insert beside it may merge into the same location.
+     - ``test=victim``, the pipeline model
+   * - S3
+     - During an L1 stall, lines allocated early and late share one stamp, and the bank-index tie lets the
+       later ones leave first.
+     - high
+     - The stamp is taken when the pass is steered and carried in the slot, and the counter steps once per
+       pass during a stall.
+     - ``test=stall``, the order check in every run
+   * - S4
+     - A core reset right after the core side acknowledged a read clears the read data while the front end's
+       synchronizer still carries the acknowledge, so ``reg_ack`` comes with zero data.
+     - high
+     - The core side's acknowledge and read-data flops are reset by the register reset synchronized into
+       ``core_clk``. A core reset only stops new service.
+     - ``test=resets``
+   * - S5
+     - Clearing FLUSH (or raising HOLD) leaves older lines held in one bank while a younger buffered line
+       from another bank goes out.
+     - medium
+     - Each bank reports its oldest unsent line, held or not, and the L1 stage waits for it.
+     - ``test=flush``, the messages model
+
+The second review also argued that the clock insertion budget leaves too little time for the 500 ps output
+delays. That case does not hold here, because the port budgets count from the mean clock arrival at the
+registers, as the sign-off timing check applies them. The port flops sit at the mean arrival and have 470 ps
+for clock to output and the port buffer. The integration notes say how the outside registers are clocked to
+match.

@@ -1,0 +1,341 @@
+Hailstone-CT specification
+==========================
+
+Hailstone-CT is the load coalescing table of one shader core's memory unit. It takes quarter-warp beats from
+the address unit, merges the lanes that fall in one 128-byte line, holds each line in a hash-bucketed table
+for a short window so that later beats of the same instruction join it, and sends each line to the L1 once,
+oldest first. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as one top level,
+``hailstone_ct``, with four hardened copies of one bank partition, ``hailstone_bank``. The ports and
+registers are specified in the interface document, which this plan does not repeat.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - top
+     - ``hailstone_ct``
+     - 1
+     - 17,000 of its own
+     - none
+   * - partition
+     - ``hailstone_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 24,000 each
+     - three ``fakeregfile_64x64``
+
+Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
+``u_bank2`` and ``u_bank3`` are their mirror images on the right.
+
+Top pipeline
+------------
+
+All work on a beat happens in the spine before anything reaches a bank. A beat accepted on edge *e* is in
+the stage registers below after the edges shown, when nothing is waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Work
+   * - T0
+     - *e*
+     - Intake skid buffer of two beats. ``in_ready`` is a flop.
+   * - T1
+     - *e* + 1
+     - Line tag, sector, bank, bucket and signature of each lane, the 28 pairwise line compares, the merge
+       (leaders with their sector and lane masks) and the lines per bank. The beat stays here for its passes.
+   * - T2
+     - *e* + 2
+     - One pass: up to two lines per bank steered through the crossbar into eight slots, with the pass's
+       stamp, registered at the foot of the spine.
+   * - T3
+     - *e* + 3
+     - Spine registers beside each bank's pins.
+   * - B0
+     - *e* + 4
+     - Bank boundary registers.
+   * - queue
+     - *e* + 5
+     - The bank's input queue is written.
+
+A beat that needs *p* passes stays in T1 for *p* cycles and holds the beat behind it in T0. A beat is seen
+when it is merged at the head of T0. ``in_ready`` for the next cycle is low while, after the coming edge,
+the beat in T1 still has more than one pass to go or the merged head of T0 needs more than one pass. So
+``in_ready`` drops in the cycle after a multi-pass beat is seen, and at most one beat waits behind it. With four passes at most,
+the worst case is two four-pass beats accepted back to back, and the second one's last line is in its queue
+after 5 + 3 + 3 = 11 cycles.
+
+Insert credits
+~~~~~~~~~~~~~~
+
+The top keeps a credit count for each bank's input queue, starting at the queue depth. A line steered to a bank
+takes a credit, and each ``ins_credit`` pulse from the bank returns one. ``in_ready`` is high only while
+every bank's credits, less the lines of beats in T0 and T1 that are not yet steered, leave room for two
+worst-case beats (16 lines). A beat in T0 that has not been merged yet counts as eight lines in every bank.
+An accepted beat therefore never waits for credits.
+
+The rule is exact for what is known and pessimistic for what is not. When ``in_ready`` is computed for the
+next cycle, the lines of the beat in T1 and of the merged beat at the head of T0 are counted as they are.
+Every other beat in T0, including one arriving on this edge, counts as eight lines in every bank, and eight
+more are kept for the beat that the registered ``in_ready`` may still let in.
+
+The queue depth follows from the credit loop. A line steered on edge *s* is in the queue at *s* + 3, in P0 at
+*s* + 4 at the earliest and committed by P1 at *s* + 5, and its credit is back in the top's count about four
+edges later. About nine lines per bank are therefore in the loop when every bank gets one line per cycle.
+Sustained intake then needs 9 + 1 + 8 + 8 = 26 credits, so each bank's queue holds 32 entries, which leaves
+room for a loop that grows by a few registers in the layout. The sustained workload measures the result.
+
+Stamps
+~~~~~~
+
+A 12-bit stamp counter at the top gives each pass its stamp, which the slots carry into the bank. The counter
+advances in every cycle except those in which the L1 stage holds a line that the L1 has not taken, and also
+once for each pass steered during such a cycle, so every pass has a stamp of its own and a later pass a later
+stamp. The banks also get the counter as ``stamp_now`` for their hold test.
+
+Stamps are compared modulo 4096, as the sign of their 12-bit difference. That is right while every live line
+is less than 2048 steps old. Steps without a stall are cycles in which the L1 stage can send a line, and an
+eligible line waits only for older lines, of which the table holds at most 4 x (128 + ``VICTIM_ENTRIES``) +
+4 x 6 = 696. Steps during a stall are passes, which stop once the queues are full. A line is therefore at most
+``HOLD`` + 696 + 4 x 32 + 696 < 1800 steps old.
+
+Drain path
+~~~~~~~~~~
+
+Each bank sends at most one line per cycle up the spine into a drain buffer of six entries at the top. The
+bank holds a drain credit count, starting at six, and the top returns one ``drn_credit`` pulse for each line
+that leaves a buffer. Six entries cover the credit loop, so one bank alone can send one line per cycle.
+
+Each bank also reports the stamp of its oldest line not yet sent on ``drn_*``, held or eligible, and whether
+it has one. The report and the drained lines pass through the same number of registers on their way to the
+L1 stage, so the stage sees them consistently. The L1 stage picks the buffered line with the oldest stamp,
+ties going to the lower bank index, and sends it only when no bank reports an older unsent line. The chosen
+line is held in the output register until ``l1_ready``.
+
+Bank partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Operation
+   * - Input queue
+     - 32 entries, two writes and one read per cycle. An entry leaves only when P1 commits it.
+   * - Arbiter
+     - Each cycle at most one insert (the queue head) and one drain (the drain queue head). They share the read
+       port only when the insert needs a read.
+   * - Read-merge-write
+     - P0 checks signatures and the victim buffer and presents the read address. P1 compares, forwards, merges
+       and writes in one cycle.
+   * - Victim buffer
+     - ``VICTIM_ENTRIES`` flop entries, each a full line.
+   * - Drain queue
+     - FIFO of tickets in allocation order, one per live line (``128 + VICTIM_ENTRIES`` deep), each with
+       location and stamp.
+
+Bank ports
+~~~~~~~~~~
+
+Every bank port is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
+``W*s`` for a field of width *W*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``core_reset``
+     - in
+     - 1
+     - Synchronous reset, active high, from the top's reset register for this bank.
+   * - ``ins_valid``
+     - in
+     - 2
+     - Slot *s* holds an insert. Slot 1 is valid only with slot 0.
+   * - ``ins_line``
+     - in
+     - 66
+     - Line tag of each slot.
+   * - ``ins_bucket``
+     - in
+     - 12
+     - Bucket of each slot.
+   * - ``ins_signature``
+     - in
+     - 16
+     - Signature of each slot.
+   * - ``ins_sector``
+     - in
+     - 8
+     - Sector mask of each slot.
+   * - ``ins_lanes``
+     - in
+     - 16
+     - Lane mask of each slot, lanes 0 to 7 of its beat.
+   * - ``ins_beat``
+     - in
+     - 4
+     - Beat index of each slot.
+   * - ``ins_warp``
+     - in
+     - 12
+     - Warp ID of each slot.
+   * - ``ins_tag``
+     - in
+     - 16
+     - Instruction tag of each slot.
+   * - ``ins_stamp``
+     - in
+     - 24
+     - Stamp of each slot (its pass's).
+   * - ``stamp_now``
+     - in
+     - 12
+     - The top's stamp counter.
+   * - ``cfg_hold``
+     - in
+     - 8
+     - HOLD register.
+   * - ``cfg_flush``
+     - in
+     - 1
+     - CONTROL.FLUSH.
+   * - ``ins_credit``
+     - out
+     - 1
+     - One pulse for each input queue entry that P1 commits.
+   * - ``drn_valid``
+     - out
+     - 1
+     - A drained line, one cycle.
+   * - ``drn_line``, ``drn_sector``, ``drn_lanes``, ``drn_warp``, ``drn_tag``, ``drn_stamp``
+     - out
+     - 33, 4, 32, 6, 8, 12
+     - The drained line and its stamp.
+   * - ``drn_oldest_stamp``
+     - out
+     - 12
+     - Stamp of the oldest line not yet sent on ``drn_*``.
+   * - ``drn_oldest_valid``
+     - out
+     - 1
+     - The bank holds a line not yet sent, held or eligible.
+   * - ``drn_credit``
+     - in
+     - 1
+     - One pulse for each entry freed in this bank's drain buffer at the top.
+   * - ``sts_live``
+     - out
+     - 8
+     - Live lines in the bank (ways and victim entries).
+   * - ``sts_alloc``, ``sts_merge``, ``sts_victim``, ``sts_overflow``
+     - out
+     - 1 each
+     - Event pulses: a line allocated, an insert merged, a line allocated in a victim entry, an insert
+       that overflowed (once per insert, however long it waits).
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Scan. The scan outputs are low in the RTL.
+
+Memories
+~~~~~~~~
+
+SRAM A holds way 0 and SRAM B way 1 of each of the 64 buckets: line tag, sector mask, warp ID and
+instruction tag. SRAM C holds the lane lists, way 0 in bits 31 to 0 and way 1 in bits 63 to 32, written under
+the write mask. Valid bits and signatures (128 x 9) are flops. The key of a line is line tag, warp ID and
+instruction tag, and a line lives in exactly one place, a way or a victim entry.
+
+``fakeregfile_64x64`` has separate read and write ports, both clocked by ``core_clk``. A read on an edge
+returns the word as it was before a write on the same edge, and a write changes only the bits whose mask bit
+is set. The kit's behavioural model has other pin names and ORs every write into the old word, so the project
+uses its own model with the LEF's pins. The design reads ``rdata_out`` only in the cycle after a read.
+
+Read-merge-write
+~~~~~~~~~~~~~~~~
+
+Each cycle the arbiter issues at most one insert and at most one drain into P0.
+
+- An insert is the input queue head. Its entry stays in the queue until P1 commits it, so the queue head is
+  also the overflow retry.
+- A drain is the ticket at the drain queue head, eligible when ``stamp_now - stamp`` (modulo 4096) is at
+  least ``cfg_hold``, or while ``cfg_flush`` is set, and only while the bank holds a drain credit.
+- An insert needs a read only if its signature matches a valid way of its bucket. A way drain needs a read,
+  a victim drain needs none. When both need the read, the insert wins unless the drain has waited four
+  cycles.
+- The drain is held for one cycle when it would take a location that the insert issued beside it may merge
+  into: a victim entry that the insert's search hits, or a way of the insert's bucket whose signature
+  matches. The insert goes ahead, so the drain waits at most a few cycles.
+
+In P0 an insert reads the valid and signature flops of its bucket and searches the victim buffer by key,
+both corrected by what the P1 in progress allocates, merges or clears. With no signature match the line is not
+in the bucket, so P1 places it without a read. A signature match reads the bucket. A victim hit wins over a
+free way.
+
+In P1 the read data meets the key. If the previous P1 wrote the same bucket, its written words replace the
+read data, because the SRAM returns the old word on a same-edge write and a masked write of one half of SRAM
+C leaves the other half read. A hit ORs sector mask and lane bits into that way. Otherwise the line is placed:
+into its victim entry on a victim hit, else into a free way (way 0 first), else into a free victim entry
+(lowest index first), each new line pushing a drain ticket with the slot's stamp. With bucket and victim
+buffer full, the insert overflows. Its queue entry is not committed, the insert behind it in P0 is squashed
+and replayed, and inserts wait until a drain frees a location.
+
+A way drain reads its bucket, sends the line (with the same forward), and clears the valid flop. A victim
+drain reads its entry through the same P1 slot, corrected by the previous P1's merge, and clears it. Since P1
+writes only after its read, an insert of the same key right after a drain sees the way as free and starts a
+new line.
+
+Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
+its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.
+
+Sizing
+~~~~~~
+
+The sizing parameter ``VICTIM_ENTRIES`` is 16 by default and legal from 8 to 24. It is set once, after the
+first synthesis, to bring the partition nearest 24,000 cells.
+
+Clocks, resets, scan and clock gates
+------------------------------------
+
+``core_clk`` (1.0 ns in ``func``, 10 ns in ``shift``) and ``reg_clk`` (10 ns in both) are asynchronous to
+each other. ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized
+by two flops in its own domain and then acts synchronously, so every other flop can be a scan flop (ASAP7 has
+no scan flop with an asynchronous reset). ``reg_rst_n`` is also synchronized into ``core_clk`` for the core
+side of the register handshake, so that a core reset cannot change an acknowledge that the front end is
+already reading. The top drives each bank's ``core_reset`` from a register of its own.
+
+Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement.
+Each bank has eight chains. At the top, chain *k* runs through the top's own segment and then through the
+four banks' chain *k*. Chain 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a
+synchronizer's first stage.
+
+Clock gates are ``ICGx1`` behind a wrapper, with the test enable on ``scan_en``. The wrapper forces the enable
+while reset is asserted, so held stages are reset too. Synchronizers are two flops behind a wrapper.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port has a front end in the ``reg_clk`` domain, reset by ``reg_rst_n``. It captures a request
+into its own flops, passes it to the core domain as a level through a synchronizer, and drives ``reg_ack``
+and ``reg_rdata`` from its own flops. The core side performs the access when the synchronized request rises,
+holds the read data, and answers with an acknowledge level that the front end synchronizes. Request fields
+and read data are held stable across the handshake, so they cross as qualified data.
+
+The core side's acknowledge and read-data flops are reset by the synchronized register reset, not by the core
+reset. During a core reset the core side serves no new request. An acknowledge that the front end may already
+have sampled therefore cannot be withdrawn by a core reset.
