@@ -1,0 +1,72 @@
+// Read port arbiter
+//
+// Each cycle the insert in P0 and the drain at the head of the drain queue may both go into P1. They
+// compete only when both need the SRAM read port, and then the insert wins unless the drain has been
+// refused for DRAIN_WAIT cycles. A drain that may take the location the insert beside it merges into
+// is held back for that cycle, and drains also wait for a drain credit.
+module hailstone_bank_arbiter #(
+  parameter int DRAIN_WAIT = 4
+) (
+  input  logic clock,
+  input  logic reset,
+
+  // insert in P0
+  input  logic insert_valid,
+  input  logic insert_read,
+
+  // drain queue head
+  input  logic drain_valid,
+  input  logic drain_eligible,
+  input  logic drain_read,
+  input  logic drain_conflict,
+
+  // drain credits
+  input  logic credit_return,
+
+  output logic insert_go,
+  output logic drain_go
+);
+
+  logic [2:0] credits;
+  logic [2:0] wait_count;
+  logic       drain_request;
+  logic       drain_first;
+  logic       both_read;
+
+  assign drain_request = drain_valid && drain_eligible && credits != 3'd0 && !drain_conflict;
+  assign drain_first = wait_count == 3'(DRAIN_WAIT);
+  assign both_read = insert_valid && insert_read && drain_request && drain_read;
+
+  assign insert_go = insert_valid && !(both_read && drain_first);
+  assign drain_go = drain_request && (!both_read || drain_first);
+
+  // refused cycles of the waiting drain
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      wait_count <= '0;
+    end else if (drain_go) begin
+      wait_count <= '0;
+    end else if (drain_request && !drain_first) begin
+      wait_count <= wait_count + 3'd1;
+    end
+  end
+
+  // drain credits, one per entry of the drain buffer at the top
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      credits <= 3'd6;
+    end else begin
+      if (drain_go && !credit_return) begin
+        credits <= credits - 3'd1;
+      end else if (credit_return && !drain_go) begin
+        credits <= credits + 3'd1;
+      end
+    end
+  end
+
+  one_reader : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+    !(insert_go && insert_read && drain_go && drain_read));
+  credit_range : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+    credits <= 3'd6);
+
+endmodule
