@@ -29,7 +29,8 @@ Clocks and resets
      - Register port reset, active low. Asserted asynchronously, released through a two-flop
        synchronizer.
 
-The two resets are independent. A core reset alone empties the table, drops every line in flight and returns
+Each reset must be held low across at least three rising edges of its own clock, with that clock
+running. The two resets are independent. A core reset alone empties the table, drops every line in flight and returns
 the registers to their reset values. It leaves the register port's front end alone: a request that is open
 when the core reset arrives gets no ``reg_ack`` until the core side is out of reset, and is then served. A
 request that the core side had already served before the core reset keeps its read data and completes

@@ -47,7 +47,7 @@ the stage registers below after the edges shown, when nothing is waiting.
      - Work
    * - T0
      - *e*
-     - Intake skid buffer of two beats. ``in_ready`` is a flop.
+     - Intake register of one beat. ``in_ready`` is a flop.
    * - T1
      - *e* + 1
      - Line tag, sector, bank, bucket and signature of each lane, the 28 pairwise line compares, the merge
@@ -66,7 +66,10 @@ the stage registers below after the edges shown, when nothing is waiting.
      - *e* + 5
      - The bank's input queue is written.
 
-A beat that needs *p* passes stays in T1 for *p* cycles and holds the beat behind it in T0. A beat is seen
+The plan had a skid buffer of two beats in T0. Under the ``in_ready`` rule below a beat is only accepted
+when T0 is empty or its beat leaves on the same edge, so a second entry could never fill, and T0 holds one beat.
+An assertion checks that no beat is accepted into a full T0. A beat that needs *p* passes stays in T1 for *p*
+cycles and holds the beat behind it in T0. A beat is seen
 when it is merged at the head of T0. ``in_ready`` for the next cycle is low while, after the coming edge,
 the beat in T1 still has more than one pass to go or the merged head of T0 needs more than one pass. So
 ``in_ready`` drops in the cycle after a multi-pass beat is seen, and at most one beat waits behind it. With four passes at most,
@@ -83,9 +86,12 @@ worst-case beats (16 lines). A beat in T0 that has not been merged yet counts as
 An accepted beat therefore never waits for credits.
 
 The rule is exact for what is known and pessimistic for what is not. When ``in_ready`` is computed for the
-next cycle, the lines of the beat in T1 and of the merged beat at the head of T0 are counted as they are.
-Every other beat in T0, including one arriving on this edge, counts as eight lines in every bank, and eight
-more are kept for the beat that the registered ``in_ready`` may still let in.
+next cycle, the lines of the beat in T1 that are not yet steered (the current pass included) and of the merged
+beat in T0 are counted as they are. A beat arriving on this edge counts as eight lines in every bank, and eight
+more are kept for the beat that the registered ``in_ready`` may still let in, so 16 lines are kept while
+``in_ready`` is high and eight while it is low. ``in_valid`` is not used, because it arrives late in the cycle,
+and credits returned in the current cycle are counted only from the next. ``in_ready`` also drops on the edge
+after a write clears ENABLE, because it uses the value being written.
 
 The queue depth follows from the credit loop. A line steered on edge *s* is in the queue at *s* + 3, in P0 at
 *s* + 4 at the earliest and committed by P1 at *s* + 5, and its credit is back in the top's count about four
@@ -98,27 +104,37 @@ Stamps
 
 A 12-bit stamp counter at the top gives each pass its stamp, which the slots carry into the bank. The counter
 advances in every cycle except those in which the L1 stage holds a line that the L1 has not taken, and also
-once for each pass steered during such a cycle, so every pass has a stamp of its own and a later pass a later
-stamp. The banks also get the counter as ``stamp_now`` for their hold test.
+once for each pass that carries a line and is steered during such a cycle, so every such pass has a stamp of
+its own and a later pass a later stamp. A pass with no line, from a beat with no valid lane, does not advance a
+stalled counter, which would otherwise have no bound. The banks also get the counter as ``stamp_now`` for their hold test.
 
 Stamps are compared modulo 4096, as the sign of their 12-bit difference. That is right while every live line
 is less than 2048 steps old. Steps without a stall are cycles in which the L1 stage can send a line, and an
-eligible line waits only for older lines, of which the table holds at most 4 x (128 + ``VICTIM_ENTRIES``) +
-4 x 6 = 696. Steps during a stall are passes, which stop once the queues are full. A line is therefore at most
-``HOLD`` + 696 + 4 x 32 + 696 < 1800 steps old.
+eligible line waits only for older lines, of which the table holds at most 4 x (128 + 24) +
+4 x 6 = 632. Steps during a stall are passes, which stop once the queues are full. A line is therefore at most
+``HOLD`` + 632 + 4 x 32 + 632 < 1700 steps old.
 
 Drain path
 ~~~~~~~~~~
 
-Each bank sends at most one line per cycle up the spine into a drain buffer of six entries at the top. The
+Each bank sends at most one line per cycle from its output flops straight into a drain buffer of six entries
+at the head of the spine, with no register between, since one more would stretch the credit loop beyond six
+entries. The
 bank holds a drain credit count, starting at six, and the top returns one ``drn_credit`` pulse for each line
 that leaves a buffer. Six entries cover the credit loop, so one bank alone can send one line per cycle.
 
 Each bank also reports the stamp of its oldest line not yet sent on ``drn_*``, held or eligible, and whether
 it has one. The report and the drained lines pass through the same number of registers on their way to the
 L1 stage, so the stage sees them consistently. The L1 stage picks the buffered line with the oldest stamp,
-ties going to the lower bank index, and sends it only when no bank reports an older unsent line. The chosen
-line is held in the output register until ``l1_ready``.
+ties going to the lower bank index, and sends it only when no other bank reports an older unsent line. The
+choice is made a cycle ahead into a next-line register, so a line takes two cycles from its buffer to
+``l1_valid``, and ``l1_ready`` only loads the next-line and output registers, pops the buffer and opens the
+stamp counter's clock gate. The chosen line is held in the output register until ``l1_ready``.
+
+``cfg_hold``, ``cfg_flush`` and ``stamp_now`` reach each bank through the spine register beside it, a cycle
+late. ``stamp_now`` at a bank is therefore never ahead of a slot's stamp, so no line becomes eligible early.
+BEATS and REQUESTS count a registered event, one cycle after it, and the bank's ``sts_*`` pulses are counted
+as they arrive.
 
 Bank partition
 --------------
@@ -300,14 +316,38 @@ drain reads its entry through the same P1 slot, corrected by the previous P1's m
 writes only after its read, an insert of the same key right after a drain sees the way as free and starts a
 new line.
 
+An insert that has the same key as the insert in P1 follows it. It needs no read and merges into the
+location that P1's registered outcome gives, in its own P1. Beside a follower, the drain is held for either way
+of its bucket and for the victim entry that P1 may take. The drain's wait counts cycles in which it was
+eligible, had a credit, had no conflict and lost the read port, and at four it wins the read. After an
+overflow, the oldest queue entry is retried once any drain leaves P1, whatever location that drain freed. It
+may overflow again, but ``sts_overflow`` pulses once per insert.
+
+SRAM A and B words hold the line tag in bits 32 to 0, the sector mask in 36 to 33, the warp ID in 42 to 37 and
+the instruction tag in 50 to 43. Bits 63 to 51 are unused, because the stamp lives in the drain ticket, which
+gives ``drn_stamp``. The hold test uses ``stamp_now`` as registered at B0, one cycle late, which only delays
+each line by a cycle. Signature, SRAM and ticket writes go into a free location whenever P1 may need it, and
+only the valid bits and the ticket commit wait for P1's outcome. A way drain forwards only the previous P1's
+merge, because P1 never allocates into a way that is being drained.
+
+The oldest-line report covers inserts that are not committed yet as well as held lines: the oldest queue
+entry, or slot 0 at B0 when the queue is empty. Such an insert may still allocate a line older than one that
+another bank holds. The report is registered alongside ``drn_*``.
+
+The bank registers ``core_reset`` once more, so it leaves reset one edge after the top's register. For a cycle
+after the top's register enters reset, the bank may still pulse ``drn_valid``, ``ins_credit`` or ``sts_*``,
+and the top ignores them.
+
 Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
 its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.
 
 Sizing
 ~~~~~~
 
-The sizing parameter ``VICTIM_ENTRIES`` is 16 by default and legal from 8 to 24. It is set once, after the
-first synthesis, to bring the partition nearest 24,000 cells.
+The sizing parameter ``VICTIM_ENTRIES`` is legal from 8 to 24. It was set once, after the first synthesis,
+to bring the partition nearest 24,000 cells. That synthesis gave 17,415 cells at 8 entries, 19,600 at 16 and
+22,148 at 24 (RVT and LVT cells at the slow corner, before the scan swap), so ``VICTIM_ENTRIES`` is 24, the
+RTL's default. A bank then holds at most 128 + 24 = 152 lines.
 
 Clocks, resets, scan and clock gates
 ------------------------------------
@@ -339,3 +379,56 @@ and read data are held stable across the handshake, so they cross as qualified d
 The core side's acknowledge and read-data flops are reset by the synchronized register reset, not by the core
 reset. During a core reset the core side serves no new request. An acknowledge that the front end may already
 have sampled therefore cannot be withdrawn by a core reset.
+
+Floorplan
+---------
+
+The four banks sit in mirrored pairs on either side of a vertical spine that holds the top's own logic.
+``u_bank0`` is lower left and ``u_bank1`` upper left, both R0. ``u_bank2`` and ``u_bank3`` are their MY copies
+on the right, built from the same abstract. The only channels between partitions are the two horizontal ones
+between the lower and upper banks, 8.64 um wide against the limit of 12 um. A strip of 5.40 um on the left and
+bottom edges carries the clock trunk and the port buffers. Every bank, channel and die dimension is a whole
+number of row pairs (0.54 um), so rails line up in every bank.
+
+The bank's outline is derived from its netlist with every plain flop counted as the ``SDFHx1`` that replaces
+it, at 54% of the core and a height of 0.9 of the width. The core is one row pair in from the die at the
+bottom and top, so that the outer rails keep their vias. The three SRAMs stand in a column at the west edge in
+MY, so their pins face east towards the pipeline, with halos of 2.16 um. Every bank pin is on the east edge on
+M4: inserts in the lower half, ``core_clk`` in the middle and drains in the upper half. Since the pins lie on
+one vertical edge in height order, the MY copies face the spine with the same order.
+
+In the spine the data flows upward. Intake, merge, steer and crossbar sit at the foot, the spine registers
+beside each bank's pins, the register block at the mouth of the left channel, and the drain buffers and the L1
+stage at the head. The spine's width is the larger of the top's cells at 50% and the intake pins at their
+pitch of 0.096 um. Intake pins are on the bottom edge under the spine on M5 and M7, L1 pins on the top edge,
+the register and scan pins on the left edge at the mouth of the left channel, and ``core_clk`` at the lower
+left corner.
+
+The sizes of each run are recorded in runs/. The first placement (``VICTIM_ENTRIES`` of 16) gave banks of
+102.60 x 93.96 um and a die of 246.24 x 202.50 um, 1.22 wide for 1 tall.
+
+Power
+-----
+
+The top owns the grid. M9 (vertical) and M8 (horizontal) carry power only, 1.6 um wide and fed from the core's
+bump array at a 40 um pitch for each supply. M7 straps every 10.8 um drop from M8 to the banks' horizontal M6
+straps, which are the banks' only power pins, so they are the same under MY. Inside a bank, M1 and M2 rails
+join M5 straps, which also cross the SRAMs to reach their M4 supply pins, and the M6 straps above.
+
+Static IR drop is held to 3% per rail flat, of which 2% may fall inside a bank (with 3 mW for each SRAM) and 1%
+between the bumps and a bank pin or top cell. Since the levels' drops add, the flat figure is the top's drop at
+the bank's power pins plus the bank's own.
+
+Clock plan
+----------
+
+``core_clk`` enters at the lower-left corner. Its trunk runs up the left margin and then through the channel
+between the left banks to a root at the centre of the spine. From the root a balanced tree feeds the four
+bank clock pins, each in the middle of the bank's east edge, and the spine's own leaves. We budget 300 ps from
+the corner to a bank pin and 250 ps inside a bank, against the limit of 595 ps, and skew within 100 ps across
+both levels. The mirrored banks share one internal tree, so the top balances their pin arrivals. The SRAM clock
+pins hang on the register tree of their bank. ``reg_clk`` has its own small tree.
+
+The port budgets count from the mean clock arrival at the registers, as the sign-off timing check applies
+them. The outside registers that drive the intake and take the L1 requests are clocked by the core's tree at
+that mean arrival, which the integration notes give.
