@@ -1,0 +1,23 @@
+# Synthesis, equivalence, layout and simulation tools with their options
+
+# synthesis
+GATESYN ?= gatesyn
+SYNTHESIS = $(GATESYN) tools/synthesis.tcl
+SYNTHESIS_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
+
+# equivalence, run by a script that also writes the reference with the synthesis tool
+EQCHECK ?= eqcheck
+EQUIVALENCE = tclsh tools/equivalence.tcl gatesyn $(GATESYN) eqcheck $(EQCHECK)
+EQUIVALENCE_BUDGET_S ?= 3600
+EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
+
+# layout
+LAYPNR ?= laypnr
+LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
+
+# simulation
+POPPY ?= poppy
+SIMULATION_VERSION := $(shell $(POPPY) --version 2>/dev/null)
+
+# a layout script, run to its end with a pinned thread count
+LAYOUT_RUN = $(LAYPNR) -no_init -threads $(LAYOUT_THREADS) -exit
