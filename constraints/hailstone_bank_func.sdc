@@ -1,0 +1,34 @@
+# Bank partition, functional mode
+
+set constraints [file dirname [info script]]
+
+# core clock
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan is off in functional mode, so every scan flop takes its data input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join $constraints hailstone_port_drive.sdc]
+source [file join $constraints hailstone_derate.sdc]
+source [file join $constraints hailstone_bank_memory.sdc]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+
+# port budgets, as derived in Bank port budgets
+set inputs [get_ports {core_reset ins_* stamp_now* cfg_* drn_credit} -filter "direction == input"]
+set outputs [get_ports {ins_credit drn_* sts_*} -filter "direction == output"]
+set_input_delay {*}$core -max 500 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 550 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# scan
+# Scan ports carry no data while scan_en is low, but they are timed like the other ports, at half the
+# period, so that no exception is needed.
+set_input_delay {*}$core -max 500 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

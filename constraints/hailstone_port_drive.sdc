@@ -1,0 +1,4 @@
+# Drive and load at the ports, both levels
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]

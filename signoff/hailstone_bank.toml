@@ -1,0 +1,26 @@
+# Bank partition, hardened four times at the top
+include = ["signoff/hailstone_bank.limits.toml", "signoff/hailstone_bank.budgets.toml"]
+design = "designs/hailstone_bank.json"
+
+[files]
+synth = "build/synth/hailstone_bank/synth.v"
+def = "build/layout/hailstone_bank/final.def"
+gds = "build/layout/hailstone_bank/final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hailstone_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hailstone_bank_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
