@@ -1,0 +1,109 @@
+# Hailstone-CT build
+
+THREADS ?= 4
+VICTIM_ENTRIES ?= 24
+VT ?= RVT LVT
+STA ?= sta
+
+include tools/tools.mk
+-include murphi/model.mk
+-include flow/layout.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: synth-bank synth-top eq-bank sta-bank sta-top cells FORCE
+
+SOURCES := $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+KIT_LIBRARIES := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBRARIES = $(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(firstword $(VT))_SS_nldm_220123.lib \
+            $(foreach vt,$(VT),$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 \
+              AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,$(KIT_LIBRARIES)/asap7sc7p5t_$(group).lib.gz))
+MEMORY_LIBRARY := $(KIT_LIBRARIES)/fakeregfile_64x64.lib
+
+# A stamp holds the hash of a stage's input files and settings. It is rewritten only when that hash
+# changes, so a stage is redone when the content of its inputs changes, whatever their dates.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis of the bank
+synth-bank: build/synth/hailstone_bank/synth.v
+
+build/synth/hailstone_bank/inputs.sha: FORCE
+	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES))
+
+build/synth/hailstone_bank/synth.v: build/synth/hailstone_bank/inputs.sha
+	$(SYNTHESIS) top hailstone_bank sources "$(SOURCES)" sdc constraints/hailstone_bank_func.sdc \
+	  out $(@D) threads $(THREADS) vt "$(VT)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
+	  macros fakeregfile_64x64 > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# synthesis of the top, with the bank as a black box
+synth-top: build/synth/hailstone_ct/synth.v
+
+build/synth/hailstone_ct/inputs.sha: FORCE
+	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT))
+
+build/synth/hailstone_ct/synth.v: build/synth/hailstone_ct/inputs.sha
+	$(SYNTHESIS) top hailstone_ct sources "$(SOURCES)" sdc constraints/hailstone_ct_func.sdc \
+	  out $(@D) threads $(THREADS) vt "$(VT)" blackbox hailstone_bank \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence of a bank netlist with the RTL, the synthesized one by default. Scan is held off and the
+# scan outputs, which the RTL ties low, are left out.
+EQ_NETLIST ?= build/synth/hailstone_bank/synth.v
+EQ_HINTS ?= build/synth/hailstone_bank/hints
+EQ_IGNORED ?=
+EQ_FOLDER = build/eq/hailstone_bank/$(basename $(notdir $(EQ_NETLIST)))
+
+eq-bank: $(EQ_FOLDER)/verdict.txt
+
+$(EQ_FOLDER)/inputs.sha: $(EQ_NETLIST) FORCE
+	$(call stamp,$(EQ_NETLIST) $(SOURCES) $(MEMORY_LIBRARY) tools/equivalence.tcl,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES) $(EQ_IGNORED))
+
+$(EQ_FOLDER)/verdict.txt: $(EQ_FOLDER)/inputs.sha
+	$(EQUIVALENCE) top hailstone_bank work $(@D)/run \
+	  sources "$(SOURCES)" netlist $(EQ_NETLIST) hints $(EQ_HINTS) \
+	  libraries "$(LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
+	  clocks core_clk constants "scan_en 0" remove scan_out ignored "$(EQ_IGNORED)" \
+	  threads $(THREADS) budget $(EQUIVALENCE_BUDGET_S) > $@.new || { cat $@.new; rm $@.new; false; }
+	@mv $@.new $@
+	@cat $@
+
+# slow-corner timing of the synthesized netlists
+sta-bank: build/sta/hailstone_bank/timing.txt
+sta-top: build/sta/hailstone_ct/timing.txt
+
+build/sta/hailstone_bank/inputs.sha: build/synth/hailstone_bank/synth.v FORCE
+	$(call stamp,build/synth/hailstone_bank/synth.v $(CONSTRAINTS) scripts/timing_report.tcl,$(STA))
+
+build/sta/hailstone_ct/inputs.sha: build/synth/hailstone_ct/synth.v FORCE
+	$(call stamp,build/synth/hailstone_ct/synth.v $(CONSTRAINTS) scripts/timing_report.tcl $(wildcard build/views/hailstone_bank/hailstone_bank_slow.lib),$(STA))
+
+build/sta/hailstone_bank/timing.txt: build/sta/hailstone_bank/inputs.sha
+	NETLIST=build/synth/hailstone_bank/synth.v TOP=hailstone_bank SDC=constraints/hailstone_bank_func.sdc \
+	  VIEWS="$(MEMORY_LIBRARY)" $(STA) -no_splash -exit scripts/timing_report.tcl > $@.new 2>&1
+	@mv $@.new $@
+	@grep -A1 "^worst slack\|^tns\|^wns" $@ | head -8
+
+build/sta/hailstone_ct/timing.txt: build/sta/hailstone_ct/inputs.sha
+	NETLIST=build/synth/hailstone_ct/synth.v TOP=hailstone_ct SDC=constraints/hailstone_ct_func.sdc \
+	  VIEWS="$(wildcard build/views/hailstone_bank/hailstone_bank_slow.lib)" \
+	  $(STA) -no_splash -exit scripts/timing_report.tcl > $@.new 2>&1
+	@mv $@.new $@
+	@grep -A1 "^worst slack\|^tns\|^wns" $@ | head -8
+
+# cell counts and threshold mix
+cells: build/cells/hailstone_bank.txt build/cells/hailstone_ct.txt
+
+build/cells/%.sha: build/synth/%/synth.v FORCE
+	$(call stamp,build/synth/$*/synth.v scripts/vt_mix.tcl,)
+
+build/cells/%.txt: build/cells/%.sha
+	tclsh scripts/vt_mix.tcl -blocks "fakeregfile_64x64 hailstone_bank" build/synth/$*/synth.v > $@.new
+	@mv $@.new $@
+	@cat $@
