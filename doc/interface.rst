@@ -210,8 +210,9 @@ The testbench can compute it from the beats: the allocating insert of a request 
 beat among its lanes. A line waits behind every older line, held or not, so clearing ``FLUSH`` or raising
 ``HOLD`` can delay younger lines but never lets them overtake.
 
-When the L1 stalls the order is unchanged, and the counter cannot wrap past a live line, because lines that
-are allocated during a stall come from passes, which are limited by the table's room.
+When the L1 stalls the order is unchanged. So that the 12-bit counter cannot wrap past a live line,
+``in_ready`` is also low while the oldest line in the table is 1024 or more counter steps old. This only binds
+during a long L1 stall with intake still offered.
 
 Reuse of warp and tag
 ~~~~~~~~~~~~~~~~~~~~~

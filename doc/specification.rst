@@ -109,10 +109,16 @@ its own and a later pass a later stamp. A pass with no line, from a beat with no
 stalled counter, which would otherwise have no bound. The banks also get the counter as ``stamp_now`` for their hold test.
 
 Stamps are compared modulo 4096, as the sign of their 12-bit difference. That is right while every live line
-is less than 2048 steps old. Steps without a stall are cycles in which the L1 stage can send a line, and an
-eligible line waits only for older lines, of which the table holds at most 4 x (128 + 24) +
-4 x 6 = 632. Steps during a stall are passes, which stop once the queues are full. A line is therefore at most
-``HOLD`` + 632 + 4 x 32 + 632 < 1700 steps old.
+is less than 2048 steps old. Without a further rule that does not hold. During a long L1 stall every pass
+advances the counter, and passes that only merge into held lines take no room, so the model of the messages
+found about 2,400 passes in one stall against the 2,047 that the compare allows. ``in_ready`` is therefore
+also low while the oldest live line is 1024 or more steps old. The L1 stage registers the stamp of the oldest
+live line (the one in its output register, else in its next-line register, else the oldest of the buffer heads
+and the banks' reports), and the admission logic compares it with the counter. Once intake stops, at most two
+beats of four passes are still to be steered, and the counter then advances only in cycles in which the L1
+stage sends, so the oldest line, which is eligible by then, leaves within the drain path's few cycles. Every
+live line is therefore less than about 1,100 steps old, and the window never binds in normal traffic, where a
+line lives for ``HOLD`` plus a few cycles.
 
 Drain path
 ~~~~~~~~~~

@@ -6,9 +6,11 @@
 // at the head, and in every bank room for the lines of T1 and the head plus two eight-line beats
 // (one that may arrive on this edge and one that the registered in_ready may still let in).
 // The room test is split so that the head's line counts, which come late, meet precomputed
-// thresholds.
+// thresholds. Intake also stops while the oldest live line is WINDOW stamp steps old, which keeps
+// every live line within half the stamp range during long L1 stalls.
 module hailstone_admission #(
-  parameter int unsigned QUEUE_DEPTH = 32
+  parameter int unsigned QUEUE_DEPTH = 32,
+  parameter int unsigned WINDOW = 1024
 ) (
   input  logic            clock,
   input  logic            reset,
@@ -23,6 +25,11 @@ module hailstone_admission #(
   input  logic [3:0]      ins_credit,
   input  logic [3:0]      bank_reset,
   input  logic            enable,
+
+  // stamp window
+  input  logic [11:0]     stamp,
+  input  logic            oldest_valid,
+  input  logic [11:0]     oldest_stamp,
 
   output logic            in_ready,
   output logic [3:0][5:0] credits,
@@ -79,7 +86,14 @@ module hailstone_admission #(
     end
   end
 
-  assign ready_next = enable & ~|bank_reset & ~head_multiple & ~t1_two_more & &fits;
+  // age of the oldest live line
+  logic [11:0] oldest_age;
+  logic        window_full;
+
+  assign oldest_age = stamp - oldest_stamp;
+  assign window_full = oldest_valid & (oldest_age >= 12'(WINDOW));
+
+  assign ready_next = enable & ~|bank_reset & ~head_multiple & ~t1_two_more & &fits & ~window_full;
 
   always_ff @(posedge clock) begin
     if (reset) begin

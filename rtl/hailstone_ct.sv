@@ -297,6 +297,10 @@ module hailstone_ct (
   logic [3:0][5:0] credits;
   logic [3:0][1:0] steered;
 
+  // oldest live line, from the L1 stage
+  logic        oldest_valid;
+  logic [11:0] oldest_stamp;
+
   hailstone_admission u_admission (
     .clock         (core_clk),
     .reset         (core_reset),
@@ -307,6 +311,9 @@ module hailstone_ct (
     .ins_credit    (ins_credit),
     .bank_reset    (bank_reset),
     .enable        (enable_next),
+    .stamp         (stamp),
+    .oldest_valid  (oldest_valid),
+    .oldest_stamp  (oldest_stamp),
     .in_ready      (in_ready),
     .credits       (credits),
     .steered       (steered)
@@ -542,7 +549,9 @@ module hailstone_ct (
     .l1_warp      (l1_warp),
     .l1_tag       (l1_tag),
     .l1_ready     (l1_ready),
-    .taken        (taken)
+    .taken        (taken),
+    .oldest_valid (oldest_valid),
+    .oldest_stamp (oldest_stamp)
   );
 
   // latency checker

@@ -4,7 +4,8 @@
 // into the next-line register, but only when no bank reports an older line that it has not yet
 // sent. Stamps are compared by the sign of their 12-bit difference. The next line moves into the
 // output register when that is empty or taken, so l1_ready only loads the two registers and pops
-// the buffer, and the choice itself is made a cycle ahead.
+// the buffer, and the choice itself is made a cycle ahead. The stage also registers the stamp of the
+// oldest live line, from the output register, the next-line register, or the heads and reports.
 module hailstone_l1_stage (
   input  logic            clock,
   input  logic            reset,
@@ -26,7 +27,11 @@ module hailstone_l1_stage (
   output logic [5:0]      l1_warp,
   output logic [7:0]      l1_tag,
   input  logic            l1_ready,
-  output logic            taken
+  output logic            taken,
+
+  // oldest live line, for admission
+  output logic            oldest_valid,
+  output logic [11:0]     oldest_stamp
 );
 
   // a older than b: their 12-bit difference is negative
@@ -37,7 +42,7 @@ module hailstone_l1_stage (
   logic [3:0][11:0] head_stamp;
   logic [3:0]       choose;
   logic             chosen;
-  logic [82:0]      chosen_line;
+  logic [94:0]      chosen_line;
 
   // oldest eligible head
   always_comb begin
@@ -62,13 +67,14 @@ module hailstone_l1_stage (
     chosen = |choose;
     chosen_line = '0;
     for (int b = 0; b < 4; b++) begin
-      chosen_line = chosen_line | ({83{choose[b]}} & head_entry[b][82:0]);
+      chosen_line = chosen_line | ({95{choose[b]}} & head_entry[b]);
     end
   end
 
   // next-line and output registers
   logic        next_valid;
-  logic [82:0] next_line;
+  logic [94:0] next_line;
+  logic [11:0] output_stamp;
   logic        take;
   logic        next_free;
   logic        next_clock;
@@ -122,6 +128,68 @@ module hailstone_l1_stage (
     l1_lanes <= next_line[68:37];
     l1_warp <= next_line[74:69];
     l1_tag <= next_line[82:75];
+    output_stamp <= next_line[94:83];
+  end
+
+  // oldest of the heads and reports, by a tree of stamp compares
+  logic [7:0]       candidate_valid;
+  logic [7:0][11:0] candidate_stamp;
+  logic [3:0]       pair_valid;
+  logic [3:0][11:0] pair_stamp;
+  logic [1:0]       quad_valid;
+  logic [1:0][11:0] quad_stamp;
+  logic             queued_valid;
+  logic [11:0]      queued_stamp;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      candidate_valid[2 * b] = head_valid[b];
+      candidate_stamp[2 * b] = head_stamp[b];
+      candidate_valid[2 * b + 1] = report_valid[b];
+      candidate_stamp[2 * b + 1] = report_stamp[b];
+    end
+    for (int k = 0; k < 4; k++) begin
+      pair_valid[k] = candidate_valid[2 * k] | candidate_valid[2 * k + 1];
+      if (candidate_valid[2 * k] && (!candidate_valid[2 * k + 1] || older(candidate_stamp[2 * k], candidate_stamp[2 * k + 1]))) begin
+        pair_stamp[k] = candidate_stamp[2 * k];
+      end else begin
+        pair_stamp[k] = candidate_stamp[2 * k + 1];
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      quad_valid[k] = pair_valid[2 * k] | pair_valid[2 * k + 1];
+      if (pair_valid[2 * k] && (!pair_valid[2 * k + 1] || older(pair_stamp[2 * k], pair_stamp[2 * k + 1]))) begin
+        quad_stamp[k] = pair_stamp[2 * k];
+      end else begin
+        quad_stamp[k] = pair_stamp[2 * k + 1];
+      end
+    end
+    queued_valid = quad_valid[0] | quad_valid[1];
+    if (quad_valid[0] && (!quad_valid[1] || older(quad_stamp[0], quad_stamp[1]))) begin
+      queued_stamp = quad_stamp[0];
+    end else begin
+      queued_stamp = quad_stamp[1];
+    end
+  end
+
+  // The line in the output register is older than the next line, which is older than every head
+  // and report, because each was chosen only when nothing older was live.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      oldest_valid <= 1'b0;
+    end else begin
+      oldest_valid <= l1_valid | next_valid | queued_valid;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (l1_valid) begin
+      oldest_stamp <= output_stamp;
+    end else if (next_valid) begin
+      oldest_stamp <= next_line[94:83];
+    end else begin
+      oldest_stamp <= queued_stamp;
+    end
   end
 
   // at most one head is chosen
