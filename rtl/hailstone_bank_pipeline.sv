@@ -329,11 +329,9 @@ module hailstone_bank_pipeline #(
     end
   end
 
-  // lanes of the warp
-  always_comb begin
-    p1_lanes = '0;
-    p1_lanes[8 * p1_beat +: 8] = p1_beat_lanes;
-  end
+  // Lanes of the warp by a shift, because the netlist form of a part-select written at a variable
+  // position is a select at a negative offset, which the simulator reads wrongly.
+  assign p1_lanes = 32'(p1_beat_lanes) << {p1_beat, 3'b000};
 
   // free locations as the previous P1 left them
   assign free_write[0] = p1_valid && !p1_follow && !p1_victim_hit && !place_valid[0];
