@@ -44,13 +44,13 @@ First review
        the reset reach the emptied bank.
      - high
      - The clock-gate wrapper forces its enable while reset is asserted.
-     - ``test=resets``, the four-state reset check
+     - ``test=core_reset``, the four-state reset check
    * - R5
      - With ``reg_req`` synchronized straight into the core, a write issued during a register reset is
        still done, and a core reset can cut ``reg_ack`` short.
      - high
      - A front end in the ``reg_clk`` domain with its own request, acknowledge and read-data flops.
-     - ``test=resets``
+     - ``test=core_reset`` and ``test=reg_reset``
    * - R6
      - Two-entry drain buffers in a four-cycle credit loop let one bank drain only every other cycle, and
        lines of different banks left out of stamp order.
@@ -62,7 +62,7 @@ First review
      - A 4,000-cycle L1 stall wraps the 12-bit stamp, and a held head looks young again.
      - medium
      - The stamp counter stops while the L1 stage holds a refused line (and steps once per pass).
-     - ``test=stall``
+     - ``test=l1_stall``
    * - R8
      - With a full victim buffer, a second overflow arrives while the first sits in the only retry register.
      - medium
@@ -87,7 +87,7 @@ First review
      - medium
      - The drain takes the forwarded words, the same-location drain hold, and the project's own SRAM model
        with the LEF's pins and masked writes.
-     - ``test=sameway``
+     - ``test=same_way``
    * - R12
      - A warp that reuses an instruction tag while lines of the earlier instruction are held merges the two.
      - low
@@ -118,14 +118,14 @@ Second review
      - high
      - The stamp is taken when the pass is steered and carried in the slot, and the counter steps once per
        pass during a stall.
-     - ``test=stall``, the order check in every run
+     - ``test=l1_stall``, the order check in every run
    * - S4
      - A core reset right after the core side acknowledged a read clears the read data while the front end's
        synchronizer still carries the acknowledge, so ``reg_ack`` comes with zero data.
      - high
      - The core side's acknowledge and read-data flops are reset by the register reset synchronized into
        ``core_clk``. A core reset only stops new service.
-     - ``test=resets``
+     - ``test=core_reset`` and ``test=reg_reset``
    * - S5
      - Clearing FLUSH (or raising HOLD) leaves older lines held in one bank while a younger buffered line
        from another bank goes out.

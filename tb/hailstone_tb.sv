@@ -1,0 +1,1898 @@
+// Self-checking top-level testbench of hailstone_ct
+`timescale 1ns/1ps
+
+module hailstone_tb;
+  import hailstone_ref_pkg::*;
+
+  // Ports
+
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+
+  logic in_valid = 1'b0;
+  logic [7:0] in_lane_valid = '0;
+  logic [319:0] in_addr = '0;
+  logic [5:0] in_warp = '0;
+  logic [1:0] in_beat = '0;
+  logic [7:0] in_tag = '0;
+  logic in_ready;
+
+  logic l1_valid;
+  logic [32:0] l1_line;
+  logic [3:0] l1_sector;
+  logic [31:0] l1_lanes;
+  logic [5:0] l1_warp;
+  logic [7:0] l1_tag;
+  logic l1_ready = 1'b0;
+
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  hailstone_ct dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .in_valid      (in_valid),
+    .in_lane_valid (in_lane_valid),
+    .in_addr       (in_addr),
+    .in_warp       (in_warp),
+    .in_beat       (in_beat),
+    .in_tag        (in_tag),
+    .in_ready      (in_ready),
+    .l1_valid      (l1_valid),
+    .l1_line       (l1_line),
+    .l1_sector     (l1_sector),
+    .l1_lanes      (l1_lanes),
+    .l1_warp       (l1_warp),
+    .l1_tag        (l1_tag),
+    .l1_ready      (l1_ready),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // Register map
+
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] HOLD = 8'h01;
+  localparam logic [7:0] LIVE = 8'h02;
+  localparam logic [7:0] BEATS = 8'h03;
+  localparam logic [7:0] REQUESTS = 8'h04;
+  localparam logic [7:0] ALLOCATIONS = 8'h05;
+  localparam logic [7:0] MERGES = 8'h06;
+  localparam logic [7:0] VICTIMS = 8'h07;
+  localparam logic [7:0] OVERFLOWS = 8'h08;
+
+  // Run selection and clocks
+
+  string test_name = "workload";
+  real period_ns = 1.0;
+  bit bad_reuse = 1'b0;
+
+  table_model model;
+
+  initial begin
+    model = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (period_ns < 0.1) period_ns = 1.0;
+    bad_reuse = $test$plusargs("bad_reuse");
+  end
+
+  initial begin
+    #0.01;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // 10.013 ns and an odd start keep the two clocks drifting against each other
+  initial begin
+    #3.71;
+    forever begin
+      reg_clk = 1'b1;
+      #5.006;
+      reg_clk = 1'b0;
+      #5.007;
+    end
+  end
+
+  // Failures
+
+  int error_count = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string text);
+    error_count++;
+    $display("BENCH ERROR %s cycle %0d time %0.3f ns: %s", test_name, cycle, $realtime, text);
+  endfunction
+
+  function automatic void model_errors();
+    while (model.errors.size() > 0) fail(model.errors.pop_front());
+  endfunction
+
+  task automatic finish_test();
+    model_errors();
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE in_ready_edges_after_reset %0d", ready_rise_worst);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s with %0d errors", test_name, error_count);
+      $error("bench failed");
+    end
+    $finish;
+  endtask
+
+  // Bench state
+
+  beat_item intake_q[$];
+  longint accept_cycle_of[int unsigned];
+  int unsigned pair_reserved[int];
+  int instr_left[int unsigned];
+  int unsigned instr_next = 1;
+
+  bit core_checks = 1'b0;
+  bit core_low_prev = 1'b0;
+  int since_release = 0;
+  longint step = 0;
+  bit stall_prev = 1'b0;
+  logic [82:0] l1_prev = '0;
+  int ready_since_take = 0;
+  bit enable_off = 1'b0;
+  bit enable_clear_pending = 1'b0;
+  int intake_gap_pct = 0;
+  int l1_mode = 0;
+  int l1_ready_pct = 100;
+  int stall_burst = 0;
+  bit next_valid = 1'b0;
+  logic next_ready = 1'b0;
+  bit stat_on = 1'b0;
+  longint stat_valid = 0;
+  longint stat_accepted = 0;
+  longint taken_by_bank[4];
+  longint multipass_accept_cycle = -1;
+  realtime core_fall_time = -100.0;
+  realtime reg_fall_time = -100.0;
+  int ready_rise_edge = -1;
+  bit offered_at_release = 1'b0;
+  bit accepted_since_release = 1'b0;
+  int offered_at_release_count = 0;
+  int ready_rise_worst = 0;
+  bit reg_checks = 1'b0;
+  bit reg_low_prev = 1'b0;
+  bit ack_prev = 1'b0;
+  logic [31:0] ack_data = '0;
+  realtime req_rise_time = -100.0;
+  realtime ack_rise_time = -100.0;
+  realtime core_edge_time = -1.0;
+  realtime reg_edge_time = -1.0;
+
+  initial foreach (taken_by_bank[k]) taken_by_bank[k] = 0;
+
+  function automatic void take_request();
+    model.take(l1_line, l1_sector, l1_lanes, l1_warp, l1_tag, cycle);
+    model_errors();
+    taken_by_bank[bank_fold(l1_line)]++;
+  endfunction
+
+  function automatic void release_beat(beat_item b);
+    if (instr_left.exists(b.instr)) begin
+      instr_left[b.instr]--;
+      if (instr_left[b.instr] == 0) begin
+        int pair;
+        pair = pair_of(b.warp, b.tag);
+        if (pair_reserved.exists(pair) && pair_reserved[pair] == b.instr) pair_reserved.delete(pair);
+        instr_left.delete(b.instr);
+      end
+    end
+  endfunction
+
+  // Core-side monitor, checker and intake decisions
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!core_rst_n) begin
+      if (core_checks && core_low_prev) begin
+        if (in_ready) fail("in_ready is high during core reset");
+        if (l1_valid) fail("l1_valid is high during core reset");
+      end
+      if (!core_low_prev) begin
+        // a request taken on the first edge was taken before the reset acted
+        if (core_checks && l1_valid && l1_ready) take_request();
+        model.reset();
+        enable_off = 1'b0;
+      end
+      if (in_valid && in_ready && intake_q.size() > 0) begin
+        beat_item dropped;
+        dropped = intake_q.pop_front();
+        accept_cycle_of[dropped.instr * 4 + dropped.beat] = -2;
+        release_beat(dropped);
+      end
+      core_checks = 1'b1;
+      core_low_prev = 1'b1;
+      since_release = 0;
+      ready_rise_edge = -1;
+      accepted_since_release = 1'b0;
+      stall_prev = 1'b0;
+      ready_since_take = 0;
+    end else begin
+      core_low_prev = 1'b0;
+      if (since_release < 1000) since_release++;
+      if (core_checks) begin
+
+        // in_ready after the reset, which a multi-pass beat taken at once may drop again
+        if (in_ready && ready_rise_edge < 0) begin
+          ready_rise_edge = since_release - 1;
+          if (ready_rise_edge > ready_rise_worst) ready_rise_worst = ready_rise_edge;
+        end
+        if (since_release == 7 && ready_rise_edge < 0)
+          fail("in_ready did not rise by the sixth core_clk edge after core_rst_n rose");
+
+        // a beat offered from the first cycle after the reset goes in once in_ready is high
+        if (since_release == 1) offered_at_release = in_valid;
+        if (since_release == 7 && offered_at_release) begin
+          offered_at_release_count++;
+          if (!accepted_since_release) fail("the beat offered after core reset was not accepted by the seventh edge");
+        end
+
+        if (scan_out != '0) fail("scan_out is not low in functional mode");
+
+        // L1 side
+        if (stall_prev && (!l1_valid || {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag} != l1_prev))
+          fail("l1_valid or an l1 field changed while the L1 stalled");
+        if (l1_valid && l1_ready) begin
+          take_request();
+          ready_since_take = 0;
+        end else if (l1_ready) begin
+          ready_since_take++;
+        end
+        stall_prev = l1_valid && !l1_ready;
+        l1_prev = {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag};
+
+        // intake
+        if (stat_on) begin
+          stat_valid += longint'(in_valid);
+          stat_accepted += longint'(in_valid && in_ready);
+        end
+        if (in_valid && in_ready) begin
+          beat_item b;
+          int passes;
+          bit reuse;
+          b = intake_q.pop_front();
+          if (enable_off) fail("a beat was accepted after CONTROL.ENABLE was cleared");
+          accepted_since_release = 1'b1;
+          reuse = model.accept(b, cycle, step, passes);
+          model_errors();
+          reuse_check : assert (!reuse)
+            else $error("warp %0d tag %0d reused while lanes sent with it are still in the table", b.warp, b.tag);
+          accept_cycle_of[b.instr * 4 + b.beat] = cycle;
+          if (passes > 1) multipass_accept_cycle = cycle;
+          release_beat(b);
+        end
+
+        // a line past its hold window while the L1 takes nothing
+        if (ready_since_take >= 64) begin
+          longint oldest;
+          oldest = model.oldest_step();
+          if (oldest >= 0 && step - oldest >= model.cfg_hold_max + 64) begin
+            fail($sformatf("no request for %0d ready cycles while a lane accepted %0d steps ago is in the table",
+                           ready_since_take, step - oldest));
+            ready_since_take = 0;
+          end
+        end
+        if (!(l1_valid && !l1_ready)) step++;
+      end
+    end
+
+    // intake for the next cycle
+    if (in_valid && !in_ready) next_valid = 1'b1;
+    else if (intake_q.size() > 0 && (intake_gap_pct == 0 || $urandom_range(99) >= intake_gap_pct))
+      next_valid = 1'b1;
+    else next_valid = 1'b0;
+
+    // L1 ready for the next cycle
+    case (l1_mode)
+      0: next_ready = 1'b1;
+      1: next_ready = ($urandom_range(99) < l1_ready_pct);
+      2: next_ready = 1'b0;
+      default: begin
+        if (stall_burst > 0) begin
+          stall_burst--;
+          next_ready = 1'b0;
+        end else if ($urandom_range(99) < 3) begin
+          stall_burst = $urandom_range(40, 1);
+          next_ready = 1'b0;
+        end else next_ready = 1'b1;
+      end
+    endcase
+  end
+
+  // Inputs change at the falling edge
+  always @(negedge core_clk) begin
+    l1_ready = next_ready;
+    in_valid = next_valid;
+    if (next_valid && intake_q.size() > 0) begin
+      in_lane_valid = intake_q[0].lane_valid;
+      in_addr = intake_q[0].addr_bus();
+      in_warp = intake_q[0].warp;
+      in_beat = intake_q[0].beat;
+      in_tag = intake_q[0].tag;
+    end
+  end
+
+  // Outputs change only on clock edges
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+  always @(posedge reg_clk) reg_edge_time = $realtime;
+
+  always @(in_ready or l1_valid or l1_line or l1_sector or l1_lanes or l1_warp or l1_tag) begin
+    if (core_checks && $realtime != core_edge_time && $realtime != core_fall_time)
+      fail("in_ready or an L1 output changed between core_clk edges");
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (reg_checks && $realtime != reg_edge_time && $realtime != reg_fall_time)
+      fail("reg_ack or reg_rdata changed between reg_clk edges");
+  end
+
+  // Register port monitor
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_checks && reg_low_prev && reg_ack) fail("reg_ack is high during register reset");
+      reg_checks = 1'b1;
+      reg_low_prev = 1'b1;
+    end else begin
+      reg_low_prev = 1'b0;
+      if (reg_checks) begin
+        if (reg_ack && !ack_prev) begin
+          if (!reg_req) fail("reg_ack rose with no request");
+          if (!core_rst_n && req_rise_time > core_fall_time + 10.0)
+            fail("reg_ack rose during core reset for a request made after the reset began");
+          ack_data = reg_rdata;
+          ack_rise_time = $realtime;
+          if (enable_clear_pending && reg_write && reg_addr == CONTROL) enable_off = 1'b1;
+        end
+        if (!reg_ack && ack_prev && reg_req) fail("reg_ack fell while reg_req was high");
+        if (reg_ack && ack_prev && reg_rdata != ack_data) fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    ack_prev = reg_ack;
+  end
+
+  // Four-phase register access, abandoned by a register reset
+  task automatic reg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int waited;
+    done = 1'b0;
+    rdata = '0;
+    waited = 0;
+    @(negedge reg_clk);
+    while (!reg_rst_n || reg_ack) begin
+      @(negedge reg_clk);
+      if (++waited > 5000) begin
+        fail("register port never became idle");
+        return;
+      end
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    req_rise_time = $realtime;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) return;
+      if (reg_ack) break;
+      if (++waited > 3000) begin
+        fail($sformatf("no reg_ack for %s of address %h", write ? "write" : "read", addr));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n || !reg_ack) break;
+      if (++waited > 200) begin
+        fail("reg_ack did not fall after reg_req fell");
+        break;
+      end
+    end
+    done = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] addr, output logic [31:0] value);
+    bit done;
+    reg_access(1'b0, addr, '0, value, done);
+    if (!done) fail($sformatf("read of address %h did not complete", addr));
+  endtask
+
+  task automatic reg_write_plain(input logic [7:0] addr, input logic [31:0] value);
+    bit done;
+    logic [31:0] unused;
+    reg_access(1'b1, addr, value, unused, done);
+    if (!done) fail($sformatf("write of address %h did not complete", addr));
+  endtask
+
+  task automatic expect_reg(input logic [7:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, value, expected));
+  endtask
+
+  task automatic set_control(input bit enable, input bit flush);
+    bit done;
+    logic [31:0] unused;
+    model.cfg_epoch++;
+    if (flush) model.cfg_flush_maybe = 1'b1;
+    if (enable) enable_off = 1'b0;
+    enable_clear_pending = !enable;
+    reg_access(1'b1, CONTROL, {30'b0, flush, enable}, unused, done);
+    enable_clear_pending = 1'b0;
+    if (!done) fail("write of CONTROL did not complete");
+    model.cfg_epoch++;
+    if (done && !flush) model.cfg_flush_maybe = 1'b0;
+  endtask
+
+  task automatic set_hold(input int hold);
+    bit done;
+    logic [31:0] unused;
+    model.cfg_epoch++;
+    if (hold < model.cfg_hold) model.cfg_hold = hold;
+    if (hold > model.cfg_hold_max) model.cfg_hold_max = hold;
+    reg_access(1'b1, HOLD, 32'(hold), unused, done);
+    if (!done) fail("write of HOLD did not complete");
+    model.cfg_epoch++;
+    model.cfg_hold = hold;
+  endtask
+
+  // Resets
+
+  task automatic core_reset_pulse(input real length_ns);
+    core_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  // The bench's register master is reset too, so reg_req drops at the start or the end of the reset
+  task automatic reg_reset_pulse(input real length_ns, input bit drop_late);
+    reg_rst_n = 1'b0;
+    reg_fall_time = $realtime;
+    if (!drop_late) reg_req = 1'b0;
+    #(length_ns);
+    reg_req = 1'b0;
+    #0.5;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Stimulus
+
+  function automatic logic [32:0] random_line();
+    return {$urandom, $urandom} & 64'h1_FFFF_FFFF;
+  endfunction
+
+  function automatic logic [32:0] line_in_bank(input int bank);
+    logic [32:0] line;
+    line = random_line();
+    line[1:0] = line[1:0] ^ bank_fold(line) ^ 2'(bank);
+    return line;
+  endfunction
+
+  function automatic logic [32:0] line_in_bucket(input int bank, input int bucket, input logic [5:0] warp,
+                                                 input logic [7:0] tag);
+    logic [32:0] line;
+    for (int tries = 0; tries < 100000; tries++) begin
+      line = line_in_bank(bank);
+      if (int'(bucket_fold(line, warp, tag)) == bucket) return line;
+    end
+    $fatal(1, "no line found for bank %0d bucket %0d", bank, bucket);
+    return line;
+  endfunction
+
+  // For one warp and tag, the bank fixes the XOR of the bucket's three bit pairs, so a bank reaches 16 buckets
+  function automatic bit bucket_reachable(input int bank, input int bucket, input logic [5:0] warp,
+                                          input logic [7:0] tag);
+    logic [5:0] probe;
+    logic [5:0] wanted;
+    probe = bucket_fold(line_in_bank(bank), warp, tag);
+    wanted = 6'(bucket);
+    return (probe[1:0] ^ probe[3:2] ^ probe[5:4]) == (wanted[1:0] ^ wanted[3:2] ^ wanted[5:4]);
+  endfunction
+
+  function automatic logic [39:0] word_address(input logic [32:0] line, input int word);
+    return {line, 5'(word), 2'b00};
+  endfunction
+
+  function automatic beat_item new_beat(input int unsigned instr, input logic [5:0] warp, input logic [7:0] tag,
+                                        input int beat_index);
+    beat_item b;
+    b = new();
+    b.instr = instr;
+    b.warp = warp;
+    b.tag = tag;
+    b.beat = 2'(beat_index);
+    return b;
+  endfunction
+
+  function automatic bit pair_free(input int pair);
+    return !pair_reserved.exists(pair) && !model.pair_live(pair);
+  endfunction
+
+  int pool_warps = 64;
+  int pool_tags = 256;
+
+  // A fresh instruction number and a free warp and tag pair for it
+  task automatic new_instruction(input int beats, output int unsigned instr, output logic [5:0] warp,
+                                 output logic [7:0] tag, input int bank = -1, input int bucket = -1);
+    int pair;
+    int tries;
+    tries = 0;
+    forever begin
+      warp = 6'($urandom_range(pool_warps - 1));
+      tag = 8'($urandom_range(pool_tags - 1));
+      pair = pair_of(warp, tag);
+      if (pair_free(pair) && (bank < 0 || bucket_reachable(bank, bucket, warp, tag))) break;
+      if (++tries % 64 == 0) @(posedge core_clk);
+      if (tries > 200000) begin
+        fail("no free warp and tag pair");
+        finish_test();
+      end
+    end
+    instr = instr_next++;
+    pair_reserved[pair] = instr;
+    instr_left[instr] = beats;
+  endtask
+
+  function automatic void push_beat(input beat_item b);
+    intake_q.push_back(b);
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_accepted(input beat_item b);
+    int waited;
+    waited = 0;
+    while (!accept_cycle_of.exists(b.instr * 4 + b.beat)) begin
+      @(posedge core_clk);
+      if (++waited > 20000) begin
+        fail("a beat was never accepted");
+        finish_test();
+      end
+    end
+  endtask
+
+  task automatic wait_intake_empty(input int limit);
+    int waited;
+    waited = 0;
+    while (intake_q.size() > 0 || in_valid) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("intake still holds %0d beats after %0d cycles", intake_q.size(), limit));
+        finish_test();
+      end
+    end
+  endtask
+
+  // Unit stride, the four beats cover one line
+  task automatic unit_stride(input logic [32:0] line);
+    int unsigned instr;
+    logic [5:0] warp;
+    logic [7:0] tag;
+    new_instruction(4, instr, warp, tag);
+    for (int beat = 0; beat < 4; beat++) begin
+      beat_item b;
+      b = new_beat(instr, warp, tag, beat);
+      b.lane_valid = 8'hFF;
+      for (int i = 0; i < 8; i++) b.addr[i] = word_address(line, 8 * beat + i);
+      push_beat(b);
+    end
+  endtask
+
+  // Four consecutive lines aligned to four, two lanes each in every beat
+  task automatic four_lines(input logic [32:0] base);
+    int unsigned instr;
+    logic [5:0] warp;
+    logic [7:0] tag;
+    base[1:0] = 2'b00;
+    new_instruction(4, instr, warp, tag);
+    for (int beat = 0; beat < 4; beat++) begin
+      beat_item b;
+      b = new_beat(instr, warp, tag, beat);
+      b.lane_valid = 8'hFF;
+      for (int i = 0; i < 8; i++) b.addr[i] = word_address(base + 33'(i / 2), $urandom_range(31));
+      push_beat(b);
+    end
+  endtask
+
+  // One beat over a set of lines, with a line index or -1 for each lane
+  task automatic beat_of_lines(input logic [32:0] lines[$], input int lane_line[8], input int beat_index,
+                               input int unsigned instr, input logic [5:0] warp, input logic [7:0] tag,
+                               output beat_item b);
+    b = new_beat(instr, warp, tag, beat_index);
+    for (int i = 0; i < 8; i++) begin
+      if (lane_line[i] < 0) continue;
+      b.lane_valid[i] = 1'b1;
+      b.addr[i] = word_address(lines[lane_line[i]], $urandom_range(31));
+    end
+  endtask
+
+  // An instruction of up to four beats over a set of lines, each lane on a random line or idle
+  task automatic random_instruction(input logic [32:0] lines[$], input int beats, input int idle_pct);
+    int unsigned instr;
+    logic [5:0] warp;
+    logic [7:0] tag;
+    int order[4];
+    foreach (order[k]) order[k] = k;
+    order.shuffle();
+    new_instruction(beats, instr, warp, tag);
+    for (int n = 0; n < beats; n++) begin
+      int lane_line[8];
+      beat_item b;
+      for (int i = 0; i < 8; i++)
+        lane_line[i] = ($urandom_range(99) < idle_pct) ? -1 : int'($urandom_range(lines.size() - 1));
+      beat_of_lines(lines, lane_line, order[n], instr, warp, tag, b);
+      push_beat(b);
+    end
+  endtask
+
+  // Distinct lines, in one bank or anywhere
+  function automatic void pick_lines(input int count, input int bank, ref logic [32:0] lines[$]);
+    lines.delete();
+    while (lines.size() < count) begin
+      logic [32:0] line;
+      bit seen;
+      line = (bank < 0) ? random_line() : line_in_bank(bank);
+      seen = 0;
+      foreach (lines[k]) if (lines[k] == line) seen = 1;
+      if (!seen) lines.push_back(line);
+    end
+  endfunction
+
+  // Eight lines of one bank in one beat, four passes
+  task automatic four_pass_beat(input int bank, output beat_item b);
+    logic [32:0] lines[$];
+    int lane_line[8];
+    int unsigned instr;
+    logic [5:0] warp;
+    logic [7:0] tag;
+    pick_lines(8, bank, lines);
+    foreach (lane_line[i]) lane_line[i] = i;
+    new_instruction(1, instr, warp, tag);
+    beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+    push_beat(b);
+  endtask
+
+  // Traffic in the background until stopped
+
+  bit traffic_on = 1'b0;
+  int traffic_kind = 0;
+
+  task automatic traffic();
+    while (traffic_on) begin
+      if (intake_q.size() >= 8) begin
+        @(posedge core_clk);
+        continue;
+      end
+      case (traffic_kind)
+        0: begin
+          if ($urandom_range(1) == 1) unit_stride(random_line());
+          else four_lines(random_line());
+        end
+        1: begin
+          logic [32:0] lines[$];
+          int choice;
+          choice = $urandom_range(9);
+          if (choice < 3) begin
+            beat_item b;
+            four_pass_beat($urandom_range(3), b);
+          end else begin
+            pick_lines($urandom_range(8, 1), (choice < 6) ? int'($urandom_range(3)) : -1, lines);
+            random_instruction(lines, $urandom_range(4, 1), 10);
+          end
+        end
+        default: begin
+          logic [32:0] lines[$];
+          pick_lines($urandom_range(4, 1), -1, lines);
+          random_instruction(lines, $urandom_range(4, 1), 30);
+        end
+      endcase
+    end
+  endtask
+
+  task automatic start_traffic(input int kind);
+    traffic_kind = kind;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    wait_intake_empty(20000);
+  endtask
+
+  // End of a run
+
+  task automatic wait_drained(input int limit);
+    int waited;
+    waited = 0;
+    while (model.live_lanes() > 0) begin
+      @(posedge core_clk);
+      if (++waited > limit) begin
+        fail($sformatf("%0d lanes never left the table", model.live_lanes()));
+        finish_test();
+      end
+    end
+    wait_cycles(60);
+  endtask
+
+  // Flush out every line, then compare the counters with the model
+  task automatic complete(input bit check_singles);
+    logic [31:0] beats, requests, allocations, merges, victims, overflows, live;
+    l1_mode = 0;
+    stop_traffic();
+    set_control(1'b1, 1'b1);
+    wait_drained(20000);
+    reg_read(LIVE, live);
+    if (live != 0) fail($sformatf("LIVE is %0d after every lane left", live));
+    reg_read(BEATS, beats);
+    reg_read(REQUESTS, requests);
+    reg_read(ALLOCATIONS, allocations);
+    reg_read(MERGES, merges);
+    reg_read(VICTIMS, victims);
+    reg_read(OVERFLOWS, overflows);
+    if (longint'(beats) != model.beats) fail($sformatf("BEATS is %0d, the model counts %0d", beats, model.beats));
+    if (longint'(requests) != model.requests)
+      fail($sformatf("REQUESTS is %0d, the model counts %0d", requests, model.requests));
+    if (longint'(allocations) + longint'(merges) != model.inserts_total)
+      fail($sformatf("ALLOCATIONS %0d plus MERGES %0d is not the model's %0d inserts", allocations, merges,
+                     model.inserts_total));
+    if (allocations != requests)
+      fail($sformatf("ALLOCATIONS %0d differs from REQUESTS %0d with the table empty", allocations, requests));
+    if (victims > allocations) fail($sformatf("VICTIMS %0d exceeds ALLOCATIONS %0d", victims, allocations));
+    $display("FIGURE requests %0d", requests);
+    $display("FIGURE merges %0d", merges);
+    $display("FIGURE victims %0d", victims);
+    $display("FIGURE overflows %0d", overflows);
+    $display("FIGURE insert_latency_bound %0d", model.max_latency);
+    if (check_singles && overflows == 0 && model.single_misses != 0)
+      fail($sformatf("%0d keys left in more than one request although all their beats came within the hold window",
+                     model.single_misses));
+    set_control(1'b1, 1'b0);
+  endtask
+
+  // Both resets at start-up
+  task automatic power_up();
+    #0.2;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_fall_time = $realtime;
+    reg_fall_time = $realtime;
+    #23.3;
+    reg_rst_n = 1'b1;
+    #7.1;
+    core_rst_n = 1'b1;
+  endtask
+
+  // Runs
+
+  // Sustained workload of unit-stride and four-line instructions, L1 always ready
+  task automatic run_workload();
+    real rate;
+    l1_mode = 0;
+    start_traffic(0);
+    wait_cycles(500);
+    stat_on = 1'b1;
+    if (bad_reuse) begin
+      fork
+        begin
+          wait_cycles(2000);
+          reuse_pair();
+        end
+      join_none
+    end
+    wait_cycles(7000);
+    stat_on = 1'b0;
+    rate = real'(stat_accepted) / real'(stat_valid);
+    $display("FIGURE beats_per_cycle %0.4f", rate);
+    if (rate < 0.99) fail($sformatf("%0d beats in %0d valid cycles, below one beat per cycle", stat_accepted, stat_valid));
+    complete(1'b1);
+  endtask
+
+  // A beat on a pair whose lanes are still in the table, only to show the reuse assertion
+  task automatic reuse_pair();
+    beat_item b;
+    logic [32:0] line;
+    int pair;
+    pair = -1;
+    foreach (model.pair_count[p]) begin
+      if (model.pair_count[p] > 0 && pair < 0) pair = p;
+    end
+    if (pair < 0) return;
+    b = new_beat(instr_next++, pair[13:8], pair[7:0], 0);
+    line = random_line();
+    b.lane_valid = 8'h01;
+    b.addr[0] = word_address(line, 0);
+    $display("bad_reuse: offering warp %0d tag %0d again", b.warp, b.tag);
+    push_beat(b);
+  endtask
+
+  // Back-to-back beats of four passes, then a stream of mixed passes
+  task automatic run_multipass();
+    int back_to_back;
+    back_to_back = 0;
+    l1_mode = 0;
+    for (int n = 0; n < 24; n++) begin
+      beat_item first, second, third;
+      four_pass_beat(n % 4, first);
+      four_pass_beat((n % 3 == 0) ? (n + 1) % 4 : n % 4, second);
+      if (n % 2 == 1) four_pass_beat(n % 4, third);
+      wait_accepted(second);
+      if (accept_cycle_of[second.instr * 4] == accept_cycle_of[first.instr * 4] + 1) back_to_back++;
+      wait_intake_empty(200);
+      wait_cycles($urandom_range(12));
+    end
+    $display("FIGURE back_to_back_four_pass %0d", back_to_back);
+    if (back_to_back == 0) fail("no two four-pass beats were accepted in consecutive cycles");
+
+    // one instruction, four beats back to back on the same eight lines of one bank
+    for (int n = 0; n < 12; n++) begin
+      logic [32:0] lines[$];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      pick_lines(8, n % 4, lines);
+      new_instruction(4, instr, warp, tag);
+      for (int beat = 0; beat < 4; beat++) begin
+        int lane_line[8];
+        beat_item b;
+        foreach (lane_line[i]) lane_line[i] = (i + beat) % 8;
+        beat_of_lines(lines, lane_line, beat, instr, warp, tag, b);
+        push_beat(b);
+      end
+      wait_intake_empty(200);
+    end
+
+    l1_mode = 1;
+    l1_ready_pct = 70;
+    start_traffic(1);
+    wait_cycles(3000);
+    complete(1'b1);
+  endtask
+
+  // Core reset alone, in multi-pass beats and across register accesses
+  task automatic run_core_reset();
+    int before_reset;
+    int after_reset;
+    l1_mode = 1;
+    l1_ready_pct = 80;
+    start_traffic(1);
+    wait_cycles(300);
+    before_reset = 0;
+    after_reset = 0;
+    for (int trial = 0; trial < 29; trial++) begin
+      logic [31:0] value;
+      logic [31:0] got;
+      bit done;
+      realtime reset_time;
+      value = 32'h80 + 32'(trial);
+
+      if (trial < 6) begin
+        // two cycles into a beat of several passes
+        longint seen;
+        seen = multipass_accept_cycle;
+        while (multipass_accept_cycle == seen) @(posedge core_clk);
+        wait_cycles(1 + trial % 3);
+        #(period_ns * 0.37);
+        core_reset_pulse(4.3 + 5.1 * real'(trial));
+        reg_read(CONTROL, got);
+        if (got != 32'h1) fail($sformatf("CONTROL reads %h after core reset", got));
+      end else if (trial < 22) begin
+        // read of HOLD with the core reset arriving at a sweep of offsets
+        set_hold(int'(value));
+        fork
+          reg_access(1'b0, HOLD, '0, got, done);
+          begin
+            wait (reg_req === 1'b1);
+            #(0.7 + 2.6 * real'(trial - 6));
+            reset_time = $realtime;
+            core_reset_pulse(9.7 + 3.3 * real'(trial % 5));
+          end
+        join
+        if (!done) fail("a read open across a core reset was not completed");
+        if (ack_rise_time > req_rise_time && ack_rise_time < reset_time) begin
+          if (got != value) fail($sformatf("read acknowledged before the core reset returned %h, expected %h", got, value));
+        end else if (got == value) begin
+          before_reset++;
+        end else if (got == 32'h40) begin
+          after_reset++;
+        end else begin
+          fail($sformatf("read across a core reset returned %h, expected %h or the reset value 40", got, value));
+        end
+        expect_reg(HOLD, 32'h40, "HOLD after core reset");
+      end else if (trial < 26) begin
+        // write of HOLD open across the reset
+        fork
+          reg_access(1'b1, HOLD, value, got, done);
+          begin
+            wait (reg_req === 1'b1);
+            #(2.3 + 5.3 * real'(trial - 22));
+            reset_time = $realtime;
+            core_reset_pulse(13.1);
+          end
+        join
+        if (!done) fail("a write open across a core reset was not completed");
+        reg_read(HOLD, got);
+        if (ack_rise_time > req_rise_time && ack_rise_time < reset_time) begin
+          if (got != 32'h40) fail($sformatf("HOLD reads %h, a write done before the core reset must be overwritten", got));
+        end else if (got != value && got != 32'h40) begin
+          fail($sformatf("HOLD reads %h after a write across a core reset, expected %h or 40", got, value));
+        end
+        set_hold(64);
+      end else begin
+        // a reset with the port idle, then an access in the first register cycle after it
+        #(period_ns * 0.61);
+        fork
+          core_reset_pulse(17.9 + real'(trial));
+          begin
+            wait (core_rst_n === 1'b0);
+            set_hold(int'(value));
+          end
+        join
+        expect_reg(HOLD, value, "write made during core reset and served after it");
+        expect_reg(CONTROL, 32'h1, "CONTROL after core reset");
+        set_hold(64);
+      end
+
+      wait_cycles($urandom_range(40, 10));
+    end
+    $display("FIGURE reads_served_before_core_reset %0d", before_reset);
+    $display("FIGURE reads_served_after_core_reset %0d", after_reset);
+    if (before_reset == 0) fail("no read was served by the core side just before a core reset");
+    if (after_reset == 0) fail("no read was served after a core reset");
+    $display("FIGURE beats_offered_at_reset_release %0d", offered_at_release_count);
+    if (offered_at_release_count == 0) fail("no beat was waiting at intake when a core reset ended");
+    complete(1'b1);
+  endtask
+
+  // Register reset alone in mid-handshake, with the core busy
+  task automatic run_reg_reset();
+    l1_mode = 1;
+    l1_ready_pct = 85;
+    start_traffic(2);
+    wait_cycles(200);
+    for (int trial = 0; trial < 18; trial++) begin
+      logic [31:0] value;
+      logic [31:0] written;
+      logic [31:0] got;
+      bit done;
+      int kind;
+      value = 32'h50 + 32'(trial);
+      written = 32'hA0 + 32'(trial);
+      kind = trial % 3;
+      set_hold(int'(value));
+      if (kind < 2) begin
+        if (int'(written) > model.cfg_hold_max) model.cfg_hold_max = int'(written);
+        model.cfg_epoch++;
+        fork
+          reg_access(kind == 1, HOLD, written, got, done);
+          begin
+            wait (reg_req === 1'b1);
+            #(0.3 + 2.3 * real'(trial / 3) + 0.9 * real'(kind));
+            reg_reset_pulse(7.3 + 6.7 * real'(trial % 4), trial % 2 == 1);
+          end
+        join
+      end else begin
+        #(1.9 * real'(trial));
+        reg_reset_pulse(11.3, 1'b0);
+      end
+
+      // an access in the first register cycle after the reset
+      reg_read(HOLD, got);
+      if (kind == 1) begin
+        if (got != value && got != written)
+          fail($sformatf("HOLD reads %h after an abandoned write, expected %h or %h", got, value, written));
+      end else if (got != value) begin
+        fail($sformatf("HOLD reads %h after a register reset, expected %h", got, value));
+      end
+      model.cfg_epoch++;
+      model.cfg_hold = int'(got);
+      expect_reg(CONTROL, 32'h1, "CONTROL after register reset");
+      wait_cycles($urandom_range(80, 10));
+    end
+    set_hold(64);
+    complete(1'b1);
+  endtask
+
+  // The L1 stalls for 5000 cycles in mid-traffic with HOLD at 200
+  task automatic run_l1_stall();
+    logic [31:0] live;
+    set_hold(200);
+    l1_mode = 0;
+    start_traffic(2);
+    wait_cycles(600);
+    l1_mode = 2;
+    wait_cycles(2500);
+    reg_read(LIVE, live);
+    $display("FIGURE live_lines_in_stall %0d", live);
+    wait_cycles(2500);
+    l1_mode = 0;
+    wait_cycles(1000);
+    l1_mode = 3;
+    wait_cycles(500);
+    complete(1'b1);
+  endtask
+
+  // Back-to-back overflows into one full bucket with the victim buffer full
+  task automatic run_overflow();
+    logic [31:0] live, victims_before, victims, overflows;
+    int bank, bucket, victim_entries, other_inserts;
+    beat_item held;
+    beat_item beats[$];
+    bank = $urandom_range(3);
+    bucket = $urandom_range(63);
+    l1_mode = 2;
+
+    // a line of another bank waits at the L1 and stops the stamp counter
+    set_hold(0);
+    begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      pick_lines(1, bank ^ 1, lines);
+      foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
+      new_instruction(1, instr, warp, tag);
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, held);
+      push_beat(held);
+    end
+    while (!l1_valid) @(posedge core_clk);
+    set_hold(200);
+    reg_read(VICTIMS, victims_before);
+
+    // six beats of eight keys in one bucket, between beats of other banks
+    for (int n = 0; n < 6; n++) begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      beat_item b;
+      new_instruction(1, instr, warp, tag, bank, bucket);
+      lines.delete();
+      while (lines.size() < 8) begin
+        logic [32:0] line;
+        bit seen;
+        line = line_in_bucket(bank, bucket, warp, tag);
+        seen = 0;
+        foreach (lines[k]) if (lines[k] == line) seen = 1;
+        if (!seen) lines.push_back(line);
+      end
+      foreach (lane_line[i]) lane_line[i] = i;
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      push_beat(b);
+      beats.push_back(b);
+      if (n < 3) begin
+        pick_lines(2, (bank + 1 + n) % 4, lines);
+        foreach (lane_line[i]) lane_line[i] = (i < 2) ? i : -1;
+        new_instruction(1, instr, warp, tag);
+        beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+        push_beat(b);
+      end
+    end
+    wait_cycles(150);
+
+    // every way and victim entry of the bucket is taken and the head waits
+    reg_read(LIVE, live);
+    reg_read(VICTIMS, victims);
+    reg_read(OVERFLOWS, overflows);
+    other_inserts = int'(model.inserts_total) - count_bucket_inserts(beats) - 1;
+    victim_entries = int'(live) - 2 - other_inserts;
+    $display("FIGURE victim_entries %0d", victim_entries);
+    if (victim_entries < 8 || victim_entries > 24)
+      fail($sformatf("LIVE %0d with %0d other lines gives %0d victim entries, outside 8 to 24", live, other_inserts,
+                     victim_entries));
+    if (int'(victims - victims_before) != victim_entries)
+      fail($sformatf("VICTIMS rose by %0d while %0d victim entries filled", victims - victims_before, victim_entries));
+    if (overflows == 0) fail("OVERFLOWS is 0 while inserts wait on a full bucket and victim buffer");
+
+    // with a slow L1 each take lets one drain free one location, so the waiting inserts overflow one by one
+    set_hold(8);
+    l1_mode = 1;
+    l1_ready_pct = 12;
+    wait_intake_empty(8000);
+    wait_drained(8000);
+    l1_mode = 0;
+    reg_read(OVERFLOWS, overflows);
+    $display("FIGURE overflow_count %0d", overflows);
+    if (overflows < 2 || int'(overflows) > 48 - 2 - victim_entries)
+      fail($sformatf("OVERFLOWS is %0d, expected 2 to %0d", overflows, 48 - 2 - victim_entries));
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // Accepted inserts of the given beats
+  function automatic int count_bucket_inserts(ref beat_item beats[$]);
+    int count;
+    count = 0;
+    foreach (beats[n]) begin
+      if (accept_cycle_of.exists(beats[n].instr * 4 + beats[n].beat)) count += $countones(beats[n].lane_valid);
+    end
+    return count;
+  endfunction
+
+  // Keys for the victim and same-way cases, all in one bank and bucket
+  task automatic bucket_line(input int bank, input int bucket, input logic [5:0] warp, input logic [7:0] tag,
+                             output logic [32:0] line);
+    line = line_in_bucket(bank, bucket, warp, tag);
+  endtask
+
+  // A line of the bank and bucket whose signature equals the given one, if the search finds it
+  function automatic logic [32:0] signature_alias(input int bank, input int bucket, input logic [7:0] signature,
+                                                  input logic [5:0] warp, input logic [7:0] tag);
+    logic [32:0] line;
+    for (int tries = 0; tries < 400000; tries++) begin
+      line = line_in_bank(bank);
+      if (int'(bucket_fold(line, warp, tag)) == bucket && signature_fold(line, warp, tag) == signature) return line;
+    end
+    return line_in_bucket(bank, bucket, warp, tag);
+  endfunction
+
+  task automatic single_lane_beat(input int unsigned instr, input logic [5:0] warp, input logic [7:0] tag,
+                                  input int beat_index, input logic [32:0] lines[$], output beat_item b);
+    int lane_line[8];
+    foreach (lane_line[i]) lane_line[i] = (i < 2 * lines.size()) ? i / 2 : -1;
+    beat_of_lines(lines, lane_line, beat_index, instr, warp, tag, b);
+  endtask
+
+  // Victim line found again after a way freed, merges against its drain, drains beside merges
+  task automatic run_victim();
+    int single_checked, joined, split, aliases;
+    l1_mode = 0;
+    single_checked = 0;
+    joined = 0;
+    split = 0;
+    aliases = 0;
+
+    // a line in a victim entry is found again once a way of its bucket has freed
+    set_hold(60);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank, bucket;
+      int unsigned a, y, c;
+      logic [5:0] wa, wy, wc;
+      logic [7:0] ta, ty, tc;
+      logic [32:0] x_line, y_line, k_line;
+      logic [32:0] lines[$];
+      beat_item b;
+      bank = trial % 4;
+      bucket = $urandom_range(63);
+      new_instruction(1, a, wa, ta, bank, bucket);
+      new_instruction(1, y, wy, ty, bank, bucket);
+      new_instruction(2, c, wc, tc, bank, bucket);
+      bucket_line(bank, bucket, wa, ta, x_line);
+      bucket_line(bank, bucket, wy, ty, y_line);
+      // half the trials give K the signature of X, so its search reads the bucket and misses
+      if (trial % 2 == 0) begin
+        k_line = signature_alias(bank, bucket, signature_fold(x_line, wa, ta), wc, tc);
+        if (signature_fold(k_line, wc, tc) == signature_fold(x_line, wa, ta)) aliases++;
+      end else begin
+        bucket_line(bank, bucket, wc, tc, k_line);
+      end
+      lines = '{x_line};
+      single_lane_beat(a, wa, ta, 0, lines, b);
+      push_beat(b);
+      wait_cycles((trial % 2 == 0) ? 1 : 12);
+      lines = '{y_line};
+      single_lane_beat(y, wy, ty, 0, lines, b);
+      push_beat(b);
+      wait_cycles(30);
+      lines = '{k_line};
+      single_lane_beat(c, wc, tc, 0, lines, b);
+      push_beat(b);
+
+      // the first way frees, K is still held in its victim entry
+      while (model.requests_of(a, x_line) < 1) @(posedge core_clk);
+      b = new_beat(c, wc, tc, 1);
+      b.lane_valid = 8'h0C;
+      b.addr[2] = word_address(k_line, 17);
+      b.addr[3] = word_address(k_line, 30);
+      push_beat(b);
+      wait_drained(1000);
+      if (model.requests_of(c, k_line) != 1)
+        fail($sformatf("line %h in a victim entry left in %0d requests after a way of its bucket freed", k_line,
+                       model.requests_of(c, k_line)));
+      single_checked++;
+    end
+
+    // merges into a victim entry and into a way while the bucket drains, at a sweep of offsets
+    set_hold(40);
+    for (int trial = 0; trial < 20; trial++) begin
+      int bank, bucket;
+      int unsigned a, c;
+      logic [5:0] wa, wc;
+      logic [7:0] ta, tc;
+      logic [32:0] x_line, y_line, z_line, k_line;
+      logic [32:0] lines[$];
+      int lane_line[8];
+      beat_item b;
+      longint start;
+      bank = trial % 4;
+      bucket = $urandom_range(63);
+      new_instruction(2, a, wa, ta, bank, bucket);
+      new_instruction(2, c, wc, tc, bank, bucket);
+      bucket_line(bank, bucket, wa, ta, x_line);
+      do bucket_line(bank, bucket, wa, ta, y_line); while (y_line == x_line);
+      do z_line = line_in_bank(bank); while (int'(bucket_fold(z_line, wa, ta)) == bucket);
+      bucket_line(bank, bucket, wc, tc, k_line);
+      lines = '{x_line, y_line, z_line};
+      lane_line = '{0, 0, 1, 1, 2, -1, -1, -1};
+      beat_of_lines(lines, lane_line, 0, a, wa, ta, b);
+      push_beat(b);
+      lines = '{k_line};
+      lane_line = '{0, 0, -1, -1, -1, -1, -1, -1};
+      beat_of_lines(lines, lane_line, 0, c, wc, tc, b);
+      push_beat(b);
+      wait_accepted(b);
+      start = accept_cycle_of[c * 4];
+      while (cycle < start + 40 - 12 + trial) @(posedge core_clk);
+      lines = '{x_line, z_line};
+      lane_line = '{-1, 1, -1, -1, -1, -1, 0, -1};
+      beat_of_lines(lines, lane_line, 1, a, wa, ta, b);
+      push_beat(b);
+      lines = '{k_line};
+      lane_line = '{-1, -1, 0, 0, -1, -1, -1, 0};
+      beat_of_lines(lines, lane_line, 1, c, wc, tc, b);
+      push_beat(b);
+      wait_drained(1000);
+      if (model.requests_of(c, k_line) == 1) joined++;
+      else split++;
+    end
+    // the victim line's own insert alone against its drain
+    for (int trial = 0; trial < 36; trial++) begin
+      int bank, bucket;
+      int unsigned a, c;
+      logic [5:0] wa, wc;
+      logic [7:0] ta, tc;
+      logic [32:0] x_line, y_line, k_line;
+      logic [32:0] lines[$];
+      int lane_line[8];
+      beat_item b;
+      longint start;
+      bank = (trial + 1) % 4;
+      bucket = $urandom_range(63);
+      new_instruction(1, a, wa, ta, bank, bucket);
+      new_instruction(2, c, wc, tc, bank, bucket);
+      bucket_line(bank, bucket, wa, ta, x_line);
+      do bucket_line(bank, bucket, wa, ta, y_line); while (y_line == x_line);
+      bucket_line(bank, bucket, wc, tc, k_line);
+      lines = '{x_line, y_line};
+      lane_line = '{0, 1, -1, -1, -1, -1, -1, -1};
+      beat_of_lines(lines, lane_line, 0, a, wa, ta, b);
+      push_beat(b);
+      wait_cycles(trial % 3);
+      lines = '{k_line};
+      lane_line = '{0, -1, -1, -1, -1, -1, -1, -1};
+      beat_of_lines(lines, lane_line, 0, c, wc, tc, b);
+      push_beat(b);
+      wait_accepted(b);
+      start = accept_cycle_of[c * 4];
+      while (cycle < start + 40 - 10 + trial / 2) @(posedge core_clk);
+      lane_line = '{-1, 0, 0, -1, -1, 0, -1, -1};
+      beat_of_lines(lines, lane_line, 1, c, wc, tc, b);
+      push_beat(b);
+      wait_drained(1000);
+      if (model.requests_of(c, k_line) == 1) joined++;
+      else split++;
+    end
+
+    $display("FIGURE victim_found_again_trials %0d", single_checked);
+    $display("FIGURE signature_alias_trials %0d", aliases);
+    $display("FIGURE victim_merge_before_drain %0d", joined);
+    $display("FIGURE victim_drain_before_merge %0d", split);
+    if (aliases == 0) fail("no key with the signature of another key in its bucket was found");
+    if (joined == 0 || split == 0) fail("the sweep did not reach both orders of victim merge and victim drain");
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // Insert and drain of one way in both orders, and a way reused by a new key at once
+  task automatic run_same_way();
+    int joined, split;
+    joined = 0;
+    split = 0;
+    set_hold(30);
+    l1_mode = 0;
+    for (int trial = 0; trial < 36; trial++) begin
+      int bank, bucket;
+      int unsigned a, c;
+      logic [5:0] wa, wc;
+      logic [7:0] ta, tc;
+      logic [32:0] x_line, y_line, w_line;
+      logic [32:0] lines[$];
+      int lane_line[8];
+      beat_item b;
+      longint start;
+      int offset;
+      bank = trial % 4;
+      bucket = $urandom_range(63);
+      offset = 30 - 10 + trial / 2;
+      new_instruction(2, a, wa, ta, bank, bucket);
+      bucket_line(bank, bucket, wa, ta, x_line);
+      do bucket_line(bank, bucket, wa, ta, y_line); while (y_line == x_line);
+      lines = '{x_line, y_line};
+      lane_line = '{0, 1, 0, 1, -1, -1, -1, -1};
+      beat_of_lines(lines, lane_line, 0, a, wa, ta, b);
+      push_beat(b);
+      wait_accepted(b);
+      start = accept_cycle_of[a * 4];
+      while (cycle < start + offset) @(posedge core_clk);
+      if (trial % 2 == 0) begin
+        // the same key again, merged before the drain or a new line after it
+        lane_line = '{-1, -1, -1, -1, 0, 0, 1, -1};
+        beat_of_lines(lines, lane_line, 1, a, wa, ta, b);
+        push_beat(b);
+      end else begin
+        // a new key of the same bucket takes the way that the drain frees
+        lane_line = '{-1, -1, -1, -1, -1, -1, -1, -1};
+        beat_of_lines(lines, lane_line, 1, a, wa, ta, b);
+        push_beat(b);
+        new_instruction(1, c, wc, tc, bank, bucket);
+        bucket_line(bank, bucket, wc, tc, w_line);
+        lines = '{w_line};
+        lane_line = '{-1, -1, -1, 0, -1, 0, -1, -1};
+        beat_of_lines(lines, lane_line, 0, c, wc, tc, b);
+        push_beat(b);
+      end
+      wait_drained(1000);
+      if (trial % 2 == 0) begin
+        if (model.requests_of(a, x_line) == 1) joined++;
+        else split++;
+      end
+    end
+
+    // both orders of insert and drain on one way were reached
+    $display("FIGURE same_way_insert_first %0d", joined);
+    $display("FIGURE same_way_drain_first %0d", split);
+    if (joined == 0 || split == 0) fail("the sweep did not reach both orders of insert and drain on one way");
+
+    fill_every_way();
+
+    // no hold window, so every later beat of a key races the drain of its line
+    set_hold(0);
+    l1_mode = 1;
+    l1_ready_pct = 75;
+    for (int n = 0; n < 300; n++) begin
+      logic [32:0] lines[$];
+      pick_lines($urandom_range(3, 1), int'($urandom_range(4)) - 1, lines);
+      random_instruction(lines, $urandom_range(4, 2), 20);
+      while (intake_q.size() > 6) @(posedge core_clk);
+      wait_cycles($urandom_range(3));
+    end
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // Every way of every bucket allocated, merged from the signature flops, drained and allocated again
+  task automatic fill_every_way();
+    int occupancy[4][64];
+    int unsigned key_instr[$];
+    logic [32:0] key_line[$];
+    int unsigned instrs[$];
+    logic [5:0] warps[$];
+    logic [7:0] tags[$];
+    int line_count[$];
+    logic [32:0] all_lines[$];
+    beat_item held;
+    logic [31:0] live, victims_before, victims;
+    int idle;
+    foreach (occupancy[b, k]) occupancy[b][k] = 0;
+
+    // a line waits at the stalled L1, so the stamp counter advances only with passes
+    set_hold(0);
+    l1_mode = 2;
+    begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      pick_lines(1, 0, lines);
+      foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
+      new_instruction(1, instr, warp, tag);
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, held);
+      push_beat(held);
+    end
+    while (!l1_valid) @(posedge core_clk);
+    set_hold(255);
+    reg_read(VICTIMS, victims_before);
+
+    // first beats, up to two new lines per bank in buckets with a free way
+    idle = 0;
+    while (all_lines.size() < 512 && idle < 400) begin
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      logic [32:0] lines[$];
+      int lane_line[8];
+      beat_item b;
+      new_instruction(3, instr, warp, tag);
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [1:0] parity;
+        logic [5:0] probe;
+        int room;
+        probe = bucket_fold(line_in_bank(bank), warp, tag);
+        parity = probe[1:0] ^ probe[3:2] ^ probe[5:4];
+        room = 0;
+        for (int k = 0; k < 64; k++) begin
+          logic [5:0] bucket;
+          bucket = 6'(k);
+          if ((bucket[1:0] ^ bucket[3:2] ^ bucket[5:4]) == parity) room += 2 - occupancy[bank][k];
+        end
+        for (int n = 0; n < 2 && room > 0; n++) begin
+          for (int tries = 0; tries < 3000; tries++) begin
+            logic [32:0] line;
+            int bucket;
+            bit seen;
+            line = line_in_bank(bank);
+            bucket = int'(bucket_fold(line, warp, tag));
+            seen = 0;
+            foreach (lines[m]) if (lines[m] == line) seen = 1;
+            if (occupancy[bank][bucket] < 2 && !seen) begin
+              occupancy[bank][bucket]++;
+              lines.push_back(line);
+              room--;
+              break;
+            end
+          end
+        end
+      end
+      if (lines.size() == 0) begin
+        pair_reserved.delete(pair_of(warp, tag));
+        instr_left.delete(instr);
+        idle++;
+        continue;
+      end
+      foreach (lane_line[i]) lane_line[i] = (i < lines.size()) ? i : -1;
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      push_beat(b);
+      instrs.push_back(instr);
+      warps.push_back(warp);
+      tags.push_back(tag);
+      line_count.push_back(lines.size());
+      foreach (lines[k]) all_lines.push_back(lines[k]);
+    end
+    $display("FIGURE ways_filled %0d", all_lines.size());
+    if (all_lines.size() < 500) fail($sformatf("only %0d of 512 ways were filled", all_lines.size()));
+
+    // second beats merge long after the allocation
+    begin
+      int first;
+      first = 0;
+      foreach (instrs[n]) begin
+        logic [32:0] lines[$];
+        int lane_line[8];
+        beat_item b;
+        for (int k = 0; k < line_count[n]; k++) lines.push_back(all_lines[first + k]);
+        foreach (lane_line[i]) lane_line[i] = (i < line_count[n]) ? line_count[n] - 1 - i : -1;
+        beat_of_lines(lines, lane_line, 1, instrs[n], warps[n], tags[n], b);
+        push_beat(b);
+        first += line_count[n];
+      end
+    end
+    wait_intake_empty(3000);
+    wait_cycles(40);
+    reg_read(LIVE, live);
+    reg_read(VICTIMS, victims);
+    if (live != all_lines.size()) fail($sformatf("LIVE is %0d with %0d ways held", live, all_lines.size()));
+    if (victims != victims_before) fail($sformatf("VICTIMS rose by %0d with every line in a way", victims - victims_before));
+
+    // each key leaves once
+    set_control(1'b1, 1'b1);
+    l1_mode = 0;
+    wait_drained(3000);
+    set_control(1'b1, 1'b0);
+    begin
+      int first;
+      first = 0;
+      foreach (instrs[n]) begin
+        for (int k = 0; k < line_count[n]; k++) begin
+          if (model.requests_of(instrs[n], all_lines[first + k]) != 1)
+            fail($sformatf("line %h of a full table left in %0d requests", all_lines[first + k],
+                           model.requests_of(instrs[n], all_lines[first + k])));
+        end
+        first += line_count[n];
+      end
+    end
+
+    // third beats start new lines for the same keys
+    begin
+      int first;
+      first = 0;
+      foreach (instrs[n]) begin
+        logic [32:0] lines[$];
+        int lane_line[8];
+        beat_item b;
+        for (int k = 0; k < line_count[n]; k++) lines.push_back(all_lines[first + k]);
+        foreach (lane_line[i]) lane_line[i] = (i < line_count[n]) ? i : -1;
+        beat_of_lines(lines, lane_line, 2, instrs[n], warps[n], tags[n], b);
+        push_beat(b);
+        first += line_count[n];
+      end
+    end
+    wait_intake_empty(3000);
+    set_control(1'b1, 1'b1);
+    wait_drained(3000);
+    set_control(1'b1, 1'b0);
+    set_hold(30);
+  endtask
+
+  // Broadcast load of one line by 24 warps, three times
+  task automatic run_broadcast();
+    logic [31:0] overflows;
+    real rate;
+    longint start;
+    l1_mode = 0;
+    for (int rep = 0; rep < 3; rep++) begin
+      logic [32:0] line;
+      logic [7:0] tag;
+      line = random_line();
+      tag = 8'($urandom_range(255));
+      start = cycle;
+      stat_accepted = 0;
+      stat_valid = 0;
+      stat_on = 1'b1;
+      for (int warp = 0; warp < 24; warp++) begin
+        int unsigned instr;
+        instr = instr_next++;
+        pair_reserved[pair_of(6'(warp), tag)] = instr;
+        instr_left[instr] = 4;
+        for (int beat = 0; beat < 4; beat++) begin
+          beat_item b;
+          b = new_beat(instr, 6'(warp), tag, beat);
+          b.lane_valid = 8'hFF;
+          for (int i = 0; i < 8; i++) b.addr[i] = word_address(line, (rep == 0) ? 5 : $urandom_range(31));
+          push_beat(b);
+        end
+      end
+      wait_intake_empty(2000);
+      stat_on = 1'b0;
+      rate = real'(stat_accepted) / real'(stat_valid);
+      if (rep == 0) $display("FIGURE broadcast_beats_per_cycle %0.4f", rate);
+      wait_drained(2000);
+      reg_read(OVERFLOWS, overflows);
+      if (overflows != 0) fail($sformatf("OVERFLOWS is %0d after a broadcast load of 24 warps", overflows));
+    end
+    complete(1'b1);
+  endtask
+
+  // Flush of one bank at a line per cycle, and FLUSH cleared while lines leave
+  task automatic load_flush_lines(input int count, input int bank, inout int bucket_use[4][64]);
+    int loaded;
+    loaded = 0;
+    while (loaded < count) begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      beat_item b;
+      int tries;
+      new_instruction(1, instr, warp, tag);
+      lines.delete();
+      tries = 0;
+      while (lines.size() < 8 && loaded + lines.size() < count && tries < 4000) begin
+        logic [32:0] line;
+        int bucket;
+        bit seen;
+        tries++;
+        line = line_in_bank(bank);
+        bucket = int'(bucket_fold(line, warp, tag));
+        seen = 0;
+        foreach (lines[k]) if (lines[k] == line) seen = 1;
+        if (!seen && bucket_use[bank][bucket] < 2) begin
+          bucket_use[bank][bucket]++;
+          lines.push_back(line);
+        end
+      end
+      // a pair reaches only 16 buckets of a bank, so it may find none free
+      if (lines.size() == 0) begin
+        pair_reserved.delete(pair_of(warp, tag));
+        instr_left.delete(instr);
+        continue;
+      end
+      foreach (lane_line[i]) lane_line[i] = (i < lines.size()) ? i : -1;
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      push_beat(b);
+      loaded += lines.size();
+    end
+  endtask
+
+  task automatic run_flush();
+    int bucket_use[4][64];
+    logic [31:0] live;
+    longint first_take, last_take, taken_before;
+    longint during;
+    real rate;
+    l1_mode = 0;
+    set_hold(255);
+
+    // 96 lines in bank 0, then younger ones in bank 1
+    foreach (bucket_use[b, k]) bucket_use[b][k] = 0;
+    load_flush_lines(96, 0, bucket_use);
+    load_flush_lines(8, 1, bucket_use);
+    wait_intake_empty(500);
+    wait_cycles(20);
+    reg_read(LIVE, live);
+    if (live != 104) fail($sformatf("LIVE is %0d with 104 lines held", live));
+    taken_before = taken_by_bank[0];
+    first_take = -1;
+    last_take = -1;
+    fork
+      set_control(1'b1, 1'b1);
+      begin
+        while (taken_by_bank[0] < taken_before + 96) begin
+          @(posedge core_clk);
+          if (first_take < 0 && taken_by_bank[0] > taken_before) first_take = cycle;
+        end
+        last_take = cycle;
+      end
+    join
+    wait_drained(2000);
+    rate = 96.0 / real'(last_take - first_take + 1);
+    $display("FIGURE flush_lines_per_cycle %0.3f", rate);
+    if (rate < 0.95) fail($sformatf("bank 0 drained 96 lines in %0d cycles", last_take - first_take + 1));
+    set_control(1'b1, 1'b0);
+
+    // FLUSH set and cleared again at once, while bank 0 is leaving
+    foreach (bucket_use[b, k]) bucket_use[b][k] = 0;
+    load_flush_lines(96, 0, bucket_use);
+    load_flush_lines(8, 1, bucket_use);
+    load_flush_lines(8, 2, bucket_use);
+    wait_intake_empty(500);
+    wait_cycles(20);
+    taken_before = model.requests;
+    set_control(1'b1, 1'b1);
+    set_control(1'b1, 1'b0);
+    wait_cycles(20);
+    during = model.requests - taken_before;
+    $display("FIGURE lines_left_during_flush %0d", during);
+    if (during == 0 || during >= 112) fail($sformatf("%0d of 112 lines left while FLUSH was set", during));
+    wait_drained(3000);
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // Reset values, access, unmapped addresses, counters, ENABLE and LIVE
+  task automatic run_registers();
+    logic [31:0] value, beats_read;
+    longint count_before, count_after;
+    int bucket_use[4][64];
+    int keys;
+    l1_mode = 0;
+
+    expect_reg(CONTROL, 32'h1, "CONTROL reset value");
+    expect_reg(HOLD, 32'h40, "HOLD reset value");
+    for (int addr = 2; addr <= 8; addr++) expect_reg(8'(addr), 32'h0, "counter reset value");
+
+    // unmapped addresses read zero and ignore writes
+    foreach (unmapped[k]) begin
+      reg_write_plain(unmapped[k], 32'hFFFF_FFFF);
+      expect_reg(unmapped[k], 32'h0, "unmapped address");
+    end
+    expect_reg(CONTROL, 32'h1, "CONTROL after unmapped writes");
+    expect_reg(HOLD, 32'h40, "HOLD after unmapped writes");
+
+    // read and write
+    set_control(1'b1, 1'b1);
+    reg_write_plain(CONTROL, 32'hFFFF_FFFF);
+    expect_reg(CONTROL, 32'h3, "CONTROL written with ones");
+    set_control(1'b1, 1'b0);
+    expect_reg(CONTROL, 32'h1, "CONTROL written with ENABLE");
+    set_hold(255);
+    reg_write_plain(HOLD, 32'hFFFF_FFFF);
+    expect_reg(HOLD, 32'hFF, "HOLD written with ones");
+    set_hold(8'h78);
+    reg_write_plain(HOLD, 32'h1234_5678);
+    expect_reg(HOLD, 32'h78, "HOLD written with 12345678");
+    set_hold(64);
+    expect_reg(HOLD, 32'h40, "HOLD written back");
+    reg_write_plain(LIVE, 32'h3FF);
+    expect_reg(LIVE, 32'h0, "LIVE is read only");
+
+    // counters against the model
+    l1_mode = 3;
+    start_traffic(2);
+    wait_cycles(800);
+    stop_traffic();
+    l1_mode = 0;
+    wait_drained(3000);
+    check_counters();
+
+    // each counter clears on a write
+    for (int addr = 3; addr <= 8; addr++) begin
+      reg_write_plain(8'(addr), $urandom);
+      expect_reg(8'(addr), 32'h0, "counter after a clearing write");
+    end
+    model.beats = 0;
+    model.requests = 0;
+    model.inserts_total = 0;
+
+    // a clear while beats flow
+    start_traffic(0);
+    wait_cycles(300);
+    count_before = model.beats;
+    reg_write_plain(BEATS, 32'h0);
+    count_after = model.beats;
+    stop_traffic();
+    wait_drained(3000);
+    reg_read(BEATS, beats_read);
+    if (longint'(beats_read) > model.beats - count_before || longint'(beats_read) < model.beats - count_after)
+      fail($sformatf("BEATS reads %0d after a clear in traffic, expected %0d to %0d", beats_read,
+                     model.beats - count_after, model.beats - count_before));
+    model.beats = longint'(beats_read);
+
+    // ENABLE cleared stops intake while held lines still leave
+    start_traffic(0);
+    wait_cycles(200);
+    set_control(1'b0, 1'b0);
+    wait_cycles(40);
+    wait_drained(3000);
+    if (intake_q.size() == 0) fail("nothing was waiting at intake while ENABLE was clear");
+    expect_reg(LIVE, 32'h0, "LIVE with ENABLE clear and every line gone");
+    wait_cycles(100);
+    count_before = model.beats;
+    set_control(1'b1, 1'b0);
+    wait_cycles(50);
+    if (model.beats == count_before) fail("no beat accepted after ENABLE was set again");
+    stop_traffic();
+    wait_drained(3000);
+
+    // LIVE counts held lines
+    set_hold(255);
+    foreach (bucket_use[b, k]) bucket_use[b][k] = 0;
+    keys = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      load_flush_lines(10 + bank, bank, bucket_use);
+      keys += 10 + bank;
+    end
+    wait_intake_empty(500);
+    wait_cycles(20);
+    expect_reg(LIVE, 32'(keys), "LIVE with lines held");
+    set_control(1'b1, 1'b1);
+    wait_drained(1000);
+    set_control(1'b1, 1'b0);
+
+    // unmapped addresses again, with the counters not zero
+    foreach (unmapped[k]) expect_reg(unmapped[k], 32'h0, "unmapped address after traffic");
+
+    // a short hold window in traffic
+    set_hold(16);
+    l1_mode = 1;
+    l1_ready_pct = 90;
+    start_traffic(1);
+    wait_cycles(500);
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // each differs from CONTROL, HOLD or a counter in one address bit
+  logic [7:0] unmapped[14] = '{8'h09, 8'h0B, 8'h0C, 8'h10, 8'h11, 8'h20, 8'h21, 8'h40, 8'h41, 8'h80, 8'h81, 8'h83,
+                               8'h3F, 8'hFF};
+
+  task automatic check_counters();
+    logic [31:0] beats, requests, allocations, merges;
+    reg_read(BEATS, beats);
+    reg_read(REQUESTS, requests);
+    reg_read(ALLOCATIONS, allocations);
+    reg_read(MERGES, merges);
+    if (longint'(beats) != model.beats) fail($sformatf("BEATS is %0d, the model counts %0d", beats, model.beats));
+    if (longint'(requests) != model.requests)
+      fail($sformatf("REQUESTS is %0d, the model counts %0d", requests, model.requests));
+    if (longint'(allocations) + longint'(merges) != model.inserts_total)
+      fail($sformatf("ALLOCATIONS %0d plus MERGES %0d is not the model's %0d inserts", allocations, merges,
+                     model.inserts_total));
+  endtask
+
+  // Random mix with L1 stalls, intake gaps, few warp and tag pairs and register changes
+  task automatic run_random();
+    l1_mode = 3;
+    intake_gap_pct = 15;
+    pool_warps = 6;
+    pool_tags = 10;
+    start_traffic(1);
+    for (int n = 0; n < 11; n++) begin
+      int choice;
+      wait_cycles($urandom_range(500, 200));
+      choice = $urandom_range(5);
+      case (choice)
+        0: set_hold(0);
+        1: set_hold($urandom_range(100));
+        2: begin
+          set_control(1'b1, 1'b1);
+          wait_cycles($urandom_range(100));
+          set_control(1'b1, 1'b0);
+        end
+        3: begin
+          set_control(1'b0, 1'b0);
+          wait_cycles($urandom_range(100));
+          set_control(1'b1, 1'b0);
+        end
+        4: begin
+          beat_item b;
+          int unsigned instr;
+          logic [5:0] warp;
+          logic [7:0] tag;
+          new_instruction(1, instr, warp, tag);
+          b = new_beat(instr, warp, tag, $urandom_range(3));
+          push_beat(b);
+        end
+        default: traffic_kind = 3 - traffic_kind;
+      endcase
+    end
+    set_hold(64);
+    complete(1'b0);
+  endtask
+
+  // Main
+
+  initial begin
+    real limit_us;
+    limit_us = 60.0;
+    power_up();
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail("watchdog: the run did not finish in time");
+        finish_test();
+      end
+    join_none
+    wait_cycles(8);
+    case (test_name)
+      "workload": run_workload();
+      "multipass": run_multipass();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      "l1_stall": run_l1_stall();
+      "overflow": run_overflow();
+      "victim": run_victim();
+      "same_way": run_same_way();
+      "broadcast": run_broadcast();
+      "flush": run_flush();
+      "registers": run_registers();
+      "random": run_random();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_test();
+  end
+
+endmodule
