@@ -21,3 +21,10 @@ SIMULATION_VERSION := $(shell $(POPPY) --version 2>/dev/null)
 
 # a layout script, run to its end with a pinned thread count
 LAYOUT_RUN = $(LAYPNR) -no_init -threads $(LAYOUT_THREADS) -exit
+
+# Simulation of a file list from an unknown start, four-state, with the cells' timing off, for the
+# reset and scan checks: $(call simulate,LIST,TOP)
+SIMULATION_THREADS ?= 4
+SIMULATION_SEED ?= 1
+simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(SIMULATION_SEED) --threads $(SIMULATION_THREADS) \
+  --build-threads $(SIMULATION_THREADS) -nospecify --timescale 1ns/1ps
