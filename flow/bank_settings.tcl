@@ -1,0 +1,86 @@
+# Bank partition settings, by stage
+
+# floorplan
+set design hailstone_bank
+set row_pair 0.54
+set utilization 0.54
+# Height over width, from the plan's first estimate of 100 x 90 um
+set aspect 0.9
+set sram_master fakeregfile_64x64
+set sram_orientation MY
+set sram_halo 2.16
+set sram_pin_layer M4
+set pin_layer M4
+set pin_depth 0.240
+# Bottom to top along the east edge, with the fractions of the height that each group spans
+set pin_groups {
+  {0.02 0.47 {ins_valid ins_line ins_bucket ins_signature ins_sector ins_lanes ins_beat ins_warp ins_tag
+              ins_stamp ins_credit stamp_now cfg_hold cfg_flush core_reset scan_en scan_in}}
+  {0.50 0.50 {core_clk}}
+  {0.53 0.98 {scan_out sts_* drn_credit drn_oldest_* drn_valid drn_line drn_sector drn_lanes drn_warp
+              drn_tag drn_stamp}}
+}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.60
+
+# scan
+set scan_chains 8
+set scan_skip {*first_stage* *synced*}
+
+# cells that repairs leave alone, and the thresholds that synthesis was not given
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+foreach {flavour suffix} {RVT R LVT L SLVT SL} {
+  if {$flavour ni $::env(VT)} {
+    lappend dont_use *_ASAP7_75t_$suffix
+  }
+}
+
+# clock tree
+# Clock trunks are estimated on M5, whose resistance is a third of the platform's clock wire value.
+set clock_wire_layer M5
+# LVT buffers keep the insertion delay inside the partition's 250 ps.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root BUFx24_ASAP7_75t_L
+# The bank aims at 40 ps of the chip's skew. Routing adds about 20 ps to the tree builder's own figure at
+# the slow corner, so it is held to 20 ps.
+set clock_skew_limit 20
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
+# timing repair, after the tree and at global route
+set setup_margin 10
+# Flat timing of both levels reads hold a few ps worse than the partition alone.
+set hold_margin 10
+
+# routing
+# M1 is left to the cells' pins, M6 also carries the supply straps.
+set route_bottom M2
+set route_top M6
+set route_adjustment 0.25
+# Detailed routing starts only from global routes without overflow and with timing within these margins
+set route_setup_allowance -10
+set route_hold_allowance 0
+
+# finishing
+# Fillers of every threshold in use, since a gap takes the implant of its neighbours
+set filler_cells {}
+foreach {flavour suffix} {RVT R LVT L SLVT SL} {
+  if {$flavour in $::env(VT)} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend filler_cells ${cell}_ASAP7_75t_$suffix
+    }
+  }
+}

@@ -1,0 +1,25 @@
+# ASAP7 views at the corners listed in corners (slow, typical, fast)
+
+set platform $::env(PLATFORM_DIR)
+suppress_message STA 1212
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeregfile_64x64.lef
+
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                     OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                     SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+
+  # The SRAM has a typical view only, so its arcs are estimates at the other corners.
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
+}

@@ -1,0 +1,92 @@
+# Top power grid: M8 and M9 from the bumps, M7 down to the banks' M6 straps and the top's own rails
+
+set flow [file dirname [info script]]
+source $flow/read_kit.tcl
+source $flow/top_settings.tcl
+read_lef $::env(BANK_LEF)
+read_db $::env(RESULTS)/1_floorplan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the top's own rows, cut around the banks. Offsets and spacings put the
+# straps on their layers' tracks.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M7 over the whole die, M8 and M9 from the bumps
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+set bump_spacing [expr {$bump_pitch / 2 - $m8_width}]
+# The core starts one row pair up, and M8 offsets count from there.
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $bump_spacing -pitch $bump_pitch \
+  -offset [expr {$bump_offset - $row_pair}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $bump_spacing -pitch $bump_pitch \
+  -offset $bump_offset -starts_with POWER -extend_to_boundary
+
+# Cut pitches above M6 keep the via arrays within the kit's spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# banks: M7 straps onto their M6 strap pins
+define_pdn_grid -name banks -macro -cells $bank_master -voltage_domains CORE -halo [lrepeat 4 $bank_halo]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+pdngen
+
+# The bumps feed the grid, so the straps that reach the die edge make no supply pins.
+foreach net {VDD VSS} {
+  foreach bpin [[[ord::get_db_block] findBTerm $net] getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+}
+check_power_grid -net VDD -dont_require_terminals
+check_power_grid -net VSS -dont_require_terminals
+
+write_db $::env(RESULTS)/2_grid.odb
+
+# Bumps sit where M9 and M8 straps of their own supply cross. Their coordinates are written as
+# feed points for the sign-off grid and IR drop run.
+proc strap_centers {net layer direction} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set centers {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {$direction eq "vertical"} {
+        set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+      } else {
+        set center [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      }
+      if {[format %.3f $center] ni $centers} {
+        lappend centers [format %.3f $center]
+      }
+    }
+  }
+  return [lsort -real $centers]
+}
+
+set sources [open $::env(RESULTS)/power_sources.toml w]
+puts $sources "\[power\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach x [strap_centers $net M9 vertical] {
+    foreach y [strap_centers $net M8 horizontal] {
+      lappend points "\[\"M9\", $x, $y\]"
+    }
+  }
+  puts $sources "sources.$net = \[[join $points {, }]\]"
+  puts "$net bumps: [llength $points]"
+}
+close $sources

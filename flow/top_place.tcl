@@ -1,0 +1,61 @@
+# Top global placement, scan stitch through the banks and legal placement
+
+set flow [file dirname [info script]]
+source $flow/read_kit.tcl
+source $flow/top_settings.tcl
+source $flow/scan.tcl
+read_lef $::env(BANK_LEF)
+read_liberty $::env(BANK_LIB)
+read_db $::env(RESULTS)/2_grid.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Repairs keep to the threshold voltages that synthesis was given
+foreach {flavour suffix} {RVT R LVT L SLVT SL} {
+  if {$flavour ni $::env(VT)} {
+    set_dont_use *_ASAP7_75t_$suffix
+  }
+}
+set block [ord::get_db_block]
+
+global_placement -timing_driven -density $place_density
+
+# Chain k runs through the top's own core_clk flops and then chain k of every bank. The last chain
+# holds the register clock's flops alone.
+set groups [scan_flops_by_clock]
+foreach clock [dict keys $groups] {
+  if {$clock ni [list core_clk $register_clock]} {
+    error "scan flops clocked from $clock"
+  }
+}
+set banks {}
+foreach place $bank_places {
+  lappend banks [$block findInst [lindex $place 0]]
+}
+set chains [scan_chain_order [dict get $groups core_clk] $scan_chains 0]
+for {set k 0} {$k < $scan_chains} {incr k} {
+  scan_connect [lindex $chains $k] $banks $k "scan_in\[$k\]" "scan_out\[$k\]" scan_en
+  puts "scan chain $k: [llength [lindex $chains $k]] top flops, then the banks"
+}
+set register_chain [lindex [scan_chain_order [dict get $groups $register_clock] 1 0] 0]
+scan_connect $register_chain {} $scan_chains "scan_in\[$scan_chains\]" "scan_out\[$scan_chains\]" scan_en
+puts "scan chain $scan_chains: [llength $register_chain] $register_clock flops"
+
+# legal placement, with a buffer on every port so that its load and drive are known at the other level
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+global_connect
+check_placement -verbose
+puts "check_placement: legal"
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v

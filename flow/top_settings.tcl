@@ -1,0 +1,95 @@
+# Top level settings, by stage
+
+# floorplan
+set design hailstone_ct
+set bank_master hailstone_bank
+set row_pair 0.54
+# Strips on the left and bottom edges for the clock trunk and the port buffers
+set left_margin 5.40
+set bottom_margin 5.40
+set channel 8.64
+# The top's own cells over the spine, which must also hold the intake pins at the pin pitch
+set spine_utilization 0.50
+set pin_pitch 0.096
+set bank_halo 1.08
+# Instance, orientation, column and row of each bank
+set bank_places {
+  {u_bank0 R0 0 0}
+  {u_bank1 R0 0 1}
+  {u_bank2 MY 1 0}
+  {u_bank3 MY 1 1}
+}
+set pin_depth 0.240
+set intake_pins {in_valid in_lane_valid in_addr in_warp in_beat in_tag in_ready}
+set l1_pins {l1_valid l1_line l1_sector l1_lanes l1_warp l1_tag l1_ready}
+set register_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out}
+set corner_pins {core_clk core_rst_n}
+set vertical_pin_layers {M5 M7}
+set horizontal_pin_layers {M4 M6}
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m9_width 1.6
+# Bumps of each supply on a 40 um pitch, the two supplies 20 um apart
+set bump_pitch 40.0
+set bump_offset 10.0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.55
+
+# scan
+set scan_chains 8
+set scan_skip {*first_stage* *synced*}
+set register_clock reg_clk
+
+# clock tree
+set clock_wire_layer M5
+# The trunk runs up the left margin and along the left channel to the spine's centre, with a buffer
+# at least every trunk_step um.
+set trunk_step 45.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root BUFx24_ASAP7_75t_L
+set clock_skew_limit 30
+set bank_clock_pin core_clk
+
+# timing repair, after the tree and at global route
+set setup_margin 10
+set hold_margin 10
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+foreach {flavour suffix} {RVT R LVT L SLVT SL} {
+  if {$flavour ni $::env(VT)} {
+    lappend dont_use *_ASAP7_75t_$suffix
+  }
+}
+
+# routing
+set route_bottom M2
+set route_top M7
+set route_adjustment 0.25
+# Detailed routing starts only from global routes without overflow and with timing within these margins
+set route_setup_allowance -10
+set route_hold_allowance 0
+
+# finishing
+set filler_cells {}
+foreach {flavour suffix} {RVT R LVT L SLVT SL} {
+  if {$flavour in $::env(VT)} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend filler_cells ${cell}_ASAP7_75t_$suffix
+    }
+  }
+}

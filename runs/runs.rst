@@ -1,0 +1,93 @@
+Runs
+====
+
+Each row is one run of the layout flow or of sign-off that decided something, with its record. Setup is
+the worst at the slow corner and hold the worst at the fast corner, both with 5% derates and the
+constraints' uncertainties. The flow's figures are on its own estimates or extraction, the sign-off rows on
+the sign-off command's extraction. Area is the cells and SRAMs of the bank as the flow reports them, fill
+left out. Paths through the SRAMs rest on its typical-only view, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC count
+     - Area
+     - Record
+   * - bank, first placement
+     - placement, ideal clocks
+     - +13.9 ps
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 5,339 um2
+     - First placement of both levels
+   * - bank, first route
+     - global route
+     - +39.1 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - stopped: 598 SRAM pins without access
+     - 5,746 um2
+     - First route of the bank
+   * - bank, first complete route, tree without a skew bound
+     - final
+     - +44.2 ps
+     - 0
+     - +5.3 ps
+     - 0
+     - 0
+     - 6,201 um2
+     - Clock tree of the bank
+   * - bank, tree bounded at 30 ps
+     - final
+     - +53.2 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 6,209 um2
+     - Clock tree of the bank
+   * - bank, new netlist, tree bounded at 30 ps
+     - final
+     - +55.9 ps
+     - 0
+     - +9.1 ps
+     - 0
+     - 0
+     - 6,218 um2
+     - Clock tree of the bank
+   * - bank, new netlist, tree bounded at 20 ps
+     - final
+     - +51.6 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 6,357 um2
+     - Clock tree of the bank
+   * - sign-off of the bank, second run (tree bounded at 30 ps)
+     - sign-off
+     - +69.9 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,479 um2 of standard cells
+     - Sign-off of the bank
+   * - sign-off of the bank, third run (tree bounded at 20 ps)
+     - sign-off
+     - +67.4 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,618 um2 of standard cells
+     - Sign-off of the bank

@@ -1,0 +1,38 @@
+name,figure,value
+hailstone_bank,bench_back_to_back_four_pass,22
+hailstone_bank,bench_beats_offered_at_reset_release,29
+hailstone_bank,bench_beats_per_cycle,1
+hailstone_bank,bench_broadcast_beats_per_cycle,1
+hailstone_bank,bench_cycles,8314
+hailstone_bank,bench_flush_lines_per_cycle,1
+hailstone_bank,bench_in_ready_edges_after_reset,4
+hailstone_bank,bench_insert_latency_bound,5
+hailstone_bank,bench_lines_left_during_flush,80
+hailstone_bank,bench_live_lines_in_stall,422
+hailstone_bank,bench_merges,13596
+hailstone_bank,bench_overflow_count,12
+hailstone_bank,bench_overflows,0
+hailstone_bank,bench_reads_served_after_core_reset,7
+hailstone_bank,bench_reads_served_before_core_reset,9
+hailstone_bank,bench_requests,4532
+hailstone_bank,bench_same_way_drain_first,12
+hailstone_bank,bench_same_way_insert_first,6
+hailstone_bank,bench_signature_alias_trials,4
+hailstone_bank,bench_victim_drain_before_merge,33
+hailstone_bank,bench_victim_entries,24
+hailstone_bank,bench_victim_found_again_trials,8
+hailstone_bank,bench_victim_merge_before_drain,23
+hailstone_bank,bench_victims,28
+hailstone_bank,bench_ways_filled,512
+hailstone_bank,cell_area_um2,5617.88
+hailstone_bank,core_area_um2,10387.1
+hailstone_bank,die_area_um2,10503.1
+hailstone_bank,excepted_endpoints,0
+hailstone_bank,exceptions,2
+hailstone_bank,hold_slack_ns,0.007127
+hailstone_bank,period_ns,1
+hailstone_bank,power_mw,29.7583
+hailstone_bank,setup_slack_ns,0.067389
+hailstone_bank,synth_cells,21236
+hailstone_bank,timed_endpoints,40180
+hailstone_bank,wire_length_um,192120
