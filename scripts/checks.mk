@@ -1,0 +1,173 @@
+# Reset and scan shift simulations of the RTL and the netlists
+
+.PHONY: check-reset check-reset-bad check-scan check-scan-bad FORCE
+
+CHECK_FOLDER := build/checks
+
+# Cell models. The kit's Verilog covers the RVT cells only, and its LVT and SLVT cells have the same
+# functions, so run-time copies under their names stand in for them.
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_FILES := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                  asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+CELL_MODELS := $(foreach file,$(KIT_CELL_FILES),$(foreach suffix,R L SL,$(CHECK_FOLDER)/cells/$(suffix)_$(file)))
+CLOCK_GATE_MODEL := $(KIT_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+$(CHECK_FOLDER)/cells/models.sha: $(addprefix $(KIT_CELL_MODELS)/,$(KIT_CELL_FILES))
+	@mkdir -p $(@D)
+	@for model in $^; do \
+	  for suffix in R L SL; do \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$suffix'/g' $$model > $(@D)/$${suffix}_$$(basename $$model); \
+	  done; \
+	done
+	@sha256sum $^ > $@
+
+# One simulation and its verdict: $(1) run folder, $(2) testbench, $(3) files, $(4) plusargs.
+# A missing file, a non-zero exit or a log without the testbench's PASS line is a FAIL.
+define simulation_run
+	@mkdir -p $(1)
+	@rm -f $(1)/sim.log $(1)/verdict
+	@missing=""; \
+	for file in $(3); do [ -f $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "FAIL missing$$missing" > $(1)/verdict; \
+	else \
+	  printf '%s\n' $(3) > $(1)/files.f; \
+	  start=$$(date +%s.%N); \
+	  $(call simulate,$(1)/files.f,$(2)) $(4) > $(1)/sim.log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(echo "$$start $$(date +%s.%N)" | awk '{printf "%.1f", $$2 - $$1}'); \
+	  result=$$(grep -h "^PASS\|^FAIL" $(1)/sim.log | tail -1); \
+	  if [ $$status -eq 0 ] && echo "$$result" | grep -q "^PASS"; then \
+	    echo "PASS $$seconds s: $$result" > $(1)/verdict; \
+	  else \
+	    echo "FAIL $$seconds s, exit $$status: $${result:-no summary line}" > $(1)/verdict; \
+	  fi; \
+	fi
+endef
+
+# Prints the verdicts and fails on any FAIL
+define summary
+	@echo "$(1)"
+	@for verdict in $(2); do \
+	  printf '  %-28s %s\n' $$(basename $$(dirname $$verdict)) "$$(cat $$verdict 2>/dev/null || echo FAIL no verdict)"; \
+	done
+	@failed=$$(cat $(2) 2>/dev/null | grep -vc "^PASS"); \
+	runs=$$(echo $(2) | wc -w); \
+	if [ $$(cat $(2) 2>/dev/null | wc -l) -ne $$runs ] || [ $$failed -ne 0 ]; then \
+	  echo "FAIL $(1): $$failed of $$runs runs failed"; false; \
+	else \
+	  echo "PASS $(1): $$runs runs"; \
+	fi
+endef
+
+# Four-state reset check of the RTL, the bank netlist and the top netlist with its bank netlists
+RESET_FOLDER := $(CHECK_FOLDER)/reset
+RESET_RUNS := rtl_top rtl_bank synth_bank synth_top
+RTL_FILES := $(sort $(wildcard rtl/*.sv)) models/fakeregfile_64x64.sv
+BANK_SYNTH := build/synth/hailstone_bank/synth.v
+TOP_SYNTH := build/synth/hailstone_ct/synth.v
+
+check-reset: $(foreach run,$(RESET_RUNS),$(RESET_FOLDER)/$(run)/verdict)
+	$(call summary,reset check,$^)
+
+$(RESET_FOLDER)/rtl_top/verdict: FORCE
+	$(call simulation_run,$(@D),reset_check_tb,tests/reset_check_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL))
+
+$(RESET_FOLDER)/rtl_bank/verdict: FORCE
+	$(call simulation_run,$(@D),reset_check_bank_tb,tests/reset_check_bank_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL))
+
+$(RESET_FOLDER)/synth_bank/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call simulation_run,$(@D),reset_check_bank_tb,tests/reset_check_bank_tb.sv $(BANK_SYNTH) \
+	  models/fakeregfile_64x64.sv $(CELL_MODELS))
+
+$(RESET_FOLDER)/synth_top/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call simulation_run,$(@D),reset_check_tb,tests/reset_check_tb.sv $(TOP_SYNTH) $(BANK_SYNTH) \
+	  models/fakeregfile_64x64.sv $(CELL_MODELS))
+
+# The reset check must fail on a copy of the RTL in which l1_valid has lost its reset.
+RESET_BAD_FOLDER := $(CHECK_FOLDER)/reset_bad
+RESET_BAD_PATCH := tests/cases/reset_check_no_l1_valid_reset.patch
+
+check-reset-bad: $(RESET_BAD_PATCH)
+	@rm -rf $(RESET_BAD_FOLDER)
+	@mkdir -p $(RESET_BAD_FOLDER)
+	@cp -r rtl $(RESET_BAD_FOLDER)/rtl
+	patch -d $(RESET_BAD_FOLDER) -p1 < $(RESET_BAD_PATCH)
+	$(call simulation_run,$(RESET_BAD_FOLDER)/rtl_top,reset_check_tb,tests/reset_check_tb.sv \
+	  $(RESET_BAD_FOLDER)/rtl/*.sv models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL))
+	@cat $(RESET_BAD_FOLDER)/rtl_top/verdict
+	@grep -m3 -o "[0-9.]* ns: .*" $(RESET_BAD_FOLDER)/rtl_top/sim.log || true
+	@if grep -q "^FAIL.*unknown control samples" $(RESET_BAD_FOLDER)/rtl_top/verdict; then \
+	  echo "PASS reset check on bad input: it failed as it must"; \
+	else \
+	  echo "FAIL reset check on bad input: it did not fail on unknown control outputs"; false; \
+	fi
+
+# Scan shift check of the placed and stitched netlists: bank, bank after routing when present, and
+# top with the placed banks. Chain lengths and inversions come from a trace of each netlist.
+SCAN_FOLDER := $(CHECK_FOLDER)/scan
+BANK_PLACED := build/layout/hailstone_bank/3_place.v
+BANK_FINAL := build/layout/hailstone_bank/final.v
+TOP_PLACED := build/layout/hailstone_ct/3_place.v
+SCAN_RUNS := bank_place $(if $(wildcard $(BANK_FINAL)),bank_final) top_place
+
+# One scan run: $(1) run folder, $(2) top module, $(3) chains, $(4) testbench, $(5) netlists.
+# The trace's verdict is kept apart, and the simulation runs with whatever chains it found.
+define scan_run
+	@mkdir -p $(1)
+	@rm -f $(1)/chains.args $(1)/trace.verdict
+	@if tclsh scripts/scan_chains.tcl -top $(2) -chains $(3) -args $(1)/chains.args -order $(1)/chains.txt \
+	  $(5) > $(1)/trace.log 2>&1; then \
+	  grep -h "^PASS" $(1)/trace.log > $(1)/trace.verdict; \
+	else \
+	  grep -h "^FAIL" $(1)/trace.log | head -1 > $(1)/trace.verdict; \
+	  [ -s $(1)/trace.verdict ] || echo "FAIL scan trace: no result" > $(1)/trace.verdict; \
+	fi
+	@touch $(1)/chains.args
+	$(call simulation_run,$(1),$(4),$(4:%=tests/%.sv) tests/scan_chain_driver.sv $(5) \
+	  models/fakeregfile_64x64.sv $(CELL_MODELS),+four_state $$(cat $(1)/chains.args))
+	@if grep -q "^PASS" $(1)/trace.verdict && grep -q "^PASS" $(1)/verdict; then \
+	  echo "$$(cat $(1)/verdict); $$(sed 's/^PASS //' $(1)/trace.verdict)" > $(1)/verdict.new; \
+	else \
+	  echo "FAIL (trace: $$(head -1 $(1)/trace.verdict)) (shift: $$(cat $(1)/verdict))" > $(1)/verdict.new; \
+	fi
+	@mv $(1)/verdict.new $(1)/verdict
+endef
+
+check-scan: $(foreach run,$(SCAN_RUNS),$(SCAN_FOLDER)/$(run)/verdict)
+	$(call summary,scan check,$^)
+
+$(SCAN_FOLDER)/bank_place/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call scan_run,$(@D),hailstone_bank,8,scan_check_bank_tb,$(BANK_PLACED))
+
+$(SCAN_FOLDER)/bank_final/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call scan_run,$(@D),hailstone_bank,8,scan_check_bank_tb,$(BANK_FINAL))
+
+$(SCAN_FOLDER)/top_place/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call scan_run,$(@D),hailstone_ct,9,scan_check_tb,$(TOP_PLACED) $(BANK_PLACED))
+
+# The scan check must fail on two copies of the placed bank: one with the scan input of the 601st flop
+# of chain 3 tied low, which the trace must find, and one with the test enable of a clock gate tied
+# low, which only the simulation can find.
+SCAN_BAD_FOLDER := $(CHECK_FOLDER)/scan_bad
+
+check-scan-bad: $(CHECK_FOLDER)/cells/models.sha
+	@rm -rf $(SCAN_BAD_FOLDER)
+	@mkdir -p $(SCAN_BAD_FOLDER)
+	tclsh scripts/scan_chains.tcl -top hailstone_bank -chains 8 -order $(SCAN_BAD_FOLDER)/order.txt \
+	  $(BANK_PLACED) > $(SCAN_BAD_FOLDER)/order.log
+	tclsh scripts/scan_break.tcl cut $(SCAN_BAD_FOLDER)/order.txt 3 600 $(BANK_PLACED) $(SCAN_BAD_FOLDER)/cut.v
+	tclsh scripts/scan_break.tcl gate ICGx1 $(BANK_PLACED) $(SCAN_BAD_FOLDER)/gate.v
+	$(call scan_run,$(SCAN_BAD_FOLDER)/cut,hailstone_bank,8,scan_check_bank_tb,$(SCAN_BAD_FOLDER)/cut.v)
+	$(call scan_run,$(SCAN_BAD_FOLDER)/gate,hailstone_bank,8,scan_check_bank_tb,$(SCAN_BAD_FOLDER)/gate.v)
+	@for run in cut gate; do echo "$$run: trace $$(cat $(SCAN_BAD_FOLDER)/$$run/trace.verdict)"; \
+	  echo "$$run: $$(cat $(SCAN_BAD_FOLDER)/$$run/verdict)"; done
+	@if grep -q "^FAIL.*chain 3" $(SCAN_BAD_FOLDER)/cut/trace.verdict \
+	  && grep -q "^FAIL" $(SCAN_BAD_FOLDER)/cut/verdict \
+	  && grep -q "^PASS" $(SCAN_BAD_FOLDER)/gate/trace.verdict \
+	  && grep -q "^FAIL" $(SCAN_BAD_FOLDER)/gate/verdict; then \
+	  echo "PASS scan check on bad inputs: both failed as they must"; \
+	else \
+	  echo "FAIL scan check on bad inputs: a broken netlist was not caught"; false; \
+	fi
