@@ -6,8 +6,10 @@ VT ?= RVT LVT
 STA ?= sta
 
 include tools/tools.mk
--include murphi/model.mk
--include flow/layout.mk
+include murphi/model.mk
+include flow/layout.mk
+include scripts/checks.mk
+include ci.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
