@@ -96,7 +96,7 @@ $(TOP_LAYOUT)/hailstone_ct.png: $(TOP_LAYOUT)/3_place.odb flow/picture.tcl
 layout-place: bank-place top-place bank-picture top-picture
 
 # floorplan and scan targets of both placed levels
-CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BANK_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 	BANK_START=$(BANK_LAYOUT)/1_floorplan.def BANK_DEF=$(BANK_LAYOUT)/3_place.def \

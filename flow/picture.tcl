@@ -16,4 +16,5 @@ set options {}
 if {![info exists ::env(SHOW_SUPPLY)]} {
   set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
 }
-save_image -width 1600 {*}$options -display_option {Misc/Instances/Pins false} $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1600}]
+save_image -width $width {*}$options -display_option {Misc/Instances/Pins false} $::env(IMAGE)

@@ -474,13 +474,27 @@ if {[info exists ::env(BANK_DEF)]} {
           set facing_east 0
         }
       }
-      if {[$inst getOrient] ne $bank::sram_orientation || !$facing_east || [$box xMin] != [$die xMin]
-          || ![whole_pairs [microns [expr {[$box yMin] - [$die yMin]}]]]} {
+      # Each signal pin must lie on a track of its layer, or the router finds no access to it.
+      set off_track 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        set mpin [lindex [[$iterm getMTerm] getMPins] 0]
+        set layer [[lindex [$mpin getGeometry] 0] getTechLayer]
+        set grid [$placed findTrackGrid $layer]
+        set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[lsearch -exact [$grid getGridY] $centre] < 0} {
+          incr off_track
+        }
+      }
+      if {[$inst getOrient] ne $bank::sram_orientation || !$facing_east || [$box xMin] != [$die xMin] || $off_track} {
         lappend bad "[$inst getName] [$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]]"
       }
     }
     report "SRAM orientation" [expr {[llength $bad] == 0}] \
-      "[expr {[llength $bad] ? $bad : "$bank::sram_orientation, on the west edge, pins facing the logic to the east"}]"
+      "[expr {[llength $bad] ? $bad : "$bank::sram_orientation, on the west edge, pins facing the logic to the east and on their tracks"}]"
   }
 
   check "bank pins" {
