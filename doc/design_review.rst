@@ -138,3 +138,37 @@ delays. That case does not hold here, because the port budgets count from the me
 registers, as the sign-off timing check applies them. The port flops sit at the mean arrival and have 470 ps
 for clock to output and the port buffer. The integration notes say how the outside registers are clocked to
 match.
+
+Found by the protocol models and the testbench
+----------------------------------------------
+
+Later work changed the plan twice, and each change went through the same kind of case. The models are
+described in ``doc/models.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - During a long L1 stall, passes that only merge advance the stamp counter without taking room, about
+       2,400 in one stall against the 2,047 that a 12-bit compare allows, so a held line looks young again.
+     - high
+     - ``in_ready`` is low while the oldest live line is 1024 or more steps old.
+     - The messages model (faults 4 and 22), ``test=l1_stall``
+   * - M2
+     - A bank that reports only its placed lines lets a line of another bank leave before an older insert
+       that is still in the first bank's queue.
+     - medium
+     - The bank's oldest-line report also covers its oldest uncommitted insert.
+     - The messages model (fault 5), the order check in every run
+
+Two weaknesses are known and left as they are. The way half of the same-location drain hold is not needed
+for correctness (the messages model passes without it), and it can keep a way drain waiting while inserts to
+its bucket keep coming. The bucket fold and the bank fold share their bit pairs, so for one warp and tag the
+lines of a bank fall into 16 of its 64 buckets. Other warps and tags reach the rest, and no run has shown an
+overflow from it.
