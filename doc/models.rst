@@ -2,9 +2,11 @@ Bank protocol models
 ====================
 
 The bank's job is an ordering and replay protocol: inserts merge into held lines, overflow and retry, and
-lines drain to the L1 oldest first across four banks. We checked this protocol in two small Murphi models
-before the bank RTL was written. ``murphi/bank_messages.m`` holds the messages between the top and the banks
-up to the L1 port. ``murphi/bank_pipeline.m`` holds one bank's read-merge-write pipeline cycle by cycle. Both
+lines drain to the L1 oldest first across four banks. We checked this protocol in two small Murphi models,
+written from the plan at the same time as the bank RTL rather than before it. Their findings therefore
+reached the specification and the RTL afterwards (the stamp window below), or confirmed what the RTL had
+already chosen (the report of queued inserts). ``murphi/bank_messages.m`` holds the messages between the
+top and the banks up to the L1 port. ``murphi/bank_pipeline.m`` holds one bank's read-merge-write pipeline cycle by cycle. Both
 are checked with Rumur (Debian package ``rumur``, version 2025.02.02), whose generated C is compiled with
 ``cc -O2 -mcx16`` and run on four threads. ``make model`` builds and runs both into ``build/model/`` and fails
 on any error, on a cover that is not reached, on a liveness failure and on a run longer than five minutes. It
