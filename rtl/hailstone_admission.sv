@@ -36,6 +36,16 @@ module hailstone_admission #(
   output logic [3:0][1:0] steered
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [3:0][3:0] unsteered;
   logic [3:0][6:0] available;
   logic [6:0]      reserve;
@@ -105,7 +115,7 @@ module hailstone_admission #(
 
   // credits stay within the queue depth
   for (genvar b = 0; b < 4; b++) begin : bounds
-    assert property (@(posedge clock) disable iff (reset !== 1'b0) credits[b] <= 6'(QUEUE_DEPTH));
+    assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) credits[b] <= 6'(QUEUE_DEPTH));
   end
 
 endmodule

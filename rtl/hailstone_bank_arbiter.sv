@@ -27,6 +27,16 @@ module hailstone_bank_arbiter #(
   output logic drain_go
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [2:0] credits;
   logic [2:0] wait_count;
   logic       drain_request;
@@ -64,9 +74,9 @@ module hailstone_bank_arbiter #(
     end
   end
 
-  one_reader : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  one_reader : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(insert_go && insert_read && drain_go && drain_read));
-  credit_range : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  credit_range : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     credits <= 3'd6);
 
 endmodule

@@ -31,6 +31,16 @@ module hailstone_bank_drain_queue #(
   input  logic        flush
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
@@ -138,11 +148,11 @@ module hailstone_bank_drain_queue #(
   assign age = stamp_now - head_stamp;
   assign head_eligible = flush || age >= {4'b0, hold};
 
-  never_pop_empty : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  never_pop_empty : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     pop |-> head_valid);
-  never_push_full : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  never_push_full : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     push_commit |-> push_write && 32'(count) < DEPTH);
-  tail_free : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  tail_free : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     push_write |-> 32'(count) < DEPTH);
 
 endmodule

@@ -31,6 +31,16 @@ module hailstone_bank_input_queue #(
   output logic [11:0]      oldest_stamp
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 32;
 
   logic [5:0] write_pointer;
@@ -97,13 +107,13 @@ module hailstone_bank_input_queue #(
   assign oldest_stamp = entries[commit_pointer[4:0]][STAMP_LSB +: 12];
 
   // never written when full
-  not_full : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  not_full : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     7'(count) + 7'(write_valid[0]) + 7'(write_valid[1]) <= 7'(DEPTH));
-  slot_order : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  slot_order : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     write_valid[1] |-> write_valid[0]);
-  issue_only_available : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  issue_only_available : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     issue |-> issue_available);
-  commit_only_issued : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  commit_only_issued : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     commit |-> commit_pointer != issue_pointer);
 
 endmodule

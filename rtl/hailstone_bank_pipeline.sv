@@ -52,6 +52,16 @@ module hailstone_bank_pipeline #(
   output logic        overflowed
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // P0 insert
   logic        p0_valid;
   logic [86:0] p0_data;
@@ -529,23 +539,23 @@ module hailstone_bank_pipeline #(
   end
 
   // checks
-  follow_one_cycle : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  follow_one_cycle : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     p1_valid && p1_follow |-> after_valid);
-  no_way_and_victim_hit : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  no_way_and_victim_hit : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(hit != 2'b00 && p1_valid && p1_victim_hit));
-  one_victim_match : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  one_victim_match : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     $onehot0(victim_live));
-  drain_not_beside_insert_way : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  drain_not_beside_insert_way : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(p1_drain_valid && !p1_drain_victim
       && ((merge_way[p1_drain_way] || allocate_way[p1_drain_way] || free_write[p1_drain_way])
       && p1_bucket == p1_drain_bucket)));
-  drain_not_beside_insert_victim : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  drain_not_beside_insert_victim : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(p1_drain_valid && p1_drain_victim && (victim_merge || victim_write)
       && victim_target_index == p1_drain_location[INDEX_WIDTH-1:0]));
-  no_forward_of_new_line : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  no_forward_of_new_line : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(p1_drain_valid && !p1_drain_victim && after_valid && after_bucket == p1_drain_bucket
       && after_free_write[p1_drain_way]));
-  no_issue_when_blocked : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  no_issue_when_blocked : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     blocked |-> !p0_valid && !p1_valid);
 
 endmodule

@@ -29,6 +29,16 @@ module hailstone_bank_signature_table (
   input  logic            clear_way
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [63:0][1:0]      valid;
   logic [63:0][1:0][7:0] signatures;
 
@@ -78,7 +88,7 @@ module hailstone_bank_signature_table (
   assign place_valid = valid[place_bucket];
 
   // A way is set and cleared in one cycle only if the pipeline let a drain and an insert meet
-  set_and_clear : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  set_and_clear : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(clear && clear_bucket == place_bucket && valid_set[clear_way]));
 
 endmodule

@@ -38,6 +38,16 @@ module hailstone_bank_victim_buffer #(
   output logic [31:0]            read_lanes
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [ENTRIES-1:0]       valid;
   logic [ENTRIES-1:0][46:0] keys;
   logic [ENTRIES-1:0][3:0]  sectors;
@@ -117,17 +127,17 @@ module hailstone_bank_victim_buffer #(
   // no key in two entries
   for (genvar first = 0; first < ENTRIES; first++) begin : g_unique
     for (genvar second = first + 1; second < ENTRIES; second++) begin : g_pair
-      unique_key : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+      unique_key : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
         !(valid[first] && valid[second] && keys[first] == keys[second]));
     end
   end
 
   // a new line only into a free entry, a merge only into a valid one
-  write_free : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  write_free : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     valid_set |-> write && !write_merge && write_index == free_index && free_any);
-  merge_valid : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  merge_valid : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     write && write_merge |-> valid[write_index]);
-  clear_valid : assert property (@(posedge clock) disable iff (reset !== 1'b0)
+  clear_valid : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     clear |-> valid[read_index]);
 
 endmodule

@@ -22,6 +22,16 @@ module hailstone_drain_buffer (
   output logic [11:0] report_stamp
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int unsigned ENTRIES = 6;
 
   logic [ENTRIES-1:0] write_pointer;
@@ -91,7 +101,7 @@ module hailstone_drain_buffer (
   end
 
   // the bank's drain credits keep the buffer from overflowing
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(drain_valid && (occupied & write_pointer) != '0));
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(pop && !head_valid));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) !(drain_valid && (occupied & write_pointer) != '0));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) !(pop && !head_valid));
 
 endmodule

@@ -28,6 +28,16 @@ module hailstone_intake (
   output logic         accepted
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic accept;
   logic data_clock;
 
@@ -62,6 +72,6 @@ module hailstone_intake (
   end
 
   // in_ready only while the head is free or leaving, since the fields load on in_ready alone
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(in_ready && head_valid && !head_leaves));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) !(in_ready && head_valid && !head_leaves));
 
 endmodule

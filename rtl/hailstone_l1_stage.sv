@@ -34,6 +34,16 @@ module hailstone_l1_stage (
   output logic [11:0]     oldest_stamp
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a older than b: their 12-bit difference is negative
   function automatic logic older(input logic [11:0] a, input logic [11:0] b);
     return (a - b) >= 12'd2048;
@@ -193,6 +203,6 @@ module hailstone_l1_stage (
   end
 
   // at most one head is chosen
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) (choose & (choose - 4'd1)) == 4'd0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) (choose & (choose - 4'd1)) == 4'd0);
 
 endmodule

@@ -13,6 +13,16 @@ module hailstone_latency_check (
   input  logic [3:0][1:0] steered
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam logic [3:0] LIMIT = 4'd8;
 
   logic [1:0] waiting;
@@ -42,12 +52,12 @@ module hailstone_latency_check (
     end
   end
 
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) waiting == 2'd0 || oldest_age <= LIMIT);
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(last_pass && waiting == 2'd0));
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) !(accepted && !last_pass && waiting == 2'd2));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) waiting == 2'd0 || oldest_age <= LIMIT);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) !(last_pass && waiting == 2'd0));
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) !(accepted && !last_pass && waiting == 2'd2));
 
   for (genvar b = 0; b < 4; b++) begin : banks
-    assert property (@(posedge clock) disable iff (reset !== 1'b0) credits[b] >= 6'(steered[b]));
+    assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) credits[b] >= 6'(steered[b]));
   end
 
 endmodule

@@ -44,6 +44,16 @@ module hailstone_merge (
   output logic [7:0]          t1_tag
 );
 
+  // Assertions wait for the first reset, since a random start may break them before it acts. The start
+  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // bank fold of a line tag
   function automatic logic [1:0] bank_fold(input logic [32:0] line);
     logic [1:0] fold;
@@ -243,7 +253,7 @@ module hailstone_merge (
   );
 
   // an empty T1 has no lines left, which the admission logic relies on
-  assert property (@(posedge clock) disable iff (reset !== 1'b0) t1_valid || t1_left == '0);
+  assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen) t1_valid || t1_left == '0);
 
   always_ff @(posedge data_clock) begin
     for (int i = 0; i < 8; i++) begin
