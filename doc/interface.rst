@@ -385,4 +385,6 @@ Scan
      - Chain outputs.
 
 Chain *k* (0 to 7) runs through the top's own segment and then through chain *k* of ``u_bank0`` to
-``u_bank3``. In the RTL the scan outputs are low. Scan flops are inserted and stitched in the layout flow.
+``u_bank3``. Scan flops are inserted and stitched in the layout flow. The scan outputs are low in the RTL,
+and in the layout they show the last flop of each chain, so in functional mode their value carries no
+meaning.

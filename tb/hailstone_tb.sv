@@ -254,8 +254,6 @@ module hailstone_tb;
           if (!accepted_since_release) fail("the beat offered after core reset was not accepted by the seventh edge");
         end
 
-        if (scan_out != '0) fail("scan_out is not low in functional mode");
-
         // L1 side
         if (stall_prev && (!l1_valid || {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag} != l1_prev))
           fail("l1_valid or an l1 field changed while the L1 stalled");
