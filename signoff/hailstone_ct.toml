@@ -27,10 +27,21 @@ name = "shift"
 sdc = ["constraints/hailstone_ct_shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, so each bank's chain inputs come from the top's own segment"
+
+# byte offsets and unused write data
+[[allow]]
+what = "unread_input"
+names = ["in_addr[0]", "in_addr[1]", "in_addr[2]", "in_addr[3]", "in_addr[4]", "in_addr[40]", "in_addr[41]", "in_addr[42]", "in_addr[43]", "in_addr[44]", "in_addr[80]", "in_addr[81]", "in_addr[82]", "in_addr[83]", "in_addr[84]", "in_addr[120]", "in_addr[121]", "in_addr[122]", "in_addr[123]", "in_addr[124]", "in_addr[160]", "in_addr[161]", "in_addr[162]", "in_addr[163]", "in_addr[164]", "in_addr[200]", "in_addr[201]", "in_addr[202]", "in_addr[203]", "in_addr[204]", "in_addr[240]", "in_addr[241]", "in_addr[242]", "in_addr[243]", "in_addr[244]", "in_addr[280]", "in_addr[281]", "in_addr[282]", "in_addr[283]", "in_addr[284]"]
+reason = "a lane's byte offset within its 32-byte sector; requests carry sectors only"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register is wider than eight bits, and a write to a counter clears it whatever the data"
 
 # asynchronous inputs and the register handshake
 [[crossing]]
@@ -45,3 +56,24 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# Feed points: the bumps where M9 and M8 straps of one supply cross, as the grid stage writes them
+[power]
+sources.VDD = [["M9", 10.000, 10.000], ["M9", 10.000, 50.000], ["M9", 10.000, 90.000], ["M9", 10.000, 130.000], ["M9", 10.000, 170.000], ["M9", 50.000, 10.000], ["M9", 50.000, 50.000], ["M9", 50.000, 90.000], ["M9", 50.000, 130.000], ["M9", 50.000, 170.000], ["M9", 90.000, 10.000], ["M9", 90.000, 50.000], ["M9", 90.000, 90.000], ["M9", 90.000, 130.000], ["M9", 90.000, 170.000], ["M9", 130.000, 10.000], ["M9", 130.000, 50.000], ["M9", 130.000, 90.000], ["M9", 130.000, 130.000], ["M9", 130.000, 170.000], ["M9", 170.000, 10.000], ["M9", 170.000, 50.000], ["M9", 170.000, 90.000], ["M9", 170.000, 130.000], ["M9", 170.000, 170.000], ["M9", 210.000, 10.000], ["M9", 210.000, 50.000], ["M9", 210.000, 90.000], ["M9", 210.000, 130.000], ["M9", 210.000, 170.000], ["M9", 250.000, 10.000], ["M9", 250.000, 50.000], ["M9", 250.000, 90.000], ["M9", 250.000, 130.000], ["M9", 250.000, 170.000]]
+sources.VSS = [["M9", 30.000, 30.000], ["M9", 30.000, 70.000], ["M9", 30.000, 110.000], ["M9", 30.000, 150.000], ["M9", 30.000, 190.000], ["M9", 70.000, 30.000], ["M9", 70.000, 70.000], ["M9", 70.000, 110.000], ["M9", 70.000, 150.000], ["M9", 70.000, 190.000], ["M9", 110.000, 30.000], ["M9", 110.000, 70.000], ["M9", 110.000, 110.000], ["M9", 110.000, 150.000], ["M9", 110.000, 190.000], ["M9", 150.000, 30.000], ["M9", 150.000, 70.000], ["M9", 150.000, 110.000], ["M9", 150.000, 150.000], ["M9", 150.000, 190.000], ["M9", 190.000, 30.000], ["M9", 190.000, 70.000], ["M9", 190.000, 110.000], ["M9", 190.000, 150.000], ["M9", 190.000, 190.000], ["M9", 230.000, 30.000], ["M9", 230.000, 70.000], ["M9", 230.000, 110.000], ["M9", 230.000, 150.000], ["M9", 230.000, 190.000]]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.acknowledge", "u_reg_front.request"]
+reason = "request and acknowledge levels of the four-phase register handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.read_data"]
+to = ["u_reg_front.reg_rdata"]
+reason = "read data is held while the acknowledge is high, and the front end takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_front.request_data", "u_reg_front.request_address", "u_reg_front.request_write"]
+reason = "request fields are held while the request is high, and the core side acts on them after the synchronized request"
