@@ -1,7 +1,7 @@
 # Options of laypnr's own that the layout scripts take from here
 
-# laypnr's tree builder spends skew on setup slack unless a limit bounds it. The partition keeps the
-# limit that the layout settings give, below its share of the chip's skew.
+# laypnr's tree builder spends skew on setup slack unless a limit bounds it. A level that needs a bound
+# takes it from its layout settings.
 proc clock_tree_options {max_skew} {
   return [list -max_skew $max_skew]
 }
