@@ -1,7 +1,6 @@
 # Bank clock tree and timing repair
 
 set flow [file dirname [info script]]
-source $::env(LAYOUT_HOOKS)
 set corners {slow fast}
 source $flow/read_corners.tcl
 source $flow/bank_settings.tcl
@@ -24,7 +23,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root {*}[clock_tree_options $clock_skew_limit]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root
 
 # A clock pin that the port reaches through buffers alone
 proc ungated {iterm} {

@@ -45,6 +45,7 @@ write_db $::env(RESULTS)/5_global_route.odb
 # Detailed routing only from a global route that is nearly met
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "global route: setup %.1f ps, hold %.1f ps" $setup $hold]
 if {$setup < $route_setup_allowance || $hold < $route_hold_allowance} {
   error [format "global route timing not met: setup %.1f ps, hold %.1f ps" $setup $hold]
 }

@@ -54,9 +54,6 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root BUFx24_ASAP7_75t_L
-# The bank aims at 40 ps of the chip's skew. Routing adds about 20 ps to the tree builder's own figure at
-# the slow corner, so it is held to 20 ps.
-set clock_skew_limit 20
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 

@@ -137,10 +137,10 @@ bank-final: $(BANK_LAYOUT)/final.gds
 bank-views: $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
 
 $(BANK_LAYOUT)/4_cts.sha: $(BANK_LAYOUT)/3_place.odb FORCE
-	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(BACK_END_COMMON),$(BACK_END_VERSIONS))
+	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl $(BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(BANK_LAYOUT)/4_cts.odb: $(BANK_LAYOUT)/4_cts.sha
-	RESULTS=$(@D) SDC=$(BANK_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PNR_RUN) flow/bank_cts.tcl \
+	RESULTS=$(@D) SDC=$(BANK_SDC) $(PNR_RUN) flow/bank_cts.tcl \
 	  > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; false; }
 	@grep -h "^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -5
 
@@ -200,18 +200,21 @@ check-clock: $(BANK_LAYOUT)/6_final.odb
 	  done; exit $$status
 
 # Each check must fail on the final layout with a weak clock buffer: the root for the insertion delay, a
-# leaf for the skew.
+# leaf for the skew. The weak cell's pins miss the routed wires, so the bad layouts take the parasitics
+# that the check extracts from the good one.
+BAD_CLOCK = build/checks/hailstone_bank/bad
+
 check-clock-bad: $(BANK_LAYOUT)/6_final.odb
-	@mkdir -p build/checks/hailstone_bank/bad
-	DEF=$(BANK_LAYOUT)/final.def INSTANCE=clkbuf_0_core_clk MASTER=BUFx2_ASAP7_75t_R \
-	  OUT=build/checks/hailstone_bank/bad/root.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit \
-	  scripts/slow_clock_buffer.tcl > /dev/null
-	if DEF=build/checks/hailstone_bank/bad/root.def CORNER=slow $(CLOCK_CHECK) scripts/insertion_delay.tcl \
-	  > build/checks/hailstone_bank/bad/insertion_delay.txt 2>&1; then echo "the check passed a weak root"; false; \
-	else tail -2 build/checks/hailstone_bank/bad/insertion_delay.txt; fi
-	DEF=$(BANK_LAYOUT)/final.def INSTANCE=clkbuf_leaf_0_core_clk MASTER=BUFx2_ASAP7_75t_R \
-	  OUT=build/checks/hailstone_bank/bad/leaf.def PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit \
-	  scripts/slow_clock_buffer.tcl > /dev/null
-	if DEF=build/checks/hailstone_bank/bad/leaf.def CORNER=slow $(CLOCK_CHECK) scripts/clock_skew.tcl \
-	  > build/checks/hailstone_bank/bad/clock_skew.txt 2>&1; then echo "the check passed a weak leaf"; false; \
-	else tail -2 build/checks/hailstone_bank/bad/clock_skew.txt; fi
+	@mkdir -p $(BAD_CLOCK)
+	DEF=$(BANK_LAYOUT)/final.def CORNER=slow SPEF_OUT=$(BAD_CLOCK)/final_slow.spef $(CLOCK_CHECK) \
+	  scripts/insertion_delay.tcl > $(BAD_CLOCK)/good.txt 2>&1
+	DEF=$(BANK_LAYOUT)/final.def INSTANCE=clkbuf_0_core_clk MASTER=BUFx2_ASAP7_75t_R OUT=$(BAD_CLOCK)/root.def \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit scripts/slow_clock_buffer.tcl > /dev/null
+	if DEF=$(BAD_CLOCK)/root.def SPEF=$(BAD_CLOCK)/final_slow.spef CORNER=slow $(CLOCK_CHECK) \
+	  scripts/insertion_delay.tcl > $(BAD_CLOCK)/insertion_delay.txt 2>&1; then echo "the check passed a weak root"; false; \
+	else tail -2 $(BAD_CLOCK)/insertion_delay.txt; fi
+	DEF=$(BANK_LAYOUT)/final.def INSTANCE=clkbuf_leaf_0_core_clk MASTER=BUFx2_ASAP7_75t_R OUT=$(BAD_CLOCK)/leaf.def \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -no_init -exit scripts/slow_clock_buffer.tcl > /dev/null
+	if DEF=$(BAD_CLOCK)/leaf.def SPEF=$(BAD_CLOCK)/final_slow.spef CORNER=slow $(CLOCK_CHECK) \
+	  scripts/clock_skew.tcl > $(BAD_CLOCK)/clock_skew.txt 2>&1; then echo "the check passed a weak leaf"; false; \
+	else tail -2 $(BAD_CLOCK)/clock_skew.txt; fi

@@ -20,66 +20,83 @@ SRAM clock pins
 
 The SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder does not
 give the three SRAMs a macro tree of their own. Each SRAM then gets a BUFx12f beside its clock pins, fed from
-the same net as the nearest ungated leaf buffer. A first version copied that leaf buffer, which was a BUFx4 at
-SRAM B: its two 25 fF pins then clocked about 45 ps after the latest flop at the slow corner. A fixed BUFx12f keeps them with their
-neighbours. A first version also took a leaf behind a clock gate for SRAMs A and C, since the chain walk of
-the scan step passes through clock gates. The walk now stops at any cell that is not a buffer.
+the same net as the nearest ungated leaf buffer. A first version copied that leaf buffer, which was a BUFx4
+at SRAM B, and the flow's estimate after the tree then put its two 25 fF pins about 45 ps after the latest
+flop at the slow corner. A fixed BUFx12f keeps them with their neighbours. The first version also took a
+leaf behind a clock gate for SRAMs A and C, since the walk of the scan step passes through clock gates. The
+walk now stops at any cell that is not a buffer.
 
 Skew bound
 ----------
 
-The tree builder trades skew for setup slack unless a limit bounds it. Its own report of the tree (about
-20 ps) was far below what the extracted layout showed, because the registers near the clock pin on the east
-edge end up early once routed.
+The tree builder may trade skew for setup slack, so we first bounded it at 30 ps and then at 20 ps, on
+figures of the project's skew check that later proved wrong. On the layout with the 20 ps bound the check read
+186.5 ps of insertion delay, and the same check on sign-off's SPEF of that layout read 263.7 ps. It had two
+faults.
+The timer sees an extraction only once it is written to a SPEF and read back, so the check had timed every
+clock net without its wires. It also counted the 21 ps of the outside driving cell, which the constraints put
+on the clock port. The check now reads its extraction back from a SPEF, gives each via cut the platform's
+resistance as sign-off does (the technology LEF gives none), and counts from the arrival at the cells behind
+the clock pin. On sign-off's SPEF and on its own extraction it then gives the same figures.
+
+With the check mended, the same layouts read as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Netlist
-     - Tree limit
+   * - Netlist
+     - Tree options
      - Skew slow / typical / fast
      - Insertion delay, slow
      - Setup / hold, final
-   * - first complete route
-     - 9,623 flops, before the RTL change of the drain queue and victim buffer
-     - none
-     - 55.6 / 38.0 / 28.3 ps
-     - 178.4 ps
-     - +44.2 / +5.3 ps
-   * - skew bounded
-     - same
-     - 30 ps
-     - 27.3 / 19.9 / 15.7 ps
-     - 172.9 ps
+   * - before the RTL change of the drain queue and victim buffer
+     - skew bound 30 ps
+     - 24.3 / 20.5 / 18.5 ps
+     - 214.4 ps
      - +53.2 / +9.1 ps
-   * - new netlist
-     - after that RTL change
-     - 30 ps
-     - 48.7 / 31.3 / 22.1 ps
-     - 182.9 ps
+   * - same
+     - skew bound 30 ps, tree built without timing
+     - 23.9 / 19.9 / 17.6 ps
+     - 216.4 ps
+     - +63.8 / +7.7 ps
+   * - after that change
+     - none (the flow now)
+     - 25.1 / 23.4 / 23.9 ps
+     - 213.5 ps
+     - +64.8 / +7.6 ps
+   * - same
+     - skew bound 30 ps
+     - 36.4 / 34.2 / 35.1 ps
+     - 224.3 ps
      - +55.9 / +9.1 ps
-   * - tighter bound (the flow now)
-     - same
-     - 20 ps
-     - 36.6 / 24.1 / 17.5 ps
-     - 186.5 ps
+   * - same
+     - skew bound 30 ps, tree built without timing
+     - 38.4 / 32.7 / 34.4 ps
+     - 235.8 ps
+     - +53.4 / +8.4 ps
+   * - same
+     - skew bound 20 ps
+     - 36.6 / 29.2 / 25.8 ps
+     - 241.7 ps
      - +51.6 / +8.2 ps
 
 Setup and hold in the last column are the flow's own figures on its extraction, worst over the slow and fast
-corners. A tree without regard to timing (bounded at 30 ps) gave 50.3 ps on the new netlist, and a 15 ps
-bound gave the same tree as 20 ps. The earliest sinks are port registers beside the clock pin (``slot_valid``,
-``stamp_now_q``), the latest are signature flops at the far side of the pipeline.
+corners. On the current netlist a bound only made the tree deeper and later, so the flow builds the tree
+without one. The latest sinks are then the SRAM clock pins (210 to 213 ps), at the level of the latest flops
+(210 ps), and the earliest are port registers beside the clock pin (188 ps). A run of the same flow in a
+scratch folder gave a final DEF identical to the one that ``make`` built.
 
 Bad inputs
 ----------
 
-``make check-clock-bad`` swaps one cell of the final DEF for a BUFx2 and runs each check on it. With the root
-weakened the insertion delay check failed (260.6 ps against 250), and with one leaf weakened the skew check
-failed (65.6 ps against 40). Both pass on the final layout.
+``make check-clock-bad`` swaps one clock buffer of the final DEF for a BUFx2 and runs each check on it, with
+the parasitics that the check extracted from the good layout (the weak cell's pins miss the routed wires, so
+the bad layout cannot be extracted itself). With the root weakened the insertion delay check failed
+(388.2 ps against 250), and with one leaf weakened the skew check failed (106.3 ps against 40). The first
+version of these runs stopped on an unreadable SPEF of the bad layout, which fails too, but not on a figure.
 
 Not checked
 -----------
 
-Skew across both levels needs the top's tree and is not measured here. The checks use OpenROAD's extraction
-with the kit's one set of rules; sign-off extracts afresh.
+Skew across both levels needs the top's tree and is not measured here. The checks use the kit's one set of
+extraction rules at every corner, as sign-off does.

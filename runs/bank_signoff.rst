@@ -1,8 +1,9 @@
 Sign-off of the bank
 ====================
 
-Each run was ``signoff run signoff/hailstone_bank.toml -j 4 --out build/signoff_runs/bank_full`` on the
-layout that ``make bank-final`` had just built from the synthesized netlist.
+Each run was ``signoff run signoff/hailstone_bank.toml -j 4 --out build/signoff_runs/bank_full``, the fourth
+and fifth with ``--record``, on the layout that ``make bank-final`` had just built from the synthesized
+netlist.
 
 First run: a cell and a net of one name
 ---------------------------------------
@@ -28,13 +29,21 @@ rebuilt the layout. Every layout, timing and deck check passed. Bench, coverage,
 power and IR drop could not run, because the testbench did not build in the simulator at that time
 (``Unsupported: Incrementation in this context``), and record failed because ``runs/signoff.csv`` had no row
 for the bank. The project's skew check then read 48.7 ps at the slow corner, so the tree bound went from 30
-to 20 ps (Clock tree of the bank).
+to 20 ps. That figure came from the check before it was mended (Clock tree of the bank).
 
-Third run: the flow as it stands
+Third and fourth runs: tree bounded at 20 ps
+--------------------------------------------
+
+With the testbench building again, 27 checks passed and only record failed, because ``runs/signoff.csv`` had
+no row for the bank. The fourth run, on the same layout with ``--record``, wrote that file and gave SIGNOFF
+PASS, with setup +67.4 ps at SS and hold +7.1 ps at FF. The project's clock check, once mended, read 241.7 ps
+of insertion delay and 37.8 ps of skew on this layout, so the tree bound was dropped (Clock tree of the bank).
+
+Fifth run: the flow as it stands
 --------------------------------
 
-With the testbench building again, 27 checks passed and only record failed (no row in
-``runs/signoff.csv``). Figures of this run:
+The fifth run, with ``--record``, judged the layout of the tree without a bound and gave SIGNOFF PASS: 27
+checks passed, and record wrote its 37 figures to ``runs/signoff.csv`` without comparing them.
 
 .. list-table::
    :header-rows: 1
@@ -45,40 +54,43 @@ With the testbench building again, 27 checks passed and only record failed (no r
      - Hold slack
    * - func
      - SS
-     - +67.4 ps
-     - +33.1 ps
+     - +75.5 ps
+     - +33.9 ps
    * - func
      - TT
-     - +230.1 ps
-     - +19.1 ps
+     - +216.6 ps
+     - +16.8 ps
    * - func
      - FF
-     - +288.5 ps
+     - +278.4 ps
      - +7.1 ps
    * - shift
      - SS
-     - +4,653 ps
-     - +33.1 ps
+     - +4,657 ps
+     - +33.9 ps
    * - shift
      - TT
-     - +4,753 ps
-     - +19.1 ps
+     - +4,757 ps
+     - +16.8 ps
    * - shift
      - FF
-     - +4,811 ps
+     - +4,815 ps
      - +7.1 ps
 
 No endpoint fails, so the total negative slack is 0 in every mode and corner. Sign-off's own clock figures
-are a latency of 226 ps at SS (from the clock source, the port's driving cell included), a skew of 19.9 ps
-between registers joined by paths, and 7.6 ps of port skew. Router and DRC violations are 0 (18,248 markers
-lie in rules that stock blocks break too). Power is 29.8 mW, of which 25.5 mW is the SRAMs', and static IR
-drop is 0.75% (5.2 mV) against the bank's 2%. Both rest on the SRAMs' typical-only view and the stated
-3 mW each, so they are estimates. Standard cells cover 5,618 um2, and utilization is 61.2%.
+are a mean register arrival of 211 ps at SS, counted from the clock source with the port's driving cell and
+midway between the derates, 19.2 ps of skew between registers joined by paths, and 8.5 ps of port skew. The
+project's checks on the same layout read 213.5 ps of insertion delay from the clock pin and 25.1 ps of skew
+at the slow corner. Router and DRC violations are 0 (18,715 markers lie in rules that stock blocks break too,
+and the deck ran on 36 of the 110 windows). Power is 29.6 mW, of which 25.5 mW is the SRAMs', and static IR
+drop is 0.75% (5.2 mV) against the bank's 2%. Both rest on the SRAMs' typical-only view and the stated 3 mW
+each, so they are estimates. Standard cells cover 5,512 um2, and utilization is 60.2%.
 
 Weaknesses
 ----------
 
 Hold at the fast corner keeps 7.1 ps, which is little if flat timing of both levels reads a few ps worse.
-Of the 3,463 hold buffers, 2,844 drive a scan input: the chains are stitched by location before the tree
+Of the 2,738 hold buffers, 2,140 drive a scan input: the chains are stitched by location before the tree
 exists, so neighbours in a chain often sit on different leaves or behind different clock gates. Ordering the
-chains by clock leaf after the tree would save most of these buffers (about 5% of the cell area).
+chains by clock leaf after the tree would save most of these buffers (about 4% of the cell area). Three
+mutants survive in the bank's RTL, which is for the testbench's owner.

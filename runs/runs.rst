@@ -91,3 +91,75 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 5,618 um2 of standard cells
      - Sign-off of the bank
+   * - sign-off of the bank, fourth run (same layout, figures recorded)
+     - sign-off, PASS
+     - +67.4 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,618 um2 of standard cells
+     - Sign-off of the bank
+   * - bank, new netlist, tree without a bound (the flow now)
+     - final; global route +48.4 ps, hold +10.0 ps
+     - +64.8 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 6,251 um2
+     - Clock tree of the bank
+   * - sign-off of the bank, fifth run (the flow now, figures recorded)
+     - sign-off, PASS
+     - +75.5 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,512 um2 of standard cells
+     - Sign-off of the bank
+   * - top, trunk of seven buffers, tree on the root's net
+     - clock tree
+     - +18.7 ps
+     - 0
+     - +9.6 ps
+     - not routed
+     - not routed
+     - 45,374 um2 with the banks
+     - First route of the top
+   * - top, banks off the M4 tracks
+     - global route
+     - +52.7 ps
+     - 0
+     - +10.4 ps
+     - 0
+     - stopped: 1,356 bank pins without access
+     - 45,780 um2 with the banks
+     - First route of the top
+   * - top, pins against the supply straps
+     - detailed route
+     - +77.1 ps (global route)
+     - 0
+     - +12.1 ps (global route)
+     - 0
+     - 110 router violations
+     - not recorded
+     - First route of the top
+   * - top, the flow now, on the bank's latest views
+     - final
+     - +40.5 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 router
+     - 45,835 um2 with the banks
+     - First route of the top
+   * - sign-off of the top, second run
+     - sign-off, without drc
+     - +49.7 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 router, DRC not run
+     - 3,716.8 um2 of the top's cells
+     - Sign-off of the top

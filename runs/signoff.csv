@@ -24,15 +24,15 @@ hailstone_bank,bench_victim_found_again_trials,8
 hailstone_bank,bench_victim_merge_before_drain,23
 hailstone_bank,bench_victims,28
 hailstone_bank,bench_ways_filled,512
-hailstone_bank,cell_area_um2,5617.88
+hailstone_bank,cell_area_um2,5511.58
 hailstone_bank,core_area_um2,10387.1
 hailstone_bank,die_area_um2,10503.1
 hailstone_bank,excepted_endpoints,0
 hailstone_bank,exceptions,2
-hailstone_bank,hold_slack_ns,0.007127
+hailstone_bank,hold_slack_ns,0.007097
 hailstone_bank,period_ns,1
-hailstone_bank,power_mw,29.7583
-hailstone_bank,setup_slack_ns,0.067389
+hailstone_bank,power_mw,29.6227
+hailstone_bank,setup_slack_ns,0.075492
 hailstone_bank,synth_cells,21236
 hailstone_bank,timed_endpoints,40180
-hailstone_bank,wire_length_um,192120
+hailstone_bank,wire_length_um,189219

@@ -52,10 +52,16 @@ if {[info exists ::env(SPEF)]} {
   # The timer sees the extraction only once it is read back from a SPEF.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  close [file tempfile spef .spef]
+  if {[info exists ::env(SPEF_OUT)]} {
+    set spef $::env(SPEF_OUT)
+  } else {
+    close [file tempfile spef .spef]
+  }
   write_spef $spef
   read_spef $spef
-  file delete $spef
+  if {![info exists ::env(SPEF_OUT)]} {
+    file delete $spef
+  }
 } else {
   estimate_parasitics -placement
 }
