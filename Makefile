@@ -8,6 +8,8 @@ STA ?= sta
 include tools/tools.mk
 include murphi/model.mk
 include flow/layout.mk
+include flow/top_layout.mk
+include handoff.mk
 include scripts/checks.mk
 include ci.mk
 

@@ -392,9 +392,11 @@ Floorplan
 The four banks sit in mirrored pairs on either side of a vertical spine that holds the top's own logic.
 ``u_bank0`` is lower left and ``u_bank1`` upper left, both R0. ``u_bank2`` and ``u_bank3`` are their MY copies
 on the right, built from the same abstract. The only channels between partitions are the two horizontal ones
-between the lower and upper banks, 8.64 um wide against the limit of 12 um. A strip of 5.40 um on the left and
-bottom edges carries the clock trunk and the port buffers. Every bank, channel and die dimension is a whole
-number of row pairs (0.54 um), so rails line up in every bank.
+between the lower and upper banks, 8.10 um wide against the limit of 12 um. Strips of 5.40 um on the left edge
+and 6.48 um on the bottom edge carry the clock trunk and the port buffers. Every bank, channel and die
+dimension is a whole number of row pairs (0.54 um), so rails line up in every bank. The banks' origins also
+sit on multiples of 2.16 um, where row pairs and the M4 tracks (0.048 um) meet, so the banks' M4 pins lie on
+the top's tracks. That sets the bottom strip and the channel.
 
 The bank's outline is derived from its netlist with every plain flop counted as the ``SDFHx1`` that replaces
 it, at 54% of the core and a height of 0.9 of the width. The core is one row pair in from the die at the
@@ -410,8 +412,8 @@ pitch of 0.096 um. Intake pins are on the bottom edge under the spine on M5 and 
 the register and scan pins on the left edge at the mouth of the left channel, and ``core_clk`` at the lower
 left corner.
 
-The sizes of each run are recorded in runs/. The first placement (``VICTIM_ENTRIES`` of 16) gave banks of
-102.60 x 93.96 um and a die of 246.24 x 202.50 um, 1.22 wide for 1 tall.
+The sizes of each run are recorded in runs/. With 24 victim entries the banks are 107.46 x 97.74 um (53.85%
+of the core at the start) and the die is 255.96 x 210.60 um, 1.22 wide for 1 tall.
 
 Power
 -----

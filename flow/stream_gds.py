@@ -12,9 +12,12 @@ options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.read_lef_with_def = False
 
 # Every cell takes its layout from the GDS files, never from its LEF abstract.
+# A cell already read keeps its first layout, so a block's GDS adds only its own cells.
 cells = pya.Layout()
+reading = pya.LoadLayoutOptions()
+reading.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds.split():
-    cells.read(path)
+    cells.read(path, reading)
 options.lefdef_config.macro_resolution_mode = 2
 options.lefdef_config.macro_layouts = [cells]
 

@@ -16,7 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.300 -extend_to_boundary
+# Vertical straps end at the core's edge, clear of the pins on the bottom and top edges, and the first M5
+# pair stands over a micron in from the pins on the left edge.
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 1.356
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.513 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,7 +26,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # M7 over the whole die, M8 and M9 from the bumps
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
 set bump_spacing [expr {$bump_pitch / 2 - $m8_width}]
 # The core starts one row pair up, and M8 offsets count from there.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $bump_spacing -pitch $bump_pitch \
@@ -51,8 +53,6 @@ foreach net {VDD VSS} {
 }
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
-
-write_db $::env(RESULTS)/2_grid.odb
 
 # Bumps sit where M9 and M8 straps of their own supply cross. Their coordinates are written as
 # feed points for the sign-off grid and IR drop run.
@@ -90,3 +90,24 @@ foreach net {VDD VSS} {
   puts "$net bumps: [llength $points]"
 }
 close $sources
+
+# Each bump is also a pin of its supply, one M9 strap wide, so that the supplies have placed ports.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m9 [[ord::get_db_tech] findLayer M9]
+set half [expr {round($m9_width / 2 * $units)}]
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  foreach x [strap_centers $net M9 vertical] {
+    foreach y [strap_centers $net M8 horizontal] {
+      set x_center [expr {round($x * $units)}]
+      set y_center [expr {round($y * $units)}]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $m9 [expr {$x_center - $half}] [expr {$y_center - $half}] \
+        [expr {$x_center + $half}] [expr {$y_center + $half}]
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+write_db $::env(RESULTS)/2_grid.odb

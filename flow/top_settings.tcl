@@ -6,8 +6,10 @@ set bank_master hailstone_bank
 set row_pair 0.54
 # Strips on the left and bottom edges for the clock trunk and the port buffers
 set left_margin 5.40
-set bottom_margin 5.40
-set channel 8.64
+# Bank origins in y sit on multiples of 2.16 um, where row pairs (0.54 um) and the M4 tracks (0.048 um)
+# meet, so the banks' M4 pins lie on the top's tracks. With banks of 97.74 um that takes these two.
+set bottom_margin 6.48
+set channel 8.10
 # The top's own cells over the spine, which must also hold the intake pins at the pin pitch
 set spine_utilization 0.50
 set pin_pitch 0.096
@@ -25,7 +27,8 @@ set l1_pins {l1_valid l1_line l1_sector l1_lanes l1_warp l1_tag l1_ready}
 set register_pins {reg_clk reg_rst_n reg_req reg_write reg_addr reg_wdata reg_ack reg_rdata scan_en scan_in scan_out}
 set corner_pins {core_clk core_rst_n}
 set vertical_pin_layers {M5 M7}
-set horizontal_pin_layers {M4 M6}
+# The left edge pins stay off M6, whose straps run out to the die edge.
+set horizontal_pin_layers {M4}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -56,10 +59,9 @@ set register_clock reg_clk
 # clock tree
 set clock_wire_layer M5
 # The trunk runs up the left margin and along the left channel to the spine's centre, with a buffer
-# at least every trunk_step um.
-set trunk_step 45.0
-set trunk_buffer BUFx12f_ASAP7_75t_L
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# at most trunk_step um apart.
+set trunk_step 80.0
+set trunk_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
                    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root BUFx24_ASAP7_75t_L

@@ -163,3 +163,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, DRC not run
      - 3,716.8 um2 of the top's cells
      - Sign-off of the top
+   * - sign-off of the top, third run (supply pins at the bumps)
+     - sign-off, without drc
+     - +49.7 ps
+     - 0
+     - +9.5 ps
+     - 0
+     - 0 router, DRC not run
+     - 3,716.8 um2 of the top's cells
+     - Sign-off of the top

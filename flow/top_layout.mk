@@ -1,0 +1,90 @@
+# Top clock tree, routing, fill, GDS with the four banks, and the top's views. A stamp holds each stage's
+# inputs, the bank's final views among them, so a stage is redone when their content changes.
+.PHONY: top-cts top-route top-final top-views flat-timing flat-timing-bad
+
+TOP_VIEWS := build/views/hailstone_ct
+TOP_BANK_FINAL = BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef BANK_VIEWS=$(BANK_VIEWS)
+TOP_BANK_INPUTS = $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+TOP_BACK_END_COMMON := flow/read_corners.tcl flow/top_settings.tcl $(LAYOUT_CONSTRAINTS)
+
+top-cts: $(TOP_LAYOUT)/4_cts.odb
+top-route: $(TOP_LAYOUT)/5_route.odb
+top-final: $(TOP_LAYOUT)/final.gds
+top-views: $(TOP_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/hailstone_ct_$(corner).lib)
+
+$(TOP_LAYOUT)/4_cts.sha: $(TOP_LAYOUT)/3_place.odb FORCE
+	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
+	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_cts.tcl \
+	  > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; false; }
+	@grep -h "^clock trunk\|^top registers\|^bank pin\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -11
+
+$(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
+	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.sha
+	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_route.tcl \
+	  > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
+	@grep -h "^worst slack\|^tns\|^Design area\|DRT-0199" $(@D)/5_route.log | tail -6
+
+$(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/6_final.sha
+	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \
+	  > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; false; }
+	@grep -h "^worst slack\|^tns\|^Design area" $(@D)/6_final.log | tail -5
+
+# GDS of the top with the bank's own GDS in each instance; the register files stay black boxes. The
+# reader takes relative LEF paths from the DEF's folder, so the bank's are given in full.
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/final.gds flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd source=$(@D)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PLATFORM_LEFS) $(abspath $(BANK_VIEWS)/hailstone_bank.lef)" \
+	  -rd gds="$(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)" -rd empty="$(GDS_BLACK_BOXES)" \
+	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; false; }
+	@tail -1 $(@D)/final_gds.log
+
+# Views from constraints without the driving cells and from one corner a session, as for the bank
+$(TOP_VIEWS)/constraints.sha: FORCE
+	$(call stamp,$(LAYOUT_CONSTRAINTS),)
+
+$(TOP_VIEWS)/constraints/hailstone_ct_func.sdc: $(TOP_VIEWS)/constraints.sha
+	@mkdir -p $(@D)
+	for file in $(LAYOUT_CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+$(TOP_VIEWS)/views.sha: $(TOP_LAYOUT)/6_final.odb FORCE
+	$(call stamp,$(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/final.spef $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) flow/top_views.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(TOP_VIEWS)/hailstone_ct.lef: $(TOP_VIEWS)/views.sha
+	RESULTS=$(TOP_LAYOUT) VIEWS=$(@D) VIEW=abstract $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_views.tcl \
+	  > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; false; }
+
+$(TOP_VIEWS)/hailstone_ct_%.lib: $(TOP_VIEWS)/views.sha $(TOP_VIEWS)/constraints/hailstone_ct_func.sdc
+	RESULTS=$(TOP_LAYOUT) VIEWS=$(@D) VIEW=$* SDC=$(@D)/constraints/hailstone_ct_func.sdc $(TOP_BANK_FINAL) \
+	  $(PNR_RUN) flow/top_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+
+# Flat timing of the assembly: both levels' final netlists and extractions, each bank port's budget against
+# its flat slack, and the insertion delay and skew of core_clk from the corner, in each mode and corner.
+FLAT_CHECKS := build/checks/hailstone_ct
+FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_SPEF=$(TOP_LAYOUT)/final.spef BUDGETS=signoff/hailstone_bank.budgets.toml $(STA) -no_splash -exit scripts/flat_timing.tcl
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_CHECKS)/flat_$(mode)_$(corner).txt))
+
+flat-timing: $(FLAT_REPORTS)
+	@status=0; for report in $^; do tail -1 $$report; grep -q "^PASS flat timing" $$report || status=1; done; exit $$status
+
+# A report is kept whether the check passes or fails; the summary above gives the verdict.
+$(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/flat_timing.tcl $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TOP_NETLIST=$(TOP_LAYOUT)/final.v \
+	  $(FLAT_TIMING) > $@.new 2>&1 || true
+	@mv $@.new $@
+	@grep "^insertion\|^skew\|^ports timed\|^PASS\|^FAIL" $@ | head -8
+
+# The check must fail on the final top with its trunk buffers swapped for BUFx2.
+flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(FLAT_CHECKS)/bad
+	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
+	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
+	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi

@@ -1,0 +1,101 @@
+Flat timing of the assembly
+===========================
+
+``make flat-timing`` links the top's final netlist with the bank's, reads the top's extraction and the bank's
+once for each instance (``read_spef -path u_bankN``), and times the whole in OpenSTA with the top's
+constraints for the mode and the bank's SRAM derates. For every bank port it reports the budget from the
+bank's sign-off configuration, the share of the cycle that the top takes (counted from the mean clock
+arrival at that bank's registers, as the bank's constraints count it), and the flat setup and hold slack
+through the pin. In the functional mode it also gives the insertion delay and skew of ``core_clk`` from the
+corner pin to every register and SRAM clock pin of both levels, without derates. Both netlists and
+extractions are the flows' own (the layouts of the final build in the route record). The SRAM arcs rest on
+its typical-only model, so the figures are estimates.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Ports timed
+     - Worst flat setup
+     - Worst flat hold
+     - Over budget
+     - Insertion delay
+     - Skew
+   * - func, slow
+     - 1,348
+     - +54.7 ps (``u_bank2/sts_merge``)
+     - +108.7 ps
+     - 46
+     - 485.1 ps
+     - 27.1 ps
+   * - func, fast
+     - 1,348
+     - +286.2 ps
+     - +46.5 ps (``u_bank1/drn_lanes[18]``)
+     - 8
+     - 317.6 ps
+     - 26.0 ps
+   * - shift, slow
+     - 216
+     - +4,642.9 ps
+     - +147.3 ps
+     - 2
+     - measured in func
+     - measured in func
+   * - shift, fast
+     - 216
+     - +4,804.6 ps
+     - +58.6 ps
+     - 2
+     - measured in func
+     - measured in func
+
+No port has negative flat slack. The latest sink is an SRAM write clock in ``u_bank1`` and the earliest a port
+register of ``u_bank2``, so the top's registers lie inside the banks' spread, as the tree builder placed
+them by the banks' insertion delays. The limits are 595 ps and 100 ps.
+
+Budgets that the top overruns
+-----------------------------
+
+At the slow corner the top takes more than the bank's output budget of 550 ps on the status and credit
+ports, for example::
+
+    port u_bank3/sts_alloc    output budget 550  top uses 742.2  setup  +76.4  hold +277.7  FAIL
+    port u_bank3/ins_credit   output budget 550  top uses 686.2  setup +122.8  hold +286.8  FAIL
+    port u_bank3/scan_out[7]  output budget 500  top uses 633.3  setup +112.3  hold +305.8  FAIL
+
+The ``sts_*`` pulses feed the 32-bit event counters of the register block, whose carry chains take most of
+the cycle after the pin, and ``ins_credit`` of the upper right bank runs to the admission logic at
+the foot of the spine. The budget notes estimated neither. The scan outputs of the last bank in each chain
+go straight to the top's ``scan_out`` ports, whose own output delay is already half the period, so the two
+budgets together exceed the cycle. The flat slack stays positive on all of them, because the bank drives
+these ports well inside its own share. They stand as open items.
+
+Scan shift
+----------
+
+In scan shift the data ports have no path, since ``scan_en`` holds every flop on its scan input, and the
+report says so for each. 56 scan ports also have no timed path. The mean clock arrival of the banks' registers
+was at first minus infinity in this mode, since OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, so these ports most likely end on gated flops inside the bank; this was not traced
+further. The script
+counts them as failures, because it could not time them. The sign-off check times shift mode with its own
+handling of the gates.
+
+Bad input
+---------
+
+``make flat-timing-bad`` swaps the three trunk buffers of the final netlist for ``BUFx2_ASAP7_75t_R`` and
+times it at the slow corner in the functional mode. The check failed as it should::
+
+    insertion delay at slow: 603.9 ps at u_bank1/u_pipeline.u_sram_c.u_macro/wclk, 43481 sinks, limit 595 ps
+    FAIL insertion delay
+
+Not checked
+-----------
+
+The script reads the flows' extractions, not sign-off's. Nets that the SPEF leaves out are counted, and the
+204 found all drive no load. Hold is judged against 0 at every port, as the budgets' earliest delays are 0.

@@ -1,0 +1,93 @@
+Sign-off of the top
+===================
+
+Each run was ``signoff run signoff/hailstone_ct.toml -j 4 --out build/signoff_runs/top_full`` with every
+check but drc named under ``--only``, since the deck takes most of a run at a top. DRC was therefore not run
+in any of them. The bank stands in as its abstract, its timing views and its GDS, and the SRAM arcs inside its
+views rest on the SRAM's typical-only model, so every slack below is an estimate.
+
+First run: a cell and a net of one name
+---------------------------------------
+
+The first layout could not be read as a netlist::
+
+    ERROR rtl  ... Cannot add cell `\clock_trunk_0' because a signal with the same name was already created
+
+A trunk buffer and its output net had the same name. The buffers are now ``clock_trunk_N_buffer``. The run
+was stopped and started again on a layout rebuilt with that fix. Its first results also showed the mirrored
+banks out of place in the GDS (``u_bank2 (hailstone_bank) is not at its place in the GDS``), which the route
+record explains, and checks that the flow does not decide (unread intake address bits, the register
+handshake's crossings, the banks' scan inputs behind the top's own chain segment), which the configuration
+now lists with their reasons.
+
+Second run: the first complete report
+-------------------------------------
+
+On the top rebuilt against the bank's latest views and GDS, 25 checks passed and four failed::
+
+    FAIL  ir      fail drop/VSS: 1.2199 % (at most 1), 8.54 mV at _16640_ (134.622, 3.24)
+    FAIL  lvs     fail ports: 2 of 531 ports lack their label on their pin: VDD, VSS
+                  fail opens: 2 of 25281 nets open: VDD (port VDD with no placed shape ...)
+    FAIL  levels  fail hailstone_bank: no run of its own has judged this GDS
+    ERROR record  runs/signoff.csv has no row for hailstone_ct
+
+The supplies had no pins, because the grid stage removed the straps' edge pins so that the bumps alone feed
+the grid. Each bump is now also a pin of its supply, an M9 square one strap wide at the bump's point, so the
+pins and the feed points agree. The worst VSS drop lies in the bottom row of the spine, 27 um below the
+first VSS row of M8 straps. The power is the top's own 6.4 mW: the banks add only what their Liberty views
+state, which is nothing, since no bank run has judged this GDS. The drop with the banks' own power will be
+higher. The levels and record failures are for the bank's run and for committing a row, not for the layout.
+
+.. list-table:: Figures of the second run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +49.7 / +188.4 / +266.9 ps
+   * - Hold slack, func, SS / TT / FF
+     - +31.1 / +16.6 / +9.5 ps
+   * - Setup slack, shift, SS / TT / FF
+     - +188.9 / +456.0 / +564.4 ps
+   * - Hold slack, shift, FF
+     - +9.5 ps
+   * - Clock latency of the top's registers (from the source, driver included)
+     - 484.6 ps
+   * - Clock skew at the top's own registers
+     - 12.4 ps
+   * - Port skew
+     - 5.1 ps
+   * - Clock slew at the registers (typical)
+     - 30.4 ps
+   * - Router violations
+     - 0
+   * - Utilization
+     - 85.5%
+   * - Cell area of the top's own cells
+     - 3,716.8 um2
+   * - Signal wire
+     - 206,766 um
+   * - Power (top only)
+     - 6.4 mW
+   * - Static IR drop, worst rail
+     - 1.22% (VSS), against 1%
+
+Sign-off times the top with the banks' views and counts only the top's own registers in its latency and skew.
+The flat timing of both levels is in its own record.
+
+Third run: supply pins
+----------------------
+
+With a pin at every bump, 27 checks passed, among them lvs, levels (the bank's own run has judged its latest
+GDS) and power, and two failed::
+
+    FAIL  ir      fail drop/VDD: 2.3303 % (at most 1), 16.3 mV at u_bank3 (204.047, 161.397)
+                  fail drop/VSS: 2.1769 % (at most 1), 15.2 mV at u_bank2 (204.047, 55.201)
+    ERROR record  runs/signoff.csv has no row for hailstone_ct: run once with --record, and commit it
+
+Each bank now counts with the 29.6 mW of its own run, so the power is 124.9 mW and the worst drop lies inside
+the right banks, on their M6 straps between two bump rows. The bank current reaches the bumps through M7
+straps of 0.544 um every 10.8 um and M8 rows 40 um apart for each supply, and each bump feeds the grid at one
+point. Timing figures are those of the second run, since the layout is the same but for the pins. The grid
+change that the drop asks for (wider or denser M7 and M8 over the banks, or feeds over each bump's footprint
+once its size is known) is not made yet.
