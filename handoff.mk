@@ -19,7 +19,7 @@ views: top-final top-views bank-views
 
 # Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
 # levels needs the bank's passing run, and then the project's own checks run.
-SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing cells
+SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells
 
 signoff signoff-summary: CI := build/verdicts
 
@@ -32,8 +32,17 @@ signoff: top-final
 	@$(call verdict,$(MAKE) --no-print-directory check-reset,reset)
 	@$(call verdict,$(MAKE) --no-print-directory check-scan,scan)
 	@$(call verdict,$(MAKE) --no-print-directory flat-timing,flat-timing)
+	@$(call verdict,$(MAKE) --no-print-directory flat-ir,flat-ir)
 	@$(call verdict,$(MAKE) --no-print-directory cells,cells)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
 	@$(MAKE) --no-print-directory ci-summary CI=$(CI) CI_STEPS="$(SIGNOFF_STEPS)"
+
+# The top's drop at the banks' power pins plus the bank's own, per rail, from the two sign-off reports
+.PHONY: flat-ir
+BANK_REPORT ?= build/signoff/hailstone_bank/report.json
+TOP_REPORT ?= build/signoff/hailstone_ct/report.json
+
+flat-ir:
+	tclsh scripts/flat_ir_drop.tcl $(BANK_REPORT) $(TOP_REPORT)
