@@ -440,3 +440,10 @@ pins hang on the register tree of their bank. ``reg_clk`` has its own small tree
 The port budgets count from the mean clock arrival at the registers, as the sign-off timing check applies
 them. The outside registers that drive the intake and take the L1 requests are clocked by the core's tree at
 that mean arrival, which the integration notes give.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d5a2456 ("Assertions wait for the first reset"), after both levels had been routed
+and judged by the sign-off command. From here an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason.
