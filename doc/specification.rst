@@ -418,9 +418,13 @@ of the core at the start) and the die is 255.96 x 210.60 um, 1.22 wide for 1 tal
 Power
 -----
 
-The top owns the grid. M9 (vertical) and M8 (horizontal) carry power only, 1.6 um wide and fed from the core's
-bump array at a 40 um pitch for each supply. M7 straps every 10.8 um drop from M8 to the banks' horizontal M6
-straps, which are the banks' only power pins, so they are the same under MY. Inside a bank, M1 and M2 rails
+The top owns the grid. M9 (vertical) and M8 (horizontal) carry power only and are fed from the core's bump
+array at a 40 um pitch for each supply, each bump a pin of its supply. M9 straps are 8 um wide, one under each
+column of bumps, and M8 straps are 2.0 um wide every 8 um for each supply, so every bump row lies on an M8 strap
+of its own supply. M7 straps, 0.544 um wide every 5.4 um, drop from M8 to the banks' horizontal M6 straps,
+which are the banks' only power pins, so they are the same under MY. M7 and M8 are at the widest that the kit
+allows, so the drop is held by their density. With M7 every 10.8 um and M8 on the bump pitch, the drop above the
+banks was 2.33%, more than twice the top's share. Inside a bank, M1 and M2 rails
 join M5 straps, which also cross the SRAMs to reach their M4 supply pins, and the M6 straps above.
 
 Static IR drop is held to 3% per rail flat, of which 2% may fall inside a bank (with 3 mW for each SRAM) and 1%

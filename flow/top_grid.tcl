@@ -27,11 +27,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M7 over the whole die, M8 and M9 from the bumps
 set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
-set bump_spacing [expr {$bump_pitch / 2 - $m8_width}]
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 # The core starts one row pair up, and M8 offsets count from there.
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $bump_spacing -pitch $bump_pitch \
-  -offset [expr {$bump_offset - $row_pair}] -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $bump_spacing -pitch $bump_pitch \
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
+  -offset [expr {fmod($bump_offset, $m8_pitch) - $row_pair}] -starts_with POWER -extend_to_boundary
+set m9_spacing [expr {$bump_pitch / 2 - $m9_width}]
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
   -offset $bump_offset -starts_with POWER -extend_to_boundary
 
 # Cut pitches above M6 keep the via arrays within the kit's spacing rules.
@@ -54,7 +55,7 @@ foreach net {VDD VSS} {
 check_power_grid -net VDD -dont_require_terminals
 check_power_grid -net VSS -dont_require_terminals
 
-# Bumps sit where M9 and M8 straps of their own supply cross. Their coordinates are written as
+# Bumps sit where M9 straps and M8 bump rows of their own supply cross. Their coordinates are written as
 # feed points for the sign-off grid and IR drop run.
 proc strap_centers {net layer direction} {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -77,12 +78,27 @@ proc strap_centers {net layer direction} {
   return [lsort -real $centers]
 }
 
+# M8 straps run at a fifth of the bump pitch. Bump rows are those a whole number of bump pitches
+# from the first M9 strap of the same supply, since the bumps stand on a square grid.
+proc bump_rows {net} {
+  global bump_pitch
+  set first [lindex [strap_centers $net M9 vertical] 0]
+  set rows {}
+  foreach y [strap_centers $net M8 horizontal] {
+    set steps [expr {($y - $first) / $bump_pitch}]
+    if {abs($steps - round($steps)) < 1e-6} {
+      lappend rows $y
+    }
+  }
+  return $rows
+}
+
 set sources [open $::env(RESULTS)/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set points {}
   foreach x [strap_centers $net M9 vertical] {
-    foreach y [strap_centers $net M8 horizontal] {
+    foreach y [bump_rows $net] {
       lappend points "\[\"M9\", $x, $y\]"
     }
   }
@@ -99,7 +115,7 @@ set half [expr {round($m9_width / 2 * $units)}]
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
   foreach x [strap_centers $net M9 vertical] {
-    foreach y [strap_centers $net M8 horizontal] {
+    foreach y [bump_rows $net] {
       set x_center [expr {round($x * $units)}]
       set y_center [expr {round($y * $units)}]
       set bpin [odb::dbBPin_create $bterm]

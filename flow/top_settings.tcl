@@ -38,13 +38,19 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
+# M7 and M8 straps are at the widest that the kit allows (its width table and maximum width), so the
+# drop from the bumps to the banks' centres is cut by their density instead.
 set m7_width 0.544
-set m7_pitch 10.8
-set m8_width 1.6
-set m9_width 1.6
+set m7_pitch 5.4
+set m8_width 2.0
 # Bumps of each supply on a 40 um pitch, the two supplies 20 um apart
 set bump_pitch 40.0
 set bump_offset 10.0
+# A fifth of the bump pitch, so that every bump row lies on an M8 strap of its own supply
+set m8_pitch 8.0
+# M9 carries each bump's current to the M8 straps between bump rows, so it is wide. A bump's pin and
+# feed point are one M9 strap wide too.
+set m9_width 8.0
 
 # placement
 set signal_layers M2-M7

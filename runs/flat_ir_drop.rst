@@ -15,3 +15,9 @@ Both figures rest on the register files' typical-only power (3 mW each), so they
 The script fails on a report without an ir check or with an item that it cannot read. Given the bank's report
 for both levels, where every rail is well inside the limit, it passed (1.49% and 1.42%), and on the real pair
 above it failed, so both outcomes have been seen.
+
+After the denser top grid (M7 every 5.4 um, M8 of 2.0 um every 8 um, M9 of 8 um; the top's sign-off record),
+the same script on the bank's fifth run and the top's IR run gave::
+
+    PASS VDD: top 0.55% + bank 0.75% = 1.30% (at most 3.0%)
+    PASS VSS: top 0.66% + bank 0.71% = 1.36% (at most 3.0%)

@@ -91,3 +91,40 @@ straps of 0.544 um every 10.8 um and M8 rows 40 um apart for each supply, and ea
 point. Timing figures are those of the second run, since the layout is the same but for the pins. The grid
 change that the drop asks for (wider or denser M7 and M8 over the banks, or feeds over each bump's footprint
 once its size is known) is not made yet.
+
+Fourth run: a denser grid above the banks
+-----------------------------------------
+
+The third run (every check but drc) failed only on IR drop and record::
+
+    FAIL  ir   fail drop/VDD: 2.3303 % (at most 1), 16.3 mV at u_bank3 (204.047, 161.397)
+               fail drop/VSS: 2.1769 % (at most 1), 15.2 mV at u_bank2 (204.047, 55.201)
+
+Sign-off judges IR drop at the typical corner (0.7 V), where each bank draws about 42 mA. The worst path ran
+from a bump through 7.2 um of M8 (0.25 ohm/um at 1.6 um) carrying 5.7 mA, about 10.4 mV, and then through one
+M7 strap, its via and the bank's M6 strap under the only M8 row of its supply within 40 um, about 5 mV more. On
+VSS the nearest M7 straps stood 5.0 and 5.8 um from the bank's centre. M7 (0.544 um) and M8 are already at the
+widest that the kit allows, so the fix is density: M7 every 5.4 um instead of 10.8, M8 of 2.0 um every 8 um per
+supply instead of 1.6 um every 40, and M9 of 8 um, which feeds the M8 rows between bumps. The bump list is
+unchanged (35 VDD, 30 VSS). We did not try each part alone, so this is a change that suffices, not the
+smallest.
+
+At global route the M7 capacity fell 15% with no overflow, detailed routing ended with no violation, and
+setup improved a little (+59.0 ps at SS, hold +9.7 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Before
+     - After
+   * - VDD
+     - 2.33% (16.3 mV)
+     - 0.55% (3.84 mV)
+   * - VSS
+     - 2.18% (15.2 mV)
+     - 0.66% (4.59 mV)
+
+These figures count each bank at its own run's 29.6 mW. A run whose output folder does not stand beside the
+bank's run folder finds no bank run, counts the top's 6.4 mW alone and fails the levels check. Both rest on the
+register files' typical-only power, so they are estimates.
