@@ -99,3 +99,13 @@ Not checked
 
 The script reads the flows' extractions, not sign-off's. Nets that the SPEF leaves out are counted, and the
 204 found all drive no load. Hold is judged against 0 at every port, as the budgets' earliest delays are 0.
+
+After the denser grid
+---------------------
+
+The same script on the top rebuilt with the denser grid (the top's sign-off record, fourth run), run by hand on
+the final netlists and extractions: insertion delay 493.1 ps and skew 27.1 ps at the slow corner, 323.1 ps and
+26.0 ps at the fast corner. The worst flat setup slack through a bank port is +51.0 ps at the slow corner
+(``u_bank2/sts_overflow``) and the worst hold +52.6 ps at the fast corner. The top still takes more than the
+bank's output budget on 45 ports, worst 735.3 ps of 550 on ``u_bank2/sts_overflow``, and the 56 scan ports
+still have no timed path in shift.
