@@ -36,3 +36,41 @@ hailstone_bank,setup_slack_ns,0.075492
 hailstone_bank,synth_cells,21236
 hailstone_bank,timed_endpoints,40180
 hailstone_bank,wire_length_um,189219
+hailstone_ct,bench_back_to_back_four_pass,22
+hailstone_ct,bench_beats_offered_at_reset_release,29
+hailstone_ct,bench_beats_per_cycle,1
+hailstone_ct,bench_broadcast_beats_per_cycle,1
+hailstone_ct,bench_cycles,8314
+hailstone_ct,bench_flush_lines_per_cycle,1
+hailstone_ct,bench_in_ready_edges_after_reset,4
+hailstone_ct,bench_insert_latency_bound,5
+hailstone_ct,bench_lines_left_during_flush,80
+hailstone_ct,bench_live_lines_in_stall,422
+hailstone_ct,bench_merges,13596
+hailstone_ct,bench_overflow_count,12
+hailstone_ct,bench_overflows,0
+hailstone_ct,bench_reads_served_after_core_reset,7
+hailstone_ct,bench_reads_served_before_core_reset,9
+hailstone_ct,bench_requests,4532
+hailstone_ct,bench_same_way_drain_first,12
+hailstone_ct,bench_same_way_insert_first,6
+hailstone_ct,bench_signature_alias_trials,4
+hailstone_ct,bench_victim_drain_before_merge,33
+hailstone_ct,bench_victim_entries,24
+hailstone_ct,bench_victim_found_again_trials,8
+hailstone_ct,bench_victim_merge_before_drain,23
+hailstone_ct,bench_victims,28
+hailstone_ct,bench_ways_filled,512
+hailstone_ct,cell_area_um2,3713.8
+hailstone_ct,core_area_um2,53628.7
+hailstone_ct,die_area_um2,53905.2
+hailstone_ct,excepted_endpoints,1108
+hailstone_ct,exceptions,8
+hailstone_ct,hold_slack_ns,0.009699
+hailstone_ct,max_delays_ns,1
+hailstone_ct,period_ns,1
+hailstone_ct,power_mw,124.891
+hailstone_ct,setup_slack_ns,0.058992
+hailstone_ct,synth_cells,15025
+hailstone_ct,timed_endpoints,21990
+hailstone_ct,wire_length_um,205660

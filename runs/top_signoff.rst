@@ -128,3 +128,19 @@ setup improved a little (+59.0 ps at SS, hold +9.7 ps at FF).
 These figures count each bank at its own run's 29.6 mW. A run whose output folder does not stand beside the
 bank's run folder finds no bank run, counts the top's 6.4 mW alone and fails the levels check. Both rest on the
 register files' typical-only power, so they are estimates.
+
+Fifth run: the whole top, recorded
+----------------------------------
+
+``signoff run signoff/hailstone_ct.toml --record -j 8 --out build/signoff_runs/top_full2`` judged the top with
+the denser grid, DRC included. 28 checks passed, among them ir (0.55% and 0.66%), levels (the bank's own run
+judged its GDS), mutants, gatesim and slack (setup +59.0 ps at SS, hold +9.7 ps at FF), and the figures went
+into ``runs/signoff.csv``. DRC failed on one rule::
+
+    FAIL  drc   fail rule/M9.W.5: 12 of 'Max. width of M9 : 2000nm' at (130.00, 105.30) in hailstone_ct,
+                (110.00, 105.30) in hailstone_ct, (10.00, 105.30) in hailstone_ct and 9 more
+
+The IR fix made the M9 straps and the bump pins 8 um wide, and the kit allows 2 um at most. The layout before
+the fix had passed DRC in a run of that check alone, with the 1.6 um straps. The next grid must split each M9
+strap into straps of 2 um or less and judge IR drop and DRC again. This stands in ``signoff/pending``. The
+register files have no layout, so DRC saw their LEF pins only.
