@@ -94,10 +94,15 @@ and credits returned in the current cycle are counted only from the next. ``in_r
 after a write clears ENABLE, because it uses the value being written.
 
 The queue depth follows from the credit loop. A line steered on edge *s* is in the queue at *s* + 3, in P0 at
-*s* + 4 at the earliest and committed by P1 at *s* + 5, and its credit is back in the top's count about four
-edges later. About nine lines per bank are therefore in the loop when every bank gets one line per cycle.
-Sustained intake then needs 9 + 1 + 8 + 8 = 26 credits, so each bank's queue holds 32 entries, which leaves
-room for a loop that grows by a few registers in the layout. The sustained workload measures the result.
+*s* + 4 at the earliest and committed by P1 at *s* + 5, and its credit is back in the top's count about five
+edges later, since the top registers each bank's ``ins_credit`` before its credit counter. About ten lines per
+bank are therefore in the loop when every bank gets one line per cycle. Sustained intake then needs
+10 + 1 + 8 + 8 = 27 credits, so each bank's queue holds 32 entries, which leaves room for a loop that grows by
+a few registers in the layout. The sustained workload measures the result.
+
+The credit register was added after the RTL freeze. Flat timing of the first routed assembly showed the top
+taking 686 ps of the cycle between the ``ins_credit`` pins of the upper banks and the credit counters at the
+foot of the spine, against the bank's output budget of 550 ps (the flat timing record).
 
 Stamps
 ~~~~~~
@@ -139,8 +144,10 @@ stamp counter's clock gate. The chosen line is held in the output register until
 
 ``cfg_hold``, ``cfg_flush`` and ``stamp_now`` reach each bank through the spine register beside it, a cycle
 late. ``stamp_now`` at a bank is therefore never ahead of a slot's stamp, so no line becomes eligible early.
-BEATS and REQUESTS count a registered event, one cycle after it, and the bank's ``sts_*`` pulses are counted
-as they arrive.
+BEATS and REQUESTS count a registered event, one cycle after it. The bank's ``sts_*`` outputs are registered
+at the top once more, so their counters and LIVE follow the bank a cycle late. This register was also added
+after the RTL freeze: the event counters' carry chains took up to 742 ps of the cycle after the ``sts_*``
+pins in the flat timing of the first routed assembly, against the budget of 550 ps.
 
 Bank partition
 --------------
@@ -342,7 +349,8 @@ another bank holds. The report is registered alongside ``drn_*``.
 
 The bank registers ``core_reset`` once more, so it leaves reset one edge after the top's register. For a cycle
 after the top's register enters reset, the bank may still pulse ``drn_valid``, ``ins_credit`` or ``sts_*``,
-and the top ignores them.
+and the top ignores them: the top's registers behind ``ins_credit`` and ``sts_*`` are held at zero by the
+same reset.
 
 Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
 its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.

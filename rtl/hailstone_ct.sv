@@ -293,6 +293,34 @@ module hailstone_ct (
   logic [3:0]       drain_credit;
   logic [4:0][7:0]  chain;
 
+  // Credit and status outputs of the banks, registered at the top before they reach the credit
+  // counters and the event counters, which sit at the foot of the spine. Credits therefore return
+  // one cycle later, which the admission rule's reserve covers (see Credit rule in the specification).
+  logic [3:0]       bank_credit;
+  logic [3:0]       bank_allocated;
+  logic [3:0]       bank_merged;
+  logic [3:0]       bank_victim;
+  logic [3:0]       bank_overflow;
+  logic [3:0][7:0]  bank_live;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      ins_credit <= '0;
+      allocated  <= '0;
+      merged     <= '0;
+      victim     <= '0;
+      overflow   <= '0;
+      live       <= '0;
+    end else begin
+      ins_credit <= bank_credit;
+      allocated  <= bank_allocated;
+      merged     <= bank_merged;
+      victim     <= bank_victim;
+      overflow   <= bank_overflow;
+      live       <= bank_live;
+    end
+  end
+
   // admission
   logic [3:0][5:0] credits;
   logic [3:0][1:0] steered;
@@ -395,7 +423,7 @@ module hailstone_ct (
     .stamp_now        (stamp_now[0]),
     .cfg_hold         (cfg_hold[0]),
     .cfg_flush        (cfg_flush[0]),
-    .ins_credit       (ins_credit[0]),
+    .ins_credit       (bank_credit[0]),
     .drn_valid        (drn_valid[0]),
     .drn_line         (drn_line[0]),
     .drn_sector       (drn_sector[0]),
@@ -406,11 +434,11 @@ module hailstone_ct (
     .drn_oldest_stamp (drn_oldest_stamp[0]),
     .drn_oldest_valid (drn_oldest_valid[0]),
     .drn_credit       (drain_credit[0]),
-    .sts_live         (live[0]),
-    .sts_alloc        (allocated[0]),
-    .sts_merge        (merged[0]),
-    .sts_victim       (victim[0]),
-    .sts_overflow     (overflow[0]),
+    .sts_live         (bank_live[0]),
+    .sts_alloc        (bank_allocated[0]),
+    .sts_merge        (bank_merged[0]),
+    .sts_victim       (bank_victim[0]),
+    .sts_overflow     (bank_overflow[0]),
     .scan_en          (scan_en),
     .scan_in          (chain[0]),
     .scan_out         (chain[1])
@@ -432,7 +460,7 @@ module hailstone_ct (
     .stamp_now        (stamp_now[1]),
     .cfg_hold         (cfg_hold[1]),
     .cfg_flush        (cfg_flush[1]),
-    .ins_credit       (ins_credit[1]),
+    .ins_credit       (bank_credit[1]),
     .drn_valid        (drn_valid[1]),
     .drn_line         (drn_line[1]),
     .drn_sector       (drn_sector[1]),
@@ -443,11 +471,11 @@ module hailstone_ct (
     .drn_oldest_stamp (drn_oldest_stamp[1]),
     .drn_oldest_valid (drn_oldest_valid[1]),
     .drn_credit       (drain_credit[1]),
-    .sts_live         (live[1]),
-    .sts_alloc        (allocated[1]),
-    .sts_merge        (merged[1]),
-    .sts_victim       (victim[1]),
-    .sts_overflow     (overflow[1]),
+    .sts_live         (bank_live[1]),
+    .sts_alloc        (bank_allocated[1]),
+    .sts_merge        (bank_merged[1]),
+    .sts_victim       (bank_victim[1]),
+    .sts_overflow     (bank_overflow[1]),
     .scan_en          (scan_en),
     .scan_in          (chain[1]),
     .scan_out         (chain[2])
@@ -469,7 +497,7 @@ module hailstone_ct (
     .stamp_now        (stamp_now[2]),
     .cfg_hold         (cfg_hold[2]),
     .cfg_flush        (cfg_flush[2]),
-    .ins_credit       (ins_credit[2]),
+    .ins_credit       (bank_credit[2]),
     .drn_valid        (drn_valid[2]),
     .drn_line         (drn_line[2]),
     .drn_sector       (drn_sector[2]),
@@ -480,11 +508,11 @@ module hailstone_ct (
     .drn_oldest_stamp (drn_oldest_stamp[2]),
     .drn_oldest_valid (drn_oldest_valid[2]),
     .drn_credit       (drain_credit[2]),
-    .sts_live         (live[2]),
-    .sts_alloc        (allocated[2]),
-    .sts_merge        (merged[2]),
-    .sts_victim       (victim[2]),
-    .sts_overflow     (overflow[2]),
+    .sts_live         (bank_live[2]),
+    .sts_alloc        (bank_allocated[2]),
+    .sts_merge        (bank_merged[2]),
+    .sts_victim       (bank_victim[2]),
+    .sts_overflow     (bank_overflow[2]),
     .scan_en          (scan_en),
     .scan_in          (chain[2]),
     .scan_out         (chain[3])
@@ -506,7 +534,7 @@ module hailstone_ct (
     .stamp_now        (stamp_now[3]),
     .cfg_hold         (cfg_hold[3]),
     .cfg_flush        (cfg_flush[3]),
-    .ins_credit       (ins_credit[3]),
+    .ins_credit       (bank_credit[3]),
     .drn_valid        (drn_valid[3]),
     .drn_line         (drn_line[3]),
     .drn_sector       (drn_sector[3]),
@@ -517,11 +545,11 @@ module hailstone_ct (
     .drn_oldest_stamp (drn_oldest_stamp[3]),
     .drn_oldest_valid (drn_oldest_valid[3]),
     .drn_credit       (drain_credit[3]),
-    .sts_live         (live[3]),
-    .sts_alloc        (allocated[3]),
-    .sts_merge        (merged[3]),
-    .sts_victim       (victim[3]),
-    .sts_overflow     (overflow[3]),
+    .sts_live         (bank_live[3]),
+    .sts_alloc        (bank_allocated[3]),
+    .sts_merge        (bank_merged[3]),
+    .sts_victim       (bank_victim[3]),
+    .sts_overflow     (bank_overflow[3]),
     .scan_en          (scan_en),
     .scan_in          (chain[3]),
     .scan_out         (chain[4])
