@@ -459,3 +459,7 @@ RTL freeze
 The RTL is frozen at commit d5a2456 ("Assertions wait for the first reset"), after both levels had been routed
 and judged by the sign-off command. From here an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
+
+One change has been made since: commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
+for the budget overruns that the flat timing of the first routed assembly showed (see Insert credits). The
+bank's RTL is unchanged since the freeze.

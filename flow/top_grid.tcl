@@ -31,9 +31,14 @@ set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 # The core starts one row pair up, and M8 offsets count from there.
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [expr {fmod($bump_offset, $m8_pitch) - $row_pair}] -starts_with POWER -extend_to_boundary
+# One VDD and VSS pair of M9 straps for each strap of a bump column's group, the group centred on the
+# bump's x
 set m9_spacing [expr {$bump_pitch / 2 - $m9_width}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
-  -offset $bump_offset -starts_with POWER -extend_to_boundary
+for {set k 0} {$k < $m9_group} {incr k} {
+  set shift [expr {($k - ($m9_group - 1) / 2.0) * $m9_group_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $shift}] -starts_with POWER -extend_to_boundary
+}
 
 # Cut pitches above M6 keep the via arrays within the kit's spacing rules.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
@@ -78,11 +83,29 @@ proc strap_centers {net layer direction} {
   return [lsort -real $centers]
 }
 
+# M9 straps of a supply, in groups of m9_group: one group under each bump column
+proc bump_groups {net} {
+  global m9_group
+  set centers [strap_centers $net M9 vertical]
+  if {[llength $centers] % $m9_group != 0} {
+    error "$net has [llength $centers] M9 straps, not groups of $m9_group: $centers"
+  }
+  set groups {}
+  for {set k 0} {$k < [llength $centers]} {incr k $m9_group} {
+    lappend groups [lrange $centers $k [expr {$k + $m9_group - 1}]]
+  }
+  return $groups
+}
+
+proc group_center {group} {
+  return [expr {([lindex $group 0] + [lindex $group end]) / 2.0}]
+}
+
 # M8 straps run at a fifth of the bump pitch. Bump rows are those a whole number of bump pitches
-# from the first M9 strap of the same supply, since the bumps stand on a square grid.
+# from the first bump column of the same supply, since the bumps stand on a square grid.
 proc bump_rows {net} {
   global bump_pitch
-  set first [lindex [strap_centers $net M9 vertical] 0]
+  set first [group_center [lindex [bump_groups $net] 0]]
   set rows {}
   foreach y [strap_centers $net M8 horizontal] {
     set steps [expr {($y - $first) / $bump_pitch}]
@@ -90,38 +113,49 @@ proc bump_rows {net} {
       lappend rows $y
     }
   }
+  if {[llength $rows] == 0} {
+    error "$net has no M8 strap on a bump row"
+  }
   return $rows
 }
 
+# A bump covers its column's group, so it feeds each strap of the group at the bump's row.
 set sources [open $::env(RESULTS)/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
   set points {}
-  foreach x [strap_centers $net M9 vertical] {
+  set bumps 0
+  foreach group [bump_groups $net] {
     foreach y [bump_rows $net] {
-      lappend points "\[\"M9\", $x, $y\]"
+      incr bumps
+      foreach x $group {
+        lappend points "\[\"M9\", $x, $y\]"
+      }
     }
   }
   puts $sources "sources.$net = \[[join $points {, }]\]"
-  puts "$net bumps: [llength $points]"
+  puts "$net bumps: $bumps, feed points: [llength $points]"
 }
 close $sources
 
-# Each bump is also a pin of its supply, one M9 strap wide, so that the supplies have placed ports.
+# Each strap under a bump also carries a pin of its supply, a square one strap wide, so that the
+# supplies have placed ports where the bumps feed them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set m9 [[ord::get_db_tech] findLayer M9]
 set half [expr {round($m9_width / 2 * $units)}]
 foreach net {VDD VSS} {
   set bterm [$block findBTerm $net]
-  foreach x [strap_centers $net M9 vertical] {
-    foreach y [bump_rows $net] {
-      set x_center [expr {round($x * $units)}]
-      set y_center [expr {round($y * $units)}]
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $m9 [expr {$x_center - $half}] [expr {$y_center - $half}] \
-        [expr {$x_center + $half}] [expr {$y_center + $half}]
-      $bpin setPlacementStatus FIRM
+  foreach group [bump_groups $net] {
+    foreach x $group {
+      foreach y [bump_rows $net] {
+        set x_center [expr {round($x * $units)}]
+        set y_center [expr {round($y * $units)}]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m9 [expr {$x_center - $half}] [expr {$y_center - $half}] \
+          [expr {$x_center + $half}] [expr {$y_center + $half}]
+        $bpin setPlacementStatus FIRM
+      }
     }
   }
 }

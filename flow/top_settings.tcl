@@ -48,9 +48,14 @@ set bump_pitch 40.0
 set bump_offset 10.0
 # A fifth of the bump pitch, so that every bump row lies on an M8 strap of its own supply
 set m8_pitch 8.0
-# M9 carries each bump's current to the M8 straps between bump rows, so it is wide. A bump's pin and
-# feed point are one M9 strap wide too.
-set m9_width 8.0
+# M9 carries each bump's current to the M8 straps between bump rows. The kit allows M9 2 um wide at most,
+# so each bump column is a group of three straps, 10 um across, under the bump's footprint. Widths and
+# pitch are whole M9 tracks (0.08 um). At a pitch of 3.04 um (1.12 um apart, above the kit's 1 um) the grid
+# builder dropped the middle strap of every group without a message; at 4 um it keeps all three. Each strap
+# of a group gets a pin and a feed point at every bump of its supply.
+set m9_width 1.92
+set m9_group 3
+set m9_group_pitch 4.0
 
 # placement
 set signal_layers M2-M7

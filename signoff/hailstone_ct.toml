@@ -57,10 +57,11 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
-# Feed points: the bumps where M9 and M8 straps of one supply cross, as the grid stage writes them
+# Feed points: each bump feeds the three M9 straps of its column where they cross its M8 row, as the grid
+# stage writes them (power_sources.toml in the layout folder), copied here
 [power]
-sources.VDD = [["M9", 10.000, 10.000], ["M9", 10.000, 50.000], ["M9", 10.000, 90.000], ["M9", 10.000, 130.000], ["M9", 10.000, 170.000], ["M9", 50.000, 10.000], ["M9", 50.000, 50.000], ["M9", 50.000, 90.000], ["M9", 50.000, 130.000], ["M9", 50.000, 170.000], ["M9", 90.000, 10.000], ["M9", 90.000, 50.000], ["M9", 90.000, 90.000], ["M9", 90.000, 130.000], ["M9", 90.000, 170.000], ["M9", 130.000, 10.000], ["M9", 130.000, 50.000], ["M9", 130.000, 90.000], ["M9", 130.000, 130.000], ["M9", 130.000, 170.000], ["M9", 170.000, 10.000], ["M9", 170.000, 50.000], ["M9", 170.000, 90.000], ["M9", 170.000, 130.000], ["M9", 170.000, 170.000], ["M9", 210.000, 10.000], ["M9", 210.000, 50.000], ["M9", 210.000, 90.000], ["M9", 210.000, 130.000], ["M9", 210.000, 170.000], ["M9", 250.000, 10.000], ["M9", 250.000, 50.000], ["M9", 250.000, 90.000], ["M9", 250.000, 130.000], ["M9", 250.000, 170.000]]
-sources.VSS = [["M9", 30.000, 30.000], ["M9", 30.000, 70.000], ["M9", 30.000, 110.000], ["M9", 30.000, 150.000], ["M9", 30.000, 190.000], ["M9", 70.000, 30.000], ["M9", 70.000, 70.000], ["M9", 70.000, 110.000], ["M9", 70.000, 150.000], ["M9", 70.000, 190.000], ["M9", 110.000, 30.000], ["M9", 110.000, 70.000], ["M9", 110.000, 110.000], ["M9", 110.000, 150.000], ["M9", 110.000, 190.000], ["M9", 150.000, 30.000], ["M9", 150.000, 70.000], ["M9", 150.000, 110.000], ["M9", 150.000, 150.000], ["M9", 150.000, 190.000], ["M9", 190.000, 30.000], ["M9", 190.000, 70.000], ["M9", 190.000, 110.000], ["M9", 190.000, 150.000], ["M9", 190.000, 190.000], ["M9", 230.000, 30.000], ["M9", 230.000, 70.000], ["M9", 230.000, 110.000], ["M9", 230.000, 150.000], ["M9", 230.000, 190.000]]
+sources.VDD = [["M9", 6.000, 10.000], ["M9", 10.000, 10.000], ["M9", 14.000, 10.000], ["M9", 6.000, 50.000], ["M9", 10.000, 50.000], ["M9", 14.000, 50.000], ["M9", 6.000, 90.000], ["M9", 10.000, 90.000], ["M9", 14.000, 90.000], ["M9", 6.000, 130.000], ["M9", 10.000, 130.000], ["M9", 14.000, 130.000], ["M9", 6.000, 170.000], ["M9", 10.000, 170.000], ["M9", 14.000, 170.000], ["M9", 46.000, 10.000], ["M9", 50.000, 10.000], ["M9", 54.000, 10.000], ["M9", 46.000, 50.000], ["M9", 50.000, 50.000], ["M9", 54.000, 50.000], ["M9", 46.000, 90.000], ["M9", 50.000, 90.000], ["M9", 54.000, 90.000], ["M9", 46.000, 130.000], ["M9", 50.000, 130.000], ["M9", 54.000, 130.000], ["M9", 46.000, 170.000], ["M9", 50.000, 170.000], ["M9", 54.000, 170.000], ["M9", 86.000, 10.000], ["M9", 90.000, 10.000], ["M9", 94.000, 10.000], ["M9", 86.000, 50.000], ["M9", 90.000, 50.000], ["M9", 94.000, 50.000], ["M9", 86.000, 90.000], ["M9", 90.000, 90.000], ["M9", 94.000, 90.000], ["M9", 86.000, 130.000], ["M9", 90.000, 130.000], ["M9", 94.000, 130.000], ["M9", 86.000, 170.000], ["M9", 90.000, 170.000], ["M9", 94.000, 170.000], ["M9", 126.000, 10.000], ["M9", 130.000, 10.000], ["M9", 134.000, 10.000], ["M9", 126.000, 50.000], ["M9", 130.000, 50.000], ["M9", 134.000, 50.000], ["M9", 126.000, 90.000], ["M9", 130.000, 90.000], ["M9", 134.000, 90.000], ["M9", 126.000, 130.000], ["M9", 130.000, 130.000], ["M9", 134.000, 130.000], ["M9", 126.000, 170.000], ["M9", 130.000, 170.000], ["M9", 134.000, 170.000], ["M9", 166.000, 10.000], ["M9", 170.000, 10.000], ["M9", 174.000, 10.000], ["M9", 166.000, 50.000], ["M9", 170.000, 50.000], ["M9", 174.000, 50.000], ["M9", 166.000, 90.000], ["M9", 170.000, 90.000], ["M9", 174.000, 90.000], ["M9", 166.000, 130.000], ["M9", 170.000, 130.000], ["M9", 174.000, 130.000], ["M9", 166.000, 170.000], ["M9", 170.000, 170.000], ["M9", 174.000, 170.000], ["M9", 206.000, 10.000], ["M9", 210.000, 10.000], ["M9", 214.000, 10.000], ["M9", 206.000, 50.000], ["M9", 210.000, 50.000], ["M9", 214.000, 50.000], ["M9", 206.000, 90.000], ["M9", 210.000, 90.000], ["M9", 214.000, 90.000], ["M9", 206.000, 130.000], ["M9", 210.000, 130.000], ["M9", 214.000, 130.000], ["M9", 206.000, 170.000], ["M9", 210.000, 170.000], ["M9", 214.000, 170.000], ["M9", 246.000, 10.000], ["M9", 250.000, 10.000], ["M9", 254.000, 10.000], ["M9", 246.000, 50.000], ["M9", 250.000, 50.000], ["M9", 254.000, 50.000], ["M9", 246.000, 90.000], ["M9", 250.000, 90.000], ["M9", 254.000, 90.000], ["M9", 246.000, 130.000], ["M9", 250.000, 130.000], ["M9", 254.000, 130.000], ["M9", 246.000, 170.000], ["M9", 250.000, 170.000], ["M9", 254.000, 170.000]]
+sources.VSS = [["M9", 26.000, 30.000], ["M9", 30.000, 30.000], ["M9", 34.000, 30.000], ["M9", 26.000, 70.000], ["M9", 30.000, 70.000], ["M9", 34.000, 70.000], ["M9", 26.000, 110.000], ["M9", 30.000, 110.000], ["M9", 34.000, 110.000], ["M9", 26.000, 150.000], ["M9", 30.000, 150.000], ["M9", 34.000, 150.000], ["M9", 26.000, 190.000], ["M9", 30.000, 190.000], ["M9", 34.000, 190.000], ["M9", 66.000, 30.000], ["M9", 70.000, 30.000], ["M9", 74.000, 30.000], ["M9", 66.000, 70.000], ["M9", 70.000, 70.000], ["M9", 74.000, 70.000], ["M9", 66.000, 110.000], ["M9", 70.000, 110.000], ["M9", 74.000, 110.000], ["M9", 66.000, 150.000], ["M9", 70.000, 150.000], ["M9", 74.000, 150.000], ["M9", 66.000, 190.000], ["M9", 70.000, 190.000], ["M9", 74.000, 190.000], ["M9", 106.000, 30.000], ["M9", 110.000, 30.000], ["M9", 114.000, 30.000], ["M9", 106.000, 70.000], ["M9", 110.000, 70.000], ["M9", 114.000, 70.000], ["M9", 106.000, 110.000], ["M9", 110.000, 110.000], ["M9", 114.000, 110.000], ["M9", 106.000, 150.000], ["M9", 110.000, 150.000], ["M9", 114.000, 150.000], ["M9", 106.000, 190.000], ["M9", 110.000, 190.000], ["M9", 114.000, 190.000], ["M9", 146.000, 30.000], ["M9", 150.000, 30.000], ["M9", 154.000, 30.000], ["M9", 146.000, 70.000], ["M9", 150.000, 70.000], ["M9", 154.000, 70.000], ["M9", 146.000, 110.000], ["M9", 150.000, 110.000], ["M9", 154.000, 110.000], ["M9", 146.000, 150.000], ["M9", 150.000, 150.000], ["M9", 154.000, 150.000], ["M9", 146.000, 190.000], ["M9", 150.000, 190.000], ["M9", 154.000, 190.000], ["M9", 186.000, 30.000], ["M9", 190.000, 30.000], ["M9", 194.000, 30.000], ["M9", 186.000, 70.000], ["M9", 190.000, 70.000], ["M9", 194.000, 70.000], ["M9", 186.000, 110.000], ["M9", 190.000, 110.000], ["M9", 194.000, 110.000], ["M9", 186.000, 150.000], ["M9", 190.000, 150.000], ["M9", 194.000, 150.000], ["M9", 186.000, 190.000], ["M9", 190.000, 190.000], ["M9", 194.000, 190.000], ["M9", 226.000, 30.000], ["M9", 230.000, 30.000], ["M9", 234.000, 30.000], ["M9", 226.000, 70.000], ["M9", 230.000, 70.000], ["M9", 234.000, 70.000], ["M9", 226.000, 110.000], ["M9", 230.000, 110.000], ["M9", 234.000, 110.000], ["M9", 226.000, 150.000], ["M9", 230.000, 150.000], ["M9", 234.000, 150.000], ["M9", 226.000, 190.000], ["M9", 230.000, 190.000], ["M9", 234.000, 190.000]]
 
 [[crossing]]
 scheme = "synchroniser"
