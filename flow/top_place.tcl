@@ -22,8 +22,9 @@ set block [ord::get_db_block]
 
 global_placement -timing_driven -density $place_density
 
-# Chain k runs through the top's own core_clk flops and then chain k of every bank. The last chain
-# holds the register clock's flops alone.
+# Chain k runs through the top's own core_clk flops, then chain k of every bank, and ends on the top
+# flop nearest the scan pins, so that no bank's scan output drives a scan output port, whose output
+# delay is already half the period. The last chain holds the register clock's flops alone.
 set groups [scan_flops_by_clock]
 foreach clock [dict keys $groups] {
   if {$clock ni [list core_clk $register_clock]} {
@@ -35,9 +36,26 @@ foreach place $bank_places {
   lappend banks [$block findInst [lindex $place 0]]
 }
 set chains [scan_chain_order [dict get $groups core_clk] $scan_chains 0]
+# Moves the flop tail from ahead of the banks to the end of the chain, between the last bank's scan
+# output and the scan output port
+proc scan_tail {tail scan_out scan_enable} {
+  set block [ord::get_db_block]
+  set bank_output [[$block findBTerm $scan_out] getNet]
+  [$tail findITerm SI] connect $bank_output
+  [$tail findITerm SE] connect [port_net $scan_enable]
+  set output [[$tail findITerm QN] getNet]
+  if {$output eq "NULL" || $output eq ""} {
+    set output [odb::dbNet_create $block [$tail getName]_scan]
+    [$tail findITerm QN] connect $output
+  }
+  drive_port $scan_out $output
+}
+
 for {set k 0} {$k < $scan_chains} {incr k} {
-  scan_connect [lindex $chains $k] $banks $k "scan_in\[$k\]" "scan_out\[$k\]" scan_en
-  puts "scan chain $k: [llength [lindex $chains $k]] top flops, then the banks"
+  set chain [lindex $chains $k]
+  scan_connect [lrange $chain 0 end-1] $banks $k "scan_in\[$k\]" "scan_out\[$k\]" scan_en
+  scan_tail [lindex $chain end] "scan_out\[$k\]" scan_en
+  puts "scan chain $k: [expr {[llength $chain] - 1}] top flops, the banks, then one top flop"
 }
 set register_chain [lindex [scan_chain_order [dict get $groups $register_clock] 1 0] 0]
 scan_connect $register_chain {} $scan_chains "scan_in\[$scan_chains\]" "scan_out\[$scan_chains\]" scan_en
