@@ -40,6 +40,23 @@ read_sdc constraints/hailstone_ct_$mode.sdc
 source constraints/hailstone_bank_memory.sdc
 set_propagated_clock [all_clocks]
 
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, which leaves every
+# flop behind a gate untimed in scan shift. The gates are open in shift whatever their enables, so the
+# case analysis moves from the scan_en port to the scan flops' own SE pins, and the gates' test enables
+# are left free.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set held 0
+  foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+    incr held
+  }
+  if {$held == 0} {
+    error "no scan flop found to hold in shift"
+  }
+  puts "scan enable held at 1 on $held scan flops, clock gates' test enables free"
+}
+
 # Every net with a driver must carry parasitics.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
