@@ -143,7 +143,7 @@ Found by the protocol models and the testbench
 ----------------------------------------------
 
 Later work changed the plan twice, and each change went through the same kind of case. The models are
-described in ``doc/models.rst``.
+described in Bank protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,46 @@ for correctness (the messages model passes without it), and it can keep a way dr
 its bucket keep coming. The bucket fold and the bank fold share their bit pairs, so for one warp and tag the
 lines of a bank fall into 16 of its 64 buckets. Other warps and tags reach the rest, and no run has shown an
 overflow from it.
+
+Review of the credit and status registers
+-----------------------------------------
+
+Registering the banks' ``ins_credit`` and ``sts_*`` at the top after the RTL freeze changed the credit loop,
+so the changed plan went through a pass of its own, which read only the requirements and the specification
+and worked cases through them cycle by cycle: the credit loop and ``in_ready`` at one beat per cycle with one,
+two, three, four and eight lines per bank per beat, four-pass beats back to back, reset entry and release with
+pulses in flight, and a counter or LIVE read right after events. All of them held. A small cycle model of the
+admission rule, outside the repository, kept one beat per cycle with up to six more registers in the loop and
+fell to 0.95 with seven. The pass found three faults of wording, none of behaviour:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The queue-depth sum in Insert credits counted ten lines in the loop and one unsteered line; worked edge
+       by edge the loop holds eight and the rule subtracts two (T1's pass and the merged head), so 26 credits
+       are needed, with six to spare.
+     - low
+     - Insert credits now derives the loop edge by edge.
+     - ``test=workload`` (one beat per cycle)
+   * - C2
+     - The plan did not say which reset holds the new registers, nor that their margin rests on the minimum
+       reset of three edges.
+     - low
+     - Bank partition names the top's core reset register and the three-edge minimum.
+     - ``test=core_reset`` (core resets in mid traffic, under the assertion that no credit count exceeds the
+       queue depth); no test checks that every count is exactly 32 after release
+   * - C3
+     - The RTL comment on the new registers pointed at a section that does not exist.
+     - low
+     - The comment is a plain label.
+     - none needed
+
+Not worked in this pass: where the placer puts the new registers (the flat timing record gives their paths)
+and the insert cycles lost when a drain wins the read port, which this change does not touch.

@@ -93,12 +93,13 @@ more are kept for the beat that the registered ``in_ready`` may still let in, so
 and credits returned in the current cycle are counted only from the next. ``in_ready`` also drops on the edge
 after a write clears ENABLE, because it uses the value being written.
 
-The queue depth follows from the credit loop. A line steered on edge *s* is in the queue at *s* + 3, in P0 at
-*s* + 4 at the earliest and committed by P1 at *s* + 5, and its credit is back in the top's count about five
-edges later, since the top registers each bank's ``ins_credit`` before its credit counter. About ten lines per
-bank are therefore in the loop when every bank gets one line per cycle. Sustained intake then needs
-10 + 1 + 8 + 8 = 27 credits, so each bank's queue holds 32 entries, which leaves room for a loop that grows by
-a few registers in the layout. The sustained workload measures the result.
+The queue depth follows from the credit loop. A line steered on edge *s* is in T3 at *s* + 1, in B0 at *s* + 2
+and in the queue at *s* + 3, issues in that cycle, is in P0 at *s* + 4 and in P1 at *s* + 5, where its commit
+is decided. The bank's ``ins_credit`` flop is set on *s* + 6, the top's credit register on *s* + 7 and the
+credit counter on *s* + 8. When every bank gets one line per cycle, eight lines per bank are therefore in the
+loop. The rule also subtracts the current pass of T1 and the merged head (one line each) and keeps 16 lines
+in reserve, so sustained intake needs 8 + 1 + 1 + 16 = 26 credits. Each bank's queue holds 32 entries, which
+leaves six for a loop that grows by registers in the layout. The sustained workload measures the result.
 
 The credit register was added after the RTL freeze. Flat timing of the first routed assembly showed the top
 taking 686 ps of the cycle between the ``ins_credit`` pins of the upper banks and the credit counters at the
@@ -350,7 +351,8 @@ another bank holds. The report is registered alongside ``drn_*``.
 The bank registers ``core_reset`` once more, so it leaves reset one edge after the top's register. For a cycle
 after the top's register enters reset, the bank may still pulse ``drn_valid``, ``ins_credit`` or ``sts_*``,
 and the top ignores them: the top's registers behind ``ins_credit`` and ``sts_*`` are held at zero by the
-same reset.
+top's core reset register, one edge ahead of the bank's, and the bank's last pulses reach them while they
+are held. This rests on the interface's minimum reset of three edges.
 
 Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
 its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.

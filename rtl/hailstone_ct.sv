@@ -293,9 +293,8 @@ module hailstone_ct (
   logic [3:0]       drain_credit;
   logic [4:0][7:0]  chain;
 
-  // Credit and status outputs of the banks, registered at the top before they reach the credit
-  // counters and the event counters, which sit at the foot of the spine. Credits therefore return
-  // one cycle later, which the admission rule's reserve covers (see Credit rule in the specification).
+  // credit and status registers: the banks' ins_credit and sts_* outputs, registered once before the
+  // credit counters and the event counters at the foot of the spine, so credits return a cycle later
   logic [3:0]       bank_credit;
   logic [3:0]       bank_allocated;
   logic [3:0]       bank_merged;
