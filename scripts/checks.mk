@@ -104,13 +104,16 @@ check-reset-bad: $(RESET_BAD_PATCH)
 	  echo "FAIL reset check on bad input: it did not fail on unknown control outputs"; false; \
 	fi
 
-# Scan shift check of the placed and stitched netlists: bank, bank after routing when present, and
-# top with the placed banks. Chain lengths and inversions come from a trace of each netlist.
+# Scan shift check of the placed and stitched netlists: bank, bank after routing when present, top
+# with the placed banks, and the routed top with the routed banks when both are present. Chain lengths
+# and inversions come from a trace of each netlist.
 SCAN_FOLDER := $(CHECK_FOLDER)/scan
 BANK_PLACED := build/layout/hailstone_bank/3_place.v
 BANK_FINAL := build/layout/hailstone_bank/final.v
 TOP_PLACED := build/layout/hailstone_ct/3_place.v
-SCAN_RUNS := bank_place $(if $(wildcard $(BANK_FINAL)),bank_final) top_place
+TOP_FINAL := build/layout/hailstone_ct/final.v
+SCAN_RUNS := bank_place $(if $(wildcard $(BANK_FINAL)),bank_final) top_place \
+  $(if $(wildcard $(TOP_FINAL)),$(if $(wildcard $(BANK_FINAL)),top_final))
 
 # One scan run: $(1) run folder, $(2) top module, $(3) chains, $(4) testbench, $(5) netlists.
 # The trace's verdict is kept apart, and the simulation runs with whatever chains it found.
@@ -146,6 +149,9 @@ $(SCAN_FOLDER)/bank_final/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
 
 $(SCAN_FOLDER)/top_place/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
 	$(call scan_run,$(@D),hailstone_ct,9,scan_check_tb,$(TOP_PLACED) $(BANK_PLACED))
+
+$(SCAN_FOLDER)/top_final/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
+	$(call scan_run,$(@D),hailstone_ct,9,scan_check_tb,$(TOP_FINAL) $(BANK_FINAL))
 
 # The scan check must fail on two copies of the placed bank: one with the scan input of the 601st flop
 # of chain 3 tied low, which the trace must find, and one with the test enable of a clock gate tied
