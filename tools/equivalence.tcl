@@ -46,6 +46,11 @@ set channel [open $work/in/ref.findings]
 set open_values [lsearch -all -inline -regexp [split [read $channel] \n] {^(x|undriven|full_case|parallel_case) }]
 close $channel
 set golden_x [expr {[llength $open_values] ? "dont_care" : "free"}]
+# A caller that has traced every x to a place where it cannot reach a register or an output may ask for
+# free, which lets no x stand for any value.
+if {[dict exists $options golden_x]} {
+  set golden_x [dict get $options golden_x]
+}
 
 # candidate, with the removed ports made inner wires
 set channel [open [dict get $options netlist]]
@@ -114,6 +119,6 @@ regexp {Verdict: ([^\n]*)} [read $channel] -> verdict
 close $channel
 puts "[dict get $options netlist]: $verdict"
 if {[llength $open_values]} {
-  puts "The RTL leaves values open ([join $open_values {, }]), so the check took golden_x: dont_care."
+  puts "The RTL leaves values open ([join $open_values {, }]); the check took golden_x: $golden_x."
 }
 exit $code
