@@ -58,7 +58,10 @@ build/synth/hailstone_ct/synth.v: build/synth/hailstone_ct/inputs.sha
 	@grep -h "FLOW-040" $(@D)/synth.log
 
 # Equivalence of a bank netlist with the RTL, the synthesized one by default. Scan is held off and the
-# scan outputs, which the RTL ties low, are left out.
+# scan outputs, which the RTL ties low, are left out. The reference's only x values are the default arms
+# that if/else-if chains in clocked blocks get (u_pipeline.live, u_pipeline.overflow_seen and the
+# arbiter's credits), which the register's hold path masks, so the check runs with golden_x free and lets
+# no x stand for any value.
 EQ_NETLIST ?= build/synth/hailstone_bank/synth.v
 EQ_HINTS ?= build/synth/hailstone_bank/hints
 EQ_IGNORED ?=
@@ -67,13 +70,13 @@ EQ_FOLDER = build/eq/hailstone_bank/$(basename $(notdir $(EQ_NETLIST)))
 eq-bank: $(EQ_FOLDER)/verdict.txt
 
 $(EQ_FOLDER)/inputs.sha: $(EQ_NETLIST) FORCE
-	$(call stamp,$(EQ_NETLIST) $(SOURCES) $(MEMORY_LIBRARY) tools/equivalence.tcl,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES) $(EQ_IGNORED))
+	$(call stamp,$(EQ_NETLIST) $(SOURCES) $(MEMORY_LIBRARY) tools/equivalence.tcl,$(SYNTHESIS_VERSION) $(EQUIVALENCE_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES) $(EQ_IGNORED) golden_x=free)
 
 $(EQ_FOLDER)/verdict.txt: $(EQ_FOLDER)/inputs.sha
 	$(EQUIVALENCE) top hailstone_bank work $(@D)/run \
 	  sources "$(SOURCES)" netlist $(EQ_NETLIST) hints $(EQ_HINTS) \
 	  libraries "$(LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
-	  clocks core_clk constants "scan_en 0" remove scan_out ignored "$(EQ_IGNORED)" \
+	  clocks core_clk constants "scan_en 0" remove scan_out ignored "$(EQ_IGNORED)" golden_x free \
 	  threads $(THREADS) budget $(EQUIVALENCE_BUDGET_S) > $@.new || { cat $@.new; rm $@.new; false; }
 	@mv $@.new $@
 	@cat $@
