@@ -52,5 +52,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+# again with scan_en free, whose tree the timer leaves without slews while it is held
+unset_case_analysis [get_ports scan_en]
+puts "electrical checks with scan_en free:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1

@@ -64,7 +64,11 @@ puts "scan chain $scan_chains: [llength $register_chain] $register_clock flops"
 # legal placement, with a buffer on every port so that its load and drive are known at the other level
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# The timer gives a net held by case analysis no slew, so scan_en's tree would get no repair, while
+# sign-off judges its slew in both modes. The case analysis is lifted for the electrical repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_connect
 check_placement -verbose

@@ -24,7 +24,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global routes
-repair_design
+# The timer gives a net held by case analysis no slew, so scan_en's tree would get no repair, while
+# sign-off judges its slew in both modes. The case analysis is lifted for the electrical repair alone.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

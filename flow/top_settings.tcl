@@ -79,6 +79,11 @@ set clock_root BUFx24_ASAP7_75t_L
 set clock_skew_limit 30
 set bank_clock_pin core_clk
 
+# electrical repair at placement and global route: margins on Liberty's slew and capacitance limits,
+# since sign-off's extraction reads the finished wires
+set slew_margin 10
+set cap_margin 10
+
 # timing repair, after the tree and at global route
 set setup_margin 10
 set hold_margin 10
