@@ -121,3 +121,15 @@ Check on the synthesized bank
 path arrives at 538 ps, a clock-gate enable behind ``ins_valid`` with 377 ps of slack, and its latest output
 path leaves ``sts_live[5]`` at 206 ps with 214 ps of slack. The budgets are to be checked against the flat
 slack of the placed assembly.
+
+Check on the routed assembly
+----------------------------
+
+Flat timing of the first routed assembly (the flat timing record) found every port with positive flat slack,
+but the top took more than the 550 ps output budget on 45 ports: the ``sts_*`` pulses into the 32-bit event
+counters (up to 742 ps), ``ins_credit`` of the upper banks into the credit counters (686 ps), and the last
+bank's ``scan_out`` into the top's ``scan_out`` ports, whose own output delay is half the period. The table
+above had estimated none of these paths. The budgets stand; the top now registers ``ins_credit`` and
+``sts_*`` before its counters, and ends each scan chain on a top flop after the last bank. On the rebuilt
+assembly no port exceeds its budget in either mode or corner, and the closest is a scan input at 404.8 of
+500 ps at the slow corner.

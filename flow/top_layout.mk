@@ -1,6 +1,6 @@
 # Top clock tree, routing, fill, GDS with the four banks, and the top's views. A stamp holds each stage's
 # inputs, the bank's final views among them, so a stage is redone when their content changes.
-.PHONY: top-cts top-route top-final top-views flat-timing flat-timing-bad
+.PHONY: top-cts top-route top-final top-views top-final-picture flat-timing flat-timing-bad
 
 TOP_VIEWS := build/views/hailstone_ct
 TOP_BANK_FINAL = BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef BANK_VIEWS=$(BANK_VIEWS)
@@ -44,6 +44,12 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/final.gds flow
 	  -rd gds="$(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)" -rd empty="$(GDS_BLACK_BOXES)" \
 	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; false; }
 	@tail -1 $(@D)/final_gds.log
+
+# The routed top's picture, the banks drawn as their abstracts (runs/hailstone_ct.png is a copy)
+top-final-picture: $(TOP_LAYOUT)/hailstone_ct_final.png
+
+$(TOP_LAYOUT)/hailstone_ct_final.png: $(TOP_LAYOUT)/6_final.odb flow/picture.tcl
+	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1
 
 # Views from constraints without the driving cells and from one corner a session, as for the bank
 $(TOP_VIEWS)/constraints.sha: FORCE

@@ -86,6 +86,15 @@ and the deck ran on 36 of the 110 windows). Power is 29.6 mW, of which 25.5 mW i
 drop is 0.75% (5.2 mV) against the bank's 2%. Both rest on the SRAMs' typical-only view and the stated 3 mW
 each, so they are estimates. Standard cells cover 5,512 um2, and utilization is 60.2%.
 
+Sixth run: the top's RTL changed
+--------------------------------
+
+The bank's bench is the top's, so registering ``ins_credit`` and ``sts_*`` in the top's RTL left the fifth
+run out of date, and the top's levels check said so (``changed since: rtl/hailstone_ct.sv``). The sixth run,
+``signoff run signoff/hailstone_bank.toml --record -j 8 --out build/signoff_runs/bank_full``, judged the same
+layout (the bank's RTL, netlist and layout are unchanged) and gave SIGNOFF PASS with 27 checks passed. Its 37
+figures equal the fifth run's, so ``runs/signoff.csv`` did not change.
+
 Weaknesses
 ----------
 

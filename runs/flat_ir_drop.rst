@@ -21,3 +21,9 @@ the same script on the bank's fifth run and the top's IR run gave::
 
     PASS VDD: top 0.55% + bank 0.75% = 1.30% (at most 3.0%)
     PASS VSS: top 0.66% + bank 0.71% = 1.36% (at most 3.0%)
+
+With the M9 straps split into groups of three 1.92 um straps under each bump (the top's sign-off record,
+sixth and seventh runs), on the bank's sixth run and the top's sixth::
+
+    PASS VDD: top 0.61% + bank 0.75% = 1.35% (at most 3.0%)
+    PASS VSS: top 0.69% + bank 0.71% = 1.40% (at most 3.0%)

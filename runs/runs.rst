@@ -172,3 +172,66 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, DRC not run
      - 3,716.8 um2 of the top's cells
      - Sign-off of the top
+   * - sign-off of the top, fourth run (denser grid)
+     - sign-off, without drc
+     - +59.0 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 router, DRC not run
+     - 3,713.8 um2 of the top's cells
+     - Sign-off of the top
+   * - sign-off of the top, fifth run (recorded)
+     - sign-off, FAIL on drc (M9 width)
+     - +59.0 ps
+     - 0
+     - +9.7 ps
+     - 0
+     - 0 router, 12 DRC (M9.W.5)
+     - 3,713.8 um2 of the top's cells
+     - Sign-off of the top
+   * - top, M9 groups, credit and status registers, scan tail
+     - final
+     - +51.2 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 router
+     - 45,917 um2 with the banks
+     - Sign-off of the top (sixth run)
+   * - sign-off of the top, sixth run
+     - sign-off, FAIL on electrical (scan_en slew)
+     - +60.8 ps
+     - 0
+     - +10.2 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,799.0 um2 of the top's cells
+     - Sign-off of the top
+   * - top, scan_en's tree repaired (the flow now)
+     - final
+     - +53.5 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0 router
+     - 45,894 um2 with the banks
+     - Sign-off of the top (sixth run)
+   * - sign-off of the bank, sixth run (the top's RTL changed; same layout)
+     - sign-off, PASS
+     - +75.5 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,512 um2 of standard cells
+     - Sign-off of the bank
+   * - sign-off of the top, seventh run (recorded)
+     - sign-off, PASS
+     - +63.0 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,776.2 um2 of the top's cells
+     - Sign-off of the top

@@ -61,16 +61,16 @@ hailstone_ct,bench_victim_found_again_trials,8
 hailstone_ct,bench_victim_merge_before_drain,23
 hailstone_ct,bench_victims,28
 hailstone_ct,bench_ways_filled,512
-hailstone_ct,cell_area_um2,3713.8
+hailstone_ct,cell_area_um2,3776.18
 hailstone_ct,core_area_um2,53628.7
 hailstone_ct,die_area_um2,53905.2
 hailstone_ct,excepted_endpoints,1108
 hailstone_ct,exceptions,8
-hailstone_ct,hold_slack_ns,0.009699
+hailstone_ct,hold_slack_ns,0.010277
 hailstone_ct,max_delays_ns,1
 hailstone_ct,period_ns,1
-hailstone_ct,power_mw,124.891
-hailstone_ct,setup_slack_ns,0.058992
-hailstone_ct,synth_cells,15025
-hailstone_ct,timed_endpoints,21990
-hailstone_ct,wire_length_um,205660
+hailstone_ct,power_mw,125.002
+hailstone_ct,setup_slack_ns,0.063006
+hailstone_ct,synth_cells,15232
+hailstone_ct,timed_endpoints,22198
+hailstone_ct,wire_length_um,209954

@@ -109,3 +109,63 @@ the final netlists and extractions: insertion delay 493.1 ps and skew 27.1 ps at
 (``u_bank2/sts_overflow``) and the worst hold +52.6 ps at the fast corner. The top still takes more than the
 bank's output budget on 45 ports, worst 735.3 ps of 550 on ``u_bank2/sts_overflow``, and the 56 scan ports
 still have no timed path in shift.
+
+After the credit and status registers
+-------------------------------------
+
+Three changes followed from the overruns above: the top registers the banks' ``ins_credit`` and ``sts_*``
+before its counters (the specification's Insert credits), each top scan chain ends on a top flop after the
+last bank instead of on that bank's ``scan_out``, and in scan shift the script holds only the scan flops' SE
+pins at 1 and leaves the clock gates' test enables free, since the timer passes no edge through a gate whose
+test enable is held. Before the last change went into a build, the script was run on the earlier layout in
+shift at the slow corner: all 1,348 bank ports were timed, and only the eight ``scan_out`` ports of
+``u_bank3`` failed, on the budget, as the old chain order made them.
+
+``make flat-timing`` on the top rebuilt with all three changes and with scan_en's tree repaired (the layout of
+the top's seventh sign-off run) passed in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Ports timed
+     - Worst flat setup
+     - Worst flat hold
+     - Over budget
+     - Insertion delay
+     - Skew
+   * - func, slow
+     - 1,348
+     - +376.3 ps (``u_bank1/scan_out[7]``)
+     - +93.6 ps
+     - 0
+     - 462.8 ps
+     - 31.3 ps
+   * - func, fast
+     - 1,348
+     - +692.5 ps
+     - +44.1 ps (``u_bank0/drn_stamp[2]``)
+     - 0
+     - 297.0 ps
+     - 27.0 ps
+   * - shift, slow
+     - 1,348
+     - +9,376.3 ps
+     - +93.6 ps
+     - 0
+     - measured in func
+     - measured in func
+   * - shift, fast
+     - 1,348
+     - +9,692.5 ps
+     - +44.1 ps
+     - 0
+     - measured in func
+     - measured in func
+
+The port that comes closest to its budget is ``u_bank2/scan_in[7]`` at the slow corner, where the top takes
+404.8 of its 500 ps. The status and credit ports now end on the top's new registers: ``u_bank3/sts_alloc``,
+the worst before at 742.2 ps, takes 219.7 ps, and the most that any of them takes is 312.8 ps
+(``u_bank3/sts_victim``). In shift the data ports
+are timed too, since their paths now reach the clock gates' enables. The insertion delay's latest sink at the
+slow corner is a register of the top (``u_intake``), the earliest a port register of ``u_bank1``.

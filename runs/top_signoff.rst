@@ -142,5 +142,74 @@ into ``runs/signoff.csv``. DRC failed on one rule::
 
 The IR fix made the M9 straps and the bump pins 8 um wide, and the kit allows 2 um at most. The layout before
 the fix had passed DRC in a run of that check alone, with the 1.6 um straps. The next grid must split each M9
-strap into straps of 2 um or less and judge IR drop and DRC again. This stands in ``signoff/pending``. The
-register files have no layout, so DRC saw their LEF pins only.
+strap into straps of 2 um or less and judge IR drop and DRC again. This stood in ``signoff/pending`` until the
+sixth run. The register files have no layout, so DRC saw their LEF pins only.
+
+Sixth run: M9 in groups, the credit and status registers, the scan tail
+-----------------------------------------------------------------------
+
+The top was rebuilt with three changes: M9 as groups of three 1.92 um straps at a 4 um pitch under each bump
+column (10 um across), each strap with a pin and a feed point at every bump of its supply (105 VDD and 90 VSS
+points for 35 and 30 bumps); the banks' ``ins_credit`` and ``sts_*`` registered at the top; and each scan chain
+ending on a top flop after the last bank. At a group pitch of 3.04 um the grid builder had dropped the middle
+strap of every group without a message, which the grid stage's own count of straps caught; at 4 um it keeps
+all three. ``signoff run signoff/hailstone_ct.toml -j 8 --out build/signoff_runs/top_full3`` then gave::
+
+    FAIL  drc         fail pending/rule/M9.W.5: nothing fails under the pending row ...: remove the row
+    FAIL  electrical  fail slew/func/SS: 82 pins over; worst u_reg_block.u_allocations.count[30]$_DFFE_PP_/SE
+                      0.3725 ns (at most 0.32)
+    FAIL  levels      fail hailstone_bank: .../bank_full/report.json says PASS, but changed since: rtl/hailstone_ct.sv
+    FAIL  record      fail cell_area_um2: 3799, recorded as 3713.8 (within 74.3)
+
+DRC passed on M9, so the pending row went. IR drop passed at 0.61% (VDD) and 0.69% (VSS), and setup and
+hold at +60.8 and +10.2 ps. The slew misses lay on scan_en's tree: the flow's timer gives a net held by case
+analysis no slew (28 ps on that pin in the flow, 380 ps in OpenSTA on the same extraction), so the flow never
+repaired it. The flow now lifts the case analysis around its electrical repair at placement and global route,
+with margins of 10% on slew and capacitance, and its final report checks again with scan_en free. The levels
+failure needed a new run of the bank, whose bench is the top's (Sign-off of the bank, sixth run), and the
+record failure a run with ``--record``.
+
+Seventh run: the whole top, recorded
+------------------------------------
+
+After the bank's sixth run, ``signoff run signoff/hailstone_ct.toml --record -j 8 --out
+build/signoff_runs/top_full4`` judged the top rebuilt with scan_en's tree repaired and gave **SIGNOFF PASS
+hailstone_ct**: 29 checks passed, DRC among them (0 violations; 1,192 s of the 1,289 s run went to drc and
+mutants), and record wrote 38 figures to ``runs/signoff.csv``. No row stands in ``signoff/pending``.
+
+.. list-table:: Figures of the seventh run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT / FF
+     - +63.0 / +214.4 / +289.6 ps
+   * - Hold slack, func, SS / TT / FF
+     - +37.1 / +20.3 / +10.3 ps
+   * - Setup slack, shift, SS / TT / FF
+     - +162.1 / +437.1 / +578.2 ps
+   * - Hold slack, shift, FF
+     - +10.3 ps
+   * - Clock latency of the top's registers (from the source, driver included), SS
+     - 454.5 ps
+   * - Clock skew at the top's own registers
+     - 11.8 ps
+   * - Port skew
+     - 6.6 ps
+   * - Clock slew at the registers (typical)
+     - 25.5 ps
+   * - Router and DRC violations
+     - 0 and 0
+   * - Utilization
+     - 85.6%
+   * - Cell area of the top's own cells
+     - 3,776.2 um2
+   * - Signal wire
+     - 209,954 um
+   * - Power, each bank at its own run's 29.6 mW
+     - 125.0 mW
+   * - Static IR drop, worst rail
+     - 0.69% (VSS, 4.86 mV), against 1%
+
+Slack, power and IR drop rest on the register files' typical-only views inside the banks' views, so they are
+estimates. The flat checks on this layout are in the flat timing and flat IR drop records.
