@@ -1,5 +1,6 @@
 # Top clock tree, routing, fill, GDS with the four banks, and the top's views. A stamp holds each stage's
-# inputs, the bank's final views among them, so a stage is redone when their content changes.
+# inputs, the bank's final views among them, so a stage is redone when their content changes; make builds
+# those views first.
 .PHONY: top-cts top-route top-final top-views top-final-picture flat-timing flat-timing-bad
 
 TOP_VIEWS := build/views/hailstone_ct
@@ -12,7 +13,7 @@ top-route: $(TOP_LAYOUT)/5_route.odb
 top-final: $(TOP_LAYOUT)/final.gds
 top-views: $(TOP_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/hailstone_ct_$(corner).lib)
 
-$(TOP_LAYOUT)/4_cts.sha: $(TOP_LAYOUT)/3_place.odb FORCE
+$(TOP_LAYOUT)/4_cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
@@ -20,7 +21,7 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
 	  > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; false; }
 	@grep -h "^clock trunk\|^top registers\|^bank pin\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -11
 
-$(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
+$(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.sha
@@ -28,7 +29,7 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.sha
 	  > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
 	@grep -h "^worst slack\|^tns\|^Design area\|DRT-0199" $(@D)/5_route.log | tail -6
 
-$(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+$(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/6_final.sha
@@ -59,7 +60,7 @@ $(TOP_VIEWS)/constraints/hailstone_ct_func.sdc: $(TOP_VIEWS)/constraints.sha
 	@mkdir -p $(@D)
 	for file in $(LAYOUT_CONSTRAINTS); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
 
-$(TOP_VIEWS)/views.sha: $(TOP_LAYOUT)/6_final.odb FORCE
+$(TOP_VIEWS)/views.sha: $(TOP_LAYOUT)/6_final.odb $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/final.spef $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) flow/top_views.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_VIEWS)/hailstone_ct.lef: $(TOP_VIEWS)/views.sha
