@@ -236,6 +236,22 @@ foreach bank $banks {
 }
 puts "ports timed: $ports"
 
+# Worst setup and hold over every endpoint of both levels, the banks' own paths included, which the
+# bank's sign-off judged alone
+foreach {kind property} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $property -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    lappend failures "no $kind path over the assembly"
+    continue
+  }
+  set worst_slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  puts [format "worst flat %s slack over every endpoint: %+.1f ps at %s" $kind $worst_slack $endpoint]
+  if {$worst_slack < 0} {
+    lappend failures "flat $kind slack $worst_slack at $endpoint"
+  }
+}
+
 # Insertion delay and skew of core_clk over both levels, nominal, from the cells at the corner pin. The
 # timer passes no edge through a clock gate whose test enable is held at 1, so they are measured in the
 # functional mode only, on the same tree.
