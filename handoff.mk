@@ -23,7 +23,7 @@ SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing
 
 signoff signoff-summary: CI := build/verdicts
 
-signoff: top-final
+signoff: top-final bank-views
 	@mkdir -p $(CI)
 	@$(call verdict,signoff run signoff/hailstone_bank.toml,signoff-bank)
 	@$(call verdict,signoff run signoff/hailstone_ct.toml,signoff-top)
