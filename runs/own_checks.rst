@@ -128,8 +128,32 @@ The outputs of bank chains 1 to 7 and of top chains 0, 4 and 8 are inverted. The
 of it in the trace, which reads each netlist in about 7 s. The routed bank passed as well, with its clock tree
 in the netlist (five or six cells from ``core_clk`` to each flop), although the simulation has no delays.
 
-The top's placement in ``build/layout/hailstone_ct`` is older than the present synthesized top, and it was
-run here with the present placed bank. The top run should be repeated after the next top placement.
+Since the credit and status registers and the scan tail (the top's sign-off record, sixth run), each top chain
+runs through the top's own flops, the four banks and then one top flop before ``scan_out``. The check also
+runs on the routed top with the routed banks when both exist. On the layouts of the top's seventh sign-off
+run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlists
+     - Chains (flops)
+     - Result
+     - Simulation time
+   * - ``top_place``
+     - placed top with four placed banks
+     - 0: 624 + 4 x 1,202, 1 to 7: 625 + 4 x 1,203, chain 8: 51
+     - PASS
+     - 4.2 s
+   * - ``top_final``
+     - routed top with four routed banks
+     - as placed
+     - PASS
+     - 2.7 s
+
+The trace's log counts the tail flop among the top's own and names the banks after them, so it reads as if
+all the top's flops came first; the order is in the trace's chain list.
 
 Scan check on bad inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,5 +184,4 @@ Not checked
   Makefile.
 - The scan check covers shift only. Capture, the ``scan_en`` buffer tree's timing and shift timing are not
   simulated.
-- The top has no routed netlist yet, so only its placement was checked.
 - The checks read the netlists in ``build/`` as they are and do not rebuild them.

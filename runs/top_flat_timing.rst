@@ -169,3 +169,9 @@ the worst before at 742.2 ps, takes 219.7 ps, and the most that any of them take
 (``u_bank3/sts_victim``). In shift the data ports
 are timed too, since their paths now reach the clock gates' enables. The insertion delay's latest sink at the
 slow corner is a register of the top (``u_intake``), the earliest a port register of ``u_bank1``.
+
+The script now also reports the worst setup and hold over every endpoint of both levels, the banks' own paths
+included, and fails on a negative one. On the same layouts in the functional mode: setup +54.4 ps at the slow
+corner (``u_l1_stage.oldest_stamp[11]``) and hold +8.4 ps at the fast corner, on a scan input inside
+``u_bank2``'s drain queue, where the bank's own sign-off read +7.1 ps at its worst. Every figure here rests on
+the register files' typical-only view, so all are estimates.
