@@ -77,8 +77,8 @@ tag must not be reused until every lane accepted with it has appeared in an L1 r
 Scan
 ----
 
-There are nine chains. Chains 0 to 7 are clocked by ``core_clk`` and run through the top's own segment and
-then through the four banks' chain of the same number. Chain 8 holds the ``reg_clk`` flops alone. Scan flops
+There are nine chains. Chains 0 to 7 are clocked by ``core_clk`` and run through the top's own segment,
+then through the four banks' chain of the same number, and end on one more top flop. Chain 8 holds the ``reg_clk`` flops alone. Scan flops
 are ``SDFHx1``, which have only an inverted output, so a chain inverts at every flop. Shift runs at up to
 100 MHz with ``scan_en`` high. The reset synchronizers are not on any chain.
 

@@ -384,7 +384,7 @@ Scan
      - 9
      - Chain outputs.
 
-Chain *k* (0 to 7) runs through the top's own segment and then through chain *k* of ``u_bank0`` to
-``u_bank3``. Scan flops are inserted and stitched in the layout flow. The scan outputs are low in the RTL,
-and in the layout they show the last flop of each chain, so in functional mode their value carries no
-meaning.
+Chain *k* (0 to 7) runs through the top's own segment, then through chain *k* of ``u_bank0`` to
+``u_bank3``, and ends on one top flop, so that no bank drives a scan output directly. Scan flops are
+inserted and stitched in the layout flow. The scan outputs are low in the RTL, and in the layout they show
+the last flop of each chain, so in functional mode their value carries no meaning.
