@@ -376,8 +376,9 @@ side of the register handshake, so that a core reset cannot change an acknowledg
 already reading. The top drives each bank's ``core_reset`` from a register of its own.
 
 Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement.
-Each bank has eight chains. At the top, chain *k* runs through the top's own segment and then through the
-four banks' chain *k*. Chain 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a
+Each bank has eight chains. At the top, chain *k* runs through the top's own segment, then through the
+four banks' chain *k*, and ends on the top flop nearest the scan pins, since a bank's ``scan_out`` budget and
+the port's own output delay together exceed the cycle. Chain 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a
 synchronizer's first stage.
 
 Clock gates are ``ICGx1`` behind a wrapper, with the test enable on ``scan_en``. The wrapper forces the enable
