@@ -213,3 +213,14 @@ mutants), and record wrote 38 figures to ``runs/signoff.csv``. No row stands in 
 
 Slack, power and IR drop rest on the register files' typical-only views inside the banks' views, so they are
 estimates. The flat checks on this layout are in the flat timing and flat IR drop records.
+
+From a clean checkout
+---------------------
+
+On a fresh clone of commit 32cae22, with an empty ``build/``, ``make signoff`` rebuilt both levels from the
+RTL to GDS, ran sign-off on the bank and then on the top, and ran the project's own checks. It reported
+``9 passed, 0 failed`` in 44.5 minutes: SIGNOFF PASS for both levels, the top's record check passing 40 of
+40 items against ``runs/signoff.csv``, and floorplan, clock, reset, scan, flat timing, flat IR drop and cell
+checks passing. The final DEFs of both levels were identical to the ones judged above. Two earlier attempts
+on older commits stopped, and both faults are fixed: the top's stages did not build the bank's views before
+reading them, and ``make signoff`` did not build the bank's typical view, which the top's sign-off reads. ``make views`` then wrote the hand-off views in 11 s.
