@@ -111,7 +111,7 @@ Second review
        ORed into an entry that is being sent and cleared.
      - high
      - The arbiter holds the drain for a cycle when the insert beside it may merge into the same location.
-     - ``test=victim``, the pipeline model
+     - ``test=victim`` (the insert swept across the drain in all four banks at once), the pipeline model
    * - S3
      - During an L1 stall, lines allocated early and late share one stamp, and the bank-index tie lets the
        later ones leave first.

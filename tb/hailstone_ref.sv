@@ -150,6 +150,7 @@ package hailstone_ref_pkg;
     longint instance_first[longint];
     bit instance_single[longint];
     int instance_epoch[longint];
+    longint instance_taken[longint];
 
     // beats in acceptance order, for the age of the oldest lane
     int beat_left[longint];
@@ -189,6 +190,7 @@ package hailstone_ref_pkg;
       instance_first.delete();
       instance_single.delete();
       instance_epoch.delete();
+      instance_taken.delete();
       beat_left.delete();
       beat_step.delete();
       beat_cycle.delete();
@@ -352,6 +354,7 @@ package hailstone_ref_pkg;
         error($sformatf("request for line %h warp %0d tag %0d leaves %0d cycles after its beat, HOLD is %0d",
                         line, warp, tag, cycle - first.cycle, first.hold));
       if (instance_requests.exists(line_key)) begin
+        if (instance_requests[line_key] == 0) instance_taken[line_key] = cycle;
         instance_requests[line_key]++;
         if (instance_requests[line_key] > 1 && instance_single[line_key]) single_misses++;
       end
@@ -380,6 +383,14 @@ package hailstone_ref_pkg;
       line_key = (longint'(instr) << 33) | longint'(line);
       if (!instance_requests.exists(line_key)) return -1;
       return instance_requests[line_key];
+    endfunction
+
+    // Cycle in which the first request of one key and instruction was taken, or -1
+    function longint first_taken(int unsigned instr, logic [32:0] line);
+      longint line_key;
+      line_key = (longint'(instr) << 33) | longint'(line);
+      if (!instance_taken.exists(line_key)) return -1;
+      return instance_taken[line_key];
     endfunction
 
   endclass

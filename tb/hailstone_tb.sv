@@ -1050,15 +1050,33 @@ module hailstone_tb;
     complete(1'b1);
   endtask
 
-  // Back-to-back overflows into one full bucket with the victim buffer full
+  // Back-to-back overflows into one full bucket with the victim buffer full, in each bank in turn
   task automatic run_overflow();
-    logic [31:0] live, victims_before, victims, overflows;
-    int bank, bucket, victim_entries, other_inserts;
+    int fewest_entries, most_overflows;
+    fewest_entries = 1000;
+    most_overflows = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      int victim_entries, overflow_count;
+      overflow_in_bank(bank, victim_entries, overflow_count);
+      $display("overflow bank %0d: %0d victim entries, %0d overflows", bank, victim_entries, overflow_count);
+      if (victim_entries < fewest_entries) fewest_entries = victim_entries;
+      if (overflow_count > most_overflows) most_overflows = overflow_count;
+    end
+    $display("FIGURE victim_entries %0d", fewest_entries);
+    $display("FIGURE overflow_count %0d", most_overflows);
+    complete(1'b0);
+  endtask
+
+  task automatic overflow_in_bank(input int bank, output int victim_entries, output int overflow_count);
+    logic [31:0] live, victims_before, victims, overflows_before, overflows;
+    int bucket, other_inserts;
+    longint inserts_before;
     beat_item held;
     beat_item beats[$];
-    bank = $urandom_range(3);
     bucket = $urandom_range(63);
     l1_mode = 2;
+    inserts_before = model.inserts_total;
+    reg_read(OVERFLOWS, overflows_before);
 
     // a line of another bank waits at the L1 and stops the stamp counter
     set_hold(0);
@@ -1114,15 +1132,14 @@ module hailstone_tb;
     reg_read(LIVE, live);
     reg_read(VICTIMS, victims);
     reg_read(OVERFLOWS, overflows);
-    other_inserts = int'(model.inserts_total) - count_bucket_inserts(beats) - 1;
+    other_inserts = int'(model.inserts_total - inserts_before) - count_bucket_inserts(beats) - 1;
     victim_entries = int'(live) - 2 - other_inserts;
-    $display("FIGURE victim_entries %0d", victim_entries);
-    if (victim_entries < 8 || victim_entries > 24)
-      fail($sformatf("LIVE %0d with %0d other lines gives %0d victim entries, outside 8 to 24", live, other_inserts,
-                     victim_entries));
+    if (victim_entries != 24)
+      fail($sformatf("LIVE %0d with %0d other lines gives %0d victim entries in bank %0d, %s", live, other_inserts,
+                     victim_entries, bank, "the specification sets 24"));
     if (int'(victims - victims_before) != victim_entries)
       fail($sformatf("VICTIMS rose by %0d while %0d victim entries filled", victims - victims_before, victim_entries));
-    if (overflows == 0) fail("OVERFLOWS is 0 while inserts wait on a full bucket and victim buffer");
+    if (overflows == overflows_before) fail("OVERFLOWS did not rise while inserts wait on a full bucket and victim buffer");
 
     // with a slow L1 each take lets one drain free one location, so the waiting inserts overflow one by one
     set_hold(8);
@@ -1132,11 +1149,11 @@ module hailstone_tb;
     wait_drained(8000);
     l1_mode = 0;
     reg_read(OVERFLOWS, overflows);
-    $display("FIGURE overflow_count %0d", overflows);
-    if (overflows < 2 || int'(overflows) > 48 - 2 - victim_entries)
-      fail($sformatf("OVERFLOWS is %0d, expected 2 to %0d", overflows, 48 - 2 - victim_entries));
+    overflow_count = int'(overflows - overflows_before);
+    if (overflow_count < 2 || overflow_count > 48 - 2 - victim_entries)
+      fail($sformatf("OVERFLOWS rose by %0d in bank %0d, expected 2 to %0d", overflow_count, bank,
+                     48 - 2 - victim_entries));
     set_hold(64);
-    complete(1'b0);
   endtask
 
   // Accepted inserts of the given beats
@@ -1313,6 +1330,8 @@ module hailstone_tb;
       else split++;
     end
 
+    victim_race_all_banks();
+
     $display("FIGURE victim_found_again_trials %0d", single_checked);
     $display("FIGURE signature_alias_trials %0d", aliases);
     $display("FIGURE victim_merge_before_drain %0d", joined);
@@ -1323,11 +1342,156 @@ module hailstone_tb;
     complete(1'b0);
   endtask
 
+  localparam int DRAIN_WAIT_HOLD = 24;
+  localparam int DRAIN_WAIT_LEAD = 8;
+  localparam int DRAIN_WAIT_STREAM = 24;
+  localparam int VICTIM_RACE_HOLD = 24;
+
+  // Line X of one bank, then lines Y1 and Y2 of the stream's bank, then a stream of single-lane inserts that
+  // merge into Y1 and Y2 in turn while X becomes eligible. Gives the cycles from X's acceptance to its request.
+  task automatic drain_wait_trial(input int bank, input int stream_bank, output longint latency);
+    int unsigned x_instr, y_instr;
+    logic [5:0] x_warp, y_warp;
+    logic [7:0] x_tag, y_tag;
+    logic [32:0] x_line;
+    logic [32:0] x_lines[$];
+    logic [32:0] lines[$];
+    int lane_line[8];
+    beat_item b;
+    longint start;
+    new_instruction(1, x_instr, x_warp, x_tag);
+    new_instruction(1 + DRAIN_WAIT_STREAM, y_instr, y_warp, y_tag);
+    x_line = line_in_bank(bank);
+
+    // Y1 and Y2 outside X's bucket, so the drain of X is never held for them
+    lines.delete();
+    while (lines.size() < 2) begin
+      logic [32:0] line;
+      line = line_in_bank(stream_bank);
+      if (lines.size() == 1 && line == lines[0]) continue;
+      if (stream_bank == bank && bucket_fold(line, y_warp, y_tag) == bucket_fold(x_line, x_warp, x_tag)) continue;
+      lines.push_back(line);
+    end
+
+    x_lines = '{x_line};
+    foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
+    beat_of_lines(x_lines, lane_line, 0, x_instr, x_warp, x_tag, b);
+    push_beat(b);
+    foreach (lane_line[i]) lane_line[i] = (i < 2) ? i : -1;
+    beat_of_lines(lines, lane_line, 0, y_instr, y_warp, y_tag, b);
+    push_beat(b);
+    wait_accepted(b);
+    start = accept_cycle_of[x_instr * 4];
+
+    // lanes 2 and up of Y's pair, one per beat, reach P0 back to back from before X is eligible
+    while (cycle < start + DRAIN_WAIT_HOLD - DRAIN_WAIT_LEAD) @(posedge core_clk);
+    for (int lane = 2; lane < 2 + DRAIN_WAIT_STREAM; lane++) begin
+      foreach (lane_line[i]) lane_line[i] = (i == lane % 8) ? lane % 2 : -1;
+      beat_of_lines(lines, lane_line, lane / 8, y_instr, y_warp, y_tag, b);
+      push_beat(b);
+    end
+    wait_drained(2000);
+    latency = model.first_taken(x_instr, x_line) - accept_cycle_of[x_instr * 4];
+  endtask
+
+  // A way drain against inserts that need the read port, in every bank. The first trial in each bank is its
+  // first drain after the reset, so the refused-cycle count starts from its reset value.
+  task automatic drain_wait_trials();
+    longint contended[4];
+    longint contended_again[4];
+    longint alone[4];
+    set_hold(DRAIN_WAIT_HOLD);
+    l1_mode = 0;
+    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended[bank]);
+    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, (bank + 1) % 4, alone[bank]);
+    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended_again[bank]);
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("drain wait bank %0d: %0d cycles alone, %0d and %0d against inserts", bank, alone[bank],
+               contended[bank], contended_again[bank]);
+      if (contended[bank] != alone[bank] + 4 || contended_again[bank] != alone[bank] + 4)
+        fail($sformatf("a way drain of bank %0d against inserts that need the read left %0d and %0d cycles %s",
+                       bank, contended[bank] - alone[bank], contended_again[bank] - alone[bank],
+                       "later than alone, expected 4"));
+    end
+    $display("FIGURE drain_refused_cycles %0d", contended[0] - alone[0]);
+  endtask
+
+  // The victim line's own insert against its drain, one offset per trial. The banks drain independently, so
+  // each trial covers all four at once. The sweep must reach both orders in every bank, so that some trial
+  // puts the insert beside the drain in the same cycle.
+  task automatic victim_race_all_banks();
+    int joined_in[4];
+    int split_in[4];
+    foreach (joined_in[bank]) joined_in[bank] = 0;
+    foreach (split_in[bank]) split_in[bank] = 0;
+    set_hold(VICTIM_RACE_HOLD);
+    for (int offset = VICTIM_RACE_HOLD - 8; offset <= VICTIM_RACE_HOLD + 2; offset++) begin
+      int unsigned a, c;
+      logic [5:0] wa, wc;
+      logic [7:0] ta, tc;
+      int buckets[4];
+      logic [32:0] k_lines[4];
+      logic [32:0] lines[$];
+      int lane_line[8];
+      beat_item b;
+      longint start;
+      string outcome;
+
+      // X and Y fill one bucket of each bank, K of another pair goes to a victim entry
+      new_instruction(1, a, wa, ta);
+      foreach (buckets[bank]) buckets[bank] = int'(bucket_fold(line_in_bank(bank), wa, ta));
+      new_instruction(2, c, wc, tc, 0, buckets[0]);
+      lines.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [32:0] x_line, y_line;
+        bucket_line(bank, buckets[bank], wa, ta, x_line);
+        do bucket_line(bank, buckets[bank], wa, ta, y_line); while (y_line == x_line);
+        bucket_line(bank, buckets[bank], wc, tc, k_lines[bank]);
+        lines.push_back(x_line);
+        lines.push_back(y_line);
+      end
+      foreach (lane_line[i]) lane_line[i] = i;
+      beat_of_lines(lines, lane_line, 0, a, wa, ta, b);
+      push_beat(b);
+      lines.delete();
+      foreach (k_lines[bank]) lines.push_back(k_lines[bank]);
+      foreach (lane_line[i]) lane_line[i] = (i < 4) ? i : -1;
+      beat_of_lines(lines, lane_line, 0, c, wc, tc, b);
+      push_beat(b);
+      wait_accepted(b);
+      start = accept_cycle_of[c * 4];
+
+      // K's second insert in every bank at the same cycle
+      while (cycle < start + offset) @(posedge core_clk);
+      foreach (lane_line[i]) lane_line[i] = (i >= 4) ? i - 4 : -1;
+      beat_of_lines(lines, lane_line, 1, c, wc, tc, b);
+      push_beat(b);
+      wait_drained(1000);
+      outcome = "";
+      for (int bank = 0; bank < 4; bank++) begin
+        if (model.requests_of(c, k_lines[bank]) == 1) begin
+          joined_in[bank]++;
+          outcome = {outcome, " merged"};
+        end else begin
+          split_in[bank]++;
+          outcome = {outcome, " split"};
+        end
+      end
+      $display("victim race offset %0d:%s", offset, outcome);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (joined_in[bank] == 0 || split_in[bank] == 0)
+        fail($sformatf("the sweep in all banks reached %0d merges and %0d new lines in bank %0d, expected both",
+                       joined_in[bank], split_in[bank], bank));
+    end
+  endtask
+
   // Insert and drain of one way in both orders, and a way reused by a new key at once
   task automatic run_same_way();
     int joined, split;
     joined = 0;
     split = 0;
+    drain_wait_trials();
     set_hold(30);
     l1_mode = 0;
     for (int trial = 0; trial < 36; trial++) begin
