@@ -95,11 +95,23 @@ run out of date, and the top's levels check said so (``changed since: rtl/hailst
 layout (the bank's RTL, netlist and layout are unchanged) and gave SIGNOFF PASS with 27 checks passed. Its 37
 figures equal the fifth run's, so ``runs/signoff.csv`` did not change.
 
+Seventh run: a stronger bench
+-----------------------------
+
+The bench gained checks against the mutants that had survived (the top's sign-off record, eighth run). The
+seventh run, ``signoff run signoff/hailstone_bank.toml --record -j 8 --out build/signoff_runs/bank_full``, on
+the same layout, gave SIGNOFF PASS with 27 checks passed. One mutant survives at this level: bit 39 of the
+issued queue entry inverted, which is bit 0 of the signature. It is inverted where the signature is stored
+and where it is compared alike, signatures are only compared for equality and no port carries one, so no
+port value changes and no test can tell it apart. The record gained ``bench_drain_refused_cycles`` (4), and
+``bench_overflow_count`` became 15, the most overflows in one bank now that the overflow run visits every
+bank.
+
 Weaknesses
 ----------
 
 Hold at the fast corner keeps 7.1 ps, which is little if flat timing of both levels reads a few ps worse.
 Of the 2,738 hold buffers, 2,140 drive a scan input: the chains are stitched by location before the tree
 exists, so neighbours in a chain often sit on different leaves or behind different clock gates. Ordering the
-chains by clock leaf after the tree would save most of these buffers (about 4% of the cell area). Three
-mutants survive in the bank's RTL, which is for the testbench's owner.
+chains by clock leaf after the tree would save most of these buffers (about 4% of the cell area). One
+mutant survives, for the reason given under the seventh run.

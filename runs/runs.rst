@@ -235,3 +235,21 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 3,776.2 um2 of the top's cells
      - Sign-off of the top
+   * - sign-off of the bank, seventh run (stronger bench; same layout)
+     - sign-off, PASS
+     - +75.5 ps
+     - 0
+     - +7.1 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,512 um2 of standard cells
+     - Sign-off of the bank
+   * - sign-off of the top, eighth run (stronger bench; same layout, recorded)
+     - sign-off, PASS
+     - +63.0 ps
+     - 0
+     - +10.3 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,776.2 um2 of the top's cells
+     - Sign-off of the top

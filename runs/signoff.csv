@@ -4,13 +4,14 @@ hailstone_bank,bench_beats_offered_at_reset_release,29
 hailstone_bank,bench_beats_per_cycle,1
 hailstone_bank,bench_broadcast_beats_per_cycle,1
 hailstone_bank,bench_cycles,8314
+hailstone_bank,bench_drain_refused_cycles,4
 hailstone_bank,bench_flush_lines_per_cycle,1
 hailstone_bank,bench_in_ready_edges_after_reset,4
 hailstone_bank,bench_insert_latency_bound,5
 hailstone_bank,bench_lines_left_during_flush,80
 hailstone_bank,bench_live_lines_in_stall,422
 hailstone_bank,bench_merges,13596
-hailstone_bank,bench_overflow_count,12
+hailstone_bank,bench_overflow_count,15
 hailstone_bank,bench_overflows,0
 hailstone_bank,bench_reads_served_after_core_reset,7
 hailstone_bank,bench_reads_served_before_core_reset,9
@@ -41,13 +42,14 @@ hailstone_ct,bench_beats_offered_at_reset_release,29
 hailstone_ct,bench_beats_per_cycle,1
 hailstone_ct,bench_broadcast_beats_per_cycle,1
 hailstone_ct,bench_cycles,8314
+hailstone_ct,bench_drain_refused_cycles,4
 hailstone_ct,bench_flush_lines_per_cycle,1
 hailstone_ct,bench_in_ready_edges_after_reset,4
 hailstone_ct,bench_insert_latency_bound,5
 hailstone_ct,bench_lines_left_during_flush,80
 hailstone_ct,bench_live_lines_in_stall,422
 hailstone_ct,bench_merges,13596
-hailstone_ct,bench_overflow_count,12
+hailstone_ct,bench_overflow_count,15
 hailstone_ct,bench_overflows,0
 hailstone_ct,bench_reads_served_after_core_reset,7
 hailstone_ct,bench_reads_served_before_core_reset,9

@@ -217,10 +217,25 @@ estimates. The flat checks on this layout are in the flat timing and flat IR dro
 From a clean checkout
 ---------------------
 
-On a fresh clone of commit 32cae22, with an empty ``build/``, ``make signoff`` rebuilt both levels from the
-RTL to GDS, ran sign-off on the bank and then on the top, and ran the project's own checks. It reported
+On a fresh clone of commit 32cae22 (the seventh run's state), with an empty ``build/``, ``make signoff``
+rebuilt both levels from the RTL to GDS, ran sign-off on the bank and then on the top, and ran the project's
+own checks. It reported
 ``9 passed, 0 failed`` in 44.5 minutes: SIGNOFF PASS for both levels, the top's record check passing 40 of
 40 items against ``runs/signoff.csv``, and floorplan, clock, reset, scan, flat timing, flat IR drop and cell
 checks passing. The final DEFs of both levels were identical to the ones judged above. Two earlier attempts
 on older commits stopped, and both faults are fixed: the top's stages did not build the bank's views before
 reading them, and ``make signoff`` did not build the bank's typical view, which the top's sign-off reads. ``make views`` then wrote the hand-off views in 11 s.
+
+Eighth run: a stronger bench
+----------------------------
+
+The seventh run's mutation check had passed with three control mutants surviving at this level, all inside
+one bank instance: two in the arbiter's count of a drain's refused cycles and one in the victim-conflict term
+that holds a drain beside an insert into the same entry. The bench gained three checks, written from the
+specification: in every bank, a drain that inserts contend for the read port leaves exactly four cycles later
+than one that is not contended ("at four it wins the read"); the insert-against-drain race on a victim entry
+is swept in all four banks at once; and the overflow run visits every bank and requires the 24 victim entries
+that the specification sets. After the bank's seventh run, ``signoff run signoff/hailstone_ct.toml --record -j
+8 --out build/signoff_runs/top_full5`` gave SIGNOFF PASS hailstone_ct with 29 checks passed, mutants at 100%
+and 100% of control mutants caught, and the layout's figures as in the seventh run (setup +63.0 ps, hold
++10.3 ps, IR drop 0.69%). The bench takes about 69 s, against 60 s before.
