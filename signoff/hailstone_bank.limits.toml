@@ -29,3 +29,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the frozen netlist, scan flops counted, at 54% of the core gives
+# 107.46 x 97.74 um (10,503 um2); one row pair more in each direction is allowed.
+[[goal]]
+figure = "die_area_um2"
+max = 10620

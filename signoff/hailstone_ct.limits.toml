@@ -80,3 +80,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_beats_per_cycle"
 min = 0.99
+
+# Outline at RTL freeze: four banks at 54% utilization, the spine, the channel and the margins give
+# 255.96 x 210.60 um (53,905 um2, 1.22 wide for 1 tall); one bank row pair more in each direction is allowed.
+[[goal]]
+figure = "die_area_um2"
+max = 54450
