@@ -111,6 +111,16 @@ report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Chains were stitched by location before the tree existed, so a shift path could launch on an early leaf
+# and capture on a late one, which cost a hold buffer. They are ordered again by clock group.
+set segments {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lappend segments [list [scan_head [port_net "scan_in\[$k\]"]] {*}[scan_tail_load [$block findBTerm "scan_out\[$k\]"]]]
+}
+scan_reorder $segments
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
 # timing repair
 repair_clock_nets
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin

@@ -82,10 +82,10 @@ $(TOP_LAYOUT)/2_grid.odb: $(TOP_LAYOUT)/2_grid.sha
 	@grep -h "bumps:" $(@D)/2_grid.log
 
 $(TOP_LAYOUT)/3_place.sha: $(TOP_LAYOUT)/2_grid.odb FORCE
-	$(call stamp,$(TOP_LAYOUT)/2_grid.odb $(BANK_LAYOUT)/hailstone_bank.lib flow/top_place.tcl flow/top_settings.tcl flow/scan.tcl $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
+	$(call stamp,$(TOP_LAYOUT)/2_grid.odb $(BANK_LAYOUT)/hailstone_bank.lib flow/top_place.tcl flow/top_settings.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/3_place.sha
-	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_VIEWS) $(PNR_RUN) flow/top_place.tcl \
+	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_VIEWS) $(PNR_RUN) flow/top_place.tcl \
 	  > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; false; }
 	@$(call UNMATCHED,3_place)
 	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(@D)/3_place.log

@@ -255,3 +255,232 @@ proc scan_connect {chain blocks index scan_in scan_out scan_enable} {
   }
   drive_port $scan_out $previous
 }
+
+# Chains again after the clock tree
+
+# The net that feeds a segment's first scan flop, found forward from a scan input through buffers
+proc scan_head {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[string match BUF* [$master getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "no scan flop behind [$net getName]"
+    }
+    set net [[$buffer findITerm Y] getNet]
+  }
+  error "no scan flop behind [$net getName]"
+}
+
+# Scan flop whose SI a net reaches, directly or through buffers that repair put in
+proc scan_next {net} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[string match BUF* $master]} {
+          lappend further [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $further
+  }
+  return ""
+}
+
+# Where a segment ends: {load flop}, the pin that takes the chain on (the first pin back from the end
+# whose net has other loads, or is the flop's own output) and the scan flop that drives it through buffers
+proc scan_tail_load {load} {
+  set moved ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "[$net getName] has no driver"
+    }
+    set master [[$driver getMaster] getName]
+    set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {$moved eq "" && ($loads > 1 || [string match SDFH* $master])} {
+      set moved $load
+    }
+    if {[string match SDFH* $master]} {
+      return [list $moved $driver]
+    }
+    if {![string match BUF* $master]} {
+      error "[$net getName] is driven by $master, not a scan flop or a buffer"
+    }
+    set load [$driver findITerm A]
+  }
+  error "no scan flop ahead of [[$load getNet] getName]"
+}
+
+# Flops of a segment, in order, from its head net to its last flop
+proc scan_segment {head last} {
+  set flops {}
+  set net $head
+  while 1 {
+    set next [scan_next $net]
+    if {$next eq "" || [llength $flops] > 100000} {
+      error "the segment from [$head getName] breaks at [$net getName]"
+    }
+    lappend flops $next
+    if {$next eq $last} {
+      return $flops
+    }
+    set net [[$next findITerm QN] getNet]
+  }
+}
+
+# Re-orders chain segments once the tree is built. Each segment is {head tail last}: the net that feeds
+# its first flop, the input that its last flop drives and that last flop, as scan_tail_load gives them.
+# The segments' flops are pooled, grouped by the net that clocks them (a leaf buffer or a clock gate),
+# and the groups are dealt out to the segments by height, each segment keeping its length. Inside a
+# segment the groups go from the latest clock to the earliest, so that no shift path captures on a
+# clock later than its launch, except inside one leaf.
+proc scan_reorder {segments} {
+  set all {}
+  set lengths {}
+  foreach segment $segments {
+    lassign $segment head tail last
+    set flops [scan_segment $head $last]
+    lappend lengths [llength $flops]
+    lappend all {*}$flops
+  }
+
+  # leaf groups with their centres and earliest arrivals
+  set groups {}
+  foreach inst $all {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set ranked {}
+  dict for {leaf flops} $groups {
+    set xs 0
+    set ys 0
+    set arrivals {}
+    foreach inst $flops {
+      lassign [instance_center $inst] x y
+      incr xs $x
+      incr ys $y
+      set arrival [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+      if {![string is double -strict $arrival]} {
+        error "no clock arrives at [$inst getName]/CLK"
+      }
+      lappend arrivals $arrival
+    }
+    set count [llength $flops]
+    lappend ranked [list $leaf [expr {$ys / $count}] [expr {$xs / $count}] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / $count}]]
+  }
+  set ranked [lsort -integer -index 2 $ranked]
+  set ranked [lsort -integer -index 1 $ranked]
+  set arrival_of {}
+  set pooled {}
+  foreach entry $ranked {
+    lassign $entry leaf y x arrival
+    dict set arrival_of $leaf $arrival
+    foreach inst [dict get $groups $leaf] {
+      lappend pooled [list $inst $leaf]
+    }
+  }
+
+  # segments in order, a leaf's share of a segment latest clock first, nearest flop next
+  set block [ord::get_db_block]
+  set old {}
+  set first 0
+  set index 0
+  foreach segment $segments length $lengths {
+    lassign $segment head tail last
+    set share {}
+    foreach entry [lrange $pooled $first [expr {$first + $length - 1}]] {
+      lassign $entry inst leaf
+      dict lappend share $leaf $inst
+    }
+    incr first $length
+    set leaves [lsort -real -decreasing -index 1 [lmap leaf [dict keys $share] {
+      list $leaf [dict get $arrival_of $leaf]
+    }]]
+    set chain {}
+    set position [scan_net_position $head]
+    foreach entry $leaves {
+      set left [dict get $share [lindex $entry 0]]
+      while {[llength $left]} {
+        set best 0
+        set best_distance -1
+        for {set i 0} {$i < [llength $left]} {incr i} {
+          lassign [instance_center [lindex $left $i]] x y
+          set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best $i
+            set best_distance $distance
+          }
+        }
+        set inst [lindex $left $best]
+        set left [lreplace $left $best $best]
+        lappend chain $inst
+        set position [instance_center $inst]
+      }
+    }
+
+    # The new order's connections go straight from each flop's output to the next one's SI.
+    foreach inst $chain {
+      lappend old [[[$inst findITerm SI] getNet] getName]
+      [$inst findITerm SI] disconnect
+    }
+    set previous $head
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    lappend old [[$tail getNet] getName]
+    $tail disconnect
+    $tail connect $previous
+    puts "scan reorder: segment $index, [llength $chain] flops in [dict size $share] clock groups"
+    incr index
+  }
+
+  # Buffers that fed only the old order's scan inputs are removed once every segment is connected.
+  foreach name [lsort -unique $old] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && $net ne ""} {
+      remove_unloaded $net
+    }
+  }
+}
+
+# Centre of a net's driver, or of its port
+proc scan_net_position {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [instance_center [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return {0 0}
+}

@@ -10,6 +10,7 @@ foreach corner $corners {
   read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
 }
 read_db $::env(RESULTS)/3_place.odb
+repair_policy
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -125,6 +126,21 @@ foreach corner $corners {
   report_clock_skew -include_internal_latency -corner $corner -digits 1
 }
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Chains were stitched by location before the tree existed. Each one's top segment, from its scan input
+# to the first bank, is ordered again by clock group, and so is the register clock's chain.
+source $flow/scan.tcl
+set first_bank [lindex [lindex $bank_places 0] 0]
+set segments {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  lappend segments [list [scan_head [port_net "scan_in\[$k\]"]] \
+    {*}[scan_tail_load [[$block findInst $first_bank] findITerm "scan_in\[$k\]"]]]
+}
+scan_reorder $segments
+scan_reorder [list [list [scan_head [port_net "scan_in\[$scan_chains\]"]] \
+  {*}[scan_tail_load [$block findBTerm "scan_out\[$scan_chains\]"]]]]
+estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
 # timing repair

@@ -22,10 +22,10 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
 	@grep -h "^clock trunk\|^top registers\|^bank pin\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -11
 
 $(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) FORCE
-	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.sha
-	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_route.tcl \
+	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_route.tcl \
 	  > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
 	@grep -h "^worst slack\|^tns\|^Design area\|DRT-0199" $(@D)/5_route.log | tail -6
 

@@ -1,12 +1,14 @@
 # Top global placement, scan stitch through the banks and legal placement
 
 set flow [file dirname [info script]]
+source $::env(LAYOUT_HOOKS)
 source $flow/read_kit.tcl
 source $flow/top_settings.tcl
 source $flow/scan.tcl
 read_lef $::env(BANK_LEF)
 read_liberty $::env(BANK_LIB)
 read_db $::env(RESULTS)/2_grid.odb
+repair_policy
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -1,6 +1,7 @@
 # Top global routing, timing repair on its wires, and detailed routing
 
 set flow [file dirname [info script]]
+source $::env(LAYOUT_HOOKS)
 set corners {slow fast}
 source $flow/read_corners.tcl
 source $flow/top_settings.tcl
@@ -9,6 +10,7 @@ foreach corner $corners {
   read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
 }
 read_db $::env(RESULTS)/4_cts.odb
+repair_policy
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
