@@ -177,3 +177,22 @@ check-scan-bad: $(CHECK_FOLDER)/cells/models.sha
 	else \
 	  echo "FAIL scan check on bad inputs: a broken netlist was not caught"; false; \
 	fi
+
+# Placed cells of each level by origin, from its final database. The script stops on a cell of no known
+# origin, which it must do when given the other level's synthesized netlist.
+.PHONY: cell-origins cell-origins-bad
+ORIGINS = PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef $(LAYPNR) -no_init -exit scripts/cell_origins.tcl
+
+cell-origins: $(BANK_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.odb
+	@mkdir -p $(CHECK_FOLDER)/cells
+	DB=$(BANK_LAYOUT)/6_final.odb SYNTH=build/synth/hailstone_bank/synth.v $(ORIGINS) \
+	  | grep -v "^\[INFO\|^read \|generated-by" > $(CHECK_FOLDER)/cells/origins_hailstone_bank.txt
+	DB=$(TOP_LAYOUT)/6_final.odb SYNTH=build/synth/hailstone_ct/synth.v $(ORIGINS) \
+	  | grep -v "^\[INFO\|^read \|generated-by" > $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt
+	@cat $(CHECK_FOLDER)/cells/origins_hailstone_bank.txt $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt
+
+cell-origins-bad: $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(CHECK_FOLDER)/cells
+	if DB=$(BANK_LAYOUT)/6_final.odb SYNTH=build/synth/hailstone_ct/synth.v $(ORIGINS) \
+	  > $(CHECK_FOLDER)/cells/origins_bad.txt 2>&1; then echo "the script passed a wrong netlist"; false; \
+	else grep "^FAIL" $(CHECK_FOLDER)/cells/origins_bad.txt; fi
