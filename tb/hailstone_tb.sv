@@ -471,10 +471,22 @@ module hailstone_tb;
 
   // Resets
 
+  // Within 50 ps of a core_clk rising edge
+  function automatic bit near_core_edge();
+    real phase;
+    phase = $realtime - 0.01 - period_ns / 2.0;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    return phase < 0.05 || phase > period_ns - 0.05;
+  endfunction
+
+  // An edge of core_rst_n at the same time as a core_clk edge races the flops against the bench's own
+  // sampling, so it is moved 100 ps later.
   task automatic core_reset_pulse(input real length_ns);
+    if (near_core_edge()) #0.1;
     core_rst_n = 1'b0;
     core_fall_time = $realtime;
     #(length_ns);
+    if (near_core_edge()) #0.1;
     core_rst_n = 1'b1;
   endtask
 
@@ -887,6 +899,83 @@ module hailstone_tb;
     complete(1'b1);
   endtask
 
+  // Insert credits
+
+  localparam int QUEUE_DEPTH = 32;
+  localparam int CREDIT_RESERVE = 16;
+  localparam int ACCEPT_TO_STEER = 2;
+  localparam int STEER_TO_CREDIT = 8;
+
+  int credit_checks = 0;
+
+  // Beat n of a burst into one bank is accepted on edge e + n. In the cycle after that edge, beats 0 to n - 2
+  // have taken their credits, beat n - 1 is in T1 and beat n in T0, so in_ready for edge e + n + 2 needs the
+  // credits less the lines of beats 0 to n to be at least 16. No credit is back before edge e + 2 + 8, so the
+  // first cycle n that fails lets n + 2 beats in: 10 from 32 credits at two lines a beat (n = 8).
+  function automatic int burst_beats_expected(input int credits, input int first_lines);
+    int lines;
+    lines = 0;
+    for (int n = 0; n < ACCEPT_TO_STEER + STEER_TO_CREDIT; n++) begin
+      lines += (n == 0) ? first_lines : 2;
+      if (credits - lines < CREDIT_RESERVE) return n + 2;
+    end
+    $fatal(1, "a burst from %0d credits meets its first returned credit before in_ready drops", credits);
+    return 0;
+  endfunction
+
+  // Back-to-back beats of two new lines of one bank each, the first with first_lines. Gives how many went in
+  // on consecutive edges from the first.
+  task automatic credit_burst(input int bank, input int first_lines, output int accepted);
+    beat_item burst[$];
+    logic [32:0] lines[$];
+    int count;
+    longint first;
+    count = burst_beats_expected(QUEUE_DEPTH, first_lines) + 3;
+    pick_lines(2 * count, bank, lines);
+    for (int n = 0; n < count; n++) begin
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      beat_item b;
+      new_instruction(1, instr, warp, tag);
+      foreach (lane_line[i]) lane_line[i] = (i < ((n == 0) ? first_lines : 2)) ? 2 * n + i : -1;
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      burst.push_back(b);
+    end
+    foreach (burst[n]) push_beat(burst[n]);
+    foreach (burst[n]) wait_accepted(burst[n]);
+    first = accept_cycle_of[burst[0].instr * 4];
+    accepted = 1;
+    while (accepted < count && accept_cycle_of[burst[accepted].instr * 4] == first + accepted) accepted++;
+  endtask
+
+  // Every bank's credit count from the bursts, with the table empty and intake idle. Two lines a beat cannot
+  // tell 32 credits from 33, so a second burst starts with a one-line beat.
+  task automatic check_insert_credits(input string after, input int traffic_kind_after);
+    stop_traffic();
+    set_control(1'b1, 1'b1);
+    wait_drained(20000);
+    set_control(1'b1, 1'b0);
+    for (int bank = 0; bank < 4; bank++) begin
+      int two_lines, one_line;
+      wait_intake_empty(200);
+      wait_cycles(64);
+      credit_burst(bank, 2, two_lines);
+      wait_intake_empty(200);
+      wait_cycles(64);
+      credit_burst(bank, 1, one_line);
+      $display("credit bursts after %s, bank %0d: %0d and %0d beats", after, bank, two_lines, one_line);
+      if (two_lines != burst_beats_expected(QUEUE_DEPTH, 2) || one_line != burst_beats_expected(QUEUE_DEPTH, 1))
+        fail($sformatf("after %s bank %0d let %0d and %0d beats of its bursts in before in_ready dropped, %s",
+                       after, bank, two_lines, one_line,
+                       $sformatf("%0d credits give %0d and %0d", QUEUE_DEPTH, burst_beats_expected(QUEUE_DEPTH, 2),
+                                 burst_beats_expected(QUEUE_DEPTH, 1))));
+    end
+    credit_checks++;
+    start_traffic(traffic_kind_after);
+  endtask
+
   // Core reset alone, in multi-pass beats and across register accesses
   task automatic run_core_reset();
     int before_reset;
@@ -971,6 +1060,7 @@ module hailstone_tb;
         set_hold(64);
       end
 
+      if (trial % 12 == 0) check_insert_credits("core reset", 1);
       wait_cycles($urandom_range(40, 10));
     end
     $display("FIGURE reads_served_before_core_reset %0d", before_reset);
@@ -979,6 +1069,7 @@ module hailstone_tb;
     if (after_reset == 0) fail("no read was served after a core reset");
     $display("FIGURE beats_offered_at_reset_release %0d", offered_at_release_count);
     if (offered_at_release_count == 0) fail("no beat was waiting at intake when a core reset ended");
+    if (credit_checks != 3) fail($sformatf("%0d credit checks after a core reset, expected 3", credit_checks));
     complete(1'b1);
   endtask
 
@@ -1025,8 +1116,10 @@ module hailstone_tb;
       model.cfg_epoch++;
       model.cfg_hold = int'(got);
       expect_reg(CONTROL, 32'h1, "CONTROL after register reset");
+      if (trial % 7 == 0) check_insert_credits("register reset", 2);
       wait_cycles($urandom_range(80, 10));
     end
+    if (credit_checks != 3) fail($sformatf("%0d credit checks after a register reset, expected 3", credit_checks));
     set_hold(64);
     complete(1'b1);
   endtask
