@@ -6,6 +6,7 @@ source $flow/read_corners.tcl
 source $flow/bank_settings.tcl
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
+register_file_derates
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -105,6 +106,7 @@ detailed_placement
 # Port budgets count from the mean clock arrival, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+register_file_derates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1

@@ -7,6 +7,7 @@ source $flow/bank_settings.tcl
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+register_file_derates
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

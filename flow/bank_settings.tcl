@@ -62,6 +62,16 @@ set setup_margin 10
 # Flat timing of both levels reads hold a few ps worse than the partition alone.
 set hold_margin 10
 
+# The register file has a typical view only, which sign-off derates by 10%. The kit's own cells are about
+# 1.48 times slower at SS than at TT, so repair times the register file's arcs with that ratio and the
+# 5% variation (1.549 on delays, 1.572 on setup checks), as measured in the register file corners record.
+# Read paths then keep their slack on a slow view that scales like the kit's cells.
+proc register_file_derates {} {
+  set cells [get_lib_cells */fakeregfile_64x64]
+  set_timing_derate -late -cell_delay 1.549 $cells
+  set_timing_derate -late -cell_check 1.572 $cells
+}
+
 # routing
 # M1 is left to the cells' pins, M6 also carries the supply straps.
 set route_bottom M2
