@@ -11,6 +11,7 @@ include flow/layout.mk
 include flow/top_layout.mk
 include handoff.mk
 include scripts/checks.mk
+include scripts/register_file_corners.mk
 include ci.mk
 
 .DELETE_ON_ERROR:
