@@ -359,8 +359,8 @@ proc scan_segment {head last} {
 # its first flop, the input that its last flop drives and that last flop, as scan_tail_load gives them.
 # The segments' flops are pooled, grouped by the net that clocks them (a leaf buffer or a clock gate),
 # and the groups are dealt out to the segments by height, each segment keeping its length. Inside a
-# segment the groups go from the latest clock to the earliest, so that no shift path captures on a
-# clock later than its launch, except inside one leaf.
+# segment the groups go from later clocks to earlier ones, so that a shift path captures on a clock later
+# than its launch only inside one leaf and at one step in each segment.
 proc scan_reorder {segments} {
   set all {}
   set lengths {}
@@ -397,6 +397,11 @@ proc scan_reorder {segments} {
   }
   set ranked [lsort -integer -index 2 $ranked]
   set ranked [lsort -integer -index 1 $ranked]
+  set weighted 0.0
+  foreach entry $ranked {
+    set weighted [expr {$weighted + [lindex $entry 3] * [llength [dict get $groups [lindex $entry 0]]]}]
+  }
+  set mean [expr {$weighted / [llength $all]}]
   set arrival_of {}
   set pooled {}
   foreach entry $ranked {
@@ -407,7 +412,7 @@ proc scan_reorder {segments} {
     }
   }
 
-  # segments in order, a leaf's share of a segment latest clock first, nearest flop next
+  # segments in order, a leaf's share of a segment by its clock arrival, nearest flop next
   set block [ord::get_db_block]
   set old {}
   set first 0
@@ -423,6 +428,14 @@ proc scan_reorder {segments} {
     set leaves [lsort -real -decreasing -index 1 [lmap leaf [dict keys $share] {
       list $leaf [dict get $arrival_of $leaf]
     }]]
+    # The segment starts at the group just below the mean arrival and ends at the one just above it, so
+    # that its ports and its neighbours, which are timed from about the mean, see small steps. The one
+    # step up, from the earliest group to the latest, lies inside the segment.
+    set split 0
+    while {$split < [llength $leaves] && [lindex $leaves $split 1] > $mean} {
+      incr split
+    }
+    set leaves [concat [lrange $leaves $split end] [lrange $leaves 0 [expr {$split - 1}]]]
     set chain {}
     set position [scan_net_position $head]
     foreach entry $leaves {
