@@ -12,6 +12,8 @@ include flow/top_layout.mk
 include handoff.mk
 include scripts/checks.mk
 include scripts/register_file_corners.mk
+include scripts/worst_paths.mk
+include scripts/pin_plan.mk
 include ci.mk
 
 .DELETE_ON_ERROR:
