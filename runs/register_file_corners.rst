@@ -264,8 +264,9 @@ The fix in the layout
 The bank's timing repair, after the tree and at global route, now times the register file with the
 measured slow derates, 1.549 on its late delays and 1.572 on its setup checks (``register_file_derates`` in
 the bank's layout settings), so that repair makes the swap itself. Sign-off's constraints stay as they are.
-The derates are late only, so hold repair is unchanged. The bank was laid out again with it and the same
-script run on the new layout on 2026-12-21 (``make register-file-corners``):
+The derates are late only, so hold repair is unchanged. The bank was laid out again with it, and the same
+script was run on the final layout of the bank's tenth sign-off run on 2026-12-21 (``make
+register-file-corners``):
 
 .. list-table::
    :header-rows: 1
@@ -275,28 +276,39 @@ script run on the new layout on 2026-12-21 (``make register-file-corners``):
      - After the fix
    * - read data to flops, setup at slow
      - -23.5 ps (6 failing)
-     - +74.6 ps
+     - +74.4 ps
+   * - read data to write enable, setup at slow
+     - +80.1 ps
+     - +128.1 ps
    * - read data to write mask, setup at slow
      - +56.5 ps
-     - +112.1 ps
+     - +109.3 ps
+   * - flops to read address, setup at slow
+     - +56.1 ps
+     - +59.9 ps
    * - flops to read enable, setup at slow
      - +53.4 ps
-     - +63.2 ps
+     - +68.9 ps
+   * - flops to write mask, setup at slow
+     - +55.9 ps
+     - +69.3 ps
    * - flops to write data, hold at fast
      - +33.2 ps
-     - +29.7 ps
-   * - bank cell area in the flow's final report
-     - 6,111 um2
-     - 6,120 um2
+     - +33.5 ps
+   * - flops to write address, hold at fast
+     - +50.1 ps
+     - +40.7 ps
 
-Every class now meets timing at both corners with the measured derates, and sign-off's 10% gives +172.5 ps
-on the read data to flops.
+Every class now meets timing at both corners with the measured derates, and with sign-off's 10% the read
+data to flops keep +172.4 ps. The bank's cell area at sign-off went from 5,372.2 um2 (eighth run) to
+5,381.0 um2 (ninth run, the fix alone).
 
 The register file's slow view must then stay within what the bank was closed for. With this layout, the
-bank meets setup at SS, 0.63 V, 100 C if the register file's slow view gives at most 393 ps from clock to
+bank meets setup at SS, 0.63 V, 100 C if the register file's slow view gives at most 392 ps from clock to
 ``rdata_out`` at loads up to 14 fF (1.80 times the typical 218 ps, against 1.48 for the kit's flops) and
-at most 142 ps of setup on every input, and it meets hold at FF with at most 70 ps of hold on every input.
-These bounds come from the slack above, less the 5% variation, and are estimates from the typical-only
+at most 138 ps of setup on every input, and it meets hold at FF with at most 73 ps of hold on every input.
+The clock-to-output bound is the timed 337.7 ps plus the slack, less the 5% variation; the setup and hold
+bounds are the timed checks (78.6 and 40.4 ps) plus the slack. They are estimates from the typical-only
 view. The integration notes give them as the bank's requirement on the register file.
 
 Bad input
