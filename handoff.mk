@@ -1,32 +1,127 @@
 # Hand-off views, and the sign-off of every level from the RTL to GDS
 
-.PHONY: views signoff signoff-summary
+.PHONY: views check-package check-package-bad signoff signoff-summary
 
 HANDOFF := build/handoff
+PIN_PLAN := doc/pin_plan.rst
 
-# GDS, LEF, Liberty, netlists, SPEF and constraints of both levels, as the integration notes list them
-views: top-final top-views bank-views
+# Constraints that read without the sign-off helper. The helper's reference registers are chosen on each
+# level's final layout with both corners loaded and written out, every project file that the constraints
+# source is inlined, and the text is then timed in a fresh session against the project's own.
+HANDOFF_SDC := $(foreach level,hailstone_ct hailstone_bank,$(foreach mode,func shift,$(HANDOFF_WORK)/$(level)_$(mode).sdc))
+HANDOFF_BANK_INPUTS = $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef
+HANDOFF_SDC_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS)
+HANDOFF_BANK_VIEWS = $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+HANDOFF_SDC_STA = $(STA) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl
+# The proof runs in a mount namespace of its own, with an empty file system over the helper's folder.
+WITHOUT_HELPER = unshare --mount --propagation private sh -c 'mount -t tmpfs none /opt/signoff && exec "$$@"' sh
+
+$(HANDOFF_WORK)/hailstone_bank_%.sha: $(BANK_LAYOUT)/6_final.odb FORCE
+	$(call stamp,$(HANDOFF_BANK_INPUTS) $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+
+$(HANDOFF_WORK)/hailstone_ct_%.sha: $(TOP_LAYOUT)/6_final.odb $(HANDOFF_BANK_VIEWS) FORCE
+	$(call stamp,$(HANDOFF_BANK_VIEWS) $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+
+$(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.sha
+	name=$*; LEVEL=$${name%_*} MODE=$${name##*_} OUT=$@.new RECORD=$(@D)/$*.record $(HANDOFF_SDC_ENV) \
+	  $(HANDOFF_SDC_STA) > $(@D)/$*.log 2>&1 || { grep -v "^Warning" $(@D)/$*.log | tail -20; false; }
+	@grep "^at_mean_arrival\|^hailstone" $(@D)/$*.log
+	name=$*; LEVEL=$${name%_*} MODE=$${name##*_} WRITTEN=$@.new RECORD=$(@D)/$*.record $(HANDOFF_SDC_ENV) \
+	  $(WITHOUT_HELPER) $(HANDOFF_SDC_STA) > $(@D)/$*.proof 2>&1; status=$$?; grep "^PASS\|^FAIL" $(@D)/$*.proof; \
+	  [ $$status -eq 0 ] && grep -q "^PASS .* read alone" $(@D)/$*.proof
+	@mv $@.new $@
+
+# Every file of a package with its sha256 and size, and the commit and worktree that it was built from
+define manifest
+@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) && \
+{ echo "# Hailstone-CT hand-off package"; \
+  echo "commit $$commit"; \
+  if [ -z "$$changes" ]; then echo "worktree clean"; \
+  else echo "worktree modified, $$(echo "$$changes" | wc -l) paths differ from the commit:"; echo "$$changes" | sed 's/^/  /'; fi; \
+  echo "# sha256 bytes file"; \
+  for file in $$(ls $(1) | grep -v "^MANIFEST"); do \
+    echo "$$(sha256sum $(1)/$$file | cut -d' ' -f1) $$(stat -c %s $(1)/$$file) $$file"; \
+  done; } > $(1)/MANIFEST.new
+@mv $(1)/MANIFEST.new $(1)/MANIFEST.txt
+endef
+
+# GDS of the top with its four banks and of the bank, LEF, Liberty by corner, netlists, SPEF and the
+# self-contained constraints of both levels, the bank's budgets, the pin plan, the flat timing record
+# without the timer's warnings, and the check that times the package alone
+views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) pin-plan scripts/budget_table.tcl \
+       signoff/hailstone_bank.budgets.toml scripts/package_check.tcl
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/hailstone_ct.gds
+	cp $(BANK_LAYOUT)/final.gds $(HANDOFF)/hailstone_bank.gds
 	cp $(TOP_VIEWS)/hailstone_ct.lef $(BANK_VIEWS)/hailstone_bank.lef $(HANDOFF)/
 	cp $(TOP_VIEWS)/hailstone_ct_*.lib $(BANK_VIEWS)/hailstone_bank_*.lib $(HANDOFF)/
 	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/hailstone_ct.v
 	cp $(BANK_LAYOUT)/final.v $(HANDOFF)/hailstone_bank.v
 	cp $(TOP_LAYOUT)/final.spef $(HANDOFF)/hailstone_ct.spef
 	cp $(BANK_LAYOUT)/final.spef $(HANDOFF)/hailstone_bank.spef
-	cp $(LAYOUT_CONSTRAINTS) $(HANDOFF)/
+	cp $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc $(HANDOFF)/
+	tclsh scripts/budget_table.tcl signoff/hailstone_bank.budgets.toml > $(HANDOFF)/hailstone_bank_budgets.csv
+	cp $(PIN_PLAN) $(HANDOFF)/pin_plan.rst
+	for report in $(FLAT_REPORTS); do grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report); done
+	cp scripts/package_check.tcl $(HANDOFF)/
+	$(call manifest,$(HANDOFF))
+	@sed -n '2,3p' $(HANDOFF)/MANIFEST.txt
 	@ls $(HANDOFF)
+
+# Flat timing of the package as it stands, read alone with the kit's Liberty, in both modes and at both
+# corners
+PACKAGE_CHECKS := build/checks/handoff
+PACKAGE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) STA=$(STA) THREADS=2 tclsh scripts/package_check.tcl
+
+check-package:
+	@mkdir -p $(PACKAGE_CHECKS)
+	$(PACKAGE_CHECK) $(HANDOFF) $(PACKAGE_CHECKS)/package > $(PACKAGE_CHECKS)/package.txt 2>&1; status=$$?; \
+	  cat $(PACKAGE_CHECKS)/package.txt; exit $$status
+
+# The check must fail on copies of the package: without the bank's SPEF, with a bank SPEF cut after its
+# first net, which leaves every bank instance unannotated, with a worst slack in the record moved by 5 ps,
+# and with a record that lacks its worst hold line. The copies share the package's files by hard links,
+# and each changed file is replaced, never written through. Each copy but the first gets a manifest of
+# its own, so that the check gets past the manifest to the fault.
+BAD_PACKAGE := $(PACKAGE_CHECKS)/bad
+BAD_PACKAGE_CASES := no_spef unannotated moved unparsed
+
+check-package-bad:
+	rm -rf $(BAD_PACKAGE)
+	@mkdir -p $(BAD_PACKAGE)
+	for case in $(BAD_PACKAGE_CASES); do cp -rl $(HANDOFF) $(BAD_PACKAGE)/$$case; done
+	rm $(BAD_PACKAGE)/no_spef/hailstone_bank.spef
+	rm $(BAD_PACKAGE)/unannotated/hailstone_bank.spef
+	awk '/^\*D_NET/ { nets++ } nets < 2 { print }' $(HANDOFF)/hailstone_bank.spef > $(BAD_PACKAGE)/unannotated/hailstone_bank.spef
+	$(call manifest,$(BAD_PACKAGE)/unannotated)
+	rm $(BAD_PACKAGE)/moved/flat_func_slow.txt
+	awk '/^worst flat setup slack/ { $$8 = sprintf("%+.1f", $$8 + 5) } { print }' $(HANDOFF)/flat_func_slow.txt \
+	  > $(BAD_PACKAGE)/moved/flat_func_slow.txt
+	$(call manifest,$(BAD_PACKAGE)/moved)
+	rm $(BAD_PACKAGE)/unparsed/flat_shift_fast.txt
+	grep -v "^worst flat hold slack" $(HANDOFF)/flat_shift_fast.txt > $(BAD_PACKAGE)/unparsed/flat_shift_fast.txt
+	$(call manifest,$(BAD_PACKAGE)/unparsed)
+	@status=0; for case in $(BAD_PACKAGE_CASES); do \
+	  if MODES=func CORNERS=slow $(PACKAGE_CHECK) $(BAD_PACKAGE)/$$case $(BAD_PACKAGE)/$$case.logs \
+	    > $(BAD_PACKAGE)/$$case.txt 2>&1; then echo "$$case: the check passed a bad package"; status=1; \
+	  else echo "$$case:"; grep "^FAIL\|^parasitics" $(BAD_PACKAGE)/$$case.txt | sed 's/^/  /'; fi; \
+	done; exit $$status
 
 # Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
 # levels needs the bank's passing run, and then the project's own checks run.
-SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells
+# SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
+SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
+  register-file-corners worst-paths
+SIGNOFF_FLAGS ?=
 
 signoff signoff-summary: CI := build/verdicts
 
 signoff: top-final bank-views
 	@mkdir -p $(CI)
-	@$(call verdict,signoff run signoff/hailstone_bank.toml,signoff-bank)
-	@$(call verdict,signoff run signoff/hailstone_ct.toml,signoff-top)
+	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank)
+	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top)
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
 	@$(call verdict,$(MAKE) --no-print-directory check-clock,clock)
 	@$(call verdict,$(MAKE) --no-print-directory check-reset,reset)
@@ -34,6 +129,9 @@ signoff: top-final bank-views
 	@$(call verdict,$(MAKE) --no-print-directory flat-timing,flat-timing)
 	@$(call verdict,$(MAKE) --no-print-directory flat-ir,flat-ir)
 	@$(call verdict,$(MAKE) --no-print-directory cells,cells)
+	@$(call verdict,$(MAKE) --no-print-directory cell-origins,cell-origins)
+	@$(call verdict,$(MAKE) --no-print-directory register-file-corners,register-file-corners)
+	@$(call verdict,$(MAKE) --no-print-directory worst-paths,worst-paths)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:

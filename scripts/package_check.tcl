@@ -1,0 +1,250 @@
+# Flat timing of the hand-off package alone, against the package's own flat timing record
+
+set modes {func shift}
+set corners {slow fast}
+
+# The record was timed with the same written constraints in a session of one corner, and it rounds to
+# 0.1 ps, so the figures should agree to well under a ps. A bank instance without parasitics or a wrong
+# constraint moves the worst slack by far more than 3 ps.
+set tolerance 3.0
+
+set required {
+  MANIFEST.txt package_check.tcl pin_plan.rst hailstone_bank_budgets.csv
+  hailstone_ct.gds hailstone_bank.gds hailstone_ct.lef hailstone_bank.lef
+  hailstone_ct.v hailstone_bank.v hailstone_ct.spef hailstone_bank.spef
+  hailstone_ct_func.sdc hailstone_ct_shift.sdc hailstone_bank_func.sdc hailstone_bank_shift.sdc
+  hailstone_bank_memory.sdc
+}
+foreach level {hailstone_ct hailstone_bank} {
+  foreach corner {slow typical fast} {
+    lappend required ${level}_$corner.lib
+  }
+}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend required flat_${mode}_$corner.txt
+  }
+}
+
+# Worst setup and hold slack over every endpoint, from a flat timing record
+proc recorded {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set figures {}
+  foreach kind {setup hold} {
+    if {![regexp -line "^worst flat $kind slack over every endpoint: (\\S+) ps at (\\S+)$" $text -> slack endpoint]
+        || ![string is double -strict $slack]} {
+      error "no worst flat $kind slack in [file tail $path]"
+    }
+    dict set figures $kind $slack
+    dict set figures ${kind}_endpoint $endpoint
+  }
+  return $figures
+}
+
+# One mode and corner, in a session of the timer
+if {[info commands read_liberty] ne ""} {
+  set package $::env(PACKAGE)
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+  set platform $::env(PLATFORM_DIR)
+  set failures {}
+
+  # Nothing but the package and the kit is read.
+  rename source ""
+  proc source {args} {
+    error "source $args: the package must time alone"
+  }
+
+  set process [dict get {slow SS fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                     OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                     SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+  read_verilog $package/hailstone_bank.v
+  read_verilog $package/hailstone_ct.v
+  link_design hailstone_ct
+  set banks [lsort [lmap bank [get_cells -filter "ref_name == hailstone_bank" *] { get_full_name $bank }]]
+  if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+    puts "FAIL bank instances linked: $banks"
+    exit 1
+  }
+
+  read_spef $package/hailstone_ct.spef
+  foreach bank $banks {
+    read_spef -path $bank $package/hailstone_bank.spef
+  }
+
+  read_sdc $package/hailstone_ct_$mode.sdc
+  read_sdc $package/hailstone_bank_memory.sdc
+  set_propagated_clock [all_clocks]
+
+  # The timer passes no clock edge through a clock gate whose test enable is held at 1. The gates are
+  # open in shift whatever their enables, so the case analysis moves from scan_en to the scan flops.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach flop [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+      set_case_analysis 1 [get_pins [get_full_name $flop]/SE]
+    }
+  }
+
+  # parasitics, every loaded net of both levels
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    puts "FAIL no parasitic annotation summary"
+    exit 1
+  }
+  set missing {}
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+      set part top
+      regexp {^(u_bank[0-9]+)/} $name -> part
+      dict incr missing $part
+    }
+  }
+  foreach part [concat top $banks] {
+    set count [expr {[dict exists $missing $part] ? [dict get $missing $part] : 0}]
+    puts "parasitics on $part: $count loaded drivers unannotated"
+    if {$count > 0} {
+      lappend failures "$count loaded drivers without parasitics in $part"
+    }
+  }
+
+  set record [recorded $package/flat_${mode}_$corner.txt]
+  foreach {kind delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+      lappend failures "no $kind path"
+      continue
+    }
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set expected [dict get $record $kind]
+    set verdict PASS
+    if {abs($slack - $expected) > $tolerance} {
+      set verdict FAIL
+      lappend failures [format "%s slack %+.1f ps against %+.1f ps in the record" $kind $slack $expected]
+    }
+    puts [format "%s %s %s worst %s slack %+.1f ps at %s, record %+.1f ps at %s" $verdict $mode $corner $kind \
+      $slack $endpoint $expected [dict get $record ${kind}_endpoint]]
+  }
+
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  if {[llength $failures] > 0} {
+    exit 1
+  }
+  puts "PASS package timing, $mode at $corner"
+  exit 0
+}
+
+# Files and figures first, then one session for each mode and corner, two at a time. PLATFORM_DIR
+# gives the kit, MODES and CORNERS narrow the run, STA names the timer.
+if {[llength $argv] != 2} {
+  puts stderr "usage: tclsh package_check.tcl PACKAGE LOGS"
+  exit 2
+}
+lassign $argv package logs
+set package [file normalize $package]
+file mkdir $logs
+set failures {}
+if {[info exists ::env(MODES)]} {
+  set modes $::env(MODES)
+}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+}
+set sta [expr {[info exists ::env(STA)] ? $::env(STA) : "sta"}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+
+foreach name $required {
+  if {![file isfile $package/$name]} {
+    lappend failures "missing $name"
+  }
+}
+
+# Each file as the manifest lists it, and no other
+if {[file isfile $package/MANIFEST.txt]} {
+  set file [open $package/MANIFEST.txt]
+  set listed {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^([0-9a-f]{64}) ([0-9]+) (\S+)$} $line -> hash size name]} {
+      dict set listed $name [list $hash $size]
+    }
+  }
+  close $file
+  if {[dict size $listed] == 0} {
+    lappend failures "no file listed in MANIFEST.txt"
+  }
+  dict for {name entry} $listed {
+    lassign $entry hash size
+    if {![file isfile $package/$name]} {
+      lappend failures "missing $name, listed in the manifest"
+    } elseif {[file size $package/$name] != $size} {
+      lappend failures "$name has [file size $package/$name] bytes, the manifest $size"
+    } elseif {[lindex [exec sha256sum $package/$name] 0] ne $hash} {
+      lappend failures "$name differs from its sha256 in the manifest"
+    }
+  }
+  foreach path [glob -nocomplain -directory $package -type f *] {
+    set name [file tail $path]
+    if {$name ne "MANIFEST.txt" && ![dict exists $listed $name]} {
+      lappend failures "$name is not in the manifest"
+    }
+  }
+}
+
+foreach path [glob -nocomplain -directory $package flat_*.txt] {
+  if {[catch {recorded $path} message]} {
+    lappend failures $message
+  }
+}
+
+if {[llength $failures] == 0} {
+  set script [file normalize [info script]]
+  foreach mode $modes {
+    set running {}
+    foreach corner $corners {
+      set log [file join $logs package_${mode}_$corner.log]
+      set command [list env PACKAGE=$package MODE=$mode CORNER=$corner $sta -threads $threads -no_splash -exit $script]
+      lappend running [list $corner $log [open "|$command >& $log" w]]
+    }
+    foreach entry $running {
+      lassign $entry corner log channel
+      set status [catch {close $channel}]
+      set file [open $log]
+      set lines [split [read $file] \n]
+      close $file
+      foreach line $lines {
+        if {[regexp {^(PASS|FAIL|parasitics) } $line]} {
+          puts $line
+        }
+      }
+      if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
+        lappend failures "$mode at $corner, see $log"
+      }
+    }
+  }
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record"
