@@ -74,6 +74,7 @@ $(TOP_VIEWS)/hailstone_ct_%.lib: $(TOP_VIEWS)/views.sha $(TOP_VIEWS)/constraints
 # Flat timing of the assembly: both levels' final netlists and extractions, each bank port's budget against
 # its flat slack, and the insertion delay and skew of core_clk from the corner, in each mode and corner.
 FLAT_CHECKS := build/checks/hailstone_ct
+HANDOFF_WORK := build/handoff_work
 FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
   TOP_SPEF=$(TOP_LAYOUT)/final.spef BUDGETS=signoff/hailstone_bank.budgets.toml $(STA) -no_splash -exit scripts/flat_timing.tcl
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_CHECKS)/flat_$(mode)_$(corner).txt))
@@ -82,16 +83,19 @@ flat-timing: $(FLAT_REPORTS)
 	@status=0; for report in $^; do tail -1 $$report; grep -q "^PASS flat timing" $$report || status=1; done; exit $$status
 
 # A report is kept whether the check passes or fails; the summary above gives the verdict.
+$(FLAT_CHECKS)/flat_func_slow.txt $(FLAT_CHECKS)/flat_func_fast.txt: $(HANDOFF_WORK)/hailstone_ct_func.sdc
+$(FLAT_CHECKS)/flat_shift_slow.txt $(FLAT_CHECKS)/flat_shift_fast.txt: $(HANDOFF_WORK)/hailstone_ct_shift.sdc
 $(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/flat_timing.tcl $(LAYOUT_CONSTRAINTS)
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TOP_NETLIST=$(TOP_LAYOUT)/final.v \
-	  $(FLAT_TIMING) > $@.new 2>&1 || true
+	  TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_$(word 1,$(subst _, ,$*)).sdc $(FLAT_TIMING) > $@.new 2>&1 || true
 	@mv $@.new $@
 	@grep "^insertion\|^skew\|^ports timed\|^PASS\|^FAIL" $@ | head -8
 
 # The check must fail on the final top with its trunk buffers swapped for BUFx2.
-flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb
+flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(FLAT_CHECKS)/bad
 	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
-	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
+	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
+	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi

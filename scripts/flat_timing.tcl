@@ -35,8 +35,9 @@ foreach bank $banks {
   read_spef -path [get_full_name $bank] $::env(BANK_SPEF)
 }
 
-set ::clock_tree_built 1
-read_sdc constraints/hailstone_ct_$mode.sdc
+# The top's constraints with their reference pins resolved as sign-off resolves them for the top, among the
+# top's own registers, so that the ports' budgets count from the same mean arrival here.
+read_sdc $::env(TOP_SDC)
 source constraints/hailstone_bank_memory.sdc
 set_propagated_clock [all_clocks]
 
