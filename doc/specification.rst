@@ -17,18 +17,29 @@ Levels
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells (first estimate)
+     - Cells (planned size)
      - Macros
    * - top
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
+     - 19,100 of its own
      - none
    * - partition
      - ``hailstone_bank``
      - ``u_bank0`` to ``u_bank3``
      - 24,000 each
+     - 24,900 each
      - three ``fakeregfile_64x64``
+
+The first estimates were made before synthesis. The planned sizes are the placed cells of the final layouts,
+taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks them
+down: 118,500 cells in all, against about 113,000. The bank is within 4% of its estimate. The top
+synthesizes to 15,236 cells, under its estimate, but hold repair adds 1,978 buffers, about 1,500 of them
+between the intake pins and the intake registers, because the intake's minimum input delay is 0 ps from the
+mean clock arrival and a port's path gets no credit for the clock tree's common path. Every port also has a
+buffer of its own (461), and timing repair adds about 1,100 cells.
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -375,11 +386,20 @@ no scan flop with an asynchronous reset). ``reg_rst_n`` is also synchronized int
 side of the register handshake, so that a core reset cannot change an acknowledge that the front end is
 already reading. The top drives each bank's ``core_reset`` from a register of its own.
 
-Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement.
-Each bank has eight chains. At the top, chain *k* runs through the top's own segment, then through the
-four banks' chain *k*, and ends on the top flop nearest the scan pins, since a bank's ``scan_out`` budget and
-the port's own output delay together exceed the cycle. Chain 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a
-synchronizer's first stage.
+Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement,
+so that placement sees the chains. Each bank has eight chains. At the top, chain *k* runs through the top's
+own segment, then through the four banks' chain *k*, and ends on the top flop nearest the scan pins, since a
+bank's ``scan_out`` budget and the port's own output delay together exceed the cycle. Chain 8 holds the
+``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
+
+Once the clock tree is built, the chains are ordered again, before any hold repair. The flops of the bank's
+eight chains (and of the top's eight segments ahead of the banks) are pooled and grouped by the net that
+clocks them, a leaf buffer or a clock gate. The groups are dealt out to the chains by height, each chain
+keeping its length, and inside a chain they follow one another from the latest clock arrival to the
+earliest. A shift path then never captures on a later clock than it was launched on, except between two
+flops of one leaf, where the skew is a few ps. Stitched by location alone, 2,220 of the bank's 2,738 hold
+buffers led to scan inputs. The ports of each chain and the chain lengths are unchanged (1,202 or 1,203 flops a
+bank chain).
 
 Clock gates are ``ICGx1`` behind a wrapper, with the test enable on ``scan_en``. The wrapper forces the enable
 while reset is asserted, so held stages are reset too. Synchronizers are two flops behind a wrapper.
@@ -430,17 +450,22 @@ Power
 -----
 
 The top owns the grid. M9 (vertical) and M8 (horizontal) carry power only and are fed from the core's bump
-array at a 40 um pitch for each supply, each bump a pin of its supply. M9 straps are 8 um wide, one under each
-column of bumps, and M8 straps are 2.0 um wide every 8 um for each supply, so every bump row lies on an M8 strap
-of its own supply. M7 straps, 0.544 um wide every 5.4 um, drop from M8 to the banks' horizontal M6 straps,
-which are the banks' only power pins, so they are the same under MY. M7 and M8 are at the widest that the kit
-allows, so the drop is held by their density. With M7 every 10.8 um and M8 on the bump pitch, the drop above the
-banks was 2.33%, more than twice the top's share. Inside a bank, M1 and M2 rails
-join M5 straps, which also cross the SRAMs to reach their M4 supply pins, and the M6 straps above.
+array at a 40 um pitch for each supply, each bump a pin of its supply. Under each column of bumps M9 has a
+group of three straps, each 1.92 um wide at a 4 um pitch (10 um across), since the kit allows M9 no wider than
+2 um. Each strap of a group is a pin of its supply and a feed point at every bump of the column. M8 straps are
+2.0 um wide every 8 um for each supply, so every bump row lies on an M8 strap of its own supply. M7 straps,
+0.544 um wide every 5.4 um, drop from M8 to the banks' horizontal M6 straps, which are the banks' only power
+pins, so they are the same under MY. M7 and M8 are at the widest that the kit allows, so the drop is held by
+their density. With M7 every 10.8 um and M8 on the bump pitch, the drop above the banks was 2.33%, more than
+twice the top's share. Inside a bank, M1 and M2 rails join M5 straps, which also cross the SRAMs to reach
+their M4 supply pins, and the M6 straps above.
 
-Static IR drop is held to 3% per rail flat, of which 2% may fall inside a bank (with 3 mW for each SRAM) and 1%
-between the bumps and a bank pin or top cell. Since the levels' drops add, the flat figure is the top's drop at
-the bank's power pins plus the bank's own.
+Static IR drop is held to 3% per rail flat, of which 2% may fall inside a bank and 1% between the bumps and a
+bank pin or top cell. The limits count 3 mW for each SRAM, and sign-off adds those 3 mW to the power that the
+register file's own Liberty view gives on the workload. The register files are then most of a bank's power
+(25.5 of the bank's 29.6 mW in the bank's seventh sign-off run), so every drop figure is pessimistic, and an
+estimate. Since the levels' drops add, the flat figure is the top's drop at the bank's power pins plus the
+bank's own.
 
 Clock plan
 ----------

@@ -107,11 +107,61 @@ port value changes and no test can tell it apart. The record gained ``bench_drai
 ``bench_overflow_count`` became 15, the most overflows in one bank now that the overflow run visits every
 bank.
 
+Eighth to tenth runs: closure at the cause
+------------------------------------------
+
+The outline goal of the locked limits (at most 10,620 um2) joined the configuration, and the layout changed
+three times: the scan chains ordered by clock group after the tree (eighth run), the register files timed with
+the kit's corner ratios in repair (ninth run), and each chain segment split at the mean clock arrival (tenth
+run). The bench gained the exact insert credit count after each reset. Each run was ``signoff run
+signoff/hailstone_bank.toml --record -j 8 --out build/signoff_runs/bank_rN`` and gave SIGNOFF PASS with 28
+checks passed, the goals check among them::
+
+    goals        die_area_um2 10503 (at most 10620)
+    slack        setup/func/SS +0.071583 ns, u_pipeline.p1_line[23] to u_pipeline.u_arbiter.credits[1]
+                 hold/func/FF +0.011166 ns, u_drain_queue.g_entry[145].ticket[3] to g_entry[99].ticket[4]/SI
+    SIGNOFF PASS hailstone_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Cell area
+     - Placed cells
+     - IR drop
+   * - seventh
+     - +75.5 ps
+     - +7.1 ps
+     - 5,511.6 um2
+     - 26,597
+     - 0.75%
+   * - eighth, chains re-ordered
+     - +73.1 ps
+     - +11.8 ps
+     - 5,372.2 um2
+     - 24,700
+     - 0.75%
+   * - ninth, register file derates
+     - +69.1 ps
+     - +11.5 ps
+     - 5,381.0 um2
+     - 24,819
+     - 0.75%
+   * - tenth, segments split at the mean (recorded)
+     - +71.6 ps
+     - +11.2 ps
+     - 5,362.0 um2
+     - 24,845
+     - 0.75%
+
+The records of the changes are Scan chains ordered by clock group and Register file paths at the slow and
+fast corners. The mutant of signature bit 0 still survives, for the reason given under the seventh run.
+
 Weaknesses
 ----------
 
-Hold at the fast corner keeps 7.1 ps, which is little if flat timing of both levels reads a few ps worse.
-Of the 2,738 hold buffers, 2,140 drive a scan input: the chains are stitched by location before the tree
-exists, so neighbours in a chain often sit on different leaves or behind different clock gates. Ordering the
-chains by clock leaf after the tree would save most of these buffers (about 4% of the cell area). One
+Hold at the fast corner is +11.2 ps, which the repair margin of 10 ps sets. Before the chains were ordered
+by clock group it was +7.1 ps, and 2,220 of the 2,738 hold buffers led to scan inputs; now 157 of 870 do. One
 mutant survives, for the reason given under the seventh run.

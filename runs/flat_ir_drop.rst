@@ -27,3 +27,8 @@ sixth and seventh runs), on the bank's sixth run and the top's sixth::
 
     PASS VDD: top 0.61% + bank 0.75% = 1.35% (at most 3.0%)
     PASS VSS: top 0.69% + bank 0.71% = 1.40% (at most 3.0%)
+
+On the final layouts, the bank's and the top's tenth runs (``make flat-ir`` with their reports)::
+
+    PASS VDD: top 0.61% + bank 0.75% = 1.35% (at most 3.0%)
+    PASS VSS: top 0.70% + bank 0.71% = 1.41% (at most 3.0%)

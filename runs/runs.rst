@@ -253,3 +253,75 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 3,776.2 um2 of the top's cells
      - Sign-off of the top
+   * - sign-off of the bank, eighth run (scan chains re-ordered after the tree)
+     - sign-off, PASS
+     - +73.1 ps
+     - 0
+     - +11.8 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,372 um2 of standard cells
+     - Scan chains ordered by clock group
+   * - register file paths with the kit's corner ratios, eighth run's layout
+     - own analysis
+     - -23.5 ps (read data to flops)
+     - 6 endpoints
+     - +33.2 ps
+     - 0
+     - not run
+     - same layout
+     - Register file paths at the slow and fast corners
+   * - sign-off of the bank, ninth run (register file derates in repair)
+     - sign-off, PASS
+     - +69.1 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,381 um2 of standard cells
+     - Register file paths at the slow and fast corners
+   * - flat timing, chains stepping up at their ends
+     - own check, PASS
+     - +43.2 ps
+     - 0
+     - +7.2 ps
+     - 0
+     - not run
+     - both levels
+     - Scan chains ordered by clock group
+   * - sign-off of the bank, tenth run (segments split at the mean arrival, recorded)
+     - sign-off, PASS
+     - +71.6 ps
+     - 0
+     - +11.2 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,362 um2 of standard cells
+     - Scan chains ordered by clock group
+   * - sign-off of the top, tenth run (chains re-ordered, crosstalk repair off, recorded)
+     - sign-off, PASS
+     - +44.7 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,321.6 um2 of the top's cells
+     - Sign-off of the top
+   * - flat timing of the final layouts
+     - own check, PASS
+     - +34.4 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - not run
+     - both levels
+     - Flat timing of the assembly
+   * - hand-off package, timed alone
+     - own check, PASS
+     - +34.4 ps
+     - 0
+     - +11.5 ps
+     - 0
+     - not run
+     - both levels
+     - Hand-off package

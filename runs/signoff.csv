@@ -25,18 +25,18 @@ hailstone_bank,bench_victim_found_again_trials,8
 hailstone_bank,bench_victim_merge_before_drain,23
 hailstone_bank,bench_victims,28
 hailstone_bank,bench_ways_filled,512
-hailstone_bank,cell_area_um2,5511.58
+hailstone_bank,cell_area_um2,5362
 hailstone_bank,core_area_um2,10387.1
 hailstone_bank,die_area_um2,10503.1
 hailstone_bank,excepted_endpoints,0
 hailstone_bank,exceptions,2
-hailstone_bank,hold_slack_ns,0.007097
+hailstone_bank,hold_slack_ns,0.011166
 hailstone_bank,period_ns,1
-hailstone_bank,power_mw,29.6227
-hailstone_bank,setup_slack_ns,0.075492
+hailstone_bank,power_mw,29.6311
+hailstone_bank,setup_slack_ns,0.071583
 hailstone_bank,synth_cells,21236
 hailstone_bank,timed_endpoints,40180
-hailstone_bank,wire_length_um,189219
+hailstone_bank,wire_length_um,202741
 hailstone_ct,bench_back_to_back_four_pass,22
 hailstone_ct,bench_beats_offered_at_reset_release,29
 hailstone_ct,bench_beats_per_cycle,1
@@ -63,16 +63,16 @@ hailstone_ct,bench_victim_found_again_trials,8
 hailstone_ct,bench_victim_merge_before_drain,23
 hailstone_ct,bench_victims,28
 hailstone_ct,bench_ways_filled,512
-hailstone_ct,cell_area_um2,3776.18
+hailstone_ct,cell_area_um2,3321.6
 hailstone_ct,core_area_um2,53628.7
 hailstone_ct,die_area_um2,53905.2
 hailstone_ct,excepted_endpoints,1108
 hailstone_ct,exceptions,8
-hailstone_ct,hold_slack_ns,0.010277
+hailstone_ct,hold_slack_ns,0.011373
 hailstone_ct,max_delays_ns,1
 hailstone_ct,period_ns,1
-hailstone_ct,power_mw,125.002
-hailstone_ct,setup_slack_ns,0.063006
+hailstone_ct,power_mw,124.66
+hailstone_ct,setup_slack_ns,0.044726
 hailstone_ct,synth_cells,15232
 hailstone_ct,timed_endpoints,22198
-hailstone_ct,wire_length_um,209954
+hailstone_ct,wire_length_um,196719

@@ -175,3 +175,37 @@ included, and fails on a negative one. On the same layouts in the functional mod
 corner (``u_l1_stage.oldest_stamp[11]``) and hold +8.4 ps at the fast corner, on a scan input inside
 ``u_bank2``'s drain queue, where the bank's own sign-off read +7.1 ps at its worst. Every figure here rests on
 the register files' typical-only view, so all are estimates.
+
+Final layouts
+-------------
+
+On the layouts of the bank's and the top's tenth runs, with the scan chains ordered by clock group, ``make
+flat-timing`` passed in both modes and at both corners. The top's constraints are now read with their
+reference pins resolved as sign-off resolves them for the top, among the top's own registers (450.5 ps at
+slow on the flow's extraction), where before the mean was taken over the banks' registers too (443.0 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Final
+   * - Worst setup over every endpoint, ``func`` at slow
+     - +54.4 ps
+     - +34.4 ps (``u_l1_stage.oldest_stamp[5]``)
+   * - Worst hold over every endpoint, ``func`` at fast
+     - +8.4 ps
+     - +11.5 ps (a scan input in ``u_bank3``'s drain queue)
+   * - Worst bank port, setup at slow and hold at fast
+     - +376.3 ps and +44.1 ps
+     - +328.7 ps and +54.1 ps
+   * - Closest port to its budget
+     - 404.8 of 500 ps
+     - 400.6 of 500 ps (``u_bank2/scan_in[7]``)
+   * - Insertion delay and skew at slow
+     - 462.8 ps and 31.3 ps
+     - 463.0 ps and 25.1 ps
+
+All 1,348 bank ports were timed in both modes, and none is over its budget. The hand-off package's own check
+times the same assembly from the package alone and finds every worst slack within 0.6 ps of these (the
+hand-off record).

@@ -239,3 +239,47 @@ that the specification sets. After the bank's seventh run, ``signoff run signoff
 8 --out build/signoff_runs/top_full5`` gave SIGNOFF PASS hailstone_ct with 29 checks passed, mutants at 100%
 and 100% of control mutants caught, and the layout's figures as in the seventh run (setup +63.0 ps, hold
 +10.3 ps, IR drop 0.69%). The bench takes about 69 s, against 60 s before.
+
+Tenth run: closure at the cause
+-------------------------------
+
+The outline goal of the locked limits (at most 54,450 um2) joined the configuration. The top's layout changed
+with the bank's: the scan segments ordered by clock group after the tree and split at the mean arrival, and
+the layout tool's crosstalk repair turned off, which had buffered 3,002 nets for no limit. The ninth run was
+stopped after its timing checks passed, once the bank changed again. After the bank's tenth run, ``signoff
+run signoff/hailstone_ct.toml --record -j 8 --out build/signoff_runs/top_r10`` gave::
+
+    goals        die_area_um2 53905 (at most 54450)
+    slack        setup/func/SS +0.044726 ns, spine[0].u_drain_buffer.read_pointer[0] to u_l1_stage.oldest_stamp[5]
+                 hold/func/FF +0.011373 ns, reg_addr[7] to u_reg_front.request_address[7]
+    electrical   slew/func/SS 0 pins over; worst u_bank0/scan_en 0.2247 ns (at most 0.2903)
+    ir           drop/VSS 0.70371 % (at most 1)
+    levels       hailstone_bank: the bank's tenth run says PASS
+    SIGNOFF PASS hailstone_ct: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Cell area
+     - Placed cells
+     - IR drop
+   * - eighth
+     - +63.0 ps
+     - +10.3 ps
+     - 3,776.2 um2
+     - 24,686
+     - 0.69%
+   * - tenth (recorded)
+     - +44.7 ps
+     - +11.4 ps
+     - 3,321.6 um2
+     - 19,114
+     - 0.70%
+
+Setup fell by 18 ps, on the same worst path, from a drain buffer's read pointer to the L1 stage's oldest
+stamp (23 cells, Worst paths of each level and of the assembly). The loss was not divided between the
+crosstalk repair's buffers, which also sharpened edges on long nets, and the other changes. The record of
+the changes is Scan chains ordered by clock group.
