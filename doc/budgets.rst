@@ -131,5 +131,6 @@ counters (up to 742 ps), ``ins_credit`` of the upper banks into the credit count
 bank's ``scan_out`` into the top's ``scan_out`` ports, whose own output delay is half the period. The table
 above had estimated none of these paths. The budgets stand; the top now registers ``ins_credit`` and
 ``sts_*`` before its counters, and ends each scan chain on a top flop after the last bank. On the rebuilt
-assembly no port exceeds its budget in either mode or corner, and the closest is a scan input at 404.8 of
-500 ps at the slow corner.
+assembly no port exceeds its budget in either mode or corner. On the final layouts the closest is a scan
+input, ``u_bank2/scan_in[7]``, at 400.6 of 500 ps at the slow corner, and the hand-off package carries these
+budgets as a table and as the bank's own constraints.
