@@ -70,12 +70,14 @@ for each instance, and the written constraints. In ``shift`` it holds every scan
 with the record's, within 3 ps::
 
     PASS func slow worst setup slack +34.4 ps at u_l1_stage.oldest_stamp[5]$_DFF_P_/D, record +34.4 ps
-    PASS func fast worst setup slack +282.3 ps at u_l1_stage.u_output_gate.u_cell/ENA, record +282.9 ps
+    PASS func slow worst hold slack +37.1 ps at u_reg_front.request_address[7]$_DFFE_PP_/D, record +37.1 ps
+    PASS func fast worst setup slack +281.3 ps at u_l1_stage.u_output_gate.u_cell/ENA, record +281.3 ps
     PASS func fast worst hold slack +11.5 ps at u_bank3/u_drain_queue.g_entry[78].ticket[6]$_DFF_P_/SI, record +11.5 ps
     PASS shift slow worst setup slack +156.0 ps at u_admission.in_ready$_DFF_P_/D, record +156.0 ps
     PASS package check: func, shift at slow and fast within 3.0 ps of the flat timing record
 
-The largest difference was 0.6 ps. ``make check-package-bad`` runs the check on four broken copies of the
+These are the release run's (see Release 1.0), where every figure equals the record's to 0.1 ps. During the
+work, with the record taken from the project's own constraints, the largest difference was 0.6 ps. ``make check-package-bad`` runs the check on four broken copies of the
 package, and it failed on each, as it must::
 
     no_spef:     FAIL missing hailstone_bank.spef
@@ -91,7 +93,8 @@ assembly's several extractions cannot be read by corner in one session. The writ
 level's extraction once for both corners, and its fast figures differ from a session of the fast corner
 alone by about 1 ps. The reference registers it chose lie within 0.3 ps of the mean at both corners.
 
-The flat timing record at the slow corner read hold +33.4 ps on a scan input of a drain buffer with both the
-project's and the written constraints; an earlier run during the change read +37.1 ps on a register port
-input, which was not traced. Every figure rests on the register files' typical-only views and the flow's own
-extraction, not sign-off's, so all are estimates.
+With the reference chosen over the banks' registers too, the worst hold at the slow corner was +33.4 ps at
+``spine[1].u_drain_buffer.entries[2].value[43]/SI``, the first flop of chain 6, behind the ``scan_in[6]``
+port. The top's own reference lies 7.5 ps later, so that port path gains as much, and the worst hold at the
+slow corner is now +37.1 ps on the register port's ``reg_addr[7]`` input. Every figure rests on the register
+files' typical-only views and the flow's own extraction, not sign-off's, so all are estimates.

@@ -325,3 +325,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - not run
      - both levels
      - Hand-off package
+   * - release 1.0, clean checkout of commit 0e5aee3
+     - sign-off of both levels, PASS with the release bars, and 12 of 12 steps
+     - +71.6 ps bank, +44.7 ps top
+     - 0
+     - +11.2 ps bank, +11.4 ps top
+     - 0
+     - 0 router, 0 DRC
+     - as the tenth runs
+     - Release 1.0

@@ -207,5 +207,5 @@ slow on the flow's extraction), where before the mean was taken over the banks' 
      - 463.0 ps and 25.1 ps
 
 All 1,348 bank ports were timed in both modes, and none is over its budget. The hand-off package's own check
-times the same assembly from the package alone and finds every worst slack within 0.6 ps of these (the
+times the same assembly from the package alone and finds every worst slack within 0.1 ps of these (the
 hand-off record).
