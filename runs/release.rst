@@ -38,10 +38,9 @@ The sign-off command's last lines::
     SIGNOFF PASS hailstone_ct: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Both levels' record checks passed (40 of 40 figures in the bank and 41 of 41 at the top within 2% of
-``runs/signoff.csv``), and the
-goals checks with them (bank 10,503 um2, top 53,905 um2). The lock check has nothing to compare in a clone
-outside the project's home, and says so; in the project's own checkout it passes. ``signoff/pending`` is
-empty, which the release bars require.
+``runs/signoff.csv``), and the goals checks with them (bank 10,503 um2, top 53,905 um2). The lock check has
+nothing to compare in a clone outside the project's home, and says so; in the project's own checkout it
+passes. ``signoff/pending`` is empty, which the release bars require.
 
 The final DEFs, netlists and extractions of both levels are byte-identical to those of the bank's and the
 top's tenth sign-off runs, and every sign-off figure equals theirs: setup +71.6 and +44.7 ps, hold +11.2 and
