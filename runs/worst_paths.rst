@@ -28,7 +28,8 @@ The run
 -------
 
 The figures come from ``make worst-paths`` on 21 December 2026 at 00:27 UTC, at commit 22600a5, with
-uncommitted changes only in files that it does not read. It read these layouts, copied first:
+uncommitted changes only in files that it does not read. The release run (Release 1.0), from a clean
+checkout, repeated every path and figure of the tables below. It read these layouts, copied first:
 
 .. list-table::
    :header-rows: 1
