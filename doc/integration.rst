@@ -74,18 +74,19 @@ The address unit's registers that drive ``in_*`` and take ``in_ready``, and the 
 must be clocked with that latency from the point where ``core_clk`` enters the table, at each corner, within
 the core's own skew. The budgets then hold as the specification gives them: 400 ps of input delay on intake,
 450 ps on ``l1_ready``, 500 ps of output delay on ``in_ready`` and the L1 requests, and 5 ns each way on the
-register port. A neighbour clocked earlier than the mean takes that difference from its own output budget
-and gives it to its hold margin. The input paths were closed for hold with a minimum input delay of 0 ps
-from the mean arrival, so an outside register clocked later than the mean by more than its own clock to
-output puts hold at the intake at risk.
+register port. A neighbour that drives the table and is clocked earlier than the mean gains that difference
+for its path into the table and loses as much of the hold margin. The input paths were closed for hold with
+a minimum input delay of 0 ps from the mean arrival, so an outside register clocked earlier than the mean by
+more than its own clock-to-output delay puts hold at the intake at risk. A neighbour that takes the table's
+outputs and is clocked later than the mean gains setup time by as much.
 
-The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both
-corners as the reference pin of every port delay, so that a timer without the sign-off command's helper
-counts the budgets as sign-off does. At the top these are registers of the top itself (in ``u_steer``,
-``u_reg_block`` and ``u_reg_front``), which the top's netlist holds whether the banks are read as netlists or as their timing
-views. The constraints set no case analysis on the scan flops' own test enables, so a flat timer in
-``shift`` must hold ``SE`` of every scan flop at 1 and leave ``scan_en`` free, since it passes no clock edge
-through a clock gate whose test enable is held at 1. The package's own check does so.
+The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both corners
+as the reference pin of every port delay, so that a timer without the sign-off command's helper counts the
+budgets as sign-off does. At the top these are registers of the top itself (in ``u_steer``, ``u_reg_block``
+and ``u_reg_front``), which the top's netlist holds whether the banks are read as netlists or as their timing
+views. The ``shift`` constraints hold ``scan_en`` at 1. OpenSTA then passes no clock edge through a clock gate
+whose test enable is held at 1 and leaves the flops behind it untimed, so the package's own check, like the
+flat timing, moves that case analysis to the ``SE`` pin of every scan flop and leaves ``scan_en`` free.
 
 Power
 -----
