@@ -193,7 +193,7 @@ proc drive_port {name net} {
   remove_unloaded $old
 }
 
-# Removes a net that nothing reads, with the buffers, inverters and tie cells that drove only it
+# Removes a net that nothing reads, with the buffers and tie cells that drove only it
 # A net that still has a load stops it, so a chain's new net is never taken.
 proc remove_unloaded {net} {
   while {$net ne "NULL" && $net ne ""} {
@@ -210,7 +210,7 @@ proc remove_unloaded {net} {
       }
     }
     odb::dbNet_destroy $net
-    if {$driver eq "" || ![regexp {^(BUF|INV|TIE)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
       return
     }
     set net ""
