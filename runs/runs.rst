@@ -334,3 +334,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - as the tenth runs
      - Release 1.0
+   * - top, stitch's unloaded inverters removed (taken back)
+     - final and flat timing
+     - +35.0 ps flat
+     - 0
+     - +6.4 ps flat
+     - 0
+     - 0 router
+     - 7 cells fewer
+     - Scan chains ordered by clock group

@@ -187,6 +187,16 @@ pattern through each in four-state simulation. It passed on all four:
 The trace finds 5,432 flops in chain 0 and 5,437 in chains 1 to 7 (the top's 623 or 624 flops, the banks'
 chains and the tail flop), and 51 in chain 8 on ``reg_clk``.
 
+Tried and taken back
+--------------------
+
+The scan stitch at placement removes the buffers and tie cells that drove the scan ports' old nets, but it
+stops at an inverter, and seven inverters at the top were left driving nothing. With inverters removed as
+well, the top was laid out again: the seven were gone, but the routed top read flat hold +6.4 ps at the fast
+corner on a scan input of a drain buffer (the flow's own final report +7.7 ps), against +11.5 ps on the
+released layout, because detailed routing moved that path after the last hold repair. The change was taken
+back, and the seven inverters stay until a hold repair follows routing.
+
 Not checked
 -----------
 
