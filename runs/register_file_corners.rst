@@ -259,7 +259,7 @@ closes the class with room to spare and leaves the margin of the flops that feed
 was.
 
 The fix in the layout
---------------------
+---------------------
 
 The bank's timing repair, after the tree and at global route, now times the register file with the
 measured slow derates, 1.549 on its late delays and 1.572 on its setup checks (``register_file_derates`` in
