@@ -104,24 +104,37 @@ sector mask and its lane bits are ORed in). Otherwise it allocates a new line.
 Hash folds
 ~~~~~~~~~~
 
-The folds are fixed so that a reference model can predict bank and pass assignment. With
-``key = {tag[7:0], warp[5:0], line[32:0]}`` (47 bits) and ``key48 = {1'b0, key}``:
+The folds are fixed so that a reference model can predict bank and pass assignment. The key of a line is
+``key = {tag[7:0], warp[5:0], line[32:0]}`` (47 bits). Release 1.1 changed the bucket and signature folds,
+and release 1.0 is given below for the hardened copies that carry it. The bank fold is the same in both.
 
 .. list-table::
    :header-rows: 1
 
    * - Field
      - Width
-     - Fold
+     - Fold in release 1.1
    * - bank
      - 2
      - XOR of ``line[2k+1:2k]`` for k = 0 to 15, XOR ``{1'b0, line[32]}``
    * - bucket
      - 6
-     - XOR of ``key48[6k+5:6k]`` for k = 0 to 7
+     - With ``kb = {line[32], key}`` (48 bits), bit *j* is the XOR over k = 0 to 7 of ``kb[6k + (j+k) mod 6]``
    * - signature
      - 8
-     - XOR of ``key48[8k+7:8k]`` for k = 0 to 5
+     - With ``ks = {line[0], key}`` (48 bits), bit *j* is the XOR over k = 0 to 5 of ``ks[8k + (j+k) mod 8]``
+
+In words, the key is cut into 6-bit groups for the bucket and 8-bit groups for the signature, group *k* is
+rotated right by *k* bits, and the groups are XORed. For one warp and tag the bank, bucket and signature
+together are 16 independent bits of the line tag, so the line tags of one bank spread evenly over its 64
+buckets, and within one bucket over all 256 signatures. For example, with warp 0 and tag 0 the line tags 0x5
+and 0xA both fall in bank 0, their buckets are 5 and 10, and their signatures 0x01 and 0x0A (line[0] of 0x5 is
+the signature key's top bit, which lands on signature bit 2 and clears it).
+
+Release 1.0 used ``key48 = {1'b0, key}`` without rotation: the bucket was the XOR of ``key48[6k+5:6k]`` for
+k = 0 to 7, and the signature the XOR of ``key48[8k+7:8k]`` for k = 0 to 5. Its bucket fold XORs the same
+bit pairs of the line tag as the bank fold, so for one warp and tag a bank's lines reached only 16 of its 64
+buckets, and the signature only 64 of its 256 values.
 
 The bank depends on the line tag alone, so four consecutive lines whose tags are aligned to four land in four
 different banks. The bucket also depends on warp and tag, so one line that many warps load spreads over
