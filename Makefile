@@ -9,8 +9,9 @@ include tools/tools.mk
 include murphi/model.mk
 include flow/layout.mk
 include flow/top_layout.mk
-include handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
+include handoff.mk
 include scripts/register_file_corners.mk
 include scripts/worst_paths.mk
 include scripts/pin_plan.mk

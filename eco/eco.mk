@@ -1,0 +1,233 @@
+# Release 1.1: a functional ECO of the top on release 1.0's routed database. The frozen RTL, testbench and
+# scripts stay as they are. The patches in eco/ are applied to a copy of the sources, which is synthesized
+# and whose changed cones are copied into the routed top. The banks are used exactly as released.
+.PHONY: eco-source eco-synth eco-final eco-views eco-picture
+
+ECO := build/eco
+ECO_SOURCE := $(ECO)/source
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+ECO_SOURCES = $(addprefix $(ECO_SOURCE)/,$(SOURCES))
+
+# patched copy of the sources, testbench and design description
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call stamp,$(SOURCES) $(wildcard tb/*.sv tests/*.sv) $(ECO_PATCHES),)
+
+$(ECO_SOURCE)/patched: $(ECO_SOURCE)/inputs.sha
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/tests
+	mkdir -p $(@D)/tests
+	cp -r rtl tb $(@D)/
+	cp tests/*.sv $(@D)/tests/
+	for patch in $(ECO_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# synthesis of the patched top, with the bank as a black box
+eco-synth: $(ECO)/synth/hailstone_ct/synth.v
+
+$(ECO)/synth/hailstone_ct/inputs.sha: $(ECO_SOURCE)/patched FORCE
+	$(call stamp,$(ECO_SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT))
+
+$(ECO)/synth/hailstone_ct/synth.v: $(ECO)/synth/hailstone_ct/inputs.sha
+	$(SYNTHESIS) top hailstone_ct sources "$(ECO_SOURCES)" sdc constraints/hailstone_ct_func.sdc \
+	  out $(@D) threads $(THREADS) vt "$(VT)" blackbox hailstone_bank \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# The changed registers' fan-in cones in the patched netlist, and the logic depth of the same cones in
+# release 1.0's netlist for comparison
+ECO_LAYOUT := $(ECO)/layout/hailstone_ct
+ECO_VIEWS := $(ECO)/views/hailstone_ct
+ECO_RUN = FLOW=flow ECO_SETTINGS=eco/settings.tcl ECO_HOOKS=tools/eco_hooks.tcl SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN)
+ECO_COMMON := eco/settings.tcl flow/top_settings.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
+
+$(ECO_LAYOUT)/cones.sha: $(ECO)/synth/hailstone_ct/synth.v $(TOP_BANK_INPUTS) FORCE
+	$(call stamp,$(ECO)/synth/hailstone_ct/synth.v eco/cones.tcl $(ECO_COMMON),$(LAYOUT_VERSION))
+
+$(ECO_LAYOUT)/cones.tcl: $(ECO_LAYOUT)/cones.sha
+	NETLIST=$(ECO)/synth/hailstone_ct/synth.v CONES=$@ $(ECO_RUN) eco/cones.tcl \
+	  > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; false; }
+	@grep -h "^changed registers" $(@D)/cones.log
+
+# The same cones in release 1.0's netlist, for their logic depth
+$(ECO_LAYOUT)/release_cones.tcl: $(ECO_LAYOUT)/cones.sha build/synth/hailstone_ct/synth.v
+	NETLIST=build/synth/hailstone_ct/synth.v CONES=$@ $(ECO_RUN) eco/cones.tcl \
+	  > $(@D)/release_cones.log 2>&1 || { tail -20 $(@D)/release_cones.log; false; }
+	@grep -h "^changed registers" $(@D)/release_cones.log
+
+# copy of the cones into release 1.0's routed top, sweep, placement and incremental routing
+$(ECO_LAYOUT)/2_route.sha: $(TOP_LAYOUT)/6_final.odb $(ECO_LAYOUT)/cones.tcl FORCE
+	$(call stamp,$(TOP_LAYOUT)/6_final.odb $(ECO_LAYOUT)/cones.tcl $(TOP_BANK_INPUTS) eco/top_edit.tcl $(ECO_COMMON),$(BACK_END_VERSIONS))
+
+$(ECO_LAYOUT)/2_route.odb: $(ECO_LAYOUT)/2_route.sha
+	START=$(TOP_LAYOUT)/6_final.odb CONES=$(ECO_LAYOUT)/cones.tcl RESULTS=$(@D) $(ECO_RUN) eco/top_edit.tcl \
+	  > $(@D)/2_route.log 2>&1 || { tail -20 $(@D)/2_route.log; false; }
+	@grep -h "^eco \|^worst slack" $(@D)/2_route.log
+
+# repair on extracted wires, with the crosstalk cures on
+$(ECO_LAYOUT)/5_route.sha: $(ECO_LAYOUT)/2_route.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/2_route.odb $(TOP_BANK_INPUTS) eco/top_repair.tcl tools/eco_hooks.tcl $(ECO_COMMON),$(BACK_END_VERSIONS))
+
+$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha
+	RESULTS=$(@D) $(ECO_RUN) eco/top_repair.tcl > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
+	@grep -h "^repair cells\|^worst slack\|^tns" $(@D)/5_route.log
+
+# fill, final timing and hand-off files, by the top's own final script
+$(ECO_LAYOUT)/6_final.sha: $(ECO_LAYOUT)/5_route.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sha
+	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \
+	  > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; false; }
+	@grep -h "^worst slack\|^tns\|^Design area" $(@D)/6_final.log | tail -5
+
+eco-final: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/6_final.odb $(BANK_LAYOUT)/final.gds flow/stream_gds.py
+	$(KLAYOUT) -zz -r flow/stream_gds.py -rd source=$(@D)/final.def -rd out=$@ \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(PLATFORM_LEFS) $(abspath $(BANK_VIEWS)/hailstone_bank.lef)" \
+	  -rd gds="$(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)" -rd empty="$(GDS_BLACK_BOXES)" \
+	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; false; }
+	@tail -1 $(@D)/final_gds.log
+
+eco-picture: $(ECO_LAYOUT)/hailstone_ct_final.png
+
+$(ECO_LAYOUT)/hailstone_ct_final.png: $(ECO_LAYOUT)/6_final.odb flow/picture.tcl
+	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1
+
+# the ECO top's views, from one corner a session as for release 1.0
+eco-views: $(ECO_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/hailstone_ct_$(corner).lib)
+
+$(ECO_VIEWS)/views.sha: $(ECO_LAYOUT)/6_final.odb $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) FORCE
+	$(call stamp,$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/final.spef $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) flow/top_views.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(ECO_VIEWS)/hailstone_ct.lef: $(ECO_VIEWS)/views.sha
+	RESULTS=$(ECO_LAYOUT) VIEWS=$(@D) VIEW=abstract $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_views.tcl \
+	  > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; false; }
+
+$(ECO_VIEWS)/hailstone_ct_%.lib: $(ECO_VIEWS)/views.sha $(TOP_VIEWS)/constraints/hailstone_ct_func.sdc
+	RESULTS=$(ECO_LAYOUT) VIEWS=$(@D) VIEW=$* SDC=$(TOP_VIEWS)/constraints/hailstone_ct_func.sdc $(TOP_BANK_FINAL) \
+	  $(PNR_RUN) flow/top_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
+
+# Self-contained constraints of the ECO's top, resolved on its final layout as for release 1.0
+ECO_HANDOFF_WORK := $(ECO)/handoff_work
+ECO_BANK_TIMING_VIEWS := $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+ECO_HANDOFF_SDC := $(foreach mode,func shift,$(ECO_HANDOFF_WORK)/hailstone_ct_$(mode).sdc)
+ECO_HANDOFF_SDC_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_NETLIST=$(ECO_LAYOUT)/final.v TOP_SPEF=$(ECO_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS)
+
+$(ECO_HANDOFF_WORK)/hailstone_ct_%.sha: $(ECO_LAYOUT)/6_final.odb $(ECO_BANK_TIMING_VIEWS) FORCE
+	$(call stamp,$(ECO_BANK_TIMING_VIEWS) $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+
+$(ECO_HANDOFF_WORK)/hailstone_ct_%.sdc: $(ECO_HANDOFF_WORK)/hailstone_ct_%.sha
+	LEVEL=hailstone_ct MODE=$* OUT=$@.new RECORD=$(@D)/hailstone_ct_$*.record $(ECO_HANDOFF_SDC_ENV) \
+	  $(HANDOFF_SDC_STA) > $(@D)/hailstone_ct_$*.log 2>&1 || { grep -v "^Warning" $(@D)/hailstone_ct_$*.log | tail -20; false; }
+	@grep "^at_mean_arrival\|^hailstone" $(@D)/hailstone_ct_$*.log
+	LEVEL=hailstone_ct MODE=$* WRITTEN=$@.new RECORD=$(@D)/hailstone_ct_$*.record $(ECO_HANDOFF_SDC_ENV) \
+	  $(WITHOUT_HELPER) $(HANDOFF_SDC_STA) > $(@D)/hailstone_ct_$*.proof 2>&1; status=$$?; grep "^PASS\|^FAIL" $(@D)/hailstone_ct_$*.proof; \
+	  [ $$status -eq 0 ] && grep -q "^PASS .* read alone" $(@D)/hailstone_ct_$*.proof
+	@mv $@.new $@
+
+# Own checks of the ECO's top: flat timing with the released banks, scan shift through every chain of
+# the routed netlists, and the four-state reset check of the patched RTL and netlist
+.PHONY: eco-flat-timing eco-flat-ir eco-check-scan eco-check-reset eco-depth eco-banks-same eco-banks-same-bad
+
+ECO_FLAT_CHECKS := build/checks/hailstone_ct_eco
+ECO_FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_SPEF=$(ECO_LAYOUT)/final.spef BUDGETS=signoff/hailstone_bank.budgets.toml $(STA) -no_splash -exit scripts/flat_timing.tcl
+ECO_FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_FLAT_CHECKS)/flat_$(mode)_$(corner).txt))
+
+eco-flat-timing: $(ECO_FLAT_REPORTS)
+	@status=0; for report in $^; do tail -1 $$report; grep -q "^PASS flat timing" $$report || status=1; done; exit $$status
+
+$(ECO_FLAT_CHECKS)/flat_func_slow.txt $(ECO_FLAT_CHECKS)/flat_func_fast.txt: $(ECO_HANDOFF_WORK)/hailstone_ct_func.sdc
+$(ECO_FLAT_CHECKS)/flat_shift_slow.txt $(ECO_FLAT_CHECKS)/flat_shift_fast.txt: $(ECO_HANDOFF_WORK)/hailstone_ct_shift.sdc
+$(ECO_FLAT_CHECKS)/flat_%.txt: $(ECO_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/flat_timing.tcl $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TOP_NETLIST=$(ECO_LAYOUT)/final.v \
+	  TOP_SDC=$(ECO_HANDOFF_WORK)/hailstone_ct_$(word 1,$(subst _, ,$*)).sdc $(ECO_FLAT_TIMING) > $@.new 2>&1 || true
+	@mv $@.new $@
+	@grep "^insertion\|^skew\|^ports timed\|^PASS\|^FAIL" $@ | head -8
+
+ECO_REPORT ?= build/signoff/hailstone_ct_eco/report.json
+
+eco-flat-ir:
+	tclsh scripts/flat_ir_drop.tcl $(BANK_REPORT) $(ECO_REPORT)
+
+eco-check-scan: $(SCAN_FOLDER)/eco_final/verdict
+	$(call summary,scan check of the ECO's top,$^)
+
+$(SCAN_FOLDER)/eco_final/verdict: $(CHECK_FOLDER)/cells/models.sha $(ECO_LAYOUT)/6_final.odb FORCE
+	$(call scan_run,$(@D),hailstone_ct,9,scan_check_tb,$(ECO_LAYOUT)/final.v $(BANK_FINAL))
+
+ECO_RESET_RUNS := eco_rtl_top eco_synth_top
+
+eco-check-reset: $(foreach run,$(ECO_RESET_RUNS),$(RESET_FOLDER)/$(run)/verdict)
+	$(call summary,reset check of the ECO's top,$^)
+
+$(RESET_FOLDER)/eco_rtl_top/verdict: $(ECO_SOURCE)/patched FORCE
+	$(call simulation_run,$(@D),reset_check_tb,$(ECO_SOURCE)/tests/reset_check_tb.sv $(ECO_SOURCES) \
+	  models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL))
+
+$(RESET_FOLDER)/eco_synth_top/verdict: $(CHECK_FOLDER)/cells/models.sha $(ECO)/synth/hailstone_ct/synth.v FORCE
+	$(call simulation_run,$(@D),reset_check_tb,$(ECO_SOURCE)/tests/reset_check_tb.sv $(ECO)/synth/hailstone_ct/synth.v \
+	  $(BANK_SYNTH) models/fakeregfile_64x64.sv $(CELL_MODELS))
+
+# The folds' logic depth in the patched netlist may not exceed release 1.0's.
+eco-depth: $(ECO_LAYOUT)/cones.tcl $(ECO_LAYOUT)/release_cones.tcl
+	@new=$$(sed -n 's/.*logic depth \([0-9]*\)$$/\1/p' $(ECO_LAYOUT)/cones.log); \
+	old=$$(sed -n 's/.*logic depth \([0-9]*\)$$/\1/p' $(ECO_LAYOUT)/release_cones.log); \
+	echo "logic depth of the changed registers' cones: release 1.0 $${old:-unknown}, release 1.1 $${new:-unknown}"; \
+	if [ -n "$$new" ] && [ -n "$$old" ] && [ $$new -le $$old ]; then echo "PASS fold depth"; \
+	else echo "FAIL fold depth"; false; fi
+
+# The banks stay exactly as released: digests of their hand-off files against the record taken from
+# release 1.0's build (eco/release_1_0_bank.sha256, written by eco-banks-record)
+ECO_BANK_FILES = $(BANK_LAYOUT)/final.gds $(BANK_LAYOUT)/final.def $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef \
+  $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+ECO_BANK_RECORD := eco/release_1_0_bank.sha256
+
+.PHONY: eco-banks-record
+eco-banks-record: $(ECO_BANK_FILES)
+	{ echo "# Digests of release 1.0's bank, written by make eco-banks-record (eco/bank_digest.tcl)"; \
+	  tclsh eco/bank_digest.tcl $(ECO_BANK_FILES); } > $(ECO_BANK_RECORD)
+
+eco-banks-same: $(ECO_BANK_FILES)
+	@mkdir -p $(ECO)/checks
+	tclsh eco/bank_digest.tcl $(ECO_BANK_FILES) > $(ECO)/checks/banks.sha256
+	@if grep -v "^#" $(ECO_BANK_RECORD) | diff - $(ECO)/checks/banks.sha256; then \
+	  echo "PASS banks: $$(wc -l < $(ECO)/checks/banks.sha256) files equal release 1.0's"; \
+	else echo "FAIL banks: some file differs from release 1.0's"; false; fi
+
+# The comparison must fail on a copy of the bank's DEF whose die is made wider.
+eco-banks-same-bad: $(ECO_BANK_FILES)
+	@mkdir -p $(ECO)/checks/bad
+	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $(BANK_LAYOUT)/final.def > $(ECO)/checks/bad/final.def
+	tclsh eco/bank_digest.tcl $(subst $(BANK_LAYOUT)/final.def,$(ECO)/checks/bad/final.def,$(ECO_BANK_FILES)) \
+	  | sed 's|$(ECO)/checks/bad/final.def|$(BANK_LAYOUT)/final.def|' > $(ECO)/checks/bad/banks.sha256
+	@if grep -v "^#" $(ECO_BANK_RECORD) | diff - $(ECO)/checks/bad/banks.sha256 > /dev/null; then \
+	  echo "the comparison passed a changed DEF"; false; \
+	else echo "PASS banks comparison on bad input: the changed DEF was found"; fi
+
+# The merge stage alone, with release 1.1's folds: for one warp and tag, every bank's lines must reach
+# all 64 buckets evenly, and the signature must vary within a bucket.
+.PHONY: eco-fold-check eco-fold-check-bad
+FOLD_FOLDER := $(CHECK_FOLDER)/folds
+FOLD_CHECK_FILES = rtl/hailstone_clock_gate.sv $(CLOCK_GATE_MODEL)
+
+eco-fold-check: $(FOLD_FOLDER)/eco/verdict
+	$(call summary,fold check of the merge stage,$^)
+
+$(FOLD_FOLDER)/eco/verdict: $(ECO_SOURCE)/patched FORCE
+	$(call simulation_run,$(@D),fold_check_tb,$(ECO_SOURCE)/tests/fold_check_tb.sv \
+	  $(ECO_SOURCE)/rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
+
+# The same check must fail on release 1.0's merge stage.
+eco-fold-check-bad: $(ECO_SOURCE)/patched
+	$(call simulation_run,$(FOLD_FOLDER)/release,fold_check_tb,$(ECO_SOURCE)/tests/fold_check_tb.sv \
+	  rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
+	@cat $(FOLD_FOLDER)/release/verdict
+	@grep -i "bucket\|signature" $(FOLD_FOLDER)/release/sim.log | head -6
+	@if grep -q "^FAIL" $(FOLD_FOLDER)/release/verdict; then \
+	  echo "PASS fold check on release 1.0's folds: it failed as it must"; \
+	else echo "FAIL fold check on release 1.0's folds: it passed"; false; fi
