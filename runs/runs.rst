@@ -343,3 +343,13 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - 7 cells fewer
      - Scan chains ordered by clock group
+   * - top of release 1.0 with the crosstalk cures back at routing alone (variant B), and three more
+       variants
+     - sign-off's slack check only
+     - +63.3 ps (B), +62.3, +51.9 and +72.2 ps
+     - 0
+     - +11.2 ps (B)
+     - 0
+     - not run
+     - 22,549 placed cells (B)
+     - Setup slack of the top between the eighth and tenth runs
