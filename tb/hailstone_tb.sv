@@ -856,6 +856,99 @@ module hailstone_tb;
     push_beat(b);
   endtask
 
+  // Divergent load
+
+  localparam int DIVERGENT_WARPS = 8;
+  localparam int DIVERGENT_WARMUP = 500;
+  localparam int DIVERGENT_WINDOW = 4000;
+
+  bit divergent_on = 1'b0;
+
+  // Groups of one instruction per warp, each lane of an instruction on its own line, beats interleaved
+  // across the warps. Every instruction takes the next free tag of its warp.
+  task automatic divergent_traffic(input logic [5:0] warps[DIVERGENT_WARPS]);
+    logic [7:0] next_tag[DIVERGENT_WARPS];
+    foreach (next_tag[w]) next_tag[w] = 8'($urandom_range(255));
+    while (divergent_on) begin
+      int unsigned instrs[DIVERGENT_WARPS];
+      logic [7:0] tags[DIVERGENT_WARPS];
+      logic [32:0] lines[$];
+      if (intake_q.size() >= 2 * 4 * DIVERGENT_WARPS) begin
+        @(posedge core_clk);
+        continue;
+      end
+      for (int w = 0; w < DIVERGENT_WARPS; w++) begin
+        int tries;
+        tries = 0;
+        while (!pair_free(pair_of(warps[w], next_tag[w]))) begin
+          next_tag[w]++;
+          if (++tries % 256 == 0) @(posedge core_clk);
+        end
+        tags[w] = next_tag[w];
+        next_tag[w]++;
+        instrs[w] = instr_next++;
+        pair_reserved[pair_of(warps[w], tags[w])] = instrs[w];
+        instr_left[instrs[w]] = 4;
+      end
+      pick_lines(32 * DIVERGENT_WARPS, -1, lines);
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int w = 0; w < DIVERGENT_WARPS; w++) begin
+          beat_item b;
+          b = new_beat(instrs[w], warps[w], tags[w], beat);
+          b.lane_valid = 8'hFF;
+          for (int i = 0; i < 8; i++) b.addr[i] = word_address(lines[32 * w + 8 * beat + i], $urandom_range(31));
+          push_beat(b);
+        end
+      end
+    end
+  endtask
+
+  // Thirty-two lines per instruction, eight warps in flight, L1 always ready, CONTROL and HOLD at reset
+  task automatic run_divergent();
+    logic [5:0] warps[DIVERGENT_WARPS];
+    logic [31:0] victims_before, overflows_before, victims, overflows;
+    int picked;
+    real rate;
+    l1_mode = 0;
+    picked = 0;
+    while (picked < DIVERGENT_WARPS) begin
+      logic [5:0] warp;
+      bit seen;
+      warp = 6'($urandom_range(63));
+      seen = 0;
+      for (int w = 0; w < picked; w++) if (warps[w] == warp) seen = 1;
+      if (!seen) warps[picked++] = warp;
+    end
+    expect_reg(CONTROL, 32'h1, "CONTROL before the divergent load");
+    expect_reg(HOLD, 32'h40, "HOLD before the divergent load");
+    reg_read(VICTIMS, victims_before);
+    reg_read(OVERFLOWS, overflows_before);
+
+    divergent_on = 1'b1;
+    fork
+      divergent_traffic(warps);
+    join_none
+    wait_cycles(DIVERGENT_WARMUP);
+    stat_valid = 0;
+    stat_accepted = 0;
+    stat_on = 1'b1;
+    wait_cycles(DIVERGENT_WINDOW);
+    stat_on = 1'b0;
+    divergent_on = 1'b0;
+    if (stat_valid != DIVERGENT_WINDOW)
+      fail($sformatf("intake was offered in only %0d of the %0d measured cycles", stat_valid, DIVERGENT_WINDOW));
+    rate = real'(stat_accepted) / real'(DIVERGENT_WINDOW);
+
+    wait_intake_empty(20000);
+    wait_drained(20000);
+    reg_read(VICTIMS, victims);
+    reg_read(OVERFLOWS, overflows);
+    $display("FIGURE divergent_beats_per_cycle %0.4f", rate);
+    $display("FIGURE divergent_victims %0d", victims - victims_before);
+    $display("FIGURE divergent_overflows %0d", overflows - overflows_before);
+    complete(1'b1);
+  endtask
+
   // Back-to-back beats of four passes, then a stream of mixed passes
   task automatic run_multipass();
     int back_to_back;
@@ -976,6 +1069,62 @@ module hailstone_tb;
     start_traffic(traffic_kind_after);
   endtask
 
+  // A core reset behind a burst of beats with two new lines in every bank, about offset edges after the
+  // first beat's acceptance, then the exact credit check. The burst's acceptance edges give the lines that
+  // every bank had steered and not yet credited back when the reset arrived, and each bank must have some.
+  task automatic credit_reset_every_bank(input int offset);
+    beat_item burst[$];
+    int in_flight[4];
+    longint first, reset_edge;
+    stop_traffic();
+    set_control(1'b1, 1'b1);
+    wait_drained(20000);
+    set_control(1'b1, 1'b0);
+    wait_cycles(64);
+
+    for (int n = 0; n < 12; n++) begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      beat_item b;
+      lines.delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [32:0] pair_lines[$];
+        pick_lines(2, bank, pair_lines);
+        foreach (pair_lines[k]) lines.push_back(pair_lines[k]);
+      end
+      foreach (lane_line[i]) lane_line[i] = i;
+      new_instruction(1, instr, warp, tag);
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      burst.push_back(b);
+    end
+    foreach (burst[n]) push_beat(burst[n]);
+    wait_accepted(burst[0]);
+    first = accept_cycle_of[burst[0].instr * 4];
+    while (cycle < first + offset) @(posedge core_clk);
+    #(period_ns * 0.37);
+    reset_edge = cycle;
+    core_reset_pulse(6.3);
+
+    // steered on edge e + 2, credited back on edge e + 10
+    foreach (in_flight[bank]) in_flight[bank] = 0;
+    foreach (burst[n]) begin
+      longint accepted;
+      if (!accept_cycle_of.exists(burst[n].instr * 4)) continue;
+      accepted = accept_cycle_of[burst[n].instr * 4];
+      if (accepted < first) continue;
+      if (accepted + ACCEPT_TO_STEER <= reset_edge && accepted + ACCEPT_TO_STEER + STEER_TO_CREDIT > reset_edge)
+        foreach (in_flight[bank]) in_flight[bank] += 2;
+    end
+    $display("core reset %0d edges into a burst: lines in flight in banks 0 to 3: %0d %0d %0d %0d",
+             reset_edge - first, in_flight[0], in_flight[1], in_flight[2], in_flight[3]);
+    foreach (in_flight[bank])
+      if (in_flight[bank] == 0) fail($sformatf("bank %0d had no line in flight at the core reset", bank));
+    check_insert_credits($sformatf("core reset %0d edges into a burst to every bank", reset_edge - first), 1);
+  endtask
+
   // Core reset alone, in multi-pass beats and across register accesses
   task automatic run_core_reset();
     int before_reset;
@@ -1063,13 +1212,17 @@ module hailstone_tb;
       if (trial % 12 == 0) check_insert_credits("core reset", 1);
       wait_cycles($urandom_range(40, 10));
     end
+
+    // lines in flight in every bank at the reset, before and while credits return
+    credit_reset_every_bank(5);
+    credit_reset_every_bank(9);
     $display("FIGURE reads_served_before_core_reset %0d", before_reset);
     $display("FIGURE reads_served_after_core_reset %0d", after_reset);
     if (before_reset == 0) fail("no read was served by the core side just before a core reset");
     if (after_reset == 0) fail("no read was served after a core reset");
     $display("FIGURE beats_offered_at_reset_release %0d", offered_at_release_count);
     if (offered_at_release_count == 0) fail("no beat was waiting at intake when a core reset ended");
-    if (credit_checks != 3) fail($sformatf("%0d credit checks after a core reset, expected 3", credit_checks));
+    if (credit_checks != 5) fail($sformatf("%0d credit checks after a core reset, expected 5", credit_checks));
     complete(1'b1);
   endtask
 
@@ -2132,21 +2285,37 @@ module hailstone_tb;
       end
     join_none
     wait_cycles(8);
-    case (test_name)
-      "workload": run_workload();
-      "multipass": run_multipass();
-      "core_reset": run_core_reset();
-      "reg_reset": run_reg_reset();
-      "l1_stall": run_l1_stall();
-      "overflow": run_overflow();
-      "victim": run_victim();
-      "same_way": run_same_way();
-      "broadcast": run_broadcast();
-      "flush": run_flush();
-      "registers": run_registers();
-      "random": run_random();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+
+    // a comma-separated list runs its tests in turn, on one table and one reset
+    begin
+      string names[$];
+      int start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[n]) begin
+        case (names[n])
+          "workload": run_workload();
+          "multipass": run_multipass();
+          "core_reset": run_core_reset();
+          "reg_reset": run_reg_reset();
+          "l1_stall": run_l1_stall();
+          "overflow": run_overflow();
+          "victim": run_victim();
+          "same_way": run_same_way();
+          "broadcast": run_broadcast();
+          "flush": run_flush();
+          "registers": run_registers();
+          "random": run_random();
+          "divergent": run_divergent();
+          default: fail($sformatf("no run named %s", names[n]));
+        endcase
+      end
+    end
     finish_test();
   end
 
