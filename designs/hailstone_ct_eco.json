@@ -69,10 +69,10 @@
       "+test=overflow",
       "+test=victim",
       "+test=same_way",
-      "+test=broadcast",
-      "+test=flush",
+      "+test=broadcast,flush",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=divergent"
     ]
   },
   "spec": "doc/specification.rst",

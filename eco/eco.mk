@@ -219,15 +219,15 @@ eco-fold-check: $(FOLD_FOLDER)/eco/verdict
 	$(call summary,fold check of the merge stage,$^)
 
 $(FOLD_FOLDER)/eco/verdict: $(ECO_SOURCE)/patched FORCE
-	$(call simulation_run,$(@D),fold_check_tb,$(ECO_SOURCE)/tests/fold_check_tb.sv \
+	$(call simulation_run,$(@D),fold_check_tb,$(ECO_SOURCE)/tb/hailstone_ref.sv $(ECO_SOURCE)/tests/fold_check_tb.sv \
 	  $(ECO_SOURCE)/rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
 
 # The same check must fail on release 1.0's merge stage.
 eco-fold-check-bad: $(ECO_SOURCE)/patched
-	$(call simulation_run,$(FOLD_FOLDER)/release,fold_check_tb,$(ECO_SOURCE)/tests/fold_check_tb.sv \
-	  rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
+	$(call simulation_run,$(FOLD_FOLDER)/release,fold_check_tb,$(ECO_SOURCE)/tb/hailstone_ref.sv \
+	  $(ECO_SOURCE)/tests/fold_check_tb.sv rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
 	@cat $(FOLD_FOLDER)/release/verdict
 	@grep -i "bucket\|signature" $(FOLD_FOLDER)/release/sim.log | head -6
-	@if grep -q "^FAIL" $(FOLD_FOLDER)/release/verdict; then \
+	@if grep -q "^FAIL fold check" $(FOLD_FOLDER)/release/sim.log; then \
 	  echo "PASS fold check on release 1.0's folds: it failed as it must"; \
 	else echo "FAIL fold check on release 1.0's folds: it passed"; false; fi
