@@ -78,3 +78,8 @@ reason = "read data is held while the acknowledge is high, and the front end tak
 scheme = "qualified"
 from = ["u_reg_front.request_data", "u_reg_front.request_address", "u_reg_front.request_write"]
 reason = "request fields are held while the request is high, and the core side acts on them after the synchronized request"
+
+# The exact credit check after a core reset with lines in flight in every bank
+[[fault]]
+patch = "tests/cases/credit_no_core_reset.patch"
+fails = "bench"
