@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work started, in passes that worked concrete
 cases through it and reported only faults that they could show. A second set of cases came later from reading
 the revised plan. Every finding that held is listed here with the fix that the specification now carries and
-the test or run that covers it. Bench runs are named by their ``+test=`` argument.
+the test or run that covers it. Bench runs are named by their ``+test=`` argument. Since the divergent run
+was added, ``broadcast`` and ``flush`` run in turn in one run, ``+test=broadcast,flush``.
 
 First review
 ------------
@@ -167,11 +168,9 @@ described in Bank protocol models.
      - The bank's oldest-line report also covers its oldest uncommitted insert.
      - The messages model (fault 5), the order check in every run
 
-Two weaknesses are known and left as they are. The way half of the same-location drain hold is not needed
-for correctness (the messages model passes without it), and it can keep a way drain waiting while inserts to
-its bucket keep coming. The bucket fold and the bank fold share their bit pairs, so for one warp and tag the
-lines of a bank fall into 16 of its 64 buckets. Other warps and tags reach the rest, and no run has shown an
-overflow from it.
+One weakness is known and left as it is. The way half of the same-location drain hold is not needed for
+correctness (the messages model passes without it), and it can keep a way drain waiting while inserts to its
+bucket keep coming. A second one, the bucket fold, was fixed in release 1.1 (see Review of release 1.1).
 
 Review of the credit and status registers
 -----------------------------------------
@@ -205,8 +204,8 @@ fell to 0.95 with seven. The pass found three faults of wording, none of behavio
        reset of three edges.
      - low
      - Bank partition names the top's core reset register and the three-edge minimum.
-     - ``test=core_reset`` (core resets in mid traffic, under the assertion that no credit count exceeds the
-       queue depth); no test checks that every count is exactly 32 after release
+     - ``test=core_reset`` (core resets in mid traffic, then each bank's exact credit count, also after two
+       resets with lines in flight in every bank)
    * - C3
      - The RTL comment on the new registers pointed at a section that does not exist.
      - low
@@ -215,3 +214,40 @@ fell to 0.95 with seven. The pass found three faults of wording, none of behavio
 
 Not worked in this pass: where the placer puts the new registers (the flat timing record gives their paths)
 and the insert cycles lost when a drain wins the read port, which this change does not touch.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changes only the bucket and signature folds (specification, Release 1.1). Before the patch was
+written, the folds' bit matrices for one warp and tag were checked for rank, with the bank fold beside them.
+The banks take bucket and signature as inputs, so their ports, the pipeline, the credit loop and every timing
+budget are unchanged. The table lists the finding that led to the change, and one of the bench that came with
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The bucket fold XORs the same bit pairs of the line tag as the bank fold. For warp 0 and tag 0 the
+       line tags of bank 0 fall into 16 of its 64 buckets, and their signatures into 64 of 256 values, so a
+       bank's two ways per bucket fill four times as fast under a divergent load as 64 buckets would allow.
+     - medium
+     - Release 1.1's folds rotate each group of the key and put a line-tag bit in its top bit, so that bank,
+       bucket and signature are 16 independent bits of the line tag.
+     - ``test=divergent`` of the ECO's bench (``fold_buckets_reached`` 64 in every bank, a drain timed behind
+       keys of equal signatures), ``make eco-fold-check`` (64 of 64 buckets and 256 of 256 signatures per
+       bank); both fail on release 1.0's folds
+   * - F2
+     - A credit counter that a core reset leaves alone is caught only in a bank that had lines in flight at
+       the reset.
+     - low
+     - None needed in the design. The bench resets the core twice behind a burst with lines in flight in every
+       bank.
+     - ``test=core_reset``, which fails in all four banks on a counter that only the first reset sets
+

@@ -24,7 +24,7 @@ Levels
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
-     - 19,100 of its own
+     - 21,700 of its own (19,100 in release 1.0)
      - none
    * - partition
      - ``hailstone_bank``
@@ -39,7 +39,10 @@ down: 118,500 cells in all, against about 113,000. The bank is within 4% of its 
 synthesizes to 15,236 cells, under its estimate, but hold repair adds 1,978 buffers, about 1,500 of them
 between the intake pins and the intake registers, because the intake's minimum input delay is 0 ps from the
 mean clock arrival and a port's path gets no credit for the clock tree's common path. Every port also has a
-buffer of its own (461), and timing repair adds about 1,100 cells.
+buffer of its own (461), and timing repair adds about 1,100 cells. Release 1.1's ECO brings the top to 21,653
+cells, 121,000 in all: it adds 929 cells of new folds and taps and removes 212, and its repair on the routed
+top, which runs with the layout tool's crosstalk cures on, adds 1,824 buffers, 1,640 of them on nets into
+and over the banks that need sharper edges (ECO of release 1.1 on the routed top).
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -490,4 +493,30 @@ failing test, and its commit names that reason.
 
 One change has been made since: commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
 for the budget overruns that the flat timing of the first routed assembly showed (see Insert credits). The
-bank's RTL is unchanged since the freeze.
+bank's RTL is unchanged since the freeze. Release 1.1's change of the folds is a patch in ``eco/`` on a copy,
+and the RTL in ``rtl/`` stays that of release 1.0 (Release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 changes the bucket and signature folds of the merge stage (T1), and nothing else. In release
+1.0 the bucket fold XORed the same bit pairs of the line tag as the bank fold, so for one warp and tag the
+lines of a bank reached only 16 of its 64 buckets, and the signature only 64 of its 256 values. A divergent
+load, whose 32 lanes fall on 32 different lines, puts about eight lines into each bank, and with 16 buckets of
+two ways a third line in a bucket goes to the victim buffer far more often than 64 buckets would allow.
+Release 1.1 rotates each group of the key before the XOR and fills the key's spare top bit with a bit of the
+line tag (interface document, Hash folds). For any warp and tag, bank, bucket and signature are then 16
+independent bits of the line tag, so a bank's lines spread evenly over all 64 buckets and, within a bucket,
+over all 256 signatures. Each bucket bit still takes eight terms and each signature bit six, and the folds'
+logic depth in the synthesized netlist is five cells in both releases.
+
+The banks take bucket and signature as inputs, so they are used exactly as released. The change is an
+engineering change order (ECO) on release 1.0's routed top. The RTL, testbench and scripts of release 1.0
+stay as they are and rebuild its database, and the RTL and test changes are patches in ``eco/`` that make
+applies to a copy. The ECO script copies the fan-in cones of the 112 changed registers (``t1_bucket`` and
+``t1_signature`` of the eight lanes) from the patched netlist into the routed database, with one tap buffer
+beside each register that feeds them, so that the intake head's critical nets see one small load instead of
+several gates. It then removes every cell that drives nothing, places the new cells with the old ones locked,
+routes the changed nets and repairs timing on the extracted wires, with the layout tool's crosstalk cures on
+and the clock tree locked. Its sign-off configuration holds the top's limits, a frozen table against release
+1.0's routed top (pins, pin order, outline and clock tree) and its own targets.

@@ -77,7 +77,8 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "repair cells added $added, resized $resized, removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]"
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+puts "repair cells added $added, resized $resized, removed $removed"
 
 extract_parasitics {*}$extract_args -for_timing
 foreach corner $corners {
