@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Hailstone-CT is delivered as one hard macro, ``hailstone_ct``, 255.96 x 210.60 um, that holds its four bank
-instances. This page says what the shader core's integration needs to place, connect, clock, power and test
+instances. The package of release 1.1 holds the top after its ECO of the hash folds. Its pins, outline and
+clock tree are those of release 1.0, so what this page says of them holds for both releases. This page says what the shader core's integration needs to place, connect, clock, power and test
 it. The ports and registers themselves are in the interface document, and every pin's edge, layer and offset
 is in the pin plan.
 
@@ -181,7 +182,8 @@ Known limits
   estimates. The requirement on their slow view is given above.
 - The register files' power is counted twice over in effect: 3 mW each on top of their Liberty power, which
   is most of a bank's 29.6 mW. Real IR drop and power should be lower.
-- Crosstalk is not analysed. The layout tool's own crosstalk repair was turned off at the top, because no
-  limit asks for it and sign-off does not judge it.
+- Crosstalk is not analysed. The layout tool's own crosstalk cures were off while release 1.0's top was laid
+  out, and release 1.1's ECO ran them on the routed top, where they added 1,640 buffers on nets into and over
+  the banks.
 - The register files have no layout, so the GDS has empty cells in their place, and the DRC and LVS
   figures exclude their inside.
