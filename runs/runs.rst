@@ -353,3 +353,21 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - not run
      - 22,549 placed cells (B)
      - Setup slack of the top between the eighth and tenth runs
+   * - ECO of release 1.1, first edit (cones on the intake head's nets, before repair)
+     - routed, flow's extraction
+     - -26.8 ps
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router
+     - 651 cells added, 212 removed
+     - ECO of release 1.1 on the routed top
+   * - ECO of release 1.1, tap buffers, repair with the crosstalk cures, clock tree locked
+     - sign-off (frozen, equivalence, RTL, timing, electrical, placement, routing)
+     - +39.4 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0 router
+     - 3,513.8 um2 of the top's cells
+     - ECO of release 1.1 on the routed top

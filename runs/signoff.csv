@@ -1,6 +1,6 @@
 name,figure,value
 hailstone_bank,bench_back_to_back_four_pass,22
-hailstone_bank,bench_beats_offered_at_reset_release,29
+hailstone_bank,bench_beats_offered_at_reset_release,31
 hailstone_bank,bench_beats_per_cycle,1
 hailstone_bank,bench_broadcast_beats_per_cycle,1
 hailstone_bank,bench_cycles,8314
@@ -38,10 +38,13 @@ hailstone_bank,synth_cells,21236
 hailstone_bank,timed_endpoints,40180
 hailstone_bank,wire_length_um,202741
 hailstone_ct,bench_back_to_back_four_pass,22
-hailstone_ct,bench_beats_offered_at_reset_release,29
+hailstone_ct,bench_beats_offered_at_reset_release,31
 hailstone_ct,bench_beats_per_cycle,1
 hailstone_ct,bench_broadcast_beats_per_cycle,1
 hailstone_ct,bench_cycles,8314
+hailstone_ct,bench_divergent_beats_per_cycle,0.1235
+hailstone_ct,bench_divergent_overflows,687
+hailstone_ct,bench_divergent_victims,1524
 hailstone_ct,bench_drain_refused_cycles,4
 hailstone_ct,bench_flush_lines_per_cycle,1
 hailstone_ct,bench_in_ready_edges_after_reset,4
