@@ -371,3 +371,31 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - 3,513.8 um2 of the top's cells
      - ECO of release 1.1 on the routed top
+   * - sign-off of the bank, eleventh run (bench with the divergent run and the credit case; same layout,
+       recorded)
+     - sign-off, PASS
+     - +71.6 ps
+     - 0
+     - +11.2 ps
+     - 0
+     - 0 router, 0 DRC
+     - 5,362 um2 of standard cells
+     - Divergent load, fold tests and the credit case
+   * - sign-off of release 1.0's top, twelfth run (the same bench; same layout, recorded)
+     - sign-off, PASS, credit mutant caught as a fault
+     - +44.7 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,321.6 um2 of the top's cells
+     - Divergent load, fold tests and the credit case
+   * - sign-off of the ECO's top, first whole run
+     - sign-off, FAIL: one fold mutant not caught, no record row yet
+     - +39.4 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,513.8 um2 of the top's cells
+     - ECO of release 1.1 on the routed top
