@@ -86,6 +86,34 @@ scheme = "qualified"
 from = ["u_reg_front.request_data", "u_reg_front.request_address", "u_reg_front.request_write"]
 reason = "request fields are held while the request is high, and the core side acts on them after the synchronized request"
 
+# The exact credit check after a core reset with lines in flight in every bank, on the patched copy
+[[fault]]
+patch = "tests/cases/credit_no_core_reset.patch"
+build = "make eco-source"
+fails = "bench"
+
+# Mutants of release 1.1's folds in the patched copy: each group's rotation dropped, and each key's top bit
+# tied low as in release 1.0. The bench's fold tests at the ports must catch every one.
+[[fault]]
+name = "bucket_fold_unrotated"
+build = 'make eco-source && sed -i "s/key\[6\*k + (j + k) % 6\]/key[6*k + j]/" build/eco/source/rtl/hailstone_merge.sv'
+fails = "bench"
+
+[[fault]]
+name = "signature_fold_unrotated"
+build = 'make eco-source && sed -i "s/key\[8\*k + (j + k) % 8\]/key[8*k + j]/" build/eco/source/rtl/hailstone_merge.sv'
+fails = "bench"
+
+[[fault]]
+name = "bucket_key_top_bit_low"
+build = 'make eco-source && sed -i "s/bucket_fold({line\[i\]\[32\],/bucket_fold({1\x27b0,/" build/eco/source/rtl/hailstone_merge.sv'
+fails = "bench"
+
+[[fault]]
+name = "signature_key_top_bit_low"
+build = 'make eco-source && sed -i "s/signature_fold({line\[i\]\[0\],/signature_fold({1\x27b0,/" build/eco/source/rtl/hailstone_merge.sv'
+fails = "bench"
+
 # Targets of the ECO. For one warp and tag, every bank's lines must reach all 64 buckets (the bench's fold
 # test). The frozen figures are bounded about a tenth above the ECO's first complete layout, so that a change
 # of the script that disturbs more of the released top shows here.
