@@ -39,7 +39,7 @@ down: 118,500 cells in all, against about 113,000. The bank is within 4% of its 
 synthesizes to 15,236 cells, under its estimate, but hold repair adds 1,978 buffers, about 1,500 of them
 between the intake pins and the intake registers, because the intake's minimum input delay is 0 ps from the
 mean clock arrival and a port's path gets no credit for the clock tree's common path. Every port also has a
-buffer of its own (461), and timing repair adds about 1,100 cells. Release 1.1's ECO brings the top to 21,653
+buffer of its own (461), and timing repair adds about 1,100 cells. Release 1.1's ECO brings the top to 21,655
 cells, 121,000 in all: it adds 929 cells of new folds and taps and removes 212, and its repair on the routed
 top, which runs with the layout tool's crosstalk cures on, adds 1,824 buffers, 1,640 of them on nets into
 and over the banks that need sharper edges (ECO of release 1.1 on the routed top).

@@ -99,7 +99,7 @@ the released banks. Release 1.0's are its tenth runs.
      - 463.0 ps, 25.4 ps
    * - Placed cells of the top, taps aside
      - 19,114
-     - 21,653
+     - 21,655
    * - Cell area of the top
      - 3,321.6 um2
      - 3,513.8 um2
