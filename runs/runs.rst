@@ -399,3 +399,21 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 3,513.8 um2 of the top's cells
      - ECO of release 1.1 on the routed top
+   * - sign-off of the ECO's top, second whole run (alias keys from the folds' null space; recorded)
+     - sign-off, PASS but for the record row, which this run wrote
+     - +39.4 ps
+     - 0
+     - +12.4 ps
+     - 0
+     - 0 router, 0 DRC
+     - 3,513.8 um2 of the top's cells
+     - Divergent load, fold tests and the credit case
+   * - release 1.1, clean checkout of commit 358474e
+     - sign-off of the bank and both tops, PASS with the release bars, and 20 of 20 steps
+     - +71.6 ps bank, +44.7 ps release 1.0's top, +39.4 ps ECO's top
+     - 0
+     - +11.2, +11.4 and +12.4 ps
+     - 0
+     - 0 router, 0 DRC
+     - as the runs before
+     - Release 1.1
