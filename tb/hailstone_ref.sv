@@ -12,28 +12,26 @@ package hailstone_ref_pkg;
     return fold;
   endfunction
 
-  function automatic logic [47:0] key48_of(input logic [32:0] line, input logic [5:0] warp,
-                                           input logic [7:0] tag);
-    return {1'b0, tag, warp, line};
-  endfunction
-
+  // Release 1.1: each 6-bit or 8-bit group of the key is rotated right by its index before the XOR
   function automatic logic [5:0] bucket_fold(input logic [32:0] line, input logic [5:0] warp,
                                              input logic [7:0] tag);
-    logic [47:0] key48;
+    logic [47:0] kb;
     logic [5:0] fold;
-    key48 = key48_of(line, warp, tag);
+    kb = {line[32], tag, warp, line};
     fold = '0;
-    for (int k = 0; k < 8; k++) fold ^= key48[6*k +: 6];
+    for (int k = 0; k < 8; k++)
+      for (int j = 0; j < 6; j++) fold[j] ^= kb[6 * k + (j + k) % 6];
     return fold;
   endfunction
 
   function automatic logic [7:0] signature_fold(input logic [32:0] line, input logic [5:0] warp,
                                                 input logic [7:0] tag);
-    logic [47:0] key48;
+    logic [47:0] ks;
     logic [7:0] fold;
-    key48 = key48_of(line, warp, tag);
+    ks = {line[0], tag, warp, line};
     fold = '0;
-    for (int k = 0; k < 6; k++) fold ^= key48[8*k +: 8];
+    for (int k = 0; k < 6; k++)
+      for (int j = 0; j < 8; j++) fold[j] ^= ks[8 * k + (j + k) % 8];
     return fold;
   endfunction
 

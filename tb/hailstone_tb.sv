@@ -525,14 +525,12 @@ module hailstone_tb;
     return line;
   endfunction
 
-  // For one warp and tag, the bank fixes the XOR of the bucket's three bit pairs, so a bank reaches 16 buckets
+  // For one warp and tag a random line tag of a bank falls in a given bucket once in 64 tries
   function automatic bit bucket_reachable(input int bank, input int bucket, input logic [5:0] warp,
                                           input logic [7:0] tag);
-    logic [5:0] probe;
-    logic [5:0] wanted;
-    probe = bucket_fold(line_in_bank(bank), warp, tag);
-    wanted = 6'(bucket);
-    return (probe[1:0] ^ probe[3:2] ^ probe[5:4]) == (wanted[1:0] ^ wanted[3:2] ^ wanted[5:4]);
+    for (int tries = 0; tries < 4096; tries++)
+      if (int'(bucket_fold(line_in_bank(bank), warp, tag)) == bucket) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic logic [39:0] word_address(input logic [32:0] line, input int word);
@@ -567,7 +565,11 @@ module hailstone_tb;
       warp = 6'($urandom_range(pool_warps - 1));
       tag = 8'($urandom_range(pool_tags - 1));
       pair = pair_of(warp, tag);
-      if (pair_free(pair) && (bank < 0 || bucket_reachable(bank, bucket, warp, tag))) break;
+      // separate tests, so that the search runs only when a bucket is asked for
+      if (pair_free(pair)) begin
+        if (bank < 0) break;
+        if (bucket_reachable(bank, bucket, warp, tag)) break;
+      end
       if (++tries % 64 == 0) @(posedge core_clk);
       if (tries > 200000) begin
         fail("no free warp and tag pair");
@@ -903,12 +905,423 @@ module hailstone_tb;
     end
   endtask
 
+  // Buckets reached by the bucket fold
+
+  localparam int FOLD_VICTIM_ENTRIES = 24;
+
+  // A free tag of the given warp for a new instruction
+  task automatic warp_instruction(input logic [5:0] warp, input int beats, output int unsigned instr,
+                                  output logic [7:0] tag);
+    int tries;
+    tries = 0;
+    do begin
+      tag = 8'($urandom_range(255));
+      if (++tries > 4096) begin
+        fail($sformatf("no free tag for warp %0d", warp));
+        finish_test();
+      end
+    end while (!pair_free(pair_of(warp, tag)));
+    instr = instr_next++;
+    pair_reserved[pair_of(warp, tag)] = instr;
+    instr_left[instr] = beats;
+  endtask
+
+  // With the L1 stalled behind one line the stamp counter moves only with passes, so every line stays.
+  // Each step inserts two new lines of one model bucket into one bank and reads VICTIMS. A step that adds
+  // no victim found two free ways, and after 64 such steps the bank's 128 ways hold two lines each, so its
+  // fold reaches all 64 buckets. A pair of warp and tag carries 32 lanes, so each bank takes one warp and a
+  // tag for every 16 buckets. A bank stops before its victim buffer can fill, since an overflow would wait
+  // for a drain that the stall never gives.
+  task automatic fold_through_ports();
+    int reached[4];
+    int fewest;
+    logic [5:0] warp;
+    l1_mode = 2;
+    set_hold(0);
+    begin
+      logic [32:0] lines[$];
+      int lane_line[8];
+      int unsigned instr;
+      logic [5:0] held_warp;
+      logic [7:0] held_tag;
+      beat_item held;
+      pick_lines(1, 0, lines);
+      foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
+      new_instruction(1, instr, held_warp, held_tag);
+      beat_of_lines(lines, lane_line, 0, instr, held_warp, held_tag, held);
+      push_beat(held);
+    end
+    while (!l1_valid) @(posedge core_clk);
+    set_hold(255);
+
+    warp = 6'($urandom_range(63));
+    fewest = 64;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [31:0] victims_start, victims_last, victims;
+      bit stopped;
+      reached[bank] = 0;
+      stopped = 0;
+      reg_read(VICTIMS, victims_start);
+      victims_last = victims_start;
+      for (int quarter = 0; quarter < 4 && !stopped; quarter++) begin
+        int unsigned instr;
+        logic [7:0] tag;
+        warp_instruction(warp, 16, instr, tag);
+        for (int step = 0; step < 16; step++) begin
+          logic [32:0] first_line, second_line;
+          logic [32:0] lines[$];
+          int lane_line[8];
+          beat_item b;
+          first_line = line_in_bucket(bank, 16 * quarter + step, warp, tag);
+          do second_line = line_in_bucket(bank, 16 * quarter + step, warp, tag); while (second_line == first_line);
+          lines = '{first_line, second_line};
+          foreach (lane_line[i]) lane_line[i] = (i / 2 == step % 4) ? i % 2 : -1;
+          beat_of_lines(lines, lane_line, step / 4, instr, warp, tag, b);
+          push_beat(b);
+          wait_accepted(b);
+          wait_cycles(16);
+          reg_read(VICTIMS, victims);
+          if (victims == victims_last) reached[bank]++;
+          victims_last = victims;
+          if (int'(victims - victims_start) + 2 > FOLD_VICTIM_ENTRIES) begin
+            stopped = 1;
+            if (instr_left.exists(instr)) begin
+              instr_left.delete(instr);
+              pair_reserved.delete(pair_of(warp, tag));
+            end
+            break;
+          end
+        end
+      end
+      $display("fold through the ports, bank %0d: %0d of 64 buckets took their two lines in ways, %0d victims",
+               bank, reached[bank], victims_last - victims_start);
+      if (stopped) $display("fold through the ports, bank %0d stopped before its victim buffer filled", bank);
+      if (reached[bank] < fewest) fewest = reached[bank];
+    end
+    $display("FIGURE fold_buckets_reached %0d", fewest);
+    if (fewest != 64) fail($sformatf("the bucket fold reaches only %0d of 64 buckets in some bank", fewest));
+
+    set_control(1'b1, 1'b1);
+    l1_mode = 0;
+    wait_drained(5000);
+    set_control(1'b1, 1'b0);
+    set_hold(64);
+  endtask
+
+  localparam int ALIAS_HOLD = 24;
+  localparam int ALIAS_START = 22;
+  localparam int ALIAS_DRAINS = 8;
+  localparam int ALIAS_STREAM = 12;
+
+  // Instruction on a given free pair
+  task automatic pair_instruction(input logic [5:0] warp, input logic [7:0] tag, input int beats,
+                                  output int unsigned instr);
+    instr = instr_next++;
+    pair_reserved[pair_of(warp, tag)] = instr;
+    instr_left[instr] = beats;
+  endtask
+
+  // Bank, bucket and signature, linear in the line tag for warp and tag zero
+  function automatic logic [15:0] key_folds(input logic [32:0] line, input logic [5:0] warp,
+                                            input logic [7:0] tag);
+    return {bank_fold(line), bucket_fold(line, warp, tag), signature_fold(line, warp, tag)};
+  endfunction
+
+  // Echelon basis of the fold columns outside the mask
+  function automatic int fold_basis(input logic [32:0] mask, output logic [15:0] basis[16],
+                                    output logic [32:0] basis_bits[16]);
+    int rank;
+    rank = 0;
+    foreach (basis[b]) begin
+      basis[b] = '0;
+      basis_bits[b] = '0;
+    end
+    for (int i = 0; i < 33; i++) begin
+      logic [15:0] column;
+      logic [32:0] bits;
+      if (mask[i]) continue;
+      bits = 33'(1) << i;
+      column = key_folds(bits, '0, '0);
+      for (int b = 15; b >= 0; b--) begin
+        if (!column[b]) continue;
+        if (basis[b] == '0) begin
+          basis[b] = column;
+          basis_bits[b] = bits;
+          rank++;
+          break;
+        end
+        column ^= basis[b];
+        bits ^= basis_bits[b];
+      end
+    end
+    return rank;
+  endfunction
+
+  // A line tag that gives, under another warp and tag, the held line's bank, bucket and signature with the
+  // offset's bits inverted, and differs from the held line in every bit of the mask. The other bits start
+  // random and are corrected by solving the folds' 16 equations. Returns 0 when they have no solution.
+  function automatic bit alias_line(input logic [32:0] held, input logic [5:0] held_warp,
+                                    input logic [7:0] held_tag, input logic [5:0] warp, input logic [7:0] tag,
+                                    input logic [32:0] mask, input logic [15:0] offset, output logic [32:0] line);
+    logic [15:0] basis[16];
+    logic [32:0] basis_bits[16];
+    logic [15:0] residual;
+    void'(fold_basis(mask, basis, basis_bits));
+    line = (~held & mask) | (random_line() & ~mask);
+    residual = key_folds(line, warp, tag) ^ key_folds(held, held_warp, held_tag) ^ offset;
+    for (int b = 15; b >= 0; b--) begin
+      if (!residual[b]) continue;
+      if (basis[b] == '0) return 1'b0;
+      residual ^= basis[b];
+      line ^= basis_bits[b];
+    end
+    return 1'b1;
+  endfunction
+
+  // Wanted bits that one alias key can differ in together, tried in random order
+  function automatic logic [32:0] alias_mask(input logic [32:0] wanted);
+    logic [32:0] mask;
+    logic [15:0] basis[16];
+    logic [32:0] basis_bits[16];
+    int order[$];
+    mask = '0;
+    for (int i = 0; i < 33; i++) if (wanted[i]) order.push_back(i);
+    order.shuffle();
+    foreach (order[n])
+      if (fold_basis(mask | (33'(1) << order[n]), basis, basis_bits) == 16) mask |= 33'(1) << order[n];
+    return mask;
+  endfunction
+
+  // Warp and tag bits inverted for the new keys of each bucket in turn. Each row has an odd number of bits,
+  // and every warp and tag bit has its own pattern over the rows, neither all set nor all clear.
+  function automatic void inverted_bits(output logic [13:0] inverted[8]);
+    forever begin
+      logic [7:0] pattern[14];
+      bit distinct;
+      pattern[13] = '1;
+      for (int i = 0; i < 13; i++) begin
+        pattern[i] = 8'($urandom_range(254, 1));
+        pattern[13] ^= pattern[i];
+      end
+      distinct = pattern[13] != '0 && pattern[13] != '1;
+      for (int i = 0; i < 14; i++)
+        for (int k = 0; k < i; k++) if (pattern[k] == pattern[i]) distinct = 0;
+      foreach (inverted[r]) begin
+        for (int i = 0; i < 14; i++) inverted[r][i] = pattern[i][r];
+        for (int k = 0; k < r; k++) if (inverted[k] == inverted[r]) distinct = 0;
+      end
+      if (distinct) return;
+    end
+  endfunction
+
+  // Eight lines X of one bank in one beat, then lines Y1 and Y2 in two other buckets of that bank, each beside
+  // a line Z whose signature differs from its Y's in three bits or more, so that one wrong term of the
+  // signature fold cannot make a new key match Z. Then a stream of single-lane inserts of new keys into the
+  // buckets of Y1 and Y2 in turn, from after the first X drains have left. The new keys of each bucket use
+  // Y's warp and tag with the given bits inverted. With aliased set, each new key has the model bank, bucket
+  // and signature of the Y in its bucket. Otherwise its signature differs from Y's in one bit, a different
+  // one for each key in turn, so that a wrong term of the fold that turns it into an alias delays the drains.
+  // Gives the X lines' cycles from acceptance to request in the order in which they left, and the line tag
+  // bits in which the new keys of each bucket differ from its Y.
+  //
+  // The parities of bank and signature together, and of bucket and signature together, let an alias differ
+  // from its line in line[0] and line[32] only when their warp and tag pairs differ in an odd number of bits,
+  // which the inverted bits must therefore be.
+  task automatic signature_stream_trial(input int bank, input bit aliased, input logic [13:0] inverted[2],
+                                        output longint latency[$], output logic [32:0] differing[2]);
+    int unsigned x_instr, y_instr;
+    int unsigned k_instr[2];
+    logic [5:0] x_warp, y_warp;
+    logic [7:0] x_tag, y_tag;
+    logic [5:0] k_warp[2];
+    logic [7:0] k_tag[2];
+    logic [32:0] x_lines[$];
+    logic [32:0] held_lines[$];
+    logic [32:0] k_lines[2][$];
+    bit x_bucket_used[64];
+    int y_bucket[2];
+    logic [7:0] y_signature[2];
+    int lane_line[8];
+    beat_item b;
+    longint start;
+    int tries;
+
+    new_instruction(1, x_instr, x_warp, x_tag);
+    tries = 0;
+    forever begin
+      y_warp = 6'($urandom_range(63));
+      y_tag = 8'($urandom_range(255));
+      for (int t = 0; t < 2; t++) begin
+        k_warp[t] = y_warp ^ inverted[t][5:0];
+        k_tag[t] = y_tag ^ inverted[t][13:6];
+      end
+      if (pair_free(pair_of(y_warp, y_tag)) && pair_free(pair_of(k_warp[0], k_tag[0])) &&
+          pair_free(pair_of(k_warp[1], k_tag[1]))) break;
+      if (++tries > 4096) begin
+        fail("no three free warp and tag pairs for the signature stream");
+        finish_test();
+      end
+    end
+    pair_instruction(y_warp, y_tag, 1, y_instr);
+    for (int t = 0; t < 2; t++) pair_instruction(k_warp[t], k_tag[t], ALIAS_STREAM / 2, k_instr[t]);
+
+    // X lines in eight buckets, Y1 and Y2 in two others, then Z1 and Z2
+    foreach (x_bucket_used[k]) x_bucket_used[k] = 1'b0;
+    while (x_lines.size() < ALIAS_DRAINS) begin
+      logic [32:0] line;
+      int bucket;
+      line = line_in_bank(bank);
+      bucket = int'(bucket_fold(line, x_warp, x_tag));
+      if (x_bucket_used[bucket]) continue;
+      x_bucket_used[bucket] = 1'b1;
+      x_lines.push_back(line);
+    end
+    while (held_lines.size() < 2) begin
+      logic [32:0] line;
+      int bucket;
+      line = line_in_bank(bank);
+      bucket = int'(bucket_fold(line, y_warp, y_tag));
+      if (x_bucket_used[bucket] || (held_lines.size() == 1 && bucket == y_bucket[0])) continue;
+      y_bucket[held_lines.size()] = bucket;
+      y_signature[held_lines.size()] = signature_fold(line, y_warp, y_tag);
+      held_lines.push_back(line);
+    end
+    for (int t = 0; t < 2; t++) begin
+      logic [32:0] line;
+      do line = line_in_bucket(bank, y_bucket[t], y_warp, y_tag);
+      while ($countones(signature_fold(line, y_warp, y_tag) ^ y_signature[t]) < 3);
+      held_lines.push_back(line);
+    end
+
+    // New keys, half for each Y bucket. An alias key differs from Y in as many of the bits that the bucket's
+    // earlier keys left equal as it can, and once all bits are covered the next key starts over.
+    for (int t = 0; t < 2; t++) begin
+      logic [32:0] uncovered;
+      differing[t] = '0;
+      uncovered = '1;
+      tries = 0;
+      while (k_lines[t].size() < ALIAS_STREAM / 2) begin
+        logic [32:0] line;
+        logic [32:0] mask;
+        logic [15:0] offset;
+        bit seen;
+        if (++tries > 1000000) begin
+          fail($sformatf("no line tags found for the signature stream in bank %0d", bank));
+          finish_test();
+        end
+        if (uncovered == '0) uncovered = '1;
+        mask = aliased ? alias_mask(uncovered) : '0;
+        offset = aliased ? '0 : 16'(1) << ((2 * k_lines[t].size() + t) % 8);
+        if (!alias_line(held_lines[t], y_warp, y_tag, k_warp[t], k_tag[t], mask, offset, line)) begin
+          fail($sformatf("the folds give no line with the folds of line %h inverted in bits %h that differs from it in bits %h",
+                         held_lines[t], offset, mask));
+          finish_test();
+        end
+        if (key_folds(line, k_warp[t], k_tag[t]) != (key_folds(held_lines[t], y_warp, y_tag) ^ offset) ||
+            ((line ^ held_lines[t]) & mask) != mask) begin
+          fail($sformatf("line %h does not give the folds of line %h inverted in bits %h, or does not differ from it in bits %h",
+                         line, held_lines[t], offset, mask));
+          finish_test();
+        end
+        seen = 0;
+        foreach (k_lines[t][n]) if (k_lines[t][n] == line) seen = 1;
+        if (seen) continue;
+        k_lines[t].push_back(line);
+        differing[t] |= line ^ held_lines[t];
+        uncovered &= ~(line ^ held_lines[t]);
+      end
+    end
+
+    foreach (lane_line[i]) lane_line[i] = i;
+    beat_of_lines(x_lines, lane_line, 0, x_instr, x_warp, x_tag, b);
+    push_beat(b);
+    foreach (lane_line[i]) lane_line[i] = (i < 4) ? i : -1;
+    beat_of_lines(held_lines, lane_line, 0, y_instr, y_warp, y_tag, b);
+    push_beat(b);
+    wait_accepted(b);
+    start = accept_cycle_of[x_instr * 4];
+
+    // one new key per beat, reaching P0 back to back
+    while (cycle < start + ALIAS_START) @(posedge core_clk);
+    for (int n = 0; n < ALIAS_STREAM; n++) begin
+      logic [32:0] lines[$];
+      int t;
+      t = n % 2;
+      lines = '{k_lines[t][n / 2]};
+      foreach (lane_line[i]) lane_line[i] = (i == n / 2) ? 0 : -1;
+      beat_of_lines(lines, lane_line, 0, k_instr[t], k_warp[t], k_tag[t], b);
+      push_beat(b);
+    end
+    wait_drained(2000);
+    latency.delete();
+    foreach (x_lines[i]) begin
+      if (model.first_taken(x_instr, x_lines[i]) < 0)
+        fail($sformatf("line %h of bank %0d was never requested", x_lines[i], bank));
+      latency.push_back(model.first_taken(x_instr, x_lines[i]) - start);
+    end
+    latency.sort();
+  endtask
+
+  // Signatures seen at the ports: a new key needs the read port only when its signature matches a way of its
+  // bucket, and a way drain that loses the read port to such inserts waits four cycles. Behind a backlog of
+  // way drains every such insert delays the drains by one cycle, so the last drain's delay counts them.
+  task automatic fold_signatures_through_ports();
+    longint apart[$];
+    longint aliased[$];
+    logic [32:0] apart_differing[2];
+    logic [32:0] differing[2];
+    logic [13:0] inverted[8];
+    longint fewest;
+    inverted_bits(inverted);
+    set_hold(ALIAS_HOLD);
+    l1_mode = 0;
+    fewest = 1000;
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [13:0] bank_inverted[2];
+      int undelayed;
+      longint first_wait, last_wait;
+      bank_inverted = '{inverted[2 * bank], inverted[2 * bank + 1]};
+      signature_stream_trial(bank, 1'b0, bank_inverted, apart, apart_differing);
+      signature_stream_trial(bank, 1'b1, bank_inverted, aliased, differing);
+      undelayed = 0;
+      while (undelayed < ALIAS_DRAINS && aliased[undelayed] == apart[undelayed]) undelayed++;
+      first_wait = (undelayed < ALIAS_DRAINS) ? aliased[undelayed] - apart[undelayed] : 0;
+      last_wait = aliased[ALIAS_DRAINS - 1] - apart[ALIAS_DRAINS - 1];
+      $display("signature stream bank %0d: X lines left %0d to %0d cycles after acceptance beside other signatures",
+               bank, apart[0], apart[ALIAS_DRAINS - 1]);
+      $display("signature stream bank %0d: beside aliases %0d to %0d, %0d drains left first, the next waited %0d cycles",
+               bank, aliased[0], aliased[ALIAS_DRAINS - 1], undelayed, first_wait);
+      $display("signature stream bank %0d: the last drain left %0d cycles late behind %0d alias keys", bank, last_wait,
+               ALIAS_STREAM);
+      $display("signature stream bank %0d: the alias keys differ from Y1 in line tag bits %h and from Y2 in %h, and in warp and tag bits %h and %h",
+               bank, differing[0], differing[1], bank_inverted[0], bank_inverted[1]);
+      for (int i = 1; i < ALIAS_DRAINS; i++)
+        if (apart[i] != apart[i - 1] + 1)
+          fail($sformatf("in bank %0d X drains left %0d and %0d cycles after acceptance beside keys of other signatures, expected one per cycle",
+                         bank, apart[i - 1], apart[i]));
+      if (first_wait < fewest) fewest = first_wait;
+      if (first_wait != 4)
+        fail($sformatf("in bank %0d new keys with the signature of a way of their bucket delayed a way drain by %0d cycles, expected 4",
+                       bank, first_wait));
+      if (last_wait != ALIAS_STREAM)
+        fail($sformatf("in bank %0d the last X drain left %0d cycles late behind %0d alias keys, expected one cycle for each key",
+                       bank, last_wait, ALIAS_STREAM));
+      if (differing[0] != '1 || differing[1] != '1)
+        fail($sformatf("in bank %0d the alias keys leave line tag bits %h of Y1 and %h of Y2 unchanged in every key",
+                       bank, ~differing[0], ~differing[1]));
+    end
+    $display("FIGURE fold_signature_alias_cycles %0d", fewest);
+    set_hold(64);
+  endtask
+
   // Thirty-two lines per instruction, eight warps in flight, L1 always ready, CONTROL and HOLD at reset
   task automatic run_divergent();
     logic [5:0] warps[DIVERGENT_WARPS];
     logic [31:0] victims_before, overflows_before, victims, overflows;
     int picked;
     real rate;
+    fold_through_ports();
+    fold_signatures_through_ports();
     l1_mode = 0;
     picked = 0;
     while (picked < DIVERGENT_WARPS) begin
@@ -1855,17 +2268,9 @@ module hailstone_tb;
       beat_item b;
       new_instruction(3, instr, warp, tag);
       for (int bank = 0; bank < 4; bank++) begin
-        logic [1:0] parity;
-        logic [5:0] probe;
         int room;
-        probe = bucket_fold(line_in_bank(bank), warp, tag);
-        parity = probe[1:0] ^ probe[3:2] ^ probe[5:4];
         room = 0;
-        for (int k = 0; k < 64; k++) begin
-          logic [5:0] bucket;
-          bucket = 6'(k);
-          if ((bucket[1:0] ^ bucket[3:2] ^ bucket[5:4]) == parity) room += 2 - occupancy[bank][k];
-        end
+        for (int k = 0; k < 64; k++) room += 2 - occupancy[bank][k];
         for (int n = 0; n < 2 && room > 0; n++) begin
           for (int tries = 0; tries < 3000; tries++) begin
             logic [32:0] line;
@@ -2032,7 +2437,7 @@ module hailstone_tb;
           lines.push_back(line);
         end
       end
-      // a pair reaches only 16 buckets of a bank, so it may find none free
+      // the search may find no bucket with a free way
       if (lines.size() == 0) begin
         pair_reserved.delete(pair_of(warp, tag));
         instr_left.delete(instr);
