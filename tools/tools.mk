@@ -13,6 +13,7 @@ EQUIVALENCE_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
 # layout
 LAYPNR ?= laypnr
+LAYOUT_TOOL = $(LAYPNR)
 LAYOUT_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 
 # simulation
@@ -28,3 +29,9 @@ SIMULATION_THREADS ?= 4
 SIMULATION_SEED ?= 1
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(SIMULATION_SEED) --threads $(SIMULATION_THREADS) \
   --build-threads $(SIMULATION_THREADS) -nospecify --timescale 1ns/1ps
+
+# programs that CI finds installed before it starts (make -s print-TOOL_PROGRAMS)
+TOOL_PROGRAMS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+
+print-%:
+	@echo $($*)
