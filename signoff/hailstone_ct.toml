@@ -83,3 +83,25 @@ reason = "request fields are held while the request is high, and the core side a
 [[fault]]
 patch = "tests/cases/credit_no_core_reset.patch"
 fails = "bench"
+
+# fold mutants of the merge stage, for the bench's fold tests at the ports
+[[fault]]
+patch = "tests/cases/bucket_fold_unrotated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/signature_fold_unrotated.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/bucket_key_top_bit_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/signature_key_top_bit_low.patch"
+fails = "bench"
+
+# For one warp and tag, every bank's lines reach all 64 buckets (the bench's fold test).
+[[goal]]
+figure = "bench_fold_buckets_reached"
+min = 64
