@@ -1,13 +1,12 @@
-# Continuous integration: function at both levels and the ECO's bench, the bank's flow through placement,
-# equivalence of the placed bank, the early sign-off of both levels and the floorplan check. Each step
-# leaves a verdict file, and the summary counts them.
+# Continuous integration: function at both levels, the bank's flow through placement, equivalence of the
+# placed bank, the early sign-off of both levels and the floorplan check. Each step leaves a verdict file,
+# and the summary counts them.
 
 .PHONY: ci ci-summary
 
 CI := build/ci
-CI_STEPS := function-bank function-top function-eco flow equivalence early-bank early-top floorplan
+CI_STEPS := function-bank function-top flow equivalence early-bank early-top floorplan
 CI_FUNCTION := lock,design,bench,coverage,mutants
-comma := ,
 
 ci: $(CI_STEPS:%=$(CI)/%.verdict)
 	@$(MAKE) --no-print-directory ci-summary
@@ -36,11 +35,6 @@ $(CI)/function-bank.verdict:
 $(CI)/function-top.verdict:
 	@mkdir -p $(CI)
 	@$(call verdict,signoff run signoff/hailstone_ct.toml --only $(CI_FUNCTION) --out $(CI)/signoff_ct,function-top)
-
-# the ECO's patched copy: its design description and bench
-$(CI)/function-eco.verdict:
-	@mkdir -p $(CI)
-	@$(call verdict,{ $(MAKE) --no-print-directory eco-source && signoff run signoff/hailstone_ct_eco.toml --only lock$(comma)design$(comma)bench --out $(CI)/signoff_eco; },function-eco)
 
 # synthesis and the bank's layout through placement, which stops on an unconstrained endpoint, a
 # constraint that matches nothing, a misplaced macro or an unconnected supply; then the top's placement

@@ -48,26 +48,23 @@ endef
 
 # GDS of the top with its four banks and of the bank, LEF, Liberty by corner, netlists, SPEF and the
 # self-contained constraints of both levels, the bank's budgets, the pin plan, the flat timing record
-# without the timer's warnings, and the check that times the package alone. The top is release 1.1's,
-# the ECO on release 1.0's routed top, and the bank is release 1.0's.
-PACKAGE_SDC := $(foreach mode,func shift,$(HANDOFF_WORK)/hailstone_bank_$(mode).sdc) $(ECO_HANDOFF_SDC)
-
-views: eco-final eco-views bank-views eco-flat-timing $(PACKAGE_SDC) pin-plan scripts/budget_table.tcl \
+# without the timer's warnings, and the check that times the package alone
+views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) pin-plan scripts/budget_table.tcl \
        signoff/hailstone_bank.budgets.toml scripts/package_check.tcl
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
-	cp $(ECO_LAYOUT)/final.gds $(HANDOFF)/hailstone_ct.gds
+	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/hailstone_ct.gds
 	cp $(BANK_LAYOUT)/final.gds $(HANDOFF)/hailstone_bank.gds
-	cp $(ECO_VIEWS)/hailstone_ct.lef $(BANK_VIEWS)/hailstone_bank.lef $(HANDOFF)/
-	cp $(ECO_VIEWS)/hailstone_ct_*.lib $(BANK_VIEWS)/hailstone_bank_*.lib $(HANDOFF)/
-	cp $(ECO_LAYOUT)/final.v $(HANDOFF)/hailstone_ct.v
+	cp $(TOP_VIEWS)/hailstone_ct.lef $(BANK_VIEWS)/hailstone_bank.lef $(HANDOFF)/
+	cp $(TOP_VIEWS)/hailstone_ct_*.lib $(BANK_VIEWS)/hailstone_bank_*.lib $(HANDOFF)/
+	cp $(TOP_LAYOUT)/final.v $(HANDOFF)/hailstone_ct.v
 	cp $(BANK_LAYOUT)/final.v $(HANDOFF)/hailstone_bank.v
-	cp $(ECO_LAYOUT)/final.spef $(HANDOFF)/hailstone_ct.spef
+	cp $(TOP_LAYOUT)/final.spef $(HANDOFF)/hailstone_ct.spef
 	cp $(BANK_LAYOUT)/final.spef $(HANDOFF)/hailstone_bank.spef
-	cp $(PACKAGE_SDC) constraints/hailstone_bank_memory.sdc $(HANDOFF)/
+	cp $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc $(HANDOFF)/
 	tclsh scripts/budget_table.tcl signoff/hailstone_bank.budgets.toml > $(HANDOFF)/hailstone_bank_budgets.csv
 	cp $(PIN_PLAN) $(HANDOFF)/pin_plan.rst
-	for report in $(ECO_FLAT_REPORTS); do grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report); done
+	for report in $(FLAT_REPORTS); do grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report); done
 	cp scripts/package_check.tcl $(HANDOFF)/
 	$(call manifest,$(HANDOFF))
 	@sed -n '2,3p' $(HANDOFF)/MANIFEST.txt
@@ -112,23 +109,19 @@ check-package-bad:
 	  else echo "$$case:"; grep "^FAIL\|^parasitics" $(BAD_PACKAGE)/$$case.txt | sed 's/^/  /'; fi; \
 	done; exit $$status
 
-# Both levels and the ECO's top are rebuilt as far as their GDS, the bank is judged first, since the tops'
-# check of their levels needs the bank's passing run, then release 1.0's top and the ECO's top side by
-# side, and then the project's own checks run on both tops.
+# Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
+# levels needs the bank's passing run, and then the project's own checks run.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
-SIGNOFF_STEPS := signoff-bank signoff-top signoff-eco floorplan clock reset scan flat-timing flat-ir cells \
-  cell-origins register-file-corners worst-paths eco-flat-timing eco-flat-ir eco-scan eco-reset eco-depth \
-  eco-banks eco-folds
+SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
+  register-file-corners worst-paths banks-same fold-check
 SIGNOFF_FLAGS ?=
 
 signoff signoff-summary: CI := build/verdicts
 
-signoff: top-final bank-views eco-final
+signoff: top-final bank-views
 	@mkdir -p $(CI)
 	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank)
-	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top) & \
-	  $(call verdict,signoff run signoff/hailstone_ct_eco.toml $(SIGNOFF_FLAGS),signoff-eco) & \
-	  wait
+	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top)
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
 	@$(call verdict,$(MAKE) --no-print-directory check-clock,clock)
 	@$(call verdict,$(MAKE) --no-print-directory check-reset,reset)
@@ -139,13 +132,8 @@ signoff: top-final bank-views eco-final
 	@$(call verdict,$(MAKE) --no-print-directory cell-origins,cell-origins)
 	@$(call verdict,$(MAKE) --no-print-directory register-file-corners,register-file-corners)
 	@$(call verdict,$(MAKE) --no-print-directory worst-paths,worst-paths)
-	@$(call verdict,$(MAKE) --no-print-directory eco-flat-timing,eco-flat-timing)
-	@$(call verdict,$(MAKE) --no-print-directory eco-flat-ir,eco-flat-ir)
-	@$(call verdict,$(MAKE) --no-print-directory eco-check-scan,eco-scan)
-	@$(call verdict,$(MAKE) --no-print-directory eco-check-reset,eco-reset)
-	@$(call verdict,$(MAKE) --no-print-directory eco-depth,eco-depth)
-	@$(call verdict,$(MAKE) --no-print-directory eco-banks-same,eco-banks)
-	@$(call verdict,$(MAKE) --no-print-directory eco-fold-check,eco-folds)
+	@$(call verdict,$(MAKE) --no-print-directory banks-same,banks-same)
+	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:

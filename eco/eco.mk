@@ -34,8 +34,7 @@ $(ECO)/synth/hailstone_ct/synth.v: $(ECO)/synth/hailstone_ct/inputs.sha
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 
-# The changed registers' fan-in cones in the patched netlist, and the logic depth of the same cones in
-# release 1.0's netlist for comparison
+# the changed registers' fan-in cones in the patched netlist
 ECO_LAYOUT := $(ECO)/layout/hailstone_ct
 ECO_VIEWS := $(ECO)/views/hailstone_ct
 ECO_RUN = FLOW=flow ECO_SETTINGS=eco/settings.tcl ECO_HOOKS=tools/eco_hooks.tcl SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN)
@@ -48,12 +47,6 @@ $(ECO_LAYOUT)/cones.tcl: $(ECO_LAYOUT)/cones.sha
 	NETLIST=$(ECO)/synth/hailstone_ct/synth.v CONES=$@ $(ECO_RUN) eco/cones.tcl \
 	  > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; false; }
 	@grep -h "^changed registers" $(@D)/cones.log
-
-# The same cones in release 1.0's netlist, for their logic depth
-$(ECO_LAYOUT)/release_cones.tcl: $(ECO_LAYOUT)/cones.sha build/synth/hailstone_ct/synth.v
-	NETLIST=build/synth/hailstone_ct/synth.v CONES=$@ $(ECO_RUN) eco/cones.tcl \
-	  > $(@D)/release_cones.log 2>&1 || { tail -20 $(@D)/release_cones.log; false; }
-	@grep -h "^changed registers" $(@D)/release_cones.log
 
 # copy of the cones into release 1.0's routed top, sweep, placement and incremental routing
 $(ECO_LAYOUT)/2_route.sha: $(TOP_LAYOUT)/6_final.odb $(ECO_LAYOUT)/cones.tcl FORCE
@@ -130,7 +123,7 @@ $(ECO_HANDOFF_WORK)/hailstone_ct_%.sdc: $(ECO_HANDOFF_WORK)/hailstone_ct_%.sha
 
 # Own checks of the ECO's top: flat timing with the released banks, scan shift through every chain of
 # the routed netlists, and the four-state reset check of the patched RTL and netlist
-.PHONY: eco-flat-timing eco-flat-ir eco-check-scan eco-check-reset eco-depth eco-banks-same eco-banks-same-bad
+.PHONY: eco-flat-timing eco-flat-ir eco-check-scan eco-check-reset
 
 ECO_FLAT_CHECKS := build/checks/hailstone_ct_eco
 ECO_FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
@@ -172,62 +165,3 @@ $(RESET_FOLDER)/eco_rtl_top/verdict: $(ECO_SOURCE)/patched FORCE
 $(RESET_FOLDER)/eco_synth_top/verdict: $(CHECK_FOLDER)/cells/models.sha $(ECO)/synth/hailstone_ct/synth.v FORCE
 	$(call simulation_run,$(@D),reset_check_tb,$(ECO_SOURCE)/tests/reset_check_tb.sv $(ECO)/synth/hailstone_ct/synth.v \
 	  $(BANK_SYNTH) models/fakeregfile_64x64.sv $(CELL_MODELS))
-
-# The folds' logic depth in the patched netlist may not exceed release 1.0's.
-eco-depth: $(ECO_LAYOUT)/cones.tcl $(ECO_LAYOUT)/release_cones.tcl
-	@new=$$(sed -n 's/.*logic depth \([0-9]*\)$$/\1/p' $(ECO_LAYOUT)/cones.log); \
-	old=$$(sed -n 's/.*logic depth \([0-9]*\)$$/\1/p' $(ECO_LAYOUT)/release_cones.log); \
-	echo "logic depth of the changed registers' cones: release 1.0 $${old:-unknown}, release 1.1 $${new:-unknown}"; \
-	if [ -n "$$new" ] && [ -n "$$old" ] && [ $$new -le $$old ]; then echo "PASS fold depth"; \
-	else echo "FAIL fold depth"; false; fi
-
-# The banks stay exactly as released: digests of their hand-off files against the record taken from
-# release 1.0's build (eco/release_1_0_bank.sha256, written by eco-banks-record)
-ECO_BANK_FILES = $(BANK_LAYOUT)/final.gds $(BANK_LAYOUT)/final.def $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef \
-  $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
-ECO_BANK_RECORD := eco/release_1_0_bank.sha256
-
-.PHONY: eco-banks-record
-eco-banks-record: $(ECO_BANK_FILES)
-	{ echo "# Digests of release 1.0's bank, written by make eco-banks-record (eco/bank_digest.tcl)"; \
-	  tclsh eco/bank_digest.tcl $(ECO_BANK_FILES); } > $(ECO_BANK_RECORD)
-
-eco-banks-same: $(ECO_BANK_FILES)
-	@mkdir -p $(ECO)/checks
-	tclsh eco/bank_digest.tcl $(ECO_BANK_FILES) > $(ECO)/checks/banks.sha256
-	@if grep -v "^#" $(ECO_BANK_RECORD) | diff - $(ECO)/checks/banks.sha256; then \
-	  echo "PASS banks: $$(wc -l < $(ECO)/checks/banks.sha256) files equal release 1.0's"; \
-	else echo "FAIL banks: some file differs from release 1.0's"; false; fi
-
-# The comparison must fail on a copy of the bank's DEF whose die is made wider.
-eco-banks-same-bad: $(ECO_BANK_FILES)
-	@mkdir -p $(ECO)/checks/bad
-	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $(BANK_LAYOUT)/final.def > $(ECO)/checks/bad/final.def
-	tclsh eco/bank_digest.tcl $(subst $(BANK_LAYOUT)/final.def,$(ECO)/checks/bad/final.def,$(ECO_BANK_FILES)) \
-	  | sed 's|$(ECO)/checks/bad/final.def|$(BANK_LAYOUT)/final.def|' > $(ECO)/checks/bad/banks.sha256
-	@if grep -v "^#" $(ECO_BANK_RECORD) | diff - $(ECO)/checks/bad/banks.sha256 > /dev/null; then \
-	  echo "the comparison passed a changed DEF"; false; \
-	else echo "PASS banks comparison on bad input: the changed DEF was found"; fi
-
-# The merge stage alone, with release 1.1's folds: for one warp and tag, every bank's lines must reach
-# all 64 buckets evenly, and the signature must vary within a bucket.
-.PHONY: eco-fold-check eco-fold-check-bad
-FOLD_FOLDER := $(CHECK_FOLDER)/folds
-FOLD_CHECK_FILES = rtl/hailstone_clock_gate.sv $(CLOCK_GATE_MODEL)
-
-eco-fold-check: $(FOLD_FOLDER)/eco/verdict
-	$(call summary,fold check of the merge stage,$^)
-
-$(FOLD_FOLDER)/eco/verdict: $(ECO_SOURCE)/patched FORCE
-	$(call simulation_run,$(@D),fold_check_tb,$(ECO_SOURCE)/tb/hailstone_ref.sv $(ECO_SOURCE)/tests/fold_check_tb.sv \
-	  $(ECO_SOURCE)/rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
-
-# The same check must fail on release 1.0's merge stage.
-eco-fold-check-bad: $(ECO_SOURCE)/patched
-	$(call simulation_run,$(FOLD_FOLDER)/release,fold_check_tb,$(ECO_SOURCE)/tb/hailstone_ref.sv \
-	  $(ECO_SOURCE)/tests/fold_check_tb.sv rtl/hailstone_merge.sv $(FOLD_CHECK_FILES))
-	@cat $(FOLD_FOLDER)/release/verdict
-	@grep -i "bucket\|signature" $(FOLD_FOLDER)/release/sim.log | head -6
-	@if grep -q "^FAIL fold check" $(FOLD_FOLDER)/release/sim.log; then \
-	  echo "PASS fold check on release 1.0's folds: it failed as it must"; \
-	else echo "FAIL fold check on release 1.0's folds: it passed"; false; fi

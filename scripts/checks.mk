@@ -1,4 +1,4 @@
-# Reset and scan shift simulations of the RTL and the netlists
+# Own checks of the RTL, the netlists and the layouts
 
 .PHONY: check-reset check-reset-bad check-scan check-scan-bad FORCE
 
@@ -196,3 +196,60 @@ cell-origins-bad: $(BANK_LAYOUT)/6_final.odb
 	if DB=$(BANK_LAYOUT)/6_final.odb SYNTH=build/synth/hailstone_ct/synth.v $(ORIGINS) \
 	  > $(CHECK_FOLDER)/cells/origins_bad.txt 2>&1; then echo "the script passed a wrong netlist"; false; \
 	else grep "^FAIL" $(CHECK_FOLDER)/cells/origins_bad.txt; fi
+
+# The merge stage alone: for one warp and tag, every bank's lines must reach all 64 buckets evenly, and
+# the signature must vary within a bucket.
+.PHONY: fold-check fold-check-bad
+FOLD_FOLDER := $(CHECK_FOLDER)/folds
+FOLD_CHECK_FILES = tb/hailstone_ref.sv tests/fold_check_tb.sv
+FOLD_CHECK_MODELS = rtl/hailstone_clock_gate.sv $(CLOCK_GATE_MODEL)
+
+fold-check: $(FOLD_FOLDER)/rtl/verdict
+	$(call summary,fold check of the merge stage,$^)
+
+$(FOLD_FOLDER)/rtl/verdict: FORCE
+	$(call simulation_run,$(@D),fold_check_tb,$(FOLD_CHECK_FILES) rtl/hailstone_merge.sv $(FOLD_CHECK_MODELS))
+
+# The check must fail on each fold mutant that the top's sign-off lists, applied to a copy of the merge stage.
+FOLD_MUTANTS := bucket_fold_unrotated signature_fold_unrotated bucket_key_top_bit_low signature_key_top_bit_low
+FOLD_BAD_VERDICTS := $(FOLD_MUTANTS:%=$(FOLD_FOLDER)/bad/%/verdict)
+
+fold-check-bad: $(FOLD_BAD_VERDICTS)
+	@status=0; for verdict in $^; do \
+	  echo "$$(basename $$(dirname $$verdict)): $$(cat $$verdict)"; \
+	  grep -q "^FAIL fold check" $$(dirname $$verdict)/sim.log || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS fold check on bad inputs: every mutant failed as it must"; \
+	else echo "FAIL fold check on bad inputs: a mutant passed or did not run"; false; fi
+
+$(FOLD_FOLDER)/bad/%/verdict: tests/cases/%.patch FORCE
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/rtl
+	@cp rtl/hailstone_merge.sv $(@D)/rtl/
+	patch -d $(@D) -p1 --batch --quiet < $<
+	$(call simulation_run,$(@D),fold_check_tb,$(FOLD_CHECK_FILES) $(@D)/rtl/hailstone_merge.sv $(FOLD_CHECK_MODELS))
+
+# The banks stay as released in 1.0: digests of their hand-off files against the record taken from
+# release 1.0's build.
+.PHONY: banks-same banks-same-bad
+BANK_HANDOFF_FILES = $(BANK_LAYOUT)/final.gds $(BANK_LAYOUT)/final.def $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef \
+  $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+BANK_RECORD := tests/cases/release_1_0_bank.sha256
+BANK_DIGESTS := $(CHECK_FOLDER)/banks
+
+banks-same: $(BANK_HANDOFF_FILES)
+	@mkdir -p $(BANK_DIGESTS)
+	tclsh scripts/bank_digest.tcl $(BANK_HANDOFF_FILES) > $(BANK_DIGESTS)/banks.sha256
+	@if grep -v "^#" $(BANK_RECORD) | diff - $(BANK_DIGESTS)/banks.sha256; then \
+	  echo "PASS banks: $$(wc -l < $(BANK_DIGESTS)/banks.sha256) files equal release 1.0's"; \
+	else echo "FAIL banks: some file differs from release 1.0's"; false; fi
+
+# The comparison must fail on a copy of the bank's DEF whose die is made wider.
+banks-same-bad: $(BANK_HANDOFF_FILES)
+	@mkdir -p $(BANK_DIGESTS)/bad
+	sed '0,/^DIEAREA ( 0 0 ) ( \([0-9]*\)/s//DIEAREA ( 0 0 ) ( 1\1/' $(BANK_LAYOUT)/final.def > $(BANK_DIGESTS)/bad/final.def
+	tclsh scripts/bank_digest.tcl $(subst $(BANK_LAYOUT)/final.def,$(BANK_DIGESTS)/bad/final.def,$(BANK_HANDOFF_FILES)) \
+	  | sed 's|$(BANK_DIGESTS)/bad/final.def|$(BANK_LAYOUT)/final.def|' > $(BANK_DIGESTS)/bad/banks.sha256
+	@if grep -v "^#" $(BANK_RECORD) | diff - $(BANK_DIGESTS)/bad/banks.sha256 > /dev/null; then \
+	  echo "the comparison passed a changed DEF"; false; \
+	else echo "PASS banks comparison on bad input: the changed DEF was found"; fi

@@ -3,7 +3,7 @@
 # A GDS records the time at which it was written, at the head of the library and of each cell, so its
 # digest is taken over a copy with those times set to zero. Every other byte counts.
 #
-# tclsh eco/bank_digest.tcl FILE ...
+# tclsh scripts/bank_digest.tcl FILE ...
 
 proc gds_without_times {path copy} {
   set in [open $path rb]

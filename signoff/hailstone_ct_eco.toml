@@ -1,142 +1,0 @@
-# Release 1.1: the top after the functional ECO of the bucket and signature folds, on release 1.0's routed top
-# with its four banks as released. The limits are the top's.
-include = "signoff/hailstone_ct.limits.toml"
-design = "designs/hailstone_ct_eco.json"
-patience = 3
-
-# The ECO starts from release 1.0's routed top, rebuilt by make from the frozen scripts.
-[frozen]
-start = "build/layout/hailstone_ct/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional change in the merge stage's folds; the pins, their order, the outline and the clock tree are those of release 1.0"
-
-[files]
-synth = "build/eco/synth/hailstone_ct/synth.v"
-def = "build/eco/layout/hailstone_ct/final.def"
-gds = "build/eco/layout/hailstone_ct/final.gds"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "hailstone_bank"
-lef = "build/views/hailstone_bank/hailstone_bank.lef"
-gds = "build/layout/hailstone_bank/final.gds"
-lib = { slow = "build/views/hailstone_bank/hailstone_bank_slow.lib", fast = "build/views/hailstone_bank/hailstone_bank_fast.lib", typical = "build/views/hailstone_bank/hailstone_bank_typical.lib" }
-
-[[mode]]
-name = "func"
-sdc = ["constraints/hailstone_ct_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/hailstone_ct_shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, "u_bank0/scan_in*" = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement, so each bank's chain inputs come from the top's own segment"
-
-# byte offsets and unused write data
-[[allow]]
-what = "unread_input"
-names = ["in_addr[0]", "in_addr[1]", "in_addr[2]", "in_addr[3]", "in_addr[4]", "in_addr[40]", "in_addr[41]", "in_addr[42]", "in_addr[43]", "in_addr[44]", "in_addr[80]", "in_addr[81]", "in_addr[82]", "in_addr[83]", "in_addr[84]", "in_addr[120]", "in_addr[121]", "in_addr[122]", "in_addr[123]", "in_addr[124]", "in_addr[160]", "in_addr[161]", "in_addr[162]", "in_addr[163]", "in_addr[164]", "in_addr[200]", "in_addr[201]", "in_addr[202]", "in_addr[203]", "in_addr[204]", "in_addr[240]", "in_addr[241]", "in_addr[242]", "in_addr[243]", "in_addr[244]", "in_addr[280]", "in_addr[281]", "in_addr[282]", "in_addr[283]", "in_addr[284]"]
-reason = "a lane's byte offset within its 32-byte sector; requests carry sectors only"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register is wider than eight bits, and a write to a counter clears it whatever the data"
-
-# asynchronous inputs and the register handshake
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets at the pins, released through two-flop synchronizers"
-
-# scan ports in functional mode, where scan_en is low and the chains carry no data
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-
-# Feed points: each bump feeds the three M9 straps of its column where they cross its M8 row, as the grid
-# stage writes them (power_sources.toml in the layout folder), copied here
-[power]
-sources.VDD = [["M9", 6.000, 10.000], ["M9", 10.000, 10.000], ["M9", 14.000, 10.000], ["M9", 6.000, 50.000], ["M9", 10.000, 50.000], ["M9", 14.000, 50.000], ["M9", 6.000, 90.000], ["M9", 10.000, 90.000], ["M9", 14.000, 90.000], ["M9", 6.000, 130.000], ["M9", 10.000, 130.000], ["M9", 14.000, 130.000], ["M9", 6.000, 170.000], ["M9", 10.000, 170.000], ["M9", 14.000, 170.000], ["M9", 46.000, 10.000], ["M9", 50.000, 10.000], ["M9", 54.000, 10.000], ["M9", 46.000, 50.000], ["M9", 50.000, 50.000], ["M9", 54.000, 50.000], ["M9", 46.000, 90.000], ["M9", 50.000, 90.000], ["M9", 54.000, 90.000], ["M9", 46.000, 130.000], ["M9", 50.000, 130.000], ["M9", 54.000, 130.000], ["M9", 46.000, 170.000], ["M9", 50.000, 170.000], ["M9", 54.000, 170.000], ["M9", 86.000, 10.000], ["M9", 90.000, 10.000], ["M9", 94.000, 10.000], ["M9", 86.000, 50.000], ["M9", 90.000, 50.000], ["M9", 94.000, 50.000], ["M9", 86.000, 90.000], ["M9", 90.000, 90.000], ["M9", 94.000, 90.000], ["M9", 86.000, 130.000], ["M9", 90.000, 130.000], ["M9", 94.000, 130.000], ["M9", 86.000, 170.000], ["M9", 90.000, 170.000], ["M9", 94.000, 170.000], ["M9", 126.000, 10.000], ["M9", 130.000, 10.000], ["M9", 134.000, 10.000], ["M9", 126.000, 50.000], ["M9", 130.000, 50.000], ["M9", 134.000, 50.000], ["M9", 126.000, 90.000], ["M9", 130.000, 90.000], ["M9", 134.000, 90.000], ["M9", 126.000, 130.000], ["M9", 130.000, 130.000], ["M9", 134.000, 130.000], ["M9", 126.000, 170.000], ["M9", 130.000, 170.000], ["M9", 134.000, 170.000], ["M9", 166.000, 10.000], ["M9", 170.000, 10.000], ["M9", 174.000, 10.000], ["M9", 166.000, 50.000], ["M9", 170.000, 50.000], ["M9", 174.000, 50.000], ["M9", 166.000, 90.000], ["M9", 170.000, 90.000], ["M9", 174.000, 90.000], ["M9", 166.000, 130.000], ["M9", 170.000, 130.000], ["M9", 174.000, 130.000], ["M9", 166.000, 170.000], ["M9", 170.000, 170.000], ["M9", 174.000, 170.000], ["M9", 206.000, 10.000], ["M9", 210.000, 10.000], ["M9", 214.000, 10.000], ["M9", 206.000, 50.000], ["M9", 210.000, 50.000], ["M9", 214.000, 50.000], ["M9", 206.000, 90.000], ["M9", 210.000, 90.000], ["M9", 214.000, 90.000], ["M9", 206.000, 130.000], ["M9", 210.000, 130.000], ["M9", 214.000, 130.000], ["M9", 206.000, 170.000], ["M9", 210.000, 170.000], ["M9", 214.000, 170.000], ["M9", 246.000, 10.000], ["M9", 250.000, 10.000], ["M9", 254.000, 10.000], ["M9", 246.000, 50.000], ["M9", 250.000, 50.000], ["M9", 254.000, 50.000], ["M9", 246.000, 90.000], ["M9", 250.000, 90.000], ["M9", 254.000, 90.000], ["M9", 246.000, 130.000], ["M9", 250.000, 130.000], ["M9", 254.000, 130.000], ["M9", 246.000, 170.000], ["M9", 250.000, 170.000], ["M9", 254.000, 170.000]]
-sources.VSS = [["M9", 26.000, 30.000], ["M9", 30.000, 30.000], ["M9", 34.000, 30.000], ["M9", 26.000, 70.000], ["M9", 30.000, 70.000], ["M9", 34.000, 70.000], ["M9", 26.000, 110.000], ["M9", 30.000, 110.000], ["M9", 34.000, 110.000], ["M9", 26.000, 150.000], ["M9", 30.000, 150.000], ["M9", 34.000, 150.000], ["M9", 26.000, 190.000], ["M9", 30.000, 190.000], ["M9", 34.000, 190.000], ["M9", 66.000, 30.000], ["M9", 70.000, 30.000], ["M9", 74.000, 30.000], ["M9", 66.000, 70.000], ["M9", 70.000, 70.000], ["M9", 74.000, 70.000], ["M9", 66.000, 110.000], ["M9", 70.000, 110.000], ["M9", 74.000, 110.000], ["M9", 66.000, 150.000], ["M9", 70.000, 150.000], ["M9", 74.000, 150.000], ["M9", 66.000, 190.000], ["M9", 70.000, 190.000], ["M9", 74.000, 190.000], ["M9", 106.000, 30.000], ["M9", 110.000, 30.000], ["M9", 114.000, 30.000], ["M9", 106.000, 70.000], ["M9", 110.000, 70.000], ["M9", 114.000, 70.000], ["M9", 106.000, 110.000], ["M9", 110.000, 110.000], ["M9", 114.000, 110.000], ["M9", 106.000, 150.000], ["M9", 110.000, 150.000], ["M9", 114.000, 150.000], ["M9", 106.000, 190.000], ["M9", 110.000, 190.000], ["M9", 114.000, 190.000], ["M9", 146.000, 30.000], ["M9", 150.000, 30.000], ["M9", 154.000, 30.000], ["M9", 146.000, 70.000], ["M9", 150.000, 70.000], ["M9", 154.000, 70.000], ["M9", 146.000, 110.000], ["M9", 150.000, 110.000], ["M9", 154.000, 110.000], ["M9", 146.000, 150.000], ["M9", 150.000, 150.000], ["M9", 154.000, 150.000], ["M9", 146.000, 190.000], ["M9", 150.000, 190.000], ["M9", 154.000, 190.000], ["M9", 186.000, 30.000], ["M9", 190.000, 30.000], ["M9", 194.000, 30.000], ["M9", 186.000, 70.000], ["M9", 190.000, 70.000], ["M9", 194.000, 70.000], ["M9", 186.000, 110.000], ["M9", 190.000, 110.000], ["M9", 194.000, 110.000], ["M9", 186.000, 150.000], ["M9", 190.000, 150.000], ["M9", 194.000, 150.000], ["M9", 186.000, 190.000], ["M9", 190.000, 190.000], ["M9", 194.000, 190.000], ["M9", 226.000, 30.000], ["M9", 230.000, 30.000], ["M9", 234.000, 30.000], ["M9", 226.000, 70.000], ["M9", 230.000, 70.000], ["M9", 234.000, 70.000], ["M9", 226.000, 110.000], ["M9", 230.000, 110.000], ["M9", 234.000, 110.000], ["M9", 226.000, 150.000], ["M9", 230.000, 150.000], ["M9", 234.000, 150.000], ["M9", 226.000, 190.000], ["M9", 230.000, 190.000], ["M9", 234.000, 190.000]]
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_block.acknowledge", "u_reg_front.request"]
-reason = "request and acknowledge levels of the four-phase register handshake, each through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_block.read_data"]
-to = ["u_reg_front.reg_rdata"]
-reason = "read data is held while the acknowledge is high, and the front end takes it after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_front.request_data", "u_reg_front.request_address", "u_reg_front.request_write"]
-reason = "request fields are held while the request is high, and the core side acts on them after the synchronized request"
-
-# The exact credit check after a core reset with lines in flight in every bank, on the patched copy
-[[fault]]
-patch = "tests/cases/credit_no_core_reset.patch"
-build = "make eco-source"
-fails = "bench"
-
-# Mutants of release 1.1's folds in the patched copy: each group's rotation dropped, and each key's top bit
-# tied low as in release 1.0. The bench's fold tests at the ports must catch every one.
-[[fault]]
-name = "bucket_fold_unrotated"
-build = 'make eco-source && sed -i "s/key\[6\*k + (j + k) % 6\]/key[6*k + j]/" build/eco/source/rtl/hailstone_merge.sv'
-fails = "bench"
-
-[[fault]]
-name = "signature_fold_unrotated"
-build = 'make eco-source && sed -i "s/key\[8\*k + (j + k) % 8\]/key[8*k + j]/" build/eco/source/rtl/hailstone_merge.sv'
-fails = "bench"
-
-[[fault]]
-name = "bucket_key_top_bit_low"
-build = 'make eco-source && sed -i "s/bucket_fold({line\[i\]\[32\],/bucket_fold({1\x27b0,/" build/eco/source/rtl/hailstone_merge.sv'
-fails = "bench"
-
-[[fault]]
-name = "signature_key_top_bit_low"
-build = 'make eco-source && sed -i "s/signature_fold({line\[i\]\[0\],/signature_fold({1\x27b0,/" build/eco/source/rtl/hailstone_merge.sv'
-fails = "bench"
-
-# Targets of the ECO. For one warp and tag, every bank's lines must reach all 64 buckets (the bench's fold
-# test). The frozen figures are bounded about a tenth above the ECO's first complete layout, so that a change
-# of the script that disturbs more of the released top shows here.
-[[goal]]
-figure = "bench_fold_buckets_reached"
-min = 64
-
-[[goal]]
-figure = "cells_added"
-max = 3000
-
-[[goal]]
-figure = "cells_removed"
-max = 250
-
-[[goal]]
-figure = "cells_resized"
-max = 850
-
-[[goal]]
-figure = "cells_moved"
-max = 1800
-
-[[goal]]
-figure = "nets_rerouted"
-max = 8300
