@@ -1,14 +1,16 @@
-# Release 1.1: a functional ECO of the top on release 1.0's routed database. The frozen RTL, testbench and
-# scripts stay as they are. The patches in eco/ are applied to a copy of the sources, which is synthesized
-# and whose changed cones are copied into the routed top. The banks are used exactly as released.
+# Functional ECO of the routed top, from a list of patches on the sources
 .PHONY: eco-source eco-synth eco-final eco-views eco-picture
 
 ECO := build/eco
 ECO_SOURCE := $(ECO)/source
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 ECO_SOURCES = $(addprefix $(ECO_SOURCE)/,$(SOURCES))
 
-# patched copy of the sources, testbench and design description
+# Inputs: the patches, none by default (make eco-final ECO_PATCHES="..."), and the routed database whose
+# changed cones are replaced. The banks are used as built.
+ECO_PATCHES ?=
+ECO_START ?= $(TOP_LAYOUT)/6_final.odb
+
+# patched copy of the sources, testbench and tests
 eco-source: $(ECO_SOURCE)/patched
 
 $(ECO_SOURCE)/inputs.sha: FORCE
@@ -48,12 +50,12 @@ $(ECO_LAYOUT)/cones.tcl: $(ECO_LAYOUT)/cones.sha
 	  > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; false; }
 	@grep -h "^changed registers" $(@D)/cones.log
 
-# copy of the cones into release 1.0's routed top, sweep, placement and incremental routing
-$(ECO_LAYOUT)/2_route.sha: $(TOP_LAYOUT)/6_final.odb $(ECO_LAYOUT)/cones.tcl FORCE
-	$(call stamp,$(TOP_LAYOUT)/6_final.odb $(ECO_LAYOUT)/cones.tcl $(TOP_BANK_INPUTS) eco/top_edit.tcl $(ECO_COMMON),$(BACK_END_VERSIONS))
+# copy of the cones into the start database, sweep, placement and incremental routing
+$(ECO_LAYOUT)/2_route.sha: $(ECO_START) $(ECO_LAYOUT)/cones.tcl FORCE
+	$(call stamp,$(ECO_START) $(ECO_LAYOUT)/cones.tcl $(TOP_BANK_INPUTS) eco/top_edit.tcl $(ECO_COMMON),$(BACK_END_VERSIONS))
 
 $(ECO_LAYOUT)/2_route.odb: $(ECO_LAYOUT)/2_route.sha
-	START=$(TOP_LAYOUT)/6_final.odb CONES=$(ECO_LAYOUT)/cones.tcl RESULTS=$(@D) $(ECO_RUN) eco/top_edit.tcl \
+	START=$(ECO_START) CONES=$(ECO_LAYOUT)/cones.tcl RESULTS=$(@D) $(ECO_RUN) eco/top_edit.tcl \
 	  > $(@D)/2_route.log 2>&1 || { tail -20 $(@D)/2_route.log; false; }
 	@grep -h "^eco \|^worst slack" $(@D)/2_route.log
 
@@ -88,7 +90,7 @@ eco-picture: $(ECO_LAYOUT)/hailstone_ct_final.png
 $(ECO_LAYOUT)/hailstone_ct_final.png: $(ECO_LAYOUT)/6_final.odb flow/picture.tcl
 	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1
 
-# the ECO top's views, from one corner a session as for release 1.0
+# the ECO top's views, from one corner a session as for the top
 eco-views: $(ECO_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(ECO_VIEWS)/hailstone_ct_$(corner).lib)
 
 $(ECO_VIEWS)/views.sha: $(ECO_LAYOUT)/6_final.odb $(BANK_VIEWS)/hailstone_bank_typical.lib $(TOP_BANK_INPUTS) FORCE
@@ -102,7 +104,7 @@ $(ECO_VIEWS)/hailstone_ct_%.lib: $(ECO_VIEWS)/views.sha $(TOP_VIEWS)/constraints
 	RESULTS=$(ECO_LAYOUT) VIEWS=$(@D) VIEW=$* SDC=$(TOP_VIEWS)/constraints/hailstone_ct_func.sdc $(TOP_BANK_FINAL) \
 	  $(PNR_RUN) flow/top_views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; false; }
 
-# Self-contained constraints of the ECO's top, resolved on its final layout as for release 1.0
+# self-contained constraints of the ECO's top, resolved on its final layout as for the top
 ECO_HANDOFF_WORK := $(ECO)/handoff_work
 ECO_BANK_TIMING_VIEWS := $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
 ECO_HANDOFF_SDC := $(foreach mode,func shift,$(ECO_HANDOFF_WORK)/hailstone_ct_$(mode).sdc)
@@ -121,8 +123,8 @@ $(ECO_HANDOFF_WORK)/hailstone_ct_%.sdc: $(ECO_HANDOFF_WORK)/hailstone_ct_%.sha
 	  [ $$status -eq 0 ] && grep -q "^PASS .* read alone" $(@D)/hailstone_ct_$*.proof
 	@mv $@.new $@
 
-# Own checks of the ECO's top: flat timing with the released banks, scan shift through every chain of
-# the routed netlists, and the four-state reset check of the patched RTL and netlist
+# Own checks of the ECO's top: flat timing with the banks, scan shift through every chain of the routed
+# netlists, and the four-state reset check of the patched RTL and netlist
 .PHONY: eco-flat-timing eco-flat-ir eco-check-scan eco-check-reset
 
 ECO_FLAT_CHECKS := build/checks/hailstone_ct_eco
@@ -142,6 +144,7 @@ $(ECO_FLAT_CHECKS)/flat_%.txt: $(ECO_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.
 	@mv $@.new $@
 	@grep "^insertion\|^skew\|^ports timed\|^PASS\|^FAIL" $@ | head -8
 
+# the ECO top's own sign-off report
 ECO_REPORT ?= build/signoff/hailstone_ct_eco/report.json
 
 eco-flat-ir:

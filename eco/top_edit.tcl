@@ -1,10 +1,4 @@
 # ECO of the routed top: copy the changed cones, sweep the dead cells, place and route the change
-#
-# The release's final database is read, its fill taken out, and the fan-in cones that eco/cones.tcl
-# listed are built from new cells and nets. Cone ends are found by name: a register's output pin or a
-# port. Each changed register's D pin moves to its new cone, and every cell that then drives nothing is
-# removed, repeatedly, so that the old cones go with their repair buffers. The new cells are placed
-# beside what they connect to, legalised with every old cell locked, and routed incrementally.
 
 set flow $::env(FLOW)
 set corners {slow fast}
@@ -198,7 +192,6 @@ foreach inst $new_cells {
     lappend live_cells $inst
   }
 }
-set anchored {}
 foreach inst $live_cells {
   $inst setLocation $centre_x $centre_y
 }
