@@ -181,7 +181,7 @@ check-scan-bad: $(CHECK_FOLDER)/cells/models.sha
 # Placed cells of each level by origin, from its final database. The script stops on a cell of no known
 # origin, which it must do when given the other level's synthesized netlist.
 .PHONY: cell-origins cell-origins-bad
-ORIGINS = PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef $(LAYPNR) -no_init -exit scripts/cell_origins.tcl
+ORIGINS = PLATFORM_DIR=$(PLATFORM_DIR) BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef $(LAYOUT_TOOL) -no_init -exit scripts/cell_origins.tcl
 
 cell-origins: $(BANK_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.odb
 	@mkdir -p $(CHECK_FOLDER)/cells
