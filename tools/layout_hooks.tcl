@@ -6,9 +6,9 @@ proc clock_tree_options {max_skew} {
   return [list -max_skew $max_skew]
 }
 
-# laypnr's repair also buffers nets into and over hardened blocks against crosstalk noise, which no limit
-# of the specification asks for and sign-off does not judge. At the top's global route it took 3,331
-# buffers in 3,002 nets (RSZ-9972), so those cures are turned off.
-proc repair_policy {} {
-  set_signoff_parts -noise_cures 0
+# laypnr's hold repair also pads ends that already meet the hold margin, unless told to keep nothing in
+# hand there. At the top's global route that padding was 585 of 706 hold buffers, while every end met
+# the margin of 10 ps without it.
+proc hold_repair_options {} {
+  return [list -hold_missed_only]
 }
