@@ -371,10 +371,14 @@ proc scan_reorder {segments} {
     lappend all {*}$flops
   }
 
-  # leaf groups with their centres and earliest arrivals
+  # leaf groups with their centres and earliest arrivals; a level may name groups of its own
   set groups {}
   foreach inst $all {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    if {[info exists ::scan_clock_groups] && [dict exists $::scan_clock_groups [$inst getName]]} {
+      set leaf [dict get $::scan_clock_groups [$inst getName]]
+    }
+    dict lappend groups $leaf $inst
   }
   set ranked {}
   dict for {leaf flops} $groups {

@@ -10,7 +10,6 @@ foreach corner $corners {
   read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
 }
 read_db $::env(RESULTS)/3_place.odb
-repair_policy
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -19,6 +18,55 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set db [ord::get_db]
+source $flow/scan.tcl
+
+# Registers of an early part, found by name
+proc part_registers {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Each early part is the whole of what one clock gate clocks, so that the tree gives it a branch of its
+# own below the gate, which can be hung from a tap once the tree is built.
+set early_gates {}
+dict for {part fields} $early_parts {
+  set registers [part_registers [dict get $fields registers]]
+  if {![llength $registers]} {
+    error "early part $part: no register matches [dict get $fields registers]"
+  }
+  set gated [lsort -unique [lmap inst $registers {[[$inst findITerm CLK] getNet] getName}]]
+  if {[llength $gated] != 1} {
+    error "early part $part: its registers hang on [llength $gated] clock nets"
+  }
+  set gated [[[lindex $registers 0] findITerm CLK] getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "early part $part: its registers are not clocked by a clock gate"
+  }
+  set others [expr {[llength [$gated getITerms]] - 1 - [llength $registers]}]
+  if {$others > 0} {
+    error "early part $part: [$gate getName] also clocks $others registers outside the part"
+  }
+  puts "early part $part: [llength $registers] registers, all that [$gate getName] clocks"
+  dict set early_gates $part [list $gate $registers]
+}
 
 # trunk path: corner pin, up the left margin, along the left channel, spine centre
 proc bank_box {name} {
@@ -121,6 +169,118 @@ proc report_arrivals {} {
   }
 }
 report_arrivals
+
+# Mean clock arrival at a list of registers, the slow corner's
+proc mean_arrival {registers} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+# Moves a gate's clock pin to a new buffer beside the driver of the given net, and returns the buffer.
+# Beside the driver the buffer adds no more than its input to the tree's net, and the long wire to the
+# gate is its own.
+proc hang_gate {gate net master name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $output
+  return $buffer
+}
+
+# Early taps. Each part's gate moves from its leaf to a buffer on a net higher up its own branch. Every
+# net of the branch whose arrival lies within reach and every tap buffer size are tried, and the pair that
+# brings the part's registers closest to their offset ahead of the balanced registers' mean is kept.
+set early_registers {}
+dict for {part entry} $early_gates {
+  foreach inst [lindex $entry 1] {
+    dict set early_registers [$inst getName] 1
+  }
+}
+set balanced {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] && ![dict exists $early_registers [$inst getName]] &&
+      [clock_source [$inst findITerm CLK]] eq "core_clk"} {
+    lappend balanced $inst
+  }
+}
+set balanced_start [mean_arrival $balanced]
+dict for {part entry} $early_gates {
+  lassign $entry gate registers
+  set offset [dict get $early_parts $part offset]
+  set start [mean_arrival $registers]
+  set gate_arrival [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+  set wanted_gate [expr {$gate_arrival - ($start - $balanced_start + $offset)}]
+  set leaf [[$gate findITerm CLK] getNet]
+  set branch {}
+  set net $leaf
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set arrival [get_property [get_pins "[$driver getName]/A"] arrival_max_rise]
+    if {$arrival < $wanted_gate && $arrival > $wanted_gate - 80.0} {
+      lappend branch $net
+    }
+  }
+  if {![llength $branch]} {
+    error "early part $part: no net of its branch arrives within reach of an offset of $offset ps"
+  }
+  set best {}
+  foreach net $branch {
+    foreach master $early_tap_buffers {
+      set buffer [hang_gate $gate $net $master early_tap_trial]
+      estimate_parasitics -placement
+      set mean [mean_arrival $balanced]
+      set error [expr {abs($mean - [mean_arrival $registers] - $offset) + 2.0 * abs($mean - $balanced_start)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $net $master]
+      }
+      set output [[$buffer findITerm Y] getNet]
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $leaf
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign $best error net master
+  set buffer [hang_gate $gate $net $master clock_early_$part]
+  remove_unloaded $leaf
+  estimate_parasitics -placement
+  set end [mean_arrival $registers]
+  set mean [mean_arrival $balanced]
+  puts [format "early part %s: %d registers at %.1f ps, %.1f ps ahead of the balanced mean of %.1f ps for an offset of %d, tap %s by %s" \
+    $part [llength $registers] $end [expr {$mean - $end}] $mean $offset [$net getName] $master]
+}
+detailed_placement
+foreach name [lmap part [dict keys $early_gates] {string cat clock_early_ $part}] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# The constraints are read again, so that they declare the early branch as a clock of its own.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_arrivals
 foreach corner $corners {
   report_clock_latency -include_internal_latency -corner $corner -digits 1
   report_clock_skew -include_internal_latency -corner $corner -digits 1
@@ -129,8 +289,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Chains were stitched by location before the tree existed. Each one's top segment, from its scan input
-# to the first bank, is ordered again by clock group, and so is the register clock's chain.
-source $flow/scan.tcl
+# to the first bank, is ordered again by clock group, and so is the register clock's chain. Each early
+# part is one clock group, so that it lies in one run and its offset falls on few shift paths.
+set ::scan_clock_groups {}
+dict for {part entry} $early_gates {
+  foreach inst [lindex $entry 1] {
+    dict set ::scan_clock_groups [$inst getName] early_$part
+  }
+}
 set first_bank [lindex [lindex $bank_places 0] 0]
 set segments {}
 for {set k 0} {$k < $scan_chains} {incr k} {
@@ -143,8 +309,12 @@ scan_reorder [list [list [scan_head [port_net "scan_in\[$scan_chains\]"]] \
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 
-# timing repair
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# The tree as built, before repair, for the diagnosis of the intake's hold and the group's paths
+write_db $::env(RESULTS)/4_tree.odb
+
+# Setup repair only. Hold is repaired once, on global routes after the electrical repair, whose buffers
+# speed up many of the short paths that hold repair here would pad.
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement -verbose

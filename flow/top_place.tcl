@@ -1,28 +1,19 @@
 # Top global placement, scan stitch through the banks and legal placement
 
 set flow [file dirname [info script]]
-source $::env(LAYOUT_HOOKS)
 source $flow/read_kit.tcl
 source $flow/top_settings.tcl
 source $flow/scan.tcl
 read_lef $::env(BANK_LEF)
 read_liberty $::env(BANK_LIB)
 read_db $::env(RESULTS)/2_grid.odb
-repair_policy
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# Repairs keep to the threshold voltages that synthesis was given
-foreach {flavour suffix} {RVT R LVT L SLVT SL} {
-  if {$flavour ni $::env(VT)} {
-    set_dont_use *_ASAP7_75t_$suffix
-  }
-}
+set_dont_use $dont_use
 set block [ord::get_db_block]
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
 # Chain k runs through the top's own core_clk flops, then chain k of every bank, and ends on the top
 # flop nearest the scan pins, so that no bank's scan output drives a scan output port, whose output
@@ -51,6 +42,11 @@ proc scan_tail {tail scan_out scan_enable} {
     [$tail findITerm QN] connect $output
   }
   drive_port $scan_out $output
+  # The net that the bank's scan output now drives may still have the port's name, which the netlist
+  # writer would give to the port and the extraction's reader would then annotate on the port's net.
+  if {[$bank_output getName] eq $scan_out} {
+    $bank_output rename "[$tail getName]_scan_in"
+  }
 }
 
 for {set k 0} {$k < $scan_chains} {incr k} {

@@ -10,7 +10,6 @@ foreach corner $corners {
   read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
 }
 read_db $::env(RESULTS)/4_cts.odb
-repair_policy
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -24,6 +23,8 @@ global_route -verbose -congestion_report_file $::env(RESULTS)/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# global routes before repair, for the reading of the crosstalk cures
+write_db $::env(RESULTS)/5_global_route_unrepaired.odb
 
 # repair on global routes
 # The timer gives a net held by case analysis no slew, so scan_en's tree would get no repair, while
@@ -31,7 +32,7 @@ report_worst_slack -min -digits 1
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -78,6 +78,26 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root BUFx24_ASAP7_75t_L
 set clock_skew_limit 30
 set bank_clock_pin core_clk
+# Early group: the registers of each part are clocked ahead of the balanced leaves by its offset (ps at the
+# slow corner, by the flow's estimate), through their own clock gate hung from a tap higher up the tree.
+# The offsets are derived in the specification's Clocking section from the intake diagnosis.
+set early_parts {
+  head {
+    registers {u_intake.head_lane_valid* u_intake.head_addr* u_intake.head_warp* u_intake.head_beat* u_intake.head_tag*}
+    offset 88
+  }
+  t1 {
+    registers {u_merge.t1_leader* u_merge.t1_bank* u_merge.t1_lane_pass* u_merge.t1_slot* u_merge.t1_line*
+               u_merge.t1_sector* u_merge.t1_lanes* u_merge.t1_bucket* u_merge.t1_signature* u_merge.t1_warp*
+               u_merge.t1_beat* u_merge.t1_tag*}
+    offset 48
+  }
+}
+set early_group {}
+dict for {part fields} $early_parts {
+  lappend early_group {*}[dict get $fields registers]
+}
+set early_tap_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # electrical repair at placement and global route: margins on Liberty's slew and capacitance limits,
 # since sign-off's extraction reads the finished wires
@@ -87,7 +107,8 @@ set cap_margin 10
 # timing repair, after the tree and at global route
 set setup_margin 10
 set hold_margin 10
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repair may size the scan flops within their own family, so that a flop drives a long net itself.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 foreach {flavour suffix} {RVT R LVT L SLVT SL} {
   if {$flavour ni $::env(VT)} {
     lappend dont_use *_ASAP7_75t_$suffix
