@@ -99,3 +99,25 @@ flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_
 	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
 	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi
+
+# Diagnosis of the top's tree before repair (the intake's hold and the early group's paths) and of the
+# crosstalk cures on its global routes, net by net
+.PHONY: top-diagnosis
+TOP_DIAGNOSIS := build/diagnosis/hailstone_ct
+DIAGNOSIS_RUN = SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN)
+
+top-diagnosis: $(TOP_DIAGNOSIS)/intake.txt $(TOP_DIAGNOSIS)/cures.txt
+
+$(TOP_DIAGNOSIS)/intake.txt: $(TOP_LAYOUT)/4_cts.odb scripts/intake_diagnosis.tcl
+	@mkdir -p $(@D)
+	DB=$(TOP_LAYOUT)/4_tree.odb PATHS=$(@D)/intake_paths.txt SLACKS=$(@D)/group_slacks.txt $(DIAGNOSIS_RUN) \
+	  scripts/intake_diagnosis.tcl > $(@D)/intake.log 2>&1 || { tail -20 $(@D)/intake.log; false; }
+	@sed -n '/^registers:/,/^PASS/p' $(@D)/intake.log | grep -v "^\[" > $@
+	@cat $@
+
+$(TOP_DIAGNOSIS)/cures.txt: $(TOP_LAYOUT)/5_route.odb scripts/cure_reading.tcl
+	@mkdir -p $(@D)
+	DB=$(TOP_LAYOUT)/5_global_route_unrepaired.odb NETS=$(@D)/cure_nets.txt ALL_NETS=$(@D)/all_nets.txt \
+	  $(DIAGNOSIS_RUN) scripts/cure_reading.tcl > $(@D)/cures.log 2>&1 || { tail -20 $(@D)/cures.log; false; }
+	@sed -n '/^nets read/,/^PASS/p' $(@D)/cures.log | grep -v "^\[\|^ *[0-9]* |\|^ *final |\|^---\|^Iteration" > $@
+	@cat $@
