@@ -37,7 +37,7 @@ if {[dict size $synthesized] == 0} {
 
 # origin by name, for the cells that the layout stages add
 set patterns {
-  {^(clkbuf_|clkload|clock_trunk_).*|.*_clock_buffer$} {clock tree}
+  {^(clkbuf_|clkload|clock_trunk_|clock_early_).*|.*_clock_buffer$} {clock tree}
   {^hold[0-9]+$} {hold repair}
   {^(load_slew|max_cap|max_length|wire|fanout)[0-9]+$} {electrical repair}
   {^(rebuffer|split|clone|remap|gate)[0-9]+$} {timing repair}

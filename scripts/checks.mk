@@ -253,3 +253,48 @@ banks-same-bad: $(BANK_HANDOFF_FILES)
 	@if grep -v "^#" $(BANK_RECORD) | diff - $(BANK_DIGESTS)/bad/banks.sha256 > /dev/null; then \
 	  echo "the comparison passed a changed DEF"; false; \
 	else echo "PASS banks comparison on bad input: the changed DEF was found"; fi
+
+# The top's outline, pins and pin order against release 1.1's: each pin's edge, place, layer and shape,
+# against the list that make pins-record wrote from release 1.1's routed top (commit 358474e, the ECO's
+# final DEF).
+.PHONY: pins-same pins-same-bad pins-record
+PINS_RECORD := tests/cases/release_1_1_top_pins.txt
+PINS_FOLDER := $(CHECK_FOLDER)/pins
+PINS_DEF ?= $(TOP_LAYOUT)/final.def
+
+pins-same: $(TOP_LAYOUT)/6_final.odb
+	@mkdir -p $(PINS_FOLDER)
+	tclsh scripts/pin_list.tcl $(TOP_LAYOUT)/final.def > $(PINS_FOLDER)/pins.txt
+	@if grep -v "^#" $(PINS_RECORD) | diff - $(PINS_FOLDER)/pins.txt > $(PINS_FOLDER)/pins.diff; then \
+	  echo "PASS pins: outline and $$(grep -vc '^outline' $(PINS_FOLDER)/pins.txt) pins equal release 1.1's, in the same order"; \
+	else head -5 $(PINS_FOLDER)/pins.diff; echo "FAIL pins: the outline or a pin differs from release 1.1's"; false; fi
+
+# The comparison must fail on a copy of the top's DEF whose clock pin is moved to the top edge.
+pins-same-bad: $(TOP_LAYOUT)/6_final.odb
+	@mkdir -p $(PINS_FOLDER)/bad
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_LAYOUT)/final.def BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef \
+	  PORT=core_clk OUT=$(PINS_FOLDER)/bad/final.def $(OPENROAD) -no_init -exit scripts/move_pin.tcl > /dev/null
+	tclsh scripts/pin_list.tcl $(PINS_FOLDER)/bad/final.def > $(PINS_FOLDER)/bad/pins.txt
+	@if grep -v "^#" $(PINS_RECORD) | diff - $(PINS_FOLDER)/bad/pins.txt > /dev/null; then \
+	  echo "the comparison passed a moved pin"; false; \
+	else echo "PASS pins comparison on bad input: the moved pin was found"; fi
+
+pins-record:
+	{ echo "# Outline and pins of release 1.1's top (commit 358474e), written by make pins-record (scripts/pin_list.tcl)"; \
+	  tclsh scripts/pin_list.tcl $(PINS_DEF); } > $(PINS_RECORD)
+
+# Targets of release 1.2 that sign-off does not measure: hold buffers and placed cells at the top, flat
+# setup and hold. The check must fail on a copy of the cell origins with one hold buffer too many.
+.PHONY: release-targets release-targets-bad
+RELEASE_TARGETS = tclsh scripts/release_targets.tcl
+RELEASE_TARGET_INPUTS = $(FLAT_CHECKS)/flat_func_slow.txt $(FLAT_CHECKS)/flat_func_fast.txt
+
+release-targets: cell-origins $(RELEASE_TARGET_INPUTS)
+	$(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt $(RELEASE_TARGET_INPUTS)
+
+release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS)
+	@mkdir -p $(CHECK_FOLDER)/cells/bad
+	sed 's/^\(hold repair *\)[0-9]* /\1601 /' $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt > $(CHECK_FOLDER)/cells/bad/origins.txt
+	@if $(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/bad/origins.txt $(RELEASE_TARGET_INPUTS); then \
+	  echo "the check passed 601 hold buffers"; false; \
+	else echo "PASS release targets on bad input: 601 hold buffers failed"; fi
