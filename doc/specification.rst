@@ -24,7 +24,7 @@ Levels
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
-     - 21,700 of its own (19,100 in release 1.0)
+     - 20,500 of its own (20,455 in release 1.2)
      - none
    * - partition
      - ``hailstone_bank``
@@ -34,15 +34,37 @@ Levels
      - three ``fakeregfile_64x64``
 
 The first estimates were made before synthesis. The planned sizes are the placed cells of the final layouts,
-taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks them
-down: 118,500 cells in all, against about 113,000. The bank is within 4% of its estimate. The top
-synthesizes to 15,236 cells, under its estimate, but hold repair adds 1,978 buffers, about 1,500 of them
-between the intake pins and the intake registers, because the intake's minimum input delay is 0 ps from the
-mean clock arrival and a port's path gets no credit for the clock tree's common path. Every port also has a
-buffer of its own (461), and timing repair adds about 1,100 cells. Release 1.1's ECO brings the top to 21,655
-cells, 121,000 in all: it adds 929 cells of new folds and taps and removes 212, and its repair on the routed
-top, which runs with the layout tool's crosstalk cures on, adds 1,824 buffers, 1,640 of them on nets into
-and over the banks that need sharper edges (ECO of release 1.1 on the routed top).
+taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks them down.
+Release 1.2 has 4 x 24,845 + 20,455 = 119,835 such cells, against about 113,000. The bank is within 4% of its
+estimate. The top synthesizes to 15,235 cells, under its estimate, and its layout adds the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Top cells in release 1.2
+   * - Synthesized logic
+     - 15,235
+   * - Electrical repair
+     - 3,999
+   * - Port buffers
+     - 462
+   * - Clock tree, with the two tap buffers of the early group
+     - 409
+   * - Hold repair
+     - 191
+   * - Timing repair
+     - 150
+   * - Tie cells
+     - 9
+   * - Total
+     - 20,455
+
+Most of the excess over 17,000 is the layout tool's crosstalk cure, about 4,000 buffers on long nets of the
+spine among the banks (Release 1.2). Every port also has a buffer of its own, and the clock tree adds about
+400 cells. The intake's hold buffers, about 1,500 in release 1.0, are gone. Since T0 is clocked early
+(Clocking), 58 hold buffers are left between the intake pins and T0. Release 1.0's top had 19,114 of these
+cells, and release 1.1's, after its ECO, 21,655.
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -79,6 +101,9 @@ the stage registers below after the edges shown, when nothing is waiting.
    * - queue
      - *e* + 5
      - The bank's input queue is written.
+
+T0's beat fields and T1's data registers are clocked ahead of the other registers, to meet hold at the
+intake pins (Clocking). This changes no edge in the table.
 
 The plan had a skid buffer of two beats in T0. Under the ``in_ready`` rule below a beat is only accepted
 when T0 is empty or its beat leaves on the same edge, so a second entry could never fill, and T0 holds one beat.
@@ -390,19 +415,28 @@ side of the register handshake, so that a core reset cannot change an acknowledg
 already reading. The top drives each bank's ``core_reset`` from a register of its own.
 
 Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement,
-so that placement sees the chains. Each bank has eight chains. At the top, chain *k* runs through the top's
-own segment, then through the four banks' chain *k*, and ends on the top flop nearest the scan pins, since a
-bank's ``scan_out`` budget and the port's own output delay together exceed the cycle. Chain 8 holds the
-``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a synchronizer's first stage.
+so that placement sees the chains. At the top, repair may size a scan flop up within its family (``SDFHx2``
+to ``SDFHx4``), so that a flop can drive a long net itself. Each bank has eight chains. At the top, chain *k*
+runs through the top's own segment, then through the four banks' chain *k*, and ends on the top flop nearest
+the scan pins, since a bank's ``scan_out`` budget and the port's own output delay together exceed the cycle.
+Chain 8 holds the ``reg_clk`` flops alone, so no chain mixes clocks. No chain ends on a synchronizer's first
+stage.
 
 Once the clock tree is built, the chains are ordered again, before any hold repair. The flops of the bank's
 eight chains (and of the top's eight segments ahead of the banks) are pooled and grouped by the net that
 clocks them, a leaf buffer or a clock gate. The groups are dealt out to the chains by height, each chain
-keeping its length, and inside a chain they follow one another from the latest clock arrival to the
-earliest. A shift path then never captures on a later clock than it was launched on, except between two
-flops of one leaf, where the skew is a few ps. Stitched by location alone, 2,220 of the bank's 2,738 hold
-buffers led to scan inputs. The ports of each chain and the chain lengths are unchanged (1,202 or 1,203 flops a
-bank chain).
+keeping its length. Inside a chain they run from the group just below the mean clock arrival down to the
+earliest, and then from the latest down to the one just above the mean, so that the chain's ports and
+neighbours see small steps. A shift path then captures on a later clock than it was launched on only between
+two flops of one leaf, where the skew is a few ps, and at the one step from the earliest group to the latest
+inside each chain. Stitched by location alone, 2,220 of the bank's 2,738 hold buffers led to scan inputs. The
+ports of each chain and the chain lengths are unchanged (1,202 or 1,203 flops a bank chain).
+
+At the top, each part of the early group (Clocking) counts as one group, whatever leaves the tree gives it.
+Stitched by location, the group's flops would lie among balanced ones, and the offset would fall on every
+shift path from an early flop to a balanced one. As one group, each part lies in one run of the chains that
+pass the intake, and the offset falls on one step of each run (design review, P2). At the top 19 hold buffers
+feed scan inputs, against 49 in release 1.1.
 
 Clock gates are ``ICGx1`` behind a wrapper, with the test enable on ``scan_en``. The wrapper forces the enable
 while reset is asserted, so held stages are reset too. Synchronizers are two flops behind a wrapper.
@@ -470,8 +504,8 @@ register file's own Liberty view gives on the workload. The register files are t
 estimate. Since the levels' drops add, the flat figure is the top's drop at the bank's power pins plus the
 bank's own.
 
-Clock plan
-----------
+Clocking
+--------
 
 ``core_clk`` enters at the lower-left corner. Its trunk runs up the left margin and then through the channel
 between the left banks to a root at the centre of the spine. From the root a balanced tree feeds the four
@@ -480,9 +514,177 @@ the corner to a bank pin and 250 ps inside a bank, against the limit of 595 ps, 
 both levels. The mirrored banks share one internal tree, so the top balances their pin arrivals. The SRAM clock
 pins hang on the register tree of their bank. ``reg_clk`` has its own small tree.
 
-The port budgets count from the mean clock arrival at the registers, as the sign-off timing check applies
-them. The outside registers that drive the intake and take the L1 requests are clocked by the core's tree at
-that mean arrival, which the integration notes give.
+The port budgets count from the mean clock arrival at the balanced registers, as the sign-off timing check
+applies them. The outside registers that drive the intake and take the L1 requests are clocked by the core's
+tree at that mean arrival, which the integration notes give.
+
+Early group
+~~~~~~~~~~~
+
+Two parts of the top's pipeline are clocked ahead of the balanced registers. Each part is everything that one
+clock gate clocks, so the tree gives it a branch of its own below the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Clock gate
+     - Offset asked
+     - Offset taken
+     - Tap
+   * - T0's beat fields (304 registers)
+     - ``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``
+     - ``u_intake.u_data_gate``
+     - 88 ps
+     - 80.2 ps
+     - ``BUFx4`` on ``clknet_2_0__f_core_clk``
+   * - T1's data registers (536 registers)
+     - ``u_merge.t1_leader``, ``t1_bank``, ``t1_lane_pass``, ``t1_slot``, ``t1_line``, ``t1_sector``,
+       ``t1_lanes``, ``t1_bucket``, ``t1_signature``, ``t1_warp``, ``t1_beat``, ``t1_tag``
+     - ``u_merge.u_data_gate``
+     - 48 ps
+     - 46.4 ps
+     - ``BUFx6f`` on ``clknet_3_0_0_core_clk``
+
+Offsets are the flow's slow-corner estimate of how far a part's registers lead the mean of the balanced
+registers. T0's ``head_valid`` and ``accepted`` and T1's control registers (``t1_valid``, ``t1_pass``,
+``t1_last``, ``t1_left``) stay balanced.
+
+The group exists for hold at the intake. The intake pins have a minimum input delay of 0 ps from the mean
+clock arrival, and T0's beat fields capture them through a port buffer, with about 18 ps of delay in all. A
+port's path gets no credit for the tree's common path, so at the fast corner the 5% derates act on two clock
+paths of about 330 ps that share nothing. With the 8 ps of hold uncertainty and the repair's margin of 10 ps,
+and T0 balanced with the rest of the tree, each path into the beat fields needed about 60 ps more delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Intake bus
+     - Bits
+     - Worst hold slack at FF
+     - Mean need
+     - Largest need
+   * - ``in_valid``
+     - 1
+     - +0.4 ps
+     - 9.6 ps
+     - 9.6 ps
+   * - ``in_lane_valid``
+     - 8
+     - -40.1 ps
+     - 45.5 ps
+     - 50.1 ps
+   * - ``in_addr``
+     - 280
+     - -52.7 ps
+     - 59.4 ps
+     - 62.7 ps
+   * - ``in_warp``
+     - 6
+     - -51.7 ps
+     - 61.3 ps
+     - 61.7 ps
+   * - ``in_beat``
+     - 2
+     - -51.0 ps
+     - 60.9 ps
+     - 61.0 ps
+   * - ``in_tag``
+     - 8
+     - -52.3 ps
+     - 62.0 ps
+     - 62.3 ps
+
+The figures are from the tree before repair in a layout of release 1.1's structure with the crosstalk cures on
+(record Diagnosis of the top's intake hold, T0's paths and the crosstalk cures). The 305 paths needed
+17,982 ps in all, which hold repair met with 1,347 buffers. ``in_valid`` needs only 9.6 ps, so ``head_valid``
+stays balanced. Clocking T0 about 60 ps early at the fast corner removes the need at its cause. The tree's
+delays at the fast corner are about three quarters of those at the slow corner (flat skew 64.5 against
+86.8 ps), so that is about 80 ps by the flow's slow-corner estimate.
+
+Clocking T0 early costs hold on every path that leaves it. The diagnosis counted those paths on the same
+tree, at the fast corner, together with T1's paths into the steer stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Ends
+     - Worst hold slack
+     - Median hold slack
+     - Hold lost to the offsets
+   * - T0 to T1's copies (``t1_line``, ``t1_warp``, ``t1_beat``, ``t1_tag``), through at most a select
+     - 280
+     - +17.5 ps
+     - +55.3 ps
+     - T0's offset less T1's
+   * - T0 to the rest of T1, through the folds, compares and ranks
+     - 267
+     - +45.0 ps
+     - +82.8 ps
+     - T0's offset less T1's
+   * - T1's copies to the steer stage and spine registers
+     - 280
+     - +11.8 ps
+     - +76.2 ps
+     - T1's offset
+
+The rest of T1 meets the steer stage with a median of 114 ps. With T0 alone early, the intake's need would
+move onto T0's paths into T1, whose median is 55 ps on the copies. The offsets are therefore graded: T0 ahead
+of T1 and T1 ahead of the steer stage, so that each boundary takes part of the intake's need within the hold
+that its paths have. With the offsets taken, T0 to T1 loses about 34 ps at the slow corner (about 25 ps at the
+fast), within the 45 ps that the worst path into the rest of T1 had, and T1 to the steer stage loses 46 ps
+(about 34 ps at the fast corner), within its medians of 76 and 114 ps. The ends with less hold than they
+lose and the repair's margin take hold buffers, about 97 of them on T1's paths into the steer stage, and 58
+are left between the intake pins and T0. The plan had been T0 and only T1's copies. With that edge, 283 hold
+buffers went to T0's paths into the rest of T1, so every data register of T1 joined the group (design review,
+P1).
+
+Setup has room wherever the group takes it. An earlier launch only helps T0's tightest setup paths (to
+``in_ready``, 12.2 ps before repair, and to the merge stage's counts, 46.1 ps), and the only paths into the
+group from balanced registers are the two clock gates' enables, with 253 and 319 ps of setup.
+
+The upper bound on the offsets is skew. The group is the early end of ``core_clk``, and flat skew across both
+levels must stay within 100 ps. With T0 96 ps ahead by the flow's estimate, flat skew read 98.3 ps, so the
+asked offset was lowered to 88 ps. Release 1.2 reads 86.8 ps at the slow corner (64.5 ps at the fast), and an
+insertion delay of 470.1 ps from the corner against the limit of 595 ps.
+
+Below its tap, a path that leaves the group has no clock path in common with its capture register. It loses
+the offset and also the credit for the derates' pessimism on the part of the tree below the tap, which a path
+between two registers of one branch keeps (design review, P3). The layout's hold repair runs with the taps in
+place, so it counts that loss. After routing, the worst flat hold is +6.2 ps at the fast corner, on
+``u_merge.t1_line[256]`` (a path from T0 to T1), and the top's sign-off hold is +4.5 ps, in the
+``core_clk_early`` group.
+
+The taps are made once the tree and trunk are built. Each part's clock gate is moved from its leaf buffer to
+a tap buffer (``clock_early_head``, ``clock_early_t1``) placed beside the driver of a net higher up the gate's
+own branch, near the foot of the spine. Beside the driver the buffer adds only its input to the tree's net,
+and the long wire to the gate is its own. A tap buffer placed at the gate instead delayed every balanced
+register by about 18 ps (record Attempts of release 1.2). The flow tries every net of the branch within reach
+and four buffer sizes, and keeps the pair closest to the asked offset while the balanced registers' mean
+stays in place. The offsets are set in the top's flow settings.
+
+Constraints of the early group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early branch is declared as a generated clock, ``core_clk_early`` (``core_clk`` divided by 1), at the tap
+buffers' outputs (``clock_early_*/Y``). It is created only once the taps exist. The sign-off helper's mean
+arrival and the sign-off command's own port-budget check count port delays from the mean arrival of a clock's
+registers, and sign-off restates the budgets against that mean with a tolerance of only 1% of it. In
+``core_clk`` the group would move the mean, and with it the reference pin of every port delay, by its share.
+As a clock of its own it leaves the mean of ``core_clk`` to the balanced registers, so the reference pin is
+chosen among them, as in the earlier releases (design review, P4). The intake's constraints are unchanged,
+with a minimum input delay of 0 ps.
+
+In a timing session with more than one corner (the layout flow, the hand-off writer) the timer gives a
+generated clock the latency of one corner at every corner. The constraints therefore delete ``core_clk_early``
+in such a session once the reference pin is chosen, and the early branch is then part of ``core_clk``. In a
+single-corner session that form times every path the same as the two clocks, to 0.1 ps.
+
+The top's sign-off configuration gives ``core_clk_early`` the period and uncertainties of ``core_clk``, and
+lists the 840 registers of the group, with the reason, as registers clocked apart for the timing of the pins.
+The banks' budgets are unchanged, and flat timing finds none of the 1,348 bank ports over its budget.
 
 RTL freeze
 ----------
@@ -493,8 +695,8 @@ failing test, and its commit names that reason.
 
 One change has been made since: commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
 for the budget overruns that the flat timing of the first routed assembly showed (see Insert credits). The
-bank's RTL is unchanged since the freeze. Release 1.1's change of the folds is a patch in ``eco/`` on a copy,
-and the RTL in ``rtl/`` stays that of release 1.0 (Release 1.1).
+bank's RTL is unchanged since the freeze. Release 1.1's change of the folds was first a patch applied to a
+copy, and is now in ``rtl/`` with its reference model and tests (Release 1.1). Release 1.2 changes no RTL.
 
 Release 1.1
 -----------
@@ -510,13 +712,79 @@ independent bits of the line tag, so a bank's lines spread evenly over all 64 bu
 over all 256 signatures. Each bucket bit still takes eight terms and each signature bit six, and the folds'
 logic depth in the synthesized netlist is five cells in both releases.
 
-The banks take bucket and signature as inputs, so they are used exactly as released. The change is an
-engineering change order (ECO) on release 1.0's routed top. The RTL, testbench and scripts of release 1.0
-stay as they are and rebuild its database, and the RTL and test changes are patches in ``eco/`` that make
-applies to a copy. The ECO script copies the fan-in cones of the 112 changed registers (``t1_bucket`` and
-``t1_signature`` of the eight lanes) from the patched netlist into the routed database, with one tap buffer
-beside each register that feeds them, so that the intake head's critical nets see one small load instead of
-several gates. It then removes every cell that drives nothing, places the new cells with the old ones locked,
-routes the changed nets and repairs timing on the extracted wires, with the layout tool's crosstalk cures on
-and the clock tree locked. Its sign-off configuration holds the top's limits, a frozen table against release
-1.0's routed top (pins, pin order, outline and clock tree) and its own targets.
+The banks take bucket and signature as inputs, so they are used exactly as released. The change was made as
+an engineering change order (ECO) on release 1.0's routed top. Release 1.0's RTL, testbench and scripts stayed
+as they were and rebuilt its database, and the RTL and test changes were patches that make applied to a copy.
+The ECO script copied the fan-in cones of the 112 changed registers (``t1_bucket`` and ``t1_signature`` of
+the eight lanes) from the patched netlist into the routed database, with one tap buffer beside each register
+that feeds them, so that the intake head's critical nets saw one small load instead of several gates. It then
+removed every cell that drove nothing, placed the new cells with the old ones locked, routed the changed nets
+and repaired timing on the extracted wires, with the layout tool's crosstalk cures on and the clock tree
+locked. Its sign-off configuration held the top's limits, a frozen table against release 1.0's routed top
+(pins, pin order, outline and clock tree) and its own targets.
+
+After the release, the patches were folded into the sources (``rtl/``, ``tb/`` and ``tests/``), and the ECO's
+configuration and patches were retired. The ECO scripts in ``eco/`` stay as the flow for a next functional
+change. They last ran for release 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no RTL and no bank. It lays the top out again from release 1.1's sources, and uses the
+four banks exactly as released in 1.0: their GDS (write times aside), DEF, netlist, extraction, LEF and
+Liberty equal release 1.0's. The outline and all 531 top pins, in order, are release 1.1's.
+
+Release 1.1's top carried about 2,150 hold buffers, most of them between the intake pins and T0, and its
+repair with the crosstalk cures on added 1,824 cells. The diagnosis of a layout of release 1.1's structure
+with the cures on at every stage found two causes (record Diagnosis of the top's intake hold, T0's paths and
+the crosstalk cures). The intake's hold need came from the clock, and is now met by the early group
+(Clocking). The cures buffer long nets, 3,073 nets with 3,816 buffers at global route in that layout. Nine
+in ten of them neither meet a bank pin nor cross a bank, since they are long nets of the spine among the
+banks. Whether a net is cured depends on its length against its driver's strength, and 1,087 of the cured
+nets were driven by the timing-driven placer's own buffers, sized for ideal clocks.
+
+The layout flow of the top changed as follows:
+
+- T0's beat fields and T1's data registers are clocked early from taps of the tree, and the scan re-order
+  takes each of the two parts as one clock group.
+- The crosstalk cures run at placement, at the clock tree and in the repair at global route (the ECO's repair
+  already had them).
+- Placement keeps none of the timing-driven placer's own buffers, and repair may size scan flops within their
+  family.
+- Hold is repaired once, on global routes after the electrical repair, whose buffers speed up short paths.
+  The repair keeps nothing in hand at ends that already meet its margin, which stays at 10 ps.
+
+The cures are not free. In release 1.1's flow they raise the placed cells at global route from 19,400 to
+23,112 (+3,712), and setup at global route reads +32.5 ps with them against +30.7 ps without. In release 1.2's
+layout they add 3,680 buffers on 3,265 nets at global route and about 400 at placement, and 3,994 cure buffers
+are left in the final top. Pin assignment cannot remove a cure. The 470 cured nets that meet a bank pin are
+cured for their run in the spine and for their drivers, mostly the bank's own output buffers and single
+inverters (design review, P5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Top placed cells, taps and end caps aside
+     - 21,655
+     - 20,455
+   * - Hold buffers at the top
+     - about 2,150
+     - 191
+   * - Setup at SS, top sign-off
+     - +39.4 ps
+     - +73.0 ps
+   * - Setup at SS, flat over every endpoint
+     - +22.1 ps
+     - +61.2 ps
+   * - Hold at FF, top sign-off and flat
+     - +12.4 ps, +11.5 ps
+     - +4.5 ps, +6.2 ps
+   * - Flat skew and insertion delay at SS
+     - 25.4 ps, 463.0 ps
+     - 86.8 ps, 470.1 ps
+
+Every slack rests on the register files' typical-only timing view, so the figures are estimates. Each
+attempt on the way, with its figures, is in the record Attempts of release 1.2.
