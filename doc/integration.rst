@@ -2,10 +2,11 @@ Integration notes
 =================
 
 Hailstone-CT is delivered as one hard macro, ``hailstone_ct``, 255.96 x 210.60 um, that holds its four bank
-instances. The package of release 1.1 holds the top after its ECO of the hash folds. Its pins, outline and
-clock tree are those of release 1.0, so what this page says of them holds for both releases. This page says what the shader core's integration needs to place, connect, clock, power and test
-it. The ports and registers themselves are in the interface document, and every pin's edge, layer and offset
-is in the pin plan.
+instances. The package of release 1.2 holds the top as the layout flow builds it from release 1.1's sources,
+with the four banks as released in 1.0. Its outline and pins, in order, are those of releases 1.0 and 1.1.
+Its clock tree is new, with two parts of the top clocked early (see Clocking). This page says what the
+shader core's integration needs to place, connect, clock, power and test it. The ports and registers
+themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
 
 Views
 -----
@@ -29,7 +30,7 @@ timing record inside it.
      - The bank's SPEF is read once for each instance (``read_spef -path u_bankN``) for flat timing.
    * - Constraints of both levels, ``func`` and ``shift``
      - Self-contained, in ps and fF. The mean clock arrivals are resolved into reference pins, and every
-       exception keeps its reason.
+       exception keeps its reason. The top's constraints declare the early group's clock, ``core_clk_early``.
    * - The bank's port budgets
      - As a table and as the bank's own constraints.
    * - The pin plan
@@ -49,27 +50,57 @@ the channel between the left banks, 233 um in all, to the root of the tree at th
 bank's spine edge, and the top's own registers. Inside a bank a second tree takes about 215 ps at the slow
 corner. From the corner pin to the furthest register the insertion delay is at most 595 ps, and the
 registers of both levels lie within 100 ps of each other (see the target table in the README for the
-measured figures). ``reg_clk`` enters on the west edge at 103.6 um and has a small tree of its own; it is
+measured figures). ``reg_clk`` enters on the west edge at 103.6 um and has a small tree of its own. It is
 asynchronous to ``core_clk``.
 
-Port budgets count from the mean clock arrival at the table's registers, not from the clock pin. The mean
-arrivals of the top's registers, from the corner pin, in the top's tenth sign-off run are:
+Two parts of the top are clocked ahead of the balanced registers, from two tap buffers near the foot of the
+spine, so that the intake pins meet hold with few hold buffers (specification, Clocking):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Registers
+     - Tap buffer
+     - Ahead of the balanced mean at SS
+   * - T0's beat fields
+     - 304 (``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``)
+     - ``clock_early_head``
+     - 80.2 ps
+   * - T1's data registers
+     - 536 (every register that ``u_merge.u_data_gate`` clocks)
+     - ``clock_early_t1``
+     - 46.4 ps
+
+The offsets are the layout flow's estimates. With them the skew across both levels is 86.8 ps at the slow
+corner and 64.5 ps at the fast, from ``u_intake.head_addr[126]`` to the latest register, and the insertion
+delay is 470.1 ps at the slow corner.
+
+The hand-off constraints declare the early branch as a generated clock, ``core_clk_early`` (``core_clk``
+divided by 1), at the tap buffers' outputs ``clock_early_head/Y`` and ``clock_early_t1/Y``. It is a clock of
+its own so that the mean arrival of ``core_clk``, from which the port delays count, is that of the balanced
+registers alone. In a timing session with more than one corner the timer would give the generated clock one
+corner's latency at every corner, so the constraints delete ``core_clk_early`` in such a session, after the
+reference pin is chosen, and the branch is then timed as part of ``core_clk``. Both forms time every path the
+same in a session of one corner. A timer that reads the constraints must therefore define its corners before
+it reads them.
+
+Port budgets count from the mean clock arrival at the table's balanced registers, not from the clock pin and
+not from the early group. The mean arrivals from the corner pin, which the hand-off constraints of release
+1.2 resolve at the slow and fast corners, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival of ``core_clk``
-     - Mean arrival of ``reg_clk``
+     - Mean arrival of ``core_clk`` (4,169 registers)
+     - Mean arrival of ``reg_clk`` (55 registers)
    * - slow (SS, 0.63 V, 100 C)
-     - 457.2 ps
-     - 59.2 ps
-   * - typical
-     - 347.5 ps
-     - 44.2 ps
+     - 456.4 ps
+     - 62.6 ps
    * - fast (FF)
-     - 285.2 ps
-     - 36.0 ps
+     - 276.8 ps
+     - 36.3 ps
 
 The address unit's registers that drive ``in_*`` and take ``in_ready``, and the L1's registers on ``l1_*``,
 must be clocked with that latency from the point where ``core_clk`` enters the table, at each corner, within
@@ -83,11 +114,13 @@ outputs and is clocked later than the mean gains setup time by as much.
 
 The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both corners
 as the reference pin of every port delay, so that a timer without the sign-off command's helper counts the
-budgets as sign-off does. At the top these are registers of the top itself (in ``u_steer``, ``u_reg_block``
-and ``u_reg_front``), which the top's netlist holds whether the banks are read as netlists or as their timing
-views. The ``shift`` constraints hold ``scan_en`` at 1. OpenSTA then passes no clock edge through a clock gate
-whose test enable is held at 1 and leaves the flops behind it untimed, so the package's own check, like the
-flat timing, moves that case analysis to the ``SE`` pin of every scan flop and leaves ``scan_en`` free.
+budgets as sign-off does. At the top these are registers of the top itself, which the top's netlist holds
+whether the banks are read as netlists or as their timing views. In release 1.2's functional constraints the
+reference of ``core_clk`` is ``spine[0].u_drain_buffer.entries[3].value[38]$_DFF_P_/CLK``, a balanced
+register, and that of ``reg_clk`` is ``u_reg_front.reg_rdata[18]$_DFFE_PP_/CLK``. The ``shift`` constraints
+hold ``scan_en`` at 1. OpenSTA then passes no clock edge through a clock gate whose test enable is held at 1
+and leaves the flops behind it untimed, so the package's own check, like the flat timing, moves that case
+analysis to the ``SE`` pin of every scan flop and leaves ``scan_en`` free.
 
 Power
 -----
@@ -143,8 +176,8 @@ Scan
 ----
 
 There are nine chains, all shifted with ``scan_en`` high, at up to 100 MHz on ``core_clk`` and ``reg_clk``.
-Scan flops are ``SDFHx1``, which have only an inverted output, so a chain inverts at every flop. The reset
-synchronizers are on no chain.
+Scan flops are ``SDFHx1``, and at the top some are ``SDFHx2`` to ``SDFHx4``. All of them have only an
+inverted output, so a chain inverts at every flop. The reset synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +199,8 @@ synchronizers are on no chain.
 
 Inside every segment the flops are ordered by the clock leaf or clock gate that drives them, from just below
 the mean clock arrival down to the earliest, then from the latest down to just above the mean, so that few
-shift paths need hold buffers. The exact order comes from the final netlists, and ``make check-scan``
+shift paths need hold buffers. Each part of the early group counts as one such group, so it lies in one run
+of the chains that pass the intake. The exact order comes from the final netlists, and ``make check-scan``
 traces it and shifts a pattern through every chain on the routed netlists of both levels.
 
 In the ``func`` mode ``scan_en`` is held low by case analysis, and in ``shift`` it is held high. It is a
@@ -182,8 +216,13 @@ Known limits
   estimates. The requirement on their slow view is given above.
 - The register files' power is counted twice over in effect: 3 mW each on top of their Liberty power, which
   is most of a bank's 29.6 mW. Real IR drop and power should be lower.
-- Crosstalk is not analysed. The layout tool's own crosstalk cures were off while release 1.0's top was laid
-  out, and release 1.1's ECO ran them on the routed top, where they added 1,640 buffers on nets into and over
-  the banks.
+- Hold at the fast corner is thin on the paths from T0 to T1, which leave the early group below its tap:
+  +4.5 ps in the top's sign-off and +6.2 ps in flat timing (at ``u_merge.t1_line[256]``), under the layout's
+  repair margin of 10 ps. The banks keep +11.2 ps.
+- The early group runs up to about 80 ps ahead of the balanced registers at the slow corner, and it sets the
+  skew across both levels (86.8 ps against the limit of 100 ps). A timer that keeps ``core_clk_early`` in a
+  session of several corners gives it one corner's latency at all of them.
+- Crosstalk is not analysed. The layout tool's own crosstalk cures run at every stage of the top's layout,
+  where they leave about 4,000 buffers on long nets of the spine, but sign-off does not judge noise.
 - The register files have no layout, so the GDS has empty cells in their place, and the DRC and LVS
   figures exclude their inside.
