@@ -5,7 +5,7 @@ set constraints [file dirname [info script]]
 # core clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
-# Early group of core_clk. T0's beat fields and T1's copies of them hang on taps higher up the tree and
+# Early group of core_clk. T0's beat fields and T1's data registers hang on taps higher up the tree and
 # are clocked ahead of the balanced registers (specification, Clocking). Their branch is declared as a
 # clock of its own, from the tap buffers' outputs, so that the mean arrival that port delays count from is
 # that of the balanced registers alone. The taps exist once the tree is built.

@@ -60,16 +60,16 @@ $(ECO_LAYOUT)/2_route.odb: $(ECO_LAYOUT)/2_route.sha
 	@grep -h "^eco \|^worst slack" $(@D)/2_route.log
 
 # repair on extracted wires, with the crosstalk cures on
-$(ECO_LAYOUT)/5_route.sha: $(ECO_LAYOUT)/2_route.odb FORCE
+$(ECO_LAYOUT)/5_repair.sha: $(ECO_LAYOUT)/2_route.odb FORCE
 	$(call stamp,$(ECO_LAYOUT)/2_route.odb $(TOP_BANK_INPUTS) eco/top_repair.tcl tools/eco_hooks.tcl $(ECO_COMMON),$(BACK_END_VERSIONS))
 
-$(ECO_LAYOUT)/5_route.odb: $(ECO_LAYOUT)/5_route.sha
-	RESULTS=$(@D) $(ECO_RUN) eco/top_repair.tcl > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
-	@grep -h "^repair cells\|^worst slack\|^tns" $(@D)/5_route.log
+$(ECO_LAYOUT)/5_repair.odb: $(ECO_LAYOUT)/5_repair.sha
+	RESULTS=$(@D) $(ECO_RUN) eco/top_repair.tcl > $(@D)/5_repair.log 2>&1 || { tail -20 $(@D)/5_repair.log; false; }
+	@grep -h "^repair cells\|^worst slack\|^tns" $(@D)/5_repair.log
 
 # fill, final timing and hand-off files, by the top's own final script
-$(ECO_LAYOUT)/6_final.sha: $(ECO_LAYOUT)/5_route.odb FORCE
-	$(call stamp,$(ECO_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+$(ECO_LAYOUT)/6_final.sha: $(ECO_LAYOUT)/5_repair.odb FORCE
+	$(call stamp,$(ECO_LAYOUT)/5_repair.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/6_final.sha
 	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \

@@ -90,4 +90,4 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_tns -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-write_db $::env(RESULTS)/5_route.odb
+write_db $::env(RESULTS)/5_repair.odb

@@ -8,7 +8,7 @@ read_lef $::env(BANK_LEF)
 foreach corner $corners {
   read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
 }
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/5_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -29,8 +29,17 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/5_route.sha
 	  > $(@D)/5_route.log 2>&1 || { tail -20 $(@D)/5_route.log; false; }
 	@grep -h "^worst slack\|^tns\|^Design area\|DRT-0199" $(@D)/5_route.log | tail -6
 
-$(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) FORCE
-	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+# repair on the extracted wires of the routed top
+$(TOP_LAYOUT)/5_repair.sha: $(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) FORCE
+	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_repair.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+
+$(TOP_LAYOUT)/5_repair.odb: $(TOP_LAYOUT)/5_repair.sha
+	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_repair.tcl \
+	  > $(@D)/5_repair.log 2>&1 || { tail -20 $(@D)/5_repair.log; false; }
+	@grep -h "^routed repair\|^worst slack\|^tns" $(@D)/5_repair.log | tail -5
+
+$(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_repair.odb $(TOP_BANK_INPUTS) FORCE
+	$(call stamp,$(TOP_LAYOUT)/5_repair.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/6_final.sha
 	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \

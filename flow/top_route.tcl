@@ -32,6 +32,9 @@ write_db $::env(RESULTS)/5_global_route_unrepaired.odb
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
+# Cells on paths with setup slack above the routed repair's margin are given back for power first, and
+# setup and hold are then repaired to their margins.
+repair_timing -recover_power 100 -setup_margin $routed_setup_margin
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}[hold_repair_options]
 global_route -start_incremental
 detailed_placement

@@ -73,9 +73,8 @@ set clock_wire_layer M5
 # at most trunk_step um apart.
 set trunk_step 80.0
 set trunk_buffer BUFx24_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root BUFx12f_ASAP7_75t_L
 set clock_skew_limit 30
 set bank_clock_pin core_clk
 # Early group: the registers of each part are clocked ahead of the balanced leaves by its offset (ps at the
@@ -114,6 +113,10 @@ foreach {flavour suffix} {RVT R LVT L SLVT SL} {
     lappend dont_use *_ASAP7_75t_$suffix
   }
 }
+
+# repair on the routed database: setup is kept above the setup target of the top's sign-off (+44.7 ps),
+# since the repair gives slack above its margin back for power
+set routed_setup_margin 45
 
 # routing
 set route_bottom M2

@@ -80,6 +80,9 @@ proc endpoint_class {pin} {
   if {[string match u_merge.* $inst]} {
     return "T1 other"
   }
+  if {[string match u_admission.in_ready* $inst]} {
+    return "in_ready register"
+  }
   return "other register"
 }
 

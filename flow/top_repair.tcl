@@ -1,0 +1,91 @@
+# Top repair on the extracted wires of the routed database, with the clock tree locked
+
+set flow [file dirname [info script]]
+source $::env(LAYOUT_HOOKS)
+set corners {slow fast}
+source $flow/read_corners.tcl
+source $flow/top_settings.tcl
+read_lef $::env(BANK_LEF)
+foreach corner $corners {
+  read_liberty -corner $corner $::env(BANK_VIEWS)/${bank_master}_$corner.lib
+}
+read_db $::env(RESULTS)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The technology LEF gives vias no resistance, so each cut takes the platform's estimate, as sign-off's
+# extraction does.
+set rc [open $platform/setRC.tcl]
+foreach line [split [read $rc] \n] {
+  if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc
+define_process_corner -ext_model_index 0 X
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# The cells that drive clock nets are locked, so that legalisation moves no part of the tree or its taps.
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "clock tree cells locked [llength $clock_cells]"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+extract_parasitics {*}$extract_args -for_timing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# The timer gives a net held by case analysis no slew, so scan_en's tree is repaired with it lifted.
+unset_case_analysis [get_ports scan_en]
+routed_repair $routed_setup_margin $hold_margin $extract_args \
+  [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
+set_case_analysis 0 [get_ports scan_en]
+
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# what the repair added, removed and resized
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+puts "routed repair: cells added $added, resized $resized, removed $removed"
+
+extract_parasitics {*}$extract_args -for_timing
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1
+  report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(RESULTS)/5_repair.odb
