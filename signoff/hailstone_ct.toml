@@ -50,6 +50,25 @@ from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, released through two-flop synchronizers"
 
+# The early branch of core_clk, declared as a clock of its own at its taps, has core_clk's period and
+# uncertainties.
+[[timing.clock]]
+name = ["core_clk_early"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["core_clk_early"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# The early group
+[[timing.offset]]
+name = ["u_intake.head_lane_valid*", "u_intake.head_addr*", "u_intake.head_warp*", "u_intake.head_beat*", "u_intake.head_tag*", "u_merge.t1_leader*", "u_merge.t1_bank*", "u_merge.t1_lane_pass*", "u_merge.t1_slot*", "u_merge.t1_line*", "u_merge.t1_sector*", "u_merge.t1_lanes*", "u_merge.t1_bucket*", "u_merge.t1_signature*", "u_merge.t1_warp*", "u_merge.t1_beat*", "u_merge.t1_tag*"]
+reason = "T0's beat fields and T1's data registers are clocked ahead of the balanced registers by design, from taps of the tree near the foot of the spine, so that the intake pins' minimum input delay of 0 ps needs no hold buffers (specification, Clocking); the intake ports count from the mean arrival of the balanced registers"
+
 # scan ports in functional mode, where scan_en is low and the chains carry no data
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
@@ -105,3 +124,20 @@ fails = "bench"
 [[goal]]
 figure = "bench_fold_buckets_reached"
 min = 64
+
+# Targets of release 1.2, against release 1.1's 21,655 placed cells, +39.4 ps of setup and 125.0 mW
+[[goal]]
+figure = "placed_cells"
+max = 20500
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0447
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "power_mw"
+max = 125.0
