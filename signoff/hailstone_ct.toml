@@ -51,18 +51,20 @@ modes = ["func"]
 reason = "asynchronous resets at the pins, released through two-flop synchronizers"
 
 # The early branch of core_clk, declared as a clock of its own at its taps, has core_clk's period and
-# uncertainties.
+# uncertainties. The taps exist only once the tree is built, so a netlist without them has no such clock.
 [[timing.clock]]
 name = ["core_clk_early"]
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
+optional = true
 
 [[timing.clock]]
 name = ["core_clk_early"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+optional = true
 
 # The early group
 [[timing.offset]]
