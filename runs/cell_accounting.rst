@@ -169,6 +169,65 @@ level table now gives 24,900 cells a bank and 19,100 at the top as the planned s
 the top stays above its first estimate: the intake's hold buffers, a buffer on every port and timing
 repair. The synthesized netlists are unchanged.
 
+Release 1.2
+-----------
+
+``make cell-origins`` on release 1.2's final top (the layout of commit 03d798b; the bank is release 1.0's and
+its figures above stand). Release 1.1's top is the ECO's, whose origins this script did not read; its hold
+buffers are the accounting of release 1.0's top above, which the ECO kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Release 1.0's top
+     - Release 1.2's top
+     - Release 1.2's area
+   * - synthesized logic
+     - 15,045
+     - 15,259
+     - 2,576.0 um2
+   * - scan (the swap's extra area)
+     - 0
+     - 0
+     - 380.8 um2
+   * - clock tree, with the trunk and the early group's two taps
+     - 387
+     - 326
+     - 65.8 um2
+   * - hold repair
+     - 1,978
+     - 126
+     - 10.1 um2
+   * - electrical repair, the crosstalk cures among them
+     - 135
+     - 4,011
+     - 349.9 um2
+   * - timing repair
+     - 1,098
+     - 142
+     - 12.9 um2
+   * - port buffers
+     - 461
+     - 462
+     - 40.9 um2
+   * - tie cells
+     - 10
+     - 9
+     - 0.4 um2
+   * - placed cells, taps and end caps aside
+     - 19,114
+     - 20,335
+     - 3,436.8 um2
+
+Release 1.1's ECO had brought the top to 21,655. Against it, release 1.2 has about 2,000 fewer hold buffers,
+since the early group meets the intake's hold in the clock tree (specification, Clocking), and about 1,000
+fewer timing repair cells, since the placer keeps none of its own buffers. The crosstalk cures are on at
+every stage and take 4,011 cells against release 1.1's 1,824 from its ECO. Of the 126 hold buffers, 12 lie
+between the intake pins and T0, 34 between T0 and T1's copies of its bits, 21 feed scan inputs, and the other
+59 lie mostly on T1's paths into the steer stage. The synthesized netlist holds
+15,292 instances, 29 of which repair removed or replaced.
+
 Not checked
 -----------
 

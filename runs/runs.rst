@@ -417,3 +417,48 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - as the runs before
      - Release 1.1
+   * - release 1.2, a0: release 1.1's top laid out again with the cures on at every stage
+     - global route, flow estimates
+     - +32.5 ps
+     - 0
+     - +10.0 ps
+     - 0
+     - not routed
+     - 23,112 top cells
+     - Diagnosis of the top's intake hold, T0's paths and the crosstalk cures
+   * - release 1.2, a1 to a12: the early group, the placer's buffers, hold repair once
+     - global route, flow estimates
+     - +26.9 to +77.7 ps
+     - 0
+     - +10.0 to +12.7 ps
+     - 0 at the end (51 after a6's incremental route)
+     - not routed
+     - 22,802 to 20,526 top cells
+     - Attempts of release 1.2
+   * - release 1.2, a13: offsets for flat skew, sign-off of the top
+     - sign-off, FAIL on levels and record (the bank's run and its record not yet renewed)
+     - +73.0 ps
+     - 0
+     - +4.5 ps
+     - 0
+     - 0 router, 0 DRC
+     - 20,455 top cells; power 125.39 mW with the banks
+     - Attempts of release 1.2
+   * - release 1.2, a14 to a19: power recovery, a repair stage on the routed top, smaller clock buffers
+     - sign-off slack and power checks
+     - +38.2 to +83.5 ps
+     - 0
+     - -0.07 to +9.8 ps
+     - 0
+     - 0 router
+     - 20,424 to 20,564 top cells; 124.98 to 125.39 mW
+     - Attempts of release 1.2
+   * - release 1.2, a23: x12f clock roots, recovery above 45 ps of setup
+     - sign-off slack and power checks, flat timing
+     - +55.0 ps, flat +47.4 ps
+     - 0
+     - +6.7 ps, flat +8.5 ps
+     - 0
+     - 0 router
+     - 20,335 top cells; 124.89 mW
+     - Attempts of release 1.2

@@ -1,5 +1,5 @@
 name,figure,value
-hailstone_bank,bench_back_to_back_four_pass,22
+hailstone_bank,bench_back_to_back_four_pass,21
 hailstone_bank,bench_beats_offered_at_reset_release,31
 hailstone_bank,bench_beats_per_cycle,1
 hailstone_bank,bench_broadcast_beats_per_cycle,1
@@ -9,13 +9,13 @@ hailstone_bank,bench_flush_lines_per_cycle,1
 hailstone_bank,bench_in_ready_edges_after_reset,4
 hailstone_bank,bench_insert_latency_bound,5
 hailstone_bank,bench_lines_left_during_flush,80
-hailstone_bank,bench_live_lines_in_stall,422
-hailstone_bank,bench_merges,13596
-hailstone_bank,bench_overflow_count,15
+hailstone_bank,bench_live_lines_in_stall,382
+hailstone_bank,bench_merges,13830
+hailstone_bank,bench_overflow_count,14
 hailstone_bank,bench_overflows,0
 hailstone_bank,bench_reads_served_after_core_reset,7
 hailstone_bank,bench_reads_served_before_core_reset,9
-hailstone_bank,bench_requests,4532
+hailstone_bank,bench_requests,4610
 hailstone_bank,bench_same_way_drain_first,12
 hailstone_bank,bench_same_way_insert_first,6
 hailstone_bank,bench_signature_alias_trials,4
@@ -23,7 +23,7 @@ hailstone_bank,bench_victim_drain_before_merge,33
 hailstone_bank,bench_victim_entries,24
 hailstone_bank,bench_victim_found_again_trials,8
 hailstone_bank,bench_victim_merge_before_drain,23
-hailstone_bank,bench_victims,28
+hailstone_bank,bench_victims,37
 hailstone_bank,bench_ways_filled,512
 hailstone_bank,cell_area_um2,5362
 hailstone_bank,core_area_um2,10387.1
@@ -32,31 +32,33 @@ hailstone_bank,excepted_endpoints,0
 hailstone_bank,exceptions,2
 hailstone_bank,hold_slack_ns,0.011166
 hailstone_bank,period_ns,1
-hailstone_bank,power_mw,29.6311
+hailstone_bank,power_mw,29.7034
 hailstone_bank,setup_slack_ns,0.071583
 hailstone_bank,synth_cells,21236
 hailstone_bank,timed_endpoints,40180
 hailstone_bank,wire_length_um,202741
-hailstone_ct,bench_back_to_back_four_pass,22
+hailstone_ct,bench_back_to_back_four_pass,21
 hailstone_ct,bench_beats_offered_at_reset_release,31
 hailstone_ct,bench_beats_per_cycle,1
 hailstone_ct,bench_broadcast_beats_per_cycle,1
 hailstone_ct,bench_cycles,8314
-hailstone_ct,bench_divergent_beats_per_cycle,0.1235
-hailstone_ct,bench_divergent_overflows,687
-hailstone_ct,bench_divergent_victims,1524
+hailstone_ct,bench_divergent_beats_per_cycle,0.127
+hailstone_ct,bench_divergent_overflows,836
+hailstone_ct,bench_divergent_victims,1472
 hailstone_ct,bench_drain_refused_cycles,4
 hailstone_ct,bench_flush_lines_per_cycle,1
+hailstone_ct,bench_fold_buckets_reached,64
+hailstone_ct,bench_fold_signature_alias_cycles,4
 hailstone_ct,bench_in_ready_edges_after_reset,4
 hailstone_ct,bench_insert_latency_bound,5
 hailstone_ct,bench_lines_left_during_flush,80
-hailstone_ct,bench_live_lines_in_stall,422
-hailstone_ct,bench_merges,13596
-hailstone_ct,bench_overflow_count,15
+hailstone_ct,bench_live_lines_in_stall,382
+hailstone_ct,bench_merges,13830
+hailstone_ct,bench_overflow_count,14
 hailstone_ct,bench_overflows,0
 hailstone_ct,bench_reads_served_after_core_reset,7
 hailstone_ct,bench_reads_served_before_core_reset,9
-hailstone_ct,bench_requests,4532
+hailstone_ct,bench_requests,4610
 hailstone_ct,bench_same_way_drain_first,12
 hailstone_ct,bench_same_way_insert_first,6
 hailstone_ct,bench_signature_alias_trials,4
@@ -64,62 +66,18 @@ hailstone_ct,bench_victim_drain_before_merge,33
 hailstone_ct,bench_victim_entries,24
 hailstone_ct,bench_victim_found_again_trials,8
 hailstone_ct,bench_victim_merge_before_drain,23
-hailstone_ct,bench_victims,28
+hailstone_ct,bench_victims,37
 hailstone_ct,bench_ways_filled,512
-hailstone_ct,cell_area_um2,3321.6
+hailstone_ct,cell_area_um2,3436.75
 hailstone_ct,core_area_um2,53628.7
 hailstone_ct,die_area_um2,53905.2
 hailstone_ct,excepted_endpoints,1108
 hailstone_ct,exceptions,8
-hailstone_ct,hold_slack_ns,0.011373
+hailstone_ct,hold_slack_ns,0.006695
 hailstone_ct,max_delays_ns,1
 hailstone_ct,period_ns,1
-hailstone_ct,power_mw,124.66
-hailstone_ct,setup_slack_ns,0.044726
-hailstone_ct,synth_cells,15232
+hailstone_ct,power_mw,124.896
+hailstone_ct,setup_slack_ns,0.054997
+hailstone_ct,synth_cells,15288
 hailstone_ct,timed_endpoints,22198
-hailstone_ct,wire_length_um,196719
-hailstone_ct_eco,bench_back_to_back_four_pass,21
-hailstone_ct_eco,bench_beats_offered_at_reset_release,31
-hailstone_ct_eco,bench_beats_per_cycle,1
-hailstone_ct_eco,bench_broadcast_beats_per_cycle,1
-hailstone_ct_eco,bench_cycles,8314
-hailstone_ct_eco,bench_divergent_beats_per_cycle,0.127
-hailstone_ct_eco,bench_divergent_overflows,836
-hailstone_ct_eco,bench_divergent_victims,1472
-hailstone_ct_eco,bench_drain_refused_cycles,4
-hailstone_ct_eco,bench_flush_lines_per_cycle,1
-hailstone_ct_eco,bench_fold_buckets_reached,64
-hailstone_ct_eco,bench_fold_signature_alias_cycles,4
-hailstone_ct_eco,bench_in_ready_edges_after_reset,4
-hailstone_ct_eco,bench_insert_latency_bound,5
-hailstone_ct_eco,bench_lines_left_during_flush,80
-hailstone_ct_eco,bench_live_lines_in_stall,382
-hailstone_ct_eco,bench_merges,13830
-hailstone_ct_eco,bench_overflow_count,14
-hailstone_ct_eco,bench_overflows,0
-hailstone_ct_eco,bench_reads_served_after_core_reset,7
-hailstone_ct_eco,bench_reads_served_before_core_reset,9
-hailstone_ct_eco,bench_requests,4610
-hailstone_ct_eco,bench_same_way_drain_first,12
-hailstone_ct_eco,bench_same_way_insert_first,6
-hailstone_ct_eco,bench_signature_alias_trials,4
-hailstone_ct_eco,bench_victim_drain_before_merge,33
-hailstone_ct_eco,bench_victim_entries,24
-hailstone_ct_eco,bench_victim_found_again_trials,8
-hailstone_ct_eco,bench_victim_merge_before_drain,23
-hailstone_ct_eco,bench_victims,37
-hailstone_ct_eco,bench_ways_filled,512
-hailstone_ct_eco,cell_area_um2,3513.84
-hailstone_ct_eco,core_area_um2,53628.7
-hailstone_ct_eco,die_area_um2,53905.2
-hailstone_ct_eco,excepted_endpoints,1108
-hailstone_ct_eco,exceptions,8
-hailstone_ct_eco,hold_slack_ns,0.012421
-hailstone_ct_eco,max_delays_ns,1
-hailstone_ct_eco,period_ns,1
-hailstone_ct_eco,power_mw,124.971
-hailstone_ct_eco,setup_slack_ns,0.039442
-hailstone_ct_eco,synth_cells,15288
-hailstone_ct_eco,timed_endpoints,22198
-hailstone_ct_eco,wire_length_um,209602
+hailstone_ct,wire_length_um,191569
