@@ -281,6 +281,16 @@ a20 to a22 grouped ``scan_en``'s loads by place behind two levels of buffers bef
 since that repair had grouped them by count (one buffer drove 64 flops over 200 um). The cure then buffered
 the leaf nets instead, and the tree stayed at 538 to 564 buffers. It was taken back.
 
+Scan chains
+-----------
+
+The re-order after the tree takes each early part as one clock group. In release 1.2's routed top, as
+``make check-scan`` traces it, the group lies in two chains: chain 0 holds 63 of T1's registers followed at
+once by all 304 of T0's, and chain 1 holds the other 473 of T1's in one run. No other chain holds a register
+of the group, so the offset falls on the one shift path into each run and the one out of it. The shift through
+every chain passes on the placed and routed netlists, flat shift hold at the fast corner is +10.1 ps, and 21
+hold buffers feed scan inputs (49 in release 1.0's top).
+
 Not checked
 -----------
 

@@ -346,6 +346,38 @@ levels.
      - +34.4 ps
      - +11.5 ps
 
+Release 1.2
+-----------
+
+``make worst-paths`` on release 1.2's layout (commit 03d798b's flow; the bank is unchanged, so its tables
+above stand). The early group's registers are clocked by ``core_clk_early`` in these single-corner sessions,
+which times every path as ``core_clk`` would.
+
+Top alone, setup at the slow corner::
+
+    rank  slack ps  depth  wire ps  launch ps  capture ps  CRPR ps  end point bus
+    1        +47.4     24      6.3      507.8       437.6     42.5  u_l1_stage.oldest_stamp[*]/D
+    2        +53.5     22      8.4      419.8       436.8     30.0  u_merge.t1_last[*]/D
+    3        +54.2     18      8.2      507.7       351.6     51.4  u_l1_stage.u_next_gate.u_cell/ENA
+    4        +54.7     21      9.3      418.5       436.1     30.0  u_admission.in_ready/D
+    5        +55.7     19      7.8      422.3       396.1     30.0  u_merge.t1_lane_pass[*]/D
+
+Top alone, hold at the fast corner::
+
+    1         +9.4      1      1.0      270.5       262.7      0.0  u_intake.head_addr[*]/D
+    2         +9.5      1      0.6      270.5       262.6      0.0  u_intake.head_warp[*]/D
+    3         +9.8      1      0.6      270.5       262.6      0.0  u_intake.head_tag[*]/D
+    4        +10.1      0      0.1      269.5       312.0    -31.3  spine[*].u_drain_buffer.entries[*].value[*]/SI
+    5        +10.1      2      0.8       28.9        34.7      0.0  u_reg_front.request_address[*]/D
+
+The worst setup path is release 1.0's, from a drain buffer's read pointer to the L1 stage's oldest stamp. Paths
+two, four and five start at T0, whose launch is now about 88 ps earlier than their capture in the flow's
+estimate, so T0's fan-out, which was the worst in release 1.1's flat timing, gains that much. The intake's hold
+paths are met through the port buffer alone: the reference register's launch at 270.5 ps is later than T0's
+capture at 262.7 ps. The assembly's worst paths are the top's own, with the same slack for setup and +10.1 ps
+for hold on the drain buffers' scan path, which flat timing puts at +8.5 ps on ``u_intake.head_addr[77]`` with
+the hand-off constraints (record Flat timing of the assembly).
+
 Bad input
 ---------
 
