@@ -209,3 +209,41 @@ slow on the flow's extraction), where before the mean was taken over the banks' 
 All 1,348 bank ports were timed in both modes, and none is over its budget. The hand-off package's own check
 times the same assembly from the package alone and finds every worst slack within 0.1 ps of these (the
 hand-off record).
+
+Release 1.2
+-----------
+
+``make flat-timing`` on release 1.2's top (the layout of commit 03d798b's flow) with the released banks. The
+hand-off constraints declare the early branch as ``core_clk_early`` in these single-corner sessions. The
+insertion delay and skew count every register and register file of both levels, the early group included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (ECO's top)
+     - Release 1.2
+   * - Worst setup at slow over every endpoint
+     - +22.1 ps
+     - +47.4 ps (``u_l1_stage.oldest_stamp[2]``)
+   * - Worst hold at fast over every endpoint
+     - +11.5 ps
+     - +8.5 ps (``u_intake.head_addr[77]``)
+   * - Shift mode, setup at slow and hold at fast
+     - +155.6 ps and as in functional mode
+     - +187.9 ps and +10.1 ps
+   * - Worst bank port, setup at slow and hold at fast
+     - +269.9 ps and +53.7 ps
+     - +276.7 ps (``u_bank1/scan_out[1]``) and +37.5 ps (``u_bank3/drn_oldest_stamp[3]``)
+   * - Closest port to its budget
+     - 468.6 of 500 ps
+     - 473.2 of 500 ps (``u_bank2/scan_in[7]``)
+   * - Insertion delay at slow
+     - 463.0 ps
+     - 484.4 ps (a register file write clock in ``u_bank3``)
+   * - Skew at slow and at fast
+     - 25.4 ps
+     - 92.2 ps and 68.8 ps, from ``u_intake.head_addr[277]`` at 392.2 ps to the latest sink
+
+The skew is now the early group's lead over the latest register of either level. None of the 1,348 bank
+ports is over its budget in either mode or corner.
