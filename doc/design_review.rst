@@ -257,9 +257,10 @@ Review of release 1.2
 Release 1.2 changes no RTL and no bank. It changes the top's clock structure: T0's beat fields and T1's data
 registers are clocked early from taps of the tree, with the early branch as a clock of its own in the
 constraints (specification, Clocking). The changed plan went through the same kind of case, worked on the
-counts of the diagnosis (record Diagnosis of the top's intake hold, T0's paths and the crosstalk cures) and
-on the runs of the record Attempts of release 1.2. The table lists what held, each with the run or check that
-shows it.
+counts of the diagnosis (record Diagnosis of the top's intake hold, T0's paths and the crosstalk cures) and on
+the runs of the record Attempts of release 1.2. The table lists what held, each with the run or check that
+shows it. Release 1.2's figures in the last column are those of its final layout (run a23), after the flow's
+later changes for power (specification, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -275,29 +276,31 @@ shows it.
        a median of 55 ps of hold at the fast corner, and the rest of T1 with 45 ps at worst. With T0 and only
        the copies early, 283 hold buffers went to T0's paths into the rest of T1 (run a6, 935 hold buffers).
      - medium
-     - Every data register of T1 joins the group, at a smaller offset than T0 (46.4 against 80.2 ps at SS),
+     - Every data register of T1 joins the group, at a smaller offset than T0 (45.8 against 87.3 ps at SS),
        so that T0 to T1 and T1 to the steer stage each take part of the intake's need.
      - The count of the group's paths on the tree before repair (``make top-diagnosis``), run a7 against a6
-       (859 hold buffers), and the cell origins of release 1.2: 191 hold buffers, 58 of them on the intake
-       pins
+       (859 hold buffers), and the cell origins of release 1.2: 126 hold buffers, 12 of them on the intake
+       pins and 34 from T0 to T1's copies
    * - P2
      - Scan chains stitched by location put the early group's flops among balanced ones, so the offset of
-       up to 80 ps would fall on every shift path from an early flop to a balanced one, and each would need
+       up to 88 ps would fall on every shift path from an early flop to a balanced one, and each would need
        hold buffers.
      - medium
      - The scan re-order after the tree takes each early part as one clock group, so each part lies in one
        run of the chains that pass the intake and the offset falls on one step of each run.
-     - ``make check-scan`` (shift through every chain), shift hold at FF in flat timing (+6.2 ps), and the
-       hold buffers on scan inputs at the top: 19 (49 in release 1.1)
+     - ``make check-scan`` (shift through every chain), shift hold at FF in flat timing (+10.1 ps), and the
+       hold buffers on scan inputs at the top, 21 (49 in release 1.1)
    * - P3
      - The common-path credit below a tap is lost, not gained. A path that leaves the group has no clock path
        in common with its capture register below the tap, so it loses the offset and also the derates'
        pessimism on the part of the tree below the tap.
      - medium
-     - The offsets are graded within the hold that each boundary's paths have, and hold repair runs on global
-       routes with the taps in place, at its margin of 10 ps.
-     - The diagnosis's counts against the routed hold slack: flat hold +6.2 ps at FF on
-       ``u_merge.t1_line[256]`` (T0 to T1), top sign-off hold +4.5 ps
+     - The offsets are graded within the hold that each boundary's paths have. Hold repair runs on global
+       routes with the taps in place, at its margin of 10 ps, and again on the routed top's extracted wires
+       with the tree locked.
+     - The diagnosis's counts against the routed hold slack, which is least on an intake path: +6.7 ps in the
+       top's sign-off (``in_addr[194]`` to ``u_intake.head_addr[194]``) and +8.5 ps flat at FF
+       (``u_intake.head_addr[77]``), against the repair margin of 10 ps
    * - P4
      - With the group in ``core_clk``, the mean arrival from which every port delay counts moves by the
        group's share, and the reference pin with it. Sign-off restates port budgets against that mean with a
@@ -308,15 +311,19 @@ shows it.
        that the mean of ``core_clk`` and its reference pin are chosen among the balanced registers. It is
        deleted in sessions of several corners, once the reference pin is chosen, where the timer would give
        it one corner's latency at all of them.
-     - The reference pin of the hand-off constraints and its arrival: release 1.2's
-       ``spine[0].u_drain_buffer.entries[3].value[38]$_DFF_P_/CLK``, at 456.4 ps at SS and 276.8 ps at FF,
-       the mean of the 4,169 balanced registers. The bank budgets are unchanged, and flat timing finds 0 of
-       1,348 bank ports over budget. Both forms of the constraints time every path the same in a session of
-       one corner, to 0.1 ps on run a2's tree
+     - The reference pin of the hand-off constraints and its arrival. Release 1.2's is
+       ``spine[1].u_drain_buffer.entries[1].value[9]$_DFF_P_/CLK``, at 470.2 ps at SS and 281.6 ps at FF,
+       the mean of the 4,169 balanced registers. Release 1.1's, rebuilt from commit 358474e, is
+       ``u_steer.banks[2].line[30]$_DFF_P_/CLK``, at the mean of 5,009 registers (450.3 and 271.0 ps). The
+       reference is still a balanced register, and it arrives 20 ps later because release 1.2's tree uses
+       smaller buffers (insertion delay 484.4 against 463.0 ps). The bank budgets are unchanged, and flat
+       timing finds 0 of 1,348 bank ports over budget. Both forms of the constraints time every path the same
+       in a session of one corner, to 0.1 ps on run a2's tree
    * - P5
-     - Pin assignment cannot remove a crosstalk cure. Of the 3,265 cured nets at global route, the 470 that
-       meet a bank pin are cured for their run in the spine and for their drivers, mostly the bank's own
-       output buffers and single inverters. In the diagnosis nine in ten cured nets met no bank pin at all.
+     - Pin assignment cannot remove a crosstalk cure. In the diagnosis (run a0), 389 of the 3,073 cured nets
+       at global route met a bank pin, and they were cured for their run in the spine and for their drivers,
+       mostly the bank's own output buffers and single inverters. Nine in ten cured nets met no bank pin at
+       all. The final layout has 3,267 cured nets at global route.
      - low
      - None in the pins, which stay release 1.1's. The cures stay on at every stage, the placer keeps none of
        its own buffers, and repair may size scan flops within their family, so that long nets are driven by

@@ -3,10 +3,10 @@ Integration notes
 
 Hailstone-CT is delivered as one hard macro, ``hailstone_ct``, 255.96 x 210.60 um, that holds its four bank
 instances. The package of release 1.2 holds the top as the layout flow builds it from release 1.1's sources,
-with the four banks as released in 1.0. Its outline and pins, in order, are those of releases 1.0 and 1.1.
-Its clock tree is new, with two parts of the top clocked early (see Clocking). This page says what the
-shader core's integration needs to place, connect, clock, power and test it. The ports and registers
-themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
+with the four banks as released in 1.0. Its outline and pins, in order, are those of releases 1.0 and 1.1. Its
+clock tree is new, built from smaller buffers and with two parts of the top clocked early (see Clocking). This
+page says what the shader core's integration needs to place, connect, clock, power and test it. The ports and
+registers themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
 
 Views
 -----
@@ -44,14 +44,14 @@ Clocking
 --------
 
 ``core_clk`` enters on M4 at the lower-left corner of the west edge, 3.2 um above the die's corner, where the
-core's trunk ends. Inside the table a trunk of three ``BUFx24`` stations runs up the left margin and along
-the channel between the left banks, 233 um in all, to the root of the tree at the centre of the spine
-(130.7, 108.3 um). From there one balanced tree feeds the four bank clock pins, each in the middle of its
-bank's spine edge, and the top's own registers. Inside a bank a second tree takes about 215 ps at the slow
-corner. From the corner pin to the furthest register the insertion delay is at most 595 ps, and the
-registers of both levels lie within 100 ps of each other (see the target table in the README for the
-measured figures). ``reg_clk`` enters on the west edge at 103.6 um and has a small tree of its own. It is
-asynchronous to ``core_clk``.
+core's trunk ends. Inside the table a trunk of three ``BUFx24`` stations runs up the left margin and along the
+channel between the left banks, 233 um in all, to the root of the tree at the centre of the spine (130.7,
+108.3 um). From there one balanced tree of buffers no larger than ``BUFx12f`` feeds the four bank clock pins,
+each in the middle of its bank's spine edge, and the top's own registers. Inside a bank a second tree takes
+about 215 ps at the slow corner. From the corner pin to the furthest register the insertion delay is at most
+595 ps, and the registers of both levels lie within 100 ps of each other (see the target table in the README
+for the measured figures). ``reg_clk`` enters on the west edge at 103.6 um and has a small tree of its own. It
+is asynchronous to ``core_clk``.
 
 Two parts of the top are clocked ahead of the balanced registers, from two tap buffers near the foot of the
 spine, so that the intake pins meet hold with few hold buffers (specification, Clocking):
@@ -66,15 +66,15 @@ spine, so that the intake pins meet hold with few hold buffers (specification, C
    * - T0's beat fields
      - 304 (``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``)
      - ``clock_early_head``
-     - 80.2 ps
+     - 87.3 ps
    * - T1's data registers
      - 536 (every register that ``u_merge.u_data_gate`` clocks)
      - ``clock_early_t1``
-     - 46.4 ps
+     - 45.8 ps
 
-The offsets are the layout flow's estimates. With them the skew across both levels is 86.8 ps at the slow
-corner and 64.5 ps at the fast, from ``u_intake.head_addr[126]`` to the latest register, and the insertion
-delay is 470.1 ps at the slow corner.
+The offsets are the layout flow's estimates. With them the skew across both levels is 92.2 ps at the slow
+corner and 68.8 ps at the fast. At the slow corner it runs from ``u_intake.head_addr[277]`` at 392.2 ps to
+the write clock of a register file in ``u_bank3`` at 484.4 ps, which is also the insertion delay.
 
 The hand-off constraints declare the early branch as a generated clock, ``core_clk_early`` (``core_clk``
 divided by 1), at the tap buffers' outputs ``clock_early_head/Y`` and ``clock_early_t1/Y``. It is a clock of
@@ -96,11 +96,15 @@ not from the early group. The mean arrivals from the corner pin, which the hand-
      - Mean arrival of ``core_clk`` (4,169 registers)
      - Mean arrival of ``reg_clk`` (55 registers)
    * - slow (SS, 0.63 V, 100 C)
-     - 456.4 ps
-     - 62.6 ps
+     - 470.2 ps
+     - 55.2 ps
    * - fast (FF)
-     - 276.8 ps
-     - 36.3 ps
+     - 281.6 ps
+     - 29.7 ps
+
+The mean of ``core_clk`` is about 20 ps later than release 1.1's (450.3 ps at the slow corner and 271.0 ps at
+the fast, over 5,009 registers, from its hand-off constraints rebuilt from commit 358474e), because release
+1.2's tree is built from smaller buffers. The early group's 840 registers are not counted in it.
 
 The address unit's registers that drive ``in_*`` and take ``in_ready``, and the L1's registers on ``l1_*``,
 must be clocked with that latency from the point where ``core_clk`` enters the table, at each corner, within
@@ -113,14 +117,15 @@ more than its own clock-to-output delay puts hold at the intake at risk. A neigh
 outputs and is clocked later than the mean gains setup time by as much.
 
 The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both corners
-as the reference pin of every port delay, so that a timer without the sign-off command's helper counts the
-budgets as sign-off does. At the top these are registers of the top itself, which the top's netlist holds
-whether the banks are read as netlists or as their timing views. In release 1.2's functional constraints the
-reference of ``core_clk`` is ``spine[0].u_drain_buffer.entries[3].value[38]$_DFF_P_/CLK``, a balanced
-register, and that of ``reg_clk`` is ``u_reg_front.reg_rdata[18]$_DFFE_PP_/CLK``. The ``shift`` constraints
-hold ``scan_en`` at 1. OpenSTA then passes no clock edge through a clock gate whose test enable is held at 1
-and leaves the flops behind it untimed, so the package's own check, like the flat timing, moves that case
-analysis to the ``SE`` pin of every scan flop and leaves ``scan_en`` free.
+as the reference pin of every port delay, so that a timer without the sign-off command's ``at_mean_arrival``
+counts the budgets as sign-off does. At the top these are registers of the top itself, which the top's netlist
+holds whether the banks are read as netlists or as their timing views. In release 1.2's functional constraints
+the reference of ``core_clk`` is ``spine[1].u_drain_buffer.entries[1].value[9]$_DFF_P_/CLK``, a balanced
+register, and that of ``reg_clk`` is ``u_register_reset.reset$_DFF_PN1_/CLK``. In release 1.1 the reference of
+``core_clk`` was ``u_steer.banks[2].line[30]$_DFF_P_/CLK``. The ``shift`` constraints hold ``scan_en`` at 1.
+OpenSTA then passes no clock edge through a clock gate whose test enable is held at 1 and leaves the flops
+behind it untimed, so the package's own check, like the flat timing, moves that case analysis to the ``SE``
+pin of every scan flop and leaves ``scan_en`` free.
 
 Power
 -----
@@ -215,14 +220,16 @@ Known limits
 - Every slack, power and IR figure rests on the register files' typical-only views, so all of them are
   estimates. The requirement on their slow view is given above.
 - The register files' power is counted twice over in effect: 3 mW each on top of their Liberty power, which
-  is most of a bank's 29.6 mW. Real IR drop and power should be lower.
-- Hold at the fast corner is thin on the paths from T0 to T1, which leave the early group below its tap:
-  +4.5 ps in the top's sign-off and +6.2 ps in flat timing (at ``u_merge.t1_line[256]``), under the layout's
-  repair margin of 10 ps. The banks keep +11.2 ps.
-- The early group runs up to about 80 ps ahead of the balanced registers at the slow corner, and it sets the
-  skew across both levels (86.8 ps against the limit of 100 ps). A timer that keeps ``core_clk_early`` in a
+  is most of a bank's 29.7 mW. Real IR drop and power should be lower.
+- Hold at the fast corner is thin at the intake pins. The top's sign-off reads +6.7 ps from ``in_addr[194]``
+  to ``u_intake.head_addr[194]``, and flat timing +8.5 ps at ``u_intake.head_addr[77]``, under the layout's
+  repair margin of 10 ps. These paths were closed with a minimum input delay of 0 ps from the mean arrival,
+  so an address unit register clocked earlier than the mean reduces this slack. The banks keep +11.2 ps.
+- The early group runs up to about 87 ps ahead of the balanced registers at the slow corner, and it sets the
+  skew across both levels (92.2 ps against the limit of 100 ps). A timer that keeps ``core_clk_early`` in a
   session of several corners gives it one corner's latency at all of them.
 - Crosstalk is not analysed. The layout tool's own crosstalk cures run at every stage of the top's layout,
-  where they leave about 4,000 buffers on long nets of the spine, but sign-off does not judge noise.
+  whose electrical repair leaves 4,011 cells, mostly on long nets of the spine, but sign-off does not judge
+  noise.
 - The register files have no layout, so the GDS has empty cells in their place, and the DRC and LVS
   figures exclude their inside.

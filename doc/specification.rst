@@ -24,7 +24,7 @@ Levels
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
-     - 20,500 of its own (20,455 in release 1.2)
+     - 20,500 of its own (20,335 in release 1.2)
      - none
    * - partition
      - ``hailstone_bank``
@@ -35,8 +35,9 @@ Levels
 
 The first estimates were made before synthesis. The planned sizes are the placed cells of the final layouts,
 taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks them down.
-Release 1.2 has 4 x 24,845 + 20,455 = 119,835 such cells, against about 113,000. The bank is within 4% of its
-estimate. The top synthesizes to 15,235 cells, under its estimate, and its layout adds the rest:
+Release 1.2 has 4 x 24,845 + 20,335 = 119,715 such cells, against about 113,000. The bank is within 4% of its
+estimate. The top's synthesized logic keeps 15,259 cells in the layout, under its estimate, and the layout
+adds the rest:
 
 .. list-table::
    :header-rows: 1
@@ -44,27 +45,29 @@ estimate. The top synthesizes to 15,235 cells, under its estimate, and its layou
    * - Origin
      - Top cells in release 1.2
    * - Synthesized logic
-     - 15,235
-   * - Electrical repair
-     - 3,999
+     - 15,259
+   * - Electrical repair, the crosstalk cures among them
+     - 4,011
    * - Port buffers
      - 462
-   * - Clock tree, with the two tap buffers of the early group
-     - 409
+   * - Clock tree, with the trunk and the two tap buffers of the early group
+     - 326
    * - Hold repair
-     - 191
+     - 126
    * - Timing repair
-     - 150
+     - 142
    * - Tie cells
      - 9
    * - Total
-     - 20,455
+     - 20,335
 
-Most of the excess over 17,000 is the layout tool's crosstalk cure, about 4,000 buffers on long nets of the
-spine among the banks (Release 1.2). Every port also has a buffer of its own, and the clock tree adds about
-400 cells. The intake's hold buffers, about 1,500 in release 1.0, are gone. Since T0 is clocked early
-(Clocking), 58 hold buffers are left between the intake pins and T0. Release 1.0's top had 19,114 of these
-cells, and release 1.1's, after its ECO, 21,655.
+Most of the excess over 17,000 comes from the electrical repair, whose 4,011 cells are largely the layout
+tool's crosstalk cures on long nets of the spine among the banks (Release 1.2). Every port also has a buffer
+of its own, and the clock tree adds 326 cells. The intake's hold buffers, about 1,500 in release 1.0, are
+gone. Since T0 is clocked early (Clocking), 12 hold buffers are left between the intake pins and T0. Release
+1.0's top had 19,114 of these cells, and release 1.1's, after its ECO, 21,655. In release 1.2 the layout also
+gives cells on paths with more than 45 ps of setup slack back for power, and repairs the routed top once more
+on its extracted wires (Release 1.2).
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -435,7 +438,7 @@ ports of each chain and the chain lengths are unchanged (1,202 or 1,203 flops a 
 At the top, each part of the early group (Clocking) counts as one group, whatever leaves the tree gives it.
 Stitched by location, the group's flops would lie among balanced ones, and the offset would fall on every
 shift path from an early flop to a balanced one. As one group, each part lies in one run of the chains that
-pass the intake, and the offset falls on one step of each run (design review, P2). At the top 19 hold buffers
+pass the intake, and the offset falls on one step of each run (design review, P2). At the top 21 hold buffers
 feed scan inputs, against 49 in release 1.1.
 
 Clock gates are ``ICGx1`` behind a wrapper, with the test enable on ``scan_en``. The wrapper forces the enable
@@ -508,11 +511,13 @@ Clocking
 --------
 
 ``core_clk`` enters at the lower-left corner. Its trunk runs up the left margin and then through the channel
-between the left banks to a root at the centre of the spine. From the root a balanced tree feeds the four
-bank clock pins, each in the middle of the bank's east edge, and the spine's own leaves. We budget 300 ps from
-the corner to a bank pin and 250 ps inside a bank, against the limit of 595 ps, and skew within 100 ps across
-both levels. The mirrored banks share one internal tree, so the top balances their pin arrivals. The SRAM clock
-pins hang on the register tree of their bank. ``reg_clk`` has its own small tree.
+between the left banks to a root at the centre of the spine. From the root a balanced tree feeds the four bank
+clock pins, each in the middle of the bank's east edge, and the spine's own leaves. At the top the tree is
+built from buffers of at most ``BUFx12f``, with a ``BUFx12f`` root for each clock net, which takes less power
+than larger buffers (Release 1.2). We budget 300 ps from the corner to a bank pin and 250 ps inside a bank,
+against the limit of 595 ps, and skew within 100 ps across both levels. The mirrored banks share one internal
+tree, so the top balances their pin arrivals. The SRAM clock pins hang on the register tree of their bank.
+``reg_clk`` has its own small tree.
 
 The port budgets count from the mean clock arrival at the balanced registers, as the sign-off timing check
 applies them. The outside registers that drive the intake and take the L1 requests are clocked by the core's
@@ -537,15 +542,15 @@ clock gate clocks, so the tree gives it a branch of its own below the gate.
      - ``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``
      - ``u_intake.u_data_gate``
      - 88 ps
-     - 80.2 ps
-     - ``BUFx4`` on ``clknet_2_0__f_core_clk``
+     - 87.3 ps
+     - ``BUFx8`` on ``clknet_2_0__f_core_clk``
    * - T1's data registers (536 registers)
      - ``u_merge.t1_leader``, ``t1_bank``, ``t1_lane_pass``, ``t1_slot``, ``t1_line``, ``t1_sector``,
        ``t1_lanes``, ``t1_bucket``, ``t1_signature``, ``t1_warp``, ``t1_beat``, ``t1_tag``
      - ``u_merge.u_data_gate``
      - 48 ps
-     - 46.4 ps
-     - ``BUFx6f`` on ``clknet_3_0_0_core_clk``
+     - 45.8 ps
+     - ``BUFx4`` on ``clknet_3_1_0_core_clk``
 
 Offsets are the flow's slow-corner estimate of how far a part's registers lead the mean of the balanced
 registers. T0's ``head_valid`` and ``accepted`` and T1's control registers (``t1_valid``, ``t1_pass``,
@@ -600,8 +605,8 @@ The figures are from the tree before repair in a layout of release 1.1's structu
 (record Diagnosis of the top's intake hold, T0's paths and the crosstalk cures). The 305 paths needed
 17,982 ps in all, which hold repair met with 1,347 buffers. ``in_valid`` needs only 9.6 ps, so ``head_valid``
 stays balanced. Clocking T0 about 60 ps early at the fast corner removes the need at its cause. The tree's
-delays at the fast corner are about three quarters of those at the slow corner (flat skew 64.5 against
-86.8 ps), so that is about 80 ps by the flow's slow-corner estimate.
+delays at the fast corner are about three quarters of those at the slow corner (flat skew 68.8 against
+92.2 ps), so that is about 80 ps by the flow's slow-corner estimate.
 
 Clocking T0 early costs hold on every path that leaves it. The diagnosis counted those paths on the same
 tree, at the fast corner, together with T1's paths into the steer stage:
@@ -633,11 +638,12 @@ tree, at the fast corner, together with T1's paths into the steer stage:
 The rest of T1 meets the steer stage with a median of 114 ps. With T0 alone early, the intake's need would
 move onto T0's paths into T1, whose median is 55 ps on the copies. The offsets are therefore graded: T0 ahead
 of T1 and T1 ahead of the steer stage, so that each boundary takes part of the intake's need within the hold
-that its paths have. With the offsets taken, T0 to T1 loses about 34 ps at the slow corner (about 25 ps at the
+that its paths have. With the offsets taken, T0 to T1 loses about 42 ps at the slow corner (about 31 ps at the
 fast), within the 45 ps that the worst path into the rest of T1 had, and T1 to the steer stage loses 46 ps
 (about 34 ps at the fast corner), within its medians of 76 and 114 ps. The ends with less hold than they
-lose and the repair's margin take hold buffers, about 97 of them on T1's paths into the steer stage, and 58
-are left between the intake pins and T0. The plan had been T0 and only T1's copies. With that edge, 283 hold
+lose and the repair's margin take hold buffers. Of release 1.2's 126, 34 lie between T0 and T1's copies of
+its bits, 21 feed scan inputs, 12 are left between the intake pins and T0, and the other 59 lie mostly on
+T1's paths into the steer stage. The plan had been T0 and only T1's copies. With that edge, 283 hold
 buffers went to T0's paths into the rest of T1, so every data register of T1 joined the group (design review,
 P1).
 
@@ -646,16 +652,20 @@ Setup has room wherever the group takes it. An earlier launch only helps T0's ti
 group from balanced registers are the two clock gates' enables, with 253 and 319 ps of setup.
 
 The upper bound on the offsets is skew. The group is the early end of ``core_clk``, and flat skew across both
-levels must stay within 100 ps. With T0 96 ps ahead by the flow's estimate, flat skew read 98.3 ps, so the
-asked offset was lowered to 88 ps. Release 1.2 reads 86.8 ps at the slow corner (64.5 ps at the fast), and an
-insertion delay of 470.1 ps from the corner against the limit of 595 ps.
+levels must stay within 100 ps. With T0 96 ps ahead by the flow's estimate, flat skew read 98.3 ps (run a12 of
+the record Attempts of release 1.2), so the asked offset was lowered to 88 ps. In release 1.2 T0 leads by 87.3
+ps, and flat skew reads 92.2 ps at the slow corner (68.8 ps at the fast), from ``u_intake.head_addr[277]`` at
+392.2 ps to a register file's write clock in ``u_bank3`` at 484.4 ps. That is also the insertion delay from
+the corner, against the limit of 595 ps.
 
 Below its tap, a path that leaves the group has no clock path in common with its capture register. It loses
 the offset and also the credit for the derates' pessimism on the part of the tree below the tap, which a path
-between two registers of one branch keeps (design review, P3). The layout's hold repair runs with the taps in
-place, so it counts that loss. After routing, the worst flat hold is +6.2 ps at the fast corner, on
-``u_merge.t1_line[256]`` (a path from T0 to T1), and the top's sign-off hold is +4.5 ps, in the
-``core_clk_early`` group.
+between two registers of one branch keeps (design review, P3). The layout's hold repair runs on global routes
+with the taps in place, so it counts that loss, and the routed top is repaired once more on its extracted
+wires with the tree locked, at the same margin of 10 ps. After routing, the worst hold at the fast corner is
+at the intake pins. The top's sign-off reads +6.7 ps from ``in_addr[194]`` to ``u_intake.head_addr[194]``, in
+the ``core_clk_early`` group, and flat timing reads +8.5 ps at ``u_intake.head_addr[77]``. The layout's
+estimates put that intake path at 10 ps or more, so it got no hold buffer.
 
 The taps are made once the tree and trunk are built. Each part's clock gate is moved from its leaf buffer to
 a tap buffer (``clock_early_head``, ``clock_early_t1``) placed beside the driver of a net higher up the gate's
@@ -669,8 +679,8 @@ Constraints of the early group
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The early branch is declared as a generated clock, ``core_clk_early`` (``core_clk`` divided by 1), at the tap
-buffers' outputs (``clock_early_*/Y``). It is created only once the taps exist. The sign-off helper's mean
-arrival and the sign-off command's own port-budget check count port delays from the mean arrival of a clock's
+buffers' outputs (``clock_early_*/Y``). It is created only once the taps exist. The sign-off command's
+``at_mean_arrival`` and its own port-budget check count port delays from the mean arrival of a clock's
 registers, and sign-off restates the budgets against that mean with a tolerance of only 1% of it. In
 ``core_clk`` the group would move the mean, and with it the reference pin of every port delay, by its share.
 As a clock of its own it leaves the mean of ``core_clk`` to the balanced registers, so the reference pin is
@@ -743,23 +753,39 @@ in ten of them neither meet a bank pin nor cross a bank, since they are long net
 banks. Whether a net is cured depends on its length against its driver's strength, and 1,087 of the cured
 nets were driven by the timing-driven placer's own buffers, sized for ideal clocks.
 
+Release 1.2 also has a power target, at most release 1.1's 125.0 mW at TT on the workload. With release 1.1's
+bench the bank reads 29.70 mW instead of 29.63 mW, so the four banks take 118.81 mW and the top may use
+6.19 mW. Run a13 of the record Attempts of release 1.2, with the early group in place, read 125.39 mW, and
+most of its top's share was in the flops and the clock tree.
+
 The layout flow of the top changed as follows:
 
 - T0's beat fields and T1's data registers are clocked early from taps of the tree, and the scan re-order
   takes each of the two parts as one clock group.
+- The tree is built from buffers of at most ``BUFx12f``, with a ``BUFx12f`` root for each clock net. It has
+  317 buffers and takes 1.64 mW, against 1.97 mW in run a13.
 - The crosstalk cures run at placement, at the clock tree and in the repair at global route (the ECO's repair
   already had them).
 - Placement keeps none of the timing-driven placer's own buffers, and repair may size scan flops within their
   family.
-- Hold is repaired once, on global routes after the electrical repair, whose buffers speed up short paths.
+- At global route, cells on paths with more than 45 ps of setup slack are given back for power before setup
+  and hold are repaired.
+- At global route, hold is repaired once, after the electrical repair, whose buffers speed up short paths.
   The repair keeps nothing in hand at ends that already meet its margin, which stays at 10 ps.
+- A last stage repairs the routed top on its extracted wires with the clock tree locked. It keeps a hold
+  margin of 10 ps and holds setup above 45 ps, since the top's sign-off target for setup is +44.7 ps, and
+  gives back power above that margin. It ends the hold misses that detailed routing leaves.
+
+The top's own cells take 6.08 mW, of which the flops take 3.10 mW, the clock tree 1.64 mW and the cure
+buffers 0.66 mW. With the banks, the table takes 124.9 mW.
 
 The cures are not free. In release 1.1's flow they raise the placed cells at global route from 19,400 to
 23,112 (+3,712), and setup at global route reads +32.5 ps with them against +30.7 ps without. In release 1.2's
-layout they add 3,680 buffers on 3,265 nets at global route and about 400 at placement, and 3,994 cure buffers
-are left in the final top. Pin assignment cannot remove a cure. The 470 cured nets that meet a bank pin are
-cured for their run in the spine and for their drivers, mostly the bank's own output buffers and single
-inverters (design review, P5).
+layout they add 401 buffers on 217 nets at placement, the electrical repair's own among them, and 3,637
+buffers on 3,267 nets at global route. The final top has 4,011 electrical repair cells. Pin assignment cannot
+remove a cure. In the diagnosis, 389 of the 3,073 cured nets met a bank pin (14 of them also crossed a bank),
+and they were cured for their run in the spine and for their drivers, mostly the bank's own output buffers
+and single inverters (design review, P5).
 
 .. list-table::
    :header-rows: 1
@@ -769,22 +795,31 @@ inverters (design review, P5).
      - Release 1.2
    * - Top placed cells, taps and end caps aside
      - 21,655
-     - 20,455
+     - 20,335
    * - Hold buffers at the top
      - about 2,150
-     - 191
+     - 126
    * - Setup at SS, top sign-off
      - +39.4 ps
-     - +73.0 ps
+     - +55.0 ps
    * - Setup at SS, flat over every endpoint
      - +22.1 ps
-     - +61.2 ps
+     - +47.4 ps
    * - Hold at FF, top sign-off and flat
      - +12.4 ps, +11.5 ps
-     - +4.5 ps, +6.2 ps
+     - +6.7 ps, +8.5 ps
    * - Flat skew and insertion delay at SS
      - 25.4 ps, 463.0 ps
-     - 86.8 ps, 470.1 ps
+     - 92.2 ps, 484.4 ps
+   * - Mean arrival of ``core_clk`` at its balanced registers, SS and FF
+     - 450.3 ps, 271.0 ps (5,009 registers)
+     - 470.2 ps, 281.6 ps (4,169 registers)
+   * - Power at TT on the workload
+     - 125.0 mW
+     - 124.9 mW
 
-Every slack rests on the register files' typical-only timing view, so the figures are estimates. Each
-attempt on the way, with its figures, is in the record Attempts of release 1.2.
+The mean arrival is about 20 ps later because the tree is built from smaller buffers. Release 1.1's figure
+comes from its hand-off constraints, rebuilt from commit 358474e. Every slack and power figure rests on the
+register files' typical-only views, so the figures are estimates. The release 1.2 figures are those of the
+layout of commit 502fcb8 (run a23). Each attempt on the way, with its figures, is in the record Attempts of
+release 1.2.
