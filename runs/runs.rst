@@ -462,3 +462,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - 20,335 top cells; 124.89 mW
      - Attempts of release 1.2
+   * - release 1.2, clean checkout of commit 502fcb8
+     - sign-off of the bank and the top, PASS with the release bars, and 16 of 16 steps
+     - +71.6 ps bank, +55.0 ps top, flat +47.4 ps
+     - 0
+     - +11.2 and +6.7 ps, flat +8.5 ps
+     - 0
+     - 0 router, 0 DRC
+     - 20,335 top cells, 3,436.8 um2
+     - Release 1.2
