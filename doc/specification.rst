@@ -507,6 +507,99 @@ register file's own Liberty view gives on the workload. The register files are t
 estimate. Since the levels' drops add, the flat figure is the top's drop at the bank's power pins plus the
 bank's own.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix after tape-out can be made in metal alone. The spares stand in
+islands, each holding a small mix of gates, one scan flop and a TIEHI and a TIELO. The tie cells drive the
+island's nets ``spare_<kk>_high`` and ``spare_<kk>_low``, which hold every spare input, and spare outputs are
+left open. Island *kk* names its cells ``spare_<kk>_<kind>_<n>``. The gates are dont_touch, every spare is
+placed fixed, and no later stage of the flow moves or changes them. A spare flop is an ordinary sink of the
+clock domain around it, a balanced leaf of ``core_clk`` or, at the register front, of ``reg_clk``. Spares are
+in no scan chain, so a fix that uses a spare flop loses that bit's scan coverage.
+
+The mix was chosen from four fixes worked out on paper against release 1.2's RTL and final netlists, read
+with the layout tool. Each fix is listed below with the gates it takes and the place where they land. A fix
+joins nets that are already there, so a new gate must find a free spare of its kind within about 50 um of
+wire of the pins it joins.
+
+.. list-table:: Island cells
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Reason
+   * - ``ao22``
+     - ``AO22x2``
+     - The most used gate. With one pair on the tie-high net it is an OR2 (fixes 1 and 2), with one pair on
+       the tie-low net an AND2 (fix 1), and with an enable and its complement a 2:1 select (fix 3).
+   * - ``nand2``, ``nor2``
+     - ``NAND2x2``, ``NOR2x2``
+     - Terms whose inputs arrive inverted. The scan flops have only ``QN``, and the reset synchronizer's
+       output is not-reset, so a NOR2 of a flop's ``QN`` and the reset gives the flop's value held low in
+       reset (fix 3), and a NAND2 ORs two active-low inputs.
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1``, ``OAI22x1``
+     - The inverting forms, for a select or a term whose next gate wants the complement (fix 3's read-back,
+       where the read multiplexer's bit may be inverted in the netlist). None of the four fixes needs the
+       OAI22, which is the AND of two OR terms, a valid gated by either of two enables.
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - An inverted compare is mended by taking the other one of the pair in place of the gate that forms the
+       compare's last bit (fix 4), which adds no stage. They also serve a changed bit of a fold or key.
+   * - ``inv``
+     - ``INVx2``
+     - An inverted compare whose result ends in a wide gate (fix 4), and a flop's value from its ``QN``.
+   * - ``buf``
+     - ``BUFx2``, ``BUFx4``
+     - A new signal carried beyond the reach of one gate (fix 3's bit towards the banks' spare inputs across
+       the spine), and hold padding on a short path through a spare gate.
+   * - ``flop``
+     - ``SDFH`` scan flop
+     - A new register (fix 3).
+   * - ``tiehi``, ``tielo``
+     - ``TIEHI``, ``TIELO``
+     - They hold the island's spare inputs, and give the constant pair of an AO22 used as OR2 or AND2.
+
+.. list-table:: Paper fixes
+   :header-rows: 1
+
+   * - Fix
+     - Level
+     - Gates
+     - Landing place
+   * - 1. HOLD resets to 0x20 instead of 0x40
+     - top
+     - Two AO22. Bit 5's next state is ORed with the reset (second pair on tie-high), and bit 6's is ANDed
+       with not-reset (second pair on tie-low). Each output takes over the flop's ``D`` pin.
+     - Register front: the register block in the left channel, where the HOLD flops, their next-state gates
+       and the reset's buffers lie within 5 um of each other.
+   * - 2. A ticket at the head of a bank's drain queue is also eligible while ``spare_in[1]`` is high
+     - bank
+     - One AO22 as an OR2 of ``cfg_flush`` and ``spare_in[1]`` ahead of the boundary register ``flush_q``,
+       whose ``D`` pin it takes over.
+     - Bank logic beside the east edge, where ``cfg_flush`` and the insert group's spare pins enter.
+   * - 3. CONTROL bit 2, read/write, reset 0, read back at bit 2
+     - top
+     - One spare flop on ``core_clk``. A NOR2 of its ``QN`` and the reset gives the held value, and an AO22
+       selects between it and request data bit 2 on CONTROL's existing write enable. An AO22 (an AOI22 where
+       the bit is inverted) adds the term "address is CONTROL and bit 2 set" to the read multiplexer's bit 2,
+       ahead of the long net to the read-data flops. A buffer is added if the nearest free flop on
+       ``core_clk`` lies beyond reach.
+     - Register front: the register block in the left channel, beside the ENABLE and FLUSH flops.
+   * - 4. The L1 stage's age compare inverted (a stamp counted younger where it was older)
+     - top
+     - One XNOR2 in place of the XOR2 that forms the sign of the stamps' 12-bit difference, whose output is
+       cut, or one INV where synthesis folded that XOR2 into a wider gate.
+     - Spine, at the L1 stage.
+
+Fix 3 needs a ``core_clk`` flop in the register block, which stands among register-front cells whose
+spares may be clocked by ``reg_clk``. A ``reg_clk`` spare flop there would make an unsynchronized crossing
+(design review, Q3), so the fix takes the nearest ``core_clk`` spare flop, with a spare buffer when that is
+beyond reach. Fix 1 takes two AO22 from one spot. Where an island holds one, the second comes from the next
+island within reach. None of the four lands at the intake foot. Its islands carry the same mix, since a
+changed compare or valid of the merge stage would land there.
+
 Clocking
 --------
 
