@@ -168,3 +168,93 @@ $(RESET_FOLDER)/eco_rtl_top/verdict: $(ECO_SOURCE)/patched FORCE
 $(RESET_FOLDER)/eco_synth_top/verdict: $(CHECK_FOLDER)/cells/models.sha $(ECO)/synth/hailstone_ct/synth.v FORCE
 	$(call simulation_run,$(@D),reset_check_tb,$(ECO_SOURCE)/tests/reset_check_tb.sv $(ECO)/synth/hailstone_ct/synth.v \
 	  $(BANK_SYNTH) models/fakeregfile_64x64.sv $(CELL_MODELS))
+
+# Metal-only fix of a routed level: each new gate of a fix description taken from a free spare of its kind,
+# the touched nets routed again, no cell added, moved, resized or removed. A trial runs it on a level's
+# final layout and writes the level's final files into a folder of its own, which the frozen check compares
+# with the start. Each trial names its level, start layout, fix description and the patch it stands for.
+.PHONY: trial-top trial-bank
+
+trial_level_top := hailstone_ct
+trial_name_top := hold_reset
+trial_start_top ?= $(TOP_LAYOUT)/6_final.odb
+trial_fix_top ?= tests/cases/hold_reset_0x20.fix
+trial_patch_top ?= tests/cases/hold_reset_0x20.patch
+
+trial_level_bank := hailstone_bank
+trial_name_bank := drain_term
+trial_start_bank ?= $(BANK_LAYOUT)/6_final.odb
+trial_fix_bank ?= tests/cases/drain_term_spare_in.fix
+trial_patch_bank ?= tests/cases/drain_term_spare_in.patch
+
+METAL_COMMON := eco/metal_fix.tcl tools/eco_hooks.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
+METAL_TIMING_COMMON := eco/metal_timing.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
+trial_settings_hailstone_ct := flow/top_settings.tcl
+trial_settings_hailstone_bank := flow/bank_settings.tcl
+trial_sdc_hailstone_ct := $(TOP_SDC)
+trial_sdc_hailstone_bank := $(BANK_SDC)
+trial_views_hailstone_ct = $(TOP_BANK_FINAL)
+trial_views_hailstone_bank :=
+trial_view_files_hailstone_ct = $(TOP_BANK_INPUTS)
+trial_view_files_hailstone_bank :=
+trial_lefs_hailstone_ct = $(PLATFORM_LEFS) $(abspath $(BANK_VIEWS)/hailstone_bank.lef)
+trial_lefs_hailstone_bank = $(PLATFORM_LEFS)
+trial_gds_hailstone_ct = $(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)
+trial_gds_hailstone_bank = $(PLATFORM_GDS)
+
+# $(call metal_trial,top|bank)
+define metal_trial
+TRIAL_$(1) := build/trial/$$(trial_level_$(1))_$$(trial_name_$(1))
+TRIAL_RUN_$(1) = FLOW=flow ECO_HOOKS=tools/eco_hooks.tcl LEVEL_SETTINGS=$$(trial_settings_$$(trial_level_$(1))) \
+  SDC=$$(trial_sdc_$$(trial_level_$(1))) $$(trial_views_$$(trial_level_$(1))) $$(PNR_RUN)
+
+$$(TRIAL_$(1))/6_final.sha: $$(trial_start_$(1)) FORCE
+	$$(call stamp,$$(trial_start_$(1)) $$(trial_fix_$(1)) $$(trial_settings_$$(trial_level_$(1))) $$(trial_view_files_$$(trial_level_$(1))) $$(METAL_COMMON),$$(BACK_END_VERSIONS))
+
+# The start's DEF is copied beside the trial, where the trial's frozen check finds it.
+$$(TRIAL_$(1))/6_final.odb: $$(TRIAL_$(1))/6_final.sha
+	cp $$(dir $$(trial_start_$(1)))final.def $$(@D)/start.def
+	START=$$(trial_start_$(1)) FIX=$$(trial_fix_$(1)) RESULTS=$$(@D) $$(TRIAL_RUN_$(1)) eco/metal_fix.tcl \
+	  > $$(@D)/metal_fix.log 2>&1 || { tail -20 $$(@D)/metal_fix.log; false; }
+	@grep -h "^spares in\|^allocated\|^metal fix\|^cut" $$(@D)/metal_fix.log
+
+$$(TRIAL_$(1))/final.gds: $$(TRIAL_$(1))/6_final.odb flow/stream_gds.py
+	$$(KLAYOUT) -zz -r flow/stream_gds.py -rd source=$$(@D)/final.def -rd out=$$@ \
+	  -rd lyt=$$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$$(trial_lefs_$$(trial_level_$(1)))" \
+	  -rd gds="$$(trial_gds_$$(trial_level_$(1)))" -rd empty="$$(GDS_BLACK_BOXES)" \
+	  > $$(@D)/final_gds.log 2>&1 || { tail -20 $$(@D)/final_gds.log; false; }
+	@tail -1 $$(@D)/final_gds.log
+
+# slack of the paths through the new gates at SS and FF, the spare's delay, and the same ends in the start
+$$(TRIAL_$(1))/timing.txt: $$(TRIAL_$(1))/6_final.odb $$(METAL_TIMING_COMMON)
+	DB=$$(@D)/6_final.odb SPEF=$$(@D)/final.spef ALLOCATION=$$(@D)/allocation.txt ENDPOINTS=$$(@D)/endpoints.txt \
+	  $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl > $$(@D)/timing_trial.log 2>&1 || { tail -20 $$(@D)/timing_trial.log; false; }
+	DB=$$(trial_start_$(1)) SPEF=$$(dir $$(trial_start_$(1)))final.spef START_ENDPOINTS=$$(@D)/endpoints.txt \
+	  $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl > $$(@D)/timing_start.log 2>&1 || { tail -20 $$(@D)/timing_start.log; false; }
+	grep -h "^fixed path\|^spare delay\|^start path" $$(@D)/timing_trial.log $$(@D)/timing_start.log > $$@.new
+	@mv $$@.new $$@
+	@cat $$@
+
+# the sign-off command's frozen check against the start, with the trial's own configuration
+$$(TRIAL_$(1))/frozen.verdict: $$(TRIAL_$(1))/final.gds signoff/trials/$$(trial_level_$(1))_$$(trial_name_$(1)).toml
+	signoff run signoff/trials/$$(trial_level_$(1))_$$(trial_name_$(1)).toml --only frozen \
+	  --out build/trial_$(1)_frozen > $$(@D)/frozen.log 2>&1; status=$$$$?; tail -3 $$(@D)/frozen.log; \
+	  [ $$$$status -eq 0 ] && grep -q "^SIGNOFF PARTIAL" $$(@D)/frozen.log && ! grep -q "FAIL" $$(@D)/frozen.log
+	@tail -1 $$(@D)/frozen.log > $$@
+endef
+
+$(eval $(call metal_trial,top))
+$(eval $(call metal_trial,bank))
+
+trial-top: $(TRIAL_top)/frozen.verdict $(TRIAL_top)/timing.txt
+trial-bank: $(TRIAL_bank)/frozen.verdict $(TRIAL_bank)/timing.txt
+
+# The stage must stop on a fix whose gate has no free spare within reach of every net it joins.
+.PHONY: metal-fix-bad
+METAL_BAD := build/trial/bad
+
+metal-fix-bad: $(trial_start_top) tests/cases/out_of_reach.fix $(METAL_COMMON)
+	@mkdir -p $(METAL_BAD)
+	if START=$(trial_start_top) FIX=tests/cases/out_of_reach.fix RESULTS=$(METAL_BAD) $(TRIAL_RUN_top) eco/metal_fix.tcl \
+	  > $(METAL_BAD)/metal_fix.log 2>&1; then echo "the stage took a gate beyond reach"; false; \
+	else grep "no free .* spare within" $(METAL_BAD)/metal_fix.log; fi
