@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Equivalence of a gate netlist with the RTL of its level
 
-set options [dict merge {gatesyn gatesyn eqcheck eqcheck parameters {} clocks {} constants {} remove {} ignored {} threads 4 budget 3600} $argv]
+set options [dict merge {gatesyn gatesyn eqcheck eqcheck parameters {} clocks {} constants {} remove {} ignored {} blackbox {} rewire {} threads 4 budget 3600} $argv]
 set work [file normalize [dict get $options work]]
 set top [dict get $options top]
 
@@ -33,6 +33,9 @@ foreach parameter [dict get $options parameters] {
 }
 foreach port [dict get $options remove] {
   lappend reference --remove-port $port
+}
+foreach module [dict get $options blackbox] {
+  lappend reference --blackbox $module
 }
 set code [run $work/reference.log {*}$reference {*}[dict get $options sources]]
 if {$code != 0} {
@@ -70,6 +73,21 @@ foreach port [dict get $options remove] {
   set names [lreplace $names $found $found]
 }
 set netlist [string replace $netlist {*}$ports [join $names {, }]]
+
+# An instance's pin taken back to the connection that the RTL gives it, for scan stitched into a black box
+# (instance, pin, connection).
+foreach {instance pin connection} [dict get $options rewire] {
+  if {![regexp -indices "\\s${instance}\\s*\\((\[^;\]*)\\);" $netlist -> body]} {
+    puts stderr "equivalence: no instance $instance in [dict get $options netlist]"
+    exit 4
+  }
+  set text [string range $netlist {*}$body]
+  if {![regsub "\\.${pin}\\((\\{\[^\}\]*\\}|\[^()\]*)\\)" $text ".${pin}(${connection})" text]} {
+    puts stderr "equivalence: $instance has no pin $pin"
+    exit 4
+  }
+  set netlist [string replace $netlist {*}$body $text]
+}
 set channel [open $work/in/net.v w]
 puts -nonewline $channel $netlist
 close $channel
