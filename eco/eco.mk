@@ -201,6 +201,10 @@ trial_lefs_hailstone_ct = $(PLATFORM_LEFS) $(abspath $(BANK_VIEWS)/hailstone_ban
 trial_lefs_hailstone_bank = $(PLATFORM_LEFS)
 trial_gds_hailstone_ct = $(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)
 trial_gds_hailstone_bank = $(PLATFORM_GDS)
+trial_equivalence_hailstone_ct = libraries "$(LIBRARIES) $(foreach vt,$(wordlist 2,3,$(VT)),$(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)" clocks "core_clk reg_clk" \
+  blackbox hailstone_bank rewire "u_bank0 scan_in scan_in\[7:0\]"
+trial_equivalence_hailstone_bank = libraries "$(LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
+  clocks core_clk
 
 # $(call metal_trial,top|bank)
 define metal_trial
@@ -235,6 +239,23 @@ $$(TRIAL_$(1))/timing.txt: $$(TRIAL_$(1))/6_final.odb $$(METAL_TIMING_COMMON)
 	@mv $$@.new $$@
 	@cat $$@
 
+# Equivalence of the trial's netlist with the patched RTL. At the top the bank is a black box, whose first bank's chain inputs come from the top's own scan segment in
+# the netlist and from the scan pins in the RTL, so the check takes them back to the pins (scan is held off).
+$$(TRIAL_$(1))/source/patched: $$(trial_patch_$(1)) $$(SOURCES)
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp -r rtl $$(@D)/
+	patch -d $$(@D) -p1 --no-backup-if-mismatch < $$(trial_patch_$(1))
+	touch $$@
+
+$$(TRIAL_$(1))/equivalence.txt: $$(TRIAL_$(1))/6_final.odb $$(TRIAL_$(1))/source/patched tools/equivalence.tcl
+	$$(EQUIVALENCE) top $$(trial_level_$(1)) work $$(@D)/equivalence \
+	  sources "$$(addprefix $$(@D)/source/,$$(SOURCES))" netlist $$(@D)/final.v \
+	  $$(trial_equivalence_$$(trial_level_$(1))) constants "scan_en 0" remove scan_out golden_x free \
+	  threads $$(THREADS) budget $$(EQUIVALENCE_BUDGET_S) > $$@.new || { cat $$@.new; rm $$@.new; false; }
+	@mv $$@.new $$@
+	@cat $$@
+
 # the sign-off command's frozen check against the start, with the trial's own configuration
 $$(TRIAL_$(1))/frozen.verdict: $$(TRIAL_$(1))/final.gds signoff/trials/$$(trial_level_$(1))_$$(trial_name_$(1)).toml
 	signoff run signoff/trials/$$(trial_level_$(1))_$$(trial_name_$(1)).toml --only frozen \
@@ -246,8 +267,17 @@ endef
 $(eval $(call metal_trial,top))
 $(eval $(call metal_trial,bank))
 
-trial-top: $(TRIAL_top)/frozen.verdict $(TRIAL_top)/timing.txt
-trial-bank: $(TRIAL_bank)/frozen.verdict $(TRIAL_bank)/timing.txt
+trial-top: $(TRIAL_top)/frozen.verdict $(TRIAL_top)/equivalence.txt $(TRIAL_top)/timing.txt
+trial-bank: $(TRIAL_bank)/frozen.verdict $(TRIAL_bank)/equivalence.txt $(TRIAL_bank)/timing.txt
+
+# The trial's equivalence must fail against the sources without the patch.
+.PHONY: trial-equivalence-bad
+
+trial-equivalence-bad: $(TRIAL_top)/6_final.odb tools/equivalence.tcl
+	if $(EQUIVALENCE) top hailstone_ct work $(TRIAL_top)/equivalence_bad sources "$(SOURCES)" netlist $(TRIAL_top)/final.v \
+	  $(trial_equivalence_hailstone_ct) constants "scan_en 0" remove scan_out golden_x free threads $(THREADS) \
+	  budget $(EQUIVALENCE_BUDGET_S) > $(TRIAL_top)/equivalence_bad.txt; then \
+	  echo "the trial's netlist passed against the unpatched sources"; false; else cat $(TRIAL_top)/equivalence_bad.txt; fi
 
 # The stage must stop on a fix whose gate has no free spare within reach of every net it joins.
 .PHONY: metal-fix-bad
