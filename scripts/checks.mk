@@ -283,6 +283,17 @@ pins-record:
 	{ echo "# Outline and pins of release 1.1's top (commit 358474e), written by make pins-record (scripts/pin_list.tcl)"; \
 	  tclsh scripts/pin_list.tcl $(PINS_DEF); } > $(PINS_RECORD)
 
+# The bank's outline and pins, written by make bank-pins-record from the bank's final DEF while the bank
+# as built still equals release 1.0's (make banks-same).
+.PHONY: bank-pins-record
+BANK_PINS_RECORD := tests/cases/release_1_0_bank_pins.txt
+
+bank-pins-record: $(BANK_HANDOFF_FILES)
+	$(MAKE) --no-print-directory banks-same
+	{ echo "# Outline and pins of release 1.0's bank (commit 0e5aee3), written by make bank-pins-record (scripts/pin_list.tcl)"; \
+	  echo "# from the bank's final DEF of release 1.2's build, whose hand-off files make banks-same showed equal to release 1.0's"; \
+	  tclsh scripts/pin_list.tcl $(BANK_LAYOUT)/final.def; } > $(BANK_PINS_RECORD)
+
 # Targets of release 1.2 that sign-off does not measure: hold buffers and placed cells at the top, flat
 # setup and hold. The check must fail on a copy of the cell origins with one hold buffer too many.
 .PHONY: release-targets release-targets-bad
