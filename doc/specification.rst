@@ -217,7 +217,7 @@ Bank partition
 Bank ports
 ~~~~~~~~~~
 
-Every bank port is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
+Every bank port but the spare pins is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
 ``W*s`` for a field of width *W*.
 
 .. list-table::
@@ -324,6 +324,16 @@ Every bank port is registered inside the bank. Slot *s* of a two-slot field is i
      - in, in, out
      - 1, 8, 8
      - Scan. The scan outputs are low in the RTL.
+   * - ``spare_in``
+     - in
+     - 4
+     - Spare inputs for a later metal-only fix, read by nothing. Bits 1 and 0 lie among the insert pins,
+       bits 3 and 2 among the drain pins. The top ties them low.
+   * - ``spare_out``
+     - out
+     - 4
+     - Spare outputs for a later metal-only fix, low until such a fix drives them from spare cells. Bits 1
+       and 0 lie among the insert pins, bits 3 and 2 among the drain pins. The top leaves them open.
 
 Memories
 ~~~~~~~~

@@ -50,7 +50,11 @@ module hailstone_bank #(
   // scan, stitched in the layout
   input  logic        scan_en,
   input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  output logic [7:0]  scan_out,
+
+  // spares, bits 1:0 beside the inserts and 3:2 beside the drains
+  input  logic [3:0]  spare_in,
+  output logic [3:0]  spare_out
 );
 
   localparam int ENTRY_WIDTH = 87;
@@ -91,6 +95,10 @@ module hailstone_bank #(
   logic        head_older;
 
   assign scan_out = '0;
+
+  // Spare pins serve later metal-only fixes. The inputs are read by nothing, and the outputs stay low
+  // until such a fix drives them from spare cells.
+  assign spare_out = '0;
 
   // reset register
   always_ff @(posedge core_clk) begin

@@ -440,7 +440,10 @@ module hailstone_ct (
     .sts_overflow     (bank_overflow[0]),
     .scan_en          (scan_en),
     .scan_in          (chain[0]),
-    .scan_out         (chain[1])
+    .scan_out         (chain[1]),
+    // spares tied low and left open: they serve later metal-only fixes
+    .spare_in         ('0),
+    .spare_out        ()
   );
 
   hailstone_bank u_bank1 (
@@ -477,7 +480,10 @@ module hailstone_ct (
     .sts_overflow     (bank_overflow[1]),
     .scan_en          (scan_en),
     .scan_in          (chain[1]),
-    .scan_out         (chain[2])
+    .scan_out         (chain[2]),
+    // spares tied low and left open: they serve later metal-only fixes
+    .spare_in         ('0),
+    .spare_out        ()
   );
 
   hailstone_bank u_bank2 (
@@ -514,7 +520,10 @@ module hailstone_ct (
     .sts_overflow     (bank_overflow[2]),
     .scan_en          (scan_en),
     .scan_in          (chain[2]),
-    .scan_out         (chain[3])
+    .scan_out         (chain[3]),
+    // spares tied low and left open: they serve later metal-only fixes
+    .spare_in         ('0),
+    .spare_out        ()
   );
 
   hailstone_bank u_bank3 (
@@ -551,7 +560,10 @@ module hailstone_ct (
     .sts_overflow     (bank_overflow[3]),
     .scan_en          (scan_en),
     .scan_in          (chain[3]),
-    .scan_out         (chain[4])
+    .scan_out         (chain[4]),
+    // spares tied low and left open: they serve later metal-only fixes
+    .spare_in         ('0),
+    .spare_out        ()
   );
 
   // Chains 0 to 7 run through the banks here; the layout flow puts the top's own segments in

@@ -73,7 +73,9 @@ module reset_check_bank_tb;
     .sts_overflow     (sts_overflow),
     .scan_en          (1'b0),
     .scan_in          (8'd0),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .spare_in         (4'd0),
+    .spare_out        ()
   );
 
   int edges_in_reset = 0;

@@ -66,7 +66,9 @@ module scan_check_bank_tb;
     .sts_overflow     (sts_overflow),
     .scan_en          (1'b1),
     .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    .scan_out         (scan_out),
+    .spare_in         (4'd0),
+    .spare_out        ()
   );
 
   for (genvar k = 0; k < CHAINS; k++) begin : chain
