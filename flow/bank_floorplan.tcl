@@ -76,6 +76,10 @@ foreach group $pin_groups {
   lassign $group from to patterns
   place_pin_row [ports_in_order $patterns] east [expr {$from * $height}] [expr {$to * $height}] $pin_layer $pin_depth
 }
+foreach row $spare_pin_rows {
+  lassign $row after step ports
+  place_pins_beyond $ports $after $step $pin_depth
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$bterm getName] is in no pin group"

@@ -20,6 +20,12 @@ set pin_groups {
   {0.53 0.98 {scan_out sts_* drn_credit drn_oldest_* drn_valid drn_line drn_sector drn_lanes drn_warp
               drn_tag drn_stamp}}
 }
+# Spare pins go beyond the last pin of their group at the group's own step, on free tracks, so that every
+# pin of release 1.0 keeps its place and order. Both orientations see them beside their group.
+set spare_pin_rows {
+  {scan_in[7] 0.240 {spare_in[0] spare_out[0] spare_in[1] spare_out[1]}}
+  {drn_stamp[11] 0.336 {spare_in[2] spare_out[2] spare_in[3] spare_out[3]}}
+}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
