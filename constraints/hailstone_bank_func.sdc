@@ -18,8 +18,9 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # port budgets, as derived in Bank port budgets
-set inputs [get_ports {core_reset ins_* stamp_now* cfg_* drn_credit} -filter "direction == input"]
-set outputs [get_ports {ins_credit drn_* sts_*} -filter "direction == output"]
+# The spare pins take the same budgets, so that a later fix through them is timed like the ports it joins.
+set inputs [get_ports {core_reset ins_* stamp_now* cfg_* drn_credit spare_in*} -filter "direction == input"]
+set outputs [get_ports {ins_credit drn_* sts_* spare_out*} -filter "direction == output"]
 set_input_delay {*}$core -max 500 $inputs
 set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 550 $outputs

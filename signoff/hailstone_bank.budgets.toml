@@ -1,16 +1,18 @@
 # Bank partition: port budgets, written before the banks are placed (derived in the budget notes)
 
-# inserts, hold and flush, drain credits, from the top's spine registers and L1 stage
+# inserts, hold and flush, drain credits, from the top's spine registers and L1 stage, and the spare inputs
 [[timing.port]]
 name = ["core_reset", "ins_valid", "ins_line", "ins_bucket", "ins_signature", "ins_sector", "ins_lanes",
-        "ins_beat", "ins_warp", "ins_tag", "ins_stamp", "stamp_now", "cfg_hold", "cfg_flush", "drn_credit"]
+        "ins_beat", "ins_warp", "ins_tag", "ins_stamp", "stamp_now", "cfg_hold", "cfg_flush", "drn_credit",
+        "spare_in"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 
-# drains, credits and status, to the top's drain buffers, admission and counters
+# drains, credits and status, to the top's drain buffers, admission and counters, and the spare outputs
 [[timing.port]]
 name = ["ins_credit", "drn_valid", "drn_line", "drn_sector", "drn_lanes", "drn_warp", "drn_tag", "drn_stamp",
-        "drn_oldest_stamp", "drn_oldest_valid", "sts_live", "sts_alloc", "sts_merge", "sts_victim", "sts_overflow"]
+        "drn_oldest_stamp", "drn_oldest_valid", "sts_live", "sts_alloc", "sts_merge", "sts_victim", "sts_overflow",
+        "spare_out"]
 modes = ["func"]
 output_ns = [0.0, 0.55]
 
