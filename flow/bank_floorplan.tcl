@@ -46,6 +46,12 @@ if {$core_height < $stack} {
   set width [expr {round($core_area / $core_height / $row_pair) * $row_pair}]
 }
 set height [expr {$core_height + 2 * $row_pair}]
+puts [format "bank by area %.2f x %.2f um" $width $height]
+lassign $outline width height
+set core_height [expr {$height - 2 * $row_pair}]
+if {$core_height < $stack} {
+  error "the outline's core is lower than the SRAM stack"
+}
 puts [format "bank %.2f x %.2f um, %d x %d row pairs, core utilization %.2f%%" $width $height \
   [expr {round($width / $row_pair)}] [expr {round($height / $row_pair)}] \
   [expr {100.0 * ($cell_area + $sram_area) / ($width * $core_height)}]]

@@ -6,6 +6,9 @@ set row_pair 0.54
 set utilization 0.54
 # Height over width, from the plan's first estimate of 100 x 90 um
 set aspect 0.9
+# Release 1.0's outline in um. The top's floorplan and every bank pin rest on it, so a later netlist of
+# another size keeps it, and the size that its cells ask for is only reported.
+set outline {107.46 97.74}
 set sram_master fakeregfile_64x64
 set sram_orientation MY
 set sram_halo 2.16
