@@ -111,9 +111,10 @@ check-package-bad:
 
 # Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
 # levels needs the bank's passing run, and then the project's own checks run.
+# From release 1.3 the bank changes, so its pins are held to release 1.0's and its digests are recorded.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
-  register-file-corners worst-paths banks-same pins-same release-targets fold-check
+  register-file-corners worst-paths bank-pins-same bank-digests pins-same release-targets fold-check
 SIGNOFF_FLAGS ?=
 
 signoff signoff-summary: CI := build/verdicts
@@ -132,7 +133,8 @@ signoff: top-final bank-views
 	@$(call verdict,$(MAKE) --no-print-directory cell-origins,cell-origins)
 	@$(call verdict,$(MAKE) --no-print-directory register-file-corners,register-file-corners)
 	@$(call verdict,$(MAKE) --no-print-directory worst-paths,worst-paths)
-	@$(call verdict,$(MAKE) --no-print-directory banks-same,banks-same)
+	@$(call verdict,$(MAKE) --no-print-directory bank-pins-same,bank-pins-same)
+	@$(call verdict,$(MAKE) --no-print-directory bank-digests,bank-digests)
 	@$(call verdict,$(MAKE) --no-print-directory pins-same,pins-same)
 	@$(call verdict,$(MAKE) --no-print-directory release-targets,release-targets)
 	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)

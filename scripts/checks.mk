@@ -294,6 +294,51 @@ bank-pins-record: $(BANK_HANDOFF_FILES)
 	  echo "# from the bank's final DEF of release 1.2's build, whose hand-off files make banks-same showed equal to release 1.0's"; \
 	  tclsh scripts/pin_list.tcl $(BANK_LAYOUT)/final.def; } > $(BANK_PINS_RECORD)
 
+# The bank's outline and pins against release 1.0's: each recorded pin keeps its edge, place, layer,
+# shape and order, and the only new pins are the spare pins, each on the east edge.
+.PHONY: bank-pins-same bank-pins-same-bad
+BANK_PINS_FOLDER := $(CHECK_FOLDER)/bank_pins
+BANK_NEW_PINS := east 'spare_in*' 'spare_out*'
+
+bank-pins-same: $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(BANK_PINS_FOLDER)
+	tclsh scripts/pin_list.tcl $(BANK_LAYOUT)/final.def > $(BANK_PINS_FOLDER)/pins.txt
+	tclsh scripts/pin_compare.tcl $(BANK_PINS_RECORD) $(BANK_PINS_FOLDER)/pins.txt $(BANK_NEW_PINS)
+
+# The comparison must fail on two copies of the bank's DEF: one whose clock pin is moved to the top edge,
+# and one whose spare output is.
+bank-pins-same-bad: $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(BANK_PINS_FOLDER)/bad
+	@status=0; for port in core_clk 'spare_out[3]'; do \
+	  case=$$(echo $$port | tr -d '[]'); \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_LAYOUT)/final.def BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef \
+	    PORT=$$port OUT=$(BANK_PINS_FOLDER)/bad/$$case.def $(OPENROAD) -no_init -exit scripts/move_pin.tcl > /dev/null; \
+	  tclsh scripts/pin_list.tcl $(BANK_PINS_FOLDER)/bad/$$case.def > $(BANK_PINS_FOLDER)/bad/$$case.txt || status=1; \
+	  if tclsh scripts/pin_compare.tcl $(BANK_PINS_RECORD) $(BANK_PINS_FOLDER)/bad/$$case.txt $(BANK_NEW_PINS) \
+	    > $(BANK_PINS_FOLDER)/bad/$$case.verdict; then \
+	    echo "the comparison passed a bank with $$port moved"; status=1; \
+	  elif grep "^FAIL pin comparison" $(BANK_PINS_FOLDER)/bad/$$case.verdict | grep -qF "$$port"; then \
+	    echo "$$port moved: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; \
+	  else echo "$$port moved: failed for another reason: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS bank pins comparison on bad inputs: both moved pins were found"; \
+	else echo "FAIL bank pins comparison on bad inputs"; false; fi
+
+# Digests of the bank's hand-off files as built, which make signoff keeps with its verdicts. Once release
+# 1.3's bank is final, make bank-digests-record writes them as its record, after its pins have passed.
+.PHONY: bank-digests bank-digests-record
+BANK_RELEASE_RECORD := tests/cases/release_1_3_bank.sha256
+
+bank-digests: $(BANK_HANDOFF_FILES)
+	@mkdir -p $(BANK_DIGESTS)
+	tclsh scripts/bank_digest.tcl $(BANK_HANDOFF_FILES) > $(BANK_DIGESTS)/bank.sha256
+	@cat $(BANK_DIGESTS)/bank.sha256
+
+bank-digests-record: $(BANK_HANDOFF_FILES)
+	$(MAKE) --no-print-directory bank-pins-same bank-digests
+	{ echo "# Digests of release 1.3's bank hand-off files, by scripts/bank_digest.tcl (make bank-digests-record)"; \
+	  cat $(BANK_DIGESTS)/bank.sha256; } > $(BANK_RELEASE_RECORD)
+
 # Targets of release 1.2 that sign-off does not measure: hold buffers and placed cells at the top, flat
 # setup and hold. The check must fail on a copy of the cell origins with one hold buffer too many.
 .PHONY: release-targets release-targets-bad
