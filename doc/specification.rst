@@ -486,6 +486,13 @@ MY, so their pins face east towards the pipeline, with halos of 2.16 um. Every b
 M4: inserts in the lower half, ``core_clk`` in the middle and drains in the upper half. Since the pins lie on
 one vertical edge in height order, the MY copies face the spine with the same order.
 
+From release 1.3 the bank keeps release 1.0's outline (107.46 x 97.74 um) as a setting, because the
+synthesized netlist alone would now give one row pair less. Its spare pins follow the last pin of their
+group at the group's own step, on tracks that no pin used: ``spare_in[0]``, ``spare_out[0]``,
+``spare_in[1]`` and ``spare_out[1]`` at 46.188 to 46.908 um, above ``scan_in[7]`` and 1.97 um below
+``core_clk``, and bits 3 and 2 at 96.108 to 97.116 um, above ``drn_stamp[11]``. Every pin of release 1.0
+keeps its place, layer and order, as ``make bank-pins-same`` checks against release 1.0's list.
+
 In the spine the data flows upward. Intake, merge, steer and crossbar sit at the foot, the spine registers
 beside each bank's pins, the register block at the mouth of the left channel, and the drain buffers and the L1
 stage at the head. The spine's width is the larger of the top's cells at 50% and the intake pins at their
