@@ -1,4 +1,4 @@
-# Bank global placement, scan stitch and legal placement
+# Bank global placement, scan stitch, spare cells and legal placement
 
 set flow [file dirname [info script]]
 source $flow/read_kit.tcl
@@ -30,6 +30,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   scan_connect [lindex $chains $k] {} $k "scan_in\[$k\]" "scan_out\[$k\]" scan_en
   puts "scan chain $k: [llength [lindex $chains $k]] flops"
 }
+
+# spare islands, in no chain
+source $flow/spares.tcl
 
 # legal placement, with a buffer on every port so that its load and drive are known at the other level
 estimate_parasitics -placement

@@ -47,6 +47,20 @@ foreach {flavour suffix} {RVT R LVT L SLVT SL} {
   }
 }
 
+# spares
+source [file join [file dirname [info script]] spare_mix.tcl]
+# Islands on a 4 x 4 grid east of the register files' halos (x from 8.36 + 2.16 um), each {name x0 y0 x1
+# y1 columns rows clocks} in um. Every cell of the logic area, the whole core, must lie within the reach of
+# an island's cells.
+set spare_regions {
+  {logic 10.52 0.54 107.46 97.20 4 4 core_clk}
+}
+set spare_logic_area {
+  {logic 0.00 0.54 107.46 97.20}
+}
+set spare_margin_strips {}
+set spare_reach 25.0
+
 # clock tree
 # Clock trunks are estimated on M5, whose resistance is a third of the platform's clock wire value.
 set clock_wire_layer M5

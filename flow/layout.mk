@@ -14,7 +14,9 @@ BANK_LAYOUT := build/layout/hailstone_bank
 TOP_LAYOUT := build/layout/hailstone_ct
 
 LAYOUT_CONSTRAINTS := $(wildcard constraints/*.sdc)
-LAYOUT_COMMON := flow/read_kit.tcl flow/scan.tcl flow/pins.tcl
+LAYOUT_COMMON := flow/read_kit.tcl flow/scan.tcl flow/pins.tcl flow/spare_mix.tcl
+# the spare stage and the mix of its islands, which the level settings read
+SPARE_SCRIPTS := flow/spares.tcl flow/spare_mix.tcl
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" $(LAYOUT_RUN)
 PICTURE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
 
@@ -45,14 +47,14 @@ $(BANK_LAYOUT)/2_grid.odb: $(BANK_LAYOUT)/2_grid.sha
 	  > $(@D)/2_grid.log 2>&1 || { tail -20 $(@D)/2_grid.log; false; }
 
 $(BANK_LAYOUT)/3_place.sha: $(BANK_LAYOUT)/2_grid.odb FORCE
-	$(call stamp,$(BANK_LAYOUT)/2_grid.odb flow/bank_place.tcl flow/gates.tcl flow/bank_settings.tcl flow/scan.tcl $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
+	$(call stamp,$(BANK_LAYOUT)/2_grid.odb flow/bank_place.tcl flow/gates.tcl flow/bank_settings.tcl flow/scan.tcl $(SPARE_SCRIPTS) $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
 
 $(BANK_LAYOUT)/3_place.odb: $(BANK_LAYOUT)/3_place.sha
 	RESULTS=$(@D) SDC=$(BANK_SDC) $(PNR_RUN) flow/bank_place.tcl \
 	  > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; false; }
 	@$(call UNMATCHED,3_place)
 	@grep -h "^gate " $(@D)/3_place.log
-	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(@D)/3_place.log
+	@grep -h "^scan chain\|^spares:\|^worst slack\|^tns\|^Design area" $(@D)/3_place.log
 
 $(BANK_LAYOUT)/hailstone_bank.png: $(BANK_LAYOUT)/3_place.odb flow/picture.tcl
 	DEF=$(@D)/3_place.def IMAGE=$@ $(PICTURE_RUN) > $(@D)/picture.log 2>&1
@@ -82,13 +84,13 @@ $(TOP_LAYOUT)/2_grid.odb: $(TOP_LAYOUT)/2_grid.sha
 	@grep -h "bumps:" $(@D)/2_grid.log
 
 $(TOP_LAYOUT)/3_place.sha: $(TOP_LAYOUT)/2_grid.odb FORCE
-	$(call stamp,$(TOP_LAYOUT)/2_grid.odb $(BANK_LAYOUT)/hailstone_bank.lib flow/top_place.tcl flow/top_settings.tcl flow/scan.tcl $(LAYOUT_HOOKS) $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
+	$(call stamp,$(TOP_LAYOUT)/2_grid.odb $(BANK_LAYOUT)/hailstone_bank.lib flow/top_place.tcl flow/top_settings.tcl flow/scan.tcl $(SPARE_SCRIPTS) $(LAYOUT_HOOKS) $(LAYOUT_CONSTRAINTS),$(PLACE_VERSIONS))
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/3_place.sha
 	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_VIEWS) $(PNR_RUN) flow/top_place.tcl \
 	  > $(@D)/3_place.log 2>&1 || { tail -20 $(@D)/3_place.log; false; }
 	@$(call UNMATCHED,3_place)
-	@grep -h "^scan chain\|^worst slack\|^tns\|^Design area" $(@D)/3_place.log
+	@grep -h "^scan chain\|^spares:\|^worst slack\|^tns\|^Design area" $(@D)/3_place.log
 
 $(TOP_LAYOUT)/hailstone_ct.png: $(TOP_LAYOUT)/3_place.odb flow/picture.tcl
 	DEF=$(@D)/3_place.def EXTRA_LEFS=$(BANK_LAYOUT)/hailstone_bank.lef IMAGE=$@ $(PICTURE_RUN) > $(@D)/picture.log 2>&1
@@ -120,7 +122,7 @@ check-floorplan-bad: $(BANK_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 .PHONY: bank-cts bank-route bank-final bank-views check-clock check-clock-bad
 
 BANK_VIEWS := build/views/hailstone_bank
-BACK_END_COMMON := flow/read_corners.tcl flow/bank_settings.tcl $(LAYOUT_CONSTRAINTS)
+BACK_END_COMMON := flow/read_corners.tcl flow/bank_settings.tcl flow/spare_mix.tcl $(LAYOUT_CONSTRAINTS)
 BACK_END_VERSIONS = $(LAYOUT_VERSION) VT=$(VT) threads=$(LAYOUT_THREADS)
 # options of the layout tool's own, which the scripts take from the tools' folder
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl

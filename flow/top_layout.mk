@@ -6,7 +6,7 @@
 TOP_VIEWS := build/views/hailstone_ct
 TOP_BANK_FINAL = BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef BANK_VIEWS=$(BANK_VIEWS)
 TOP_BANK_INPUTS = $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
-TOP_BACK_END_COMMON := flow/read_corners.tcl flow/top_settings.tcl $(LAYOUT_CONSTRAINTS)
+TOP_BACK_END_COMMON := flow/read_corners.tcl flow/top_settings.tcl flow/spare_mix.tcl $(LAYOUT_CONSTRAINTS)
 
 top-cts: $(TOP_LAYOUT)/4_cts.odb
 top-route: $(TOP_LAYOUT)/5_route.odb

@@ -1,4 +1,4 @@
-# Top global placement, scan stitch through the banks and legal placement
+# Top global placement, scan stitch through the banks, spare cells and legal placement
 
 set flow [file dirname [info script]]
 source $flow/read_kit.tcl
@@ -58,6 +58,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 set register_chain [lindex [scan_chain_order [dict get $groups $register_clock] 1 0] 0]
 scan_connect $register_chain {} $scan_chains "scan_in\[$scan_chains\]" "scan_out\[$scan_chains\]" scan_en
 puts "scan chain $scan_chains: [llength $register_chain] $register_clock flops"
+
+# spare islands, in no chain
+source $flow/spares.tcl
 
 # legal placement, with a buffer on every port so that its load and drive are known at the other level
 estimate_parasitics -placement

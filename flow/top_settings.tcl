@@ -67,6 +67,29 @@ set scan_chains 8
 set scan_skip {*first_stage* *synced*}
 set register_clock reg_clk
 
+# spares
+source [file join [file dirname [info script]] spare_mix.tcl]
+# Islands, each region {name x0 y0 x1 y1 columns rows clocks} in um: three along the lower half of the left
+# channel, clear of the trunk's row at its centre, the one at the mouth in the register front on reg_clk,
+# and two columns of six over the spine between the banks' halos, whose lowest row also reaches the intake
+# foot below the banks.
+set spare_regions {
+  {register_front 6.48 105.30 112.86 108.00 3 1 {reg_clk core_clk core_clk}}
+  {spine 113.94 0.54 147.42 210.06 2 6 core_clk}
+}
+# The logic area must lie within the reach of an island's cells. The margin strips hold the clock trunk
+# and the port buffers, get no island and are reported apart.
+set spare_logic_area {
+  {spine 112.86 6.48 148.50 210.06}
+  {register_front 5.40 104.22 112.86 112.32}
+  {intake_foot 112.86 0.54 148.50 6.48}
+}
+set spare_margin_strips {
+  {left 0.00 0.00 5.40 210.60}
+  {bottom 0.00 0.00 255.96 6.48}
+}
+set spare_reach 25.0
+
 # clock tree
 set clock_wire_layer M5
 # The trunk runs up the left margin and along the left channel to the spine's centre, with a buffer
