@@ -298,3 +298,46 @@ release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS)
 	@if $(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/bad/origins.txt $(RELEASE_TARGET_INPUTS); then \
 	  echo "the check passed 601 hold buffers"; false; \
 	else echo "PASS release targets on bad input: 601 hold buffers failed"; fi
+
+# Spare cells of both levels against the spare stage's records: islands and their cells, ties, open
+# outputs, clocks, places, and the reach over the logic area. SPARE_STAGE=3_place checks the placed
+# layouts, as CI does.
+.PHONY: check-spares check-spares-bad
+SPARE_STAGE ?= 6_final
+SPARE_FOLDER := $(CHECK_FOLDER)/spares
+SPARE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" $(LAYOUT_TOOL) -no_init -exit scripts/check_spares.tcl
+SPARE_TOP_LEF = $(if $(filter 3_place,$(SPARE_STAGE)),$(BANK_LAYOUT)/hailstone_bank.lef,$(BANK_VIEWS)/hailstone_bank.lef)
+SPARE_SUMMARY = grep -h "^PASS\|^FAIL\|^  \|^spares by\|^reach"
+
+check-spares: $(BANK_LAYOUT)/$(SPARE_STAGE).odb $(TOP_LAYOUT)/$(SPARE_STAGE).odb
+	@mkdir -p $(SPARE_FOLDER)
+	@status=0; \
+	DB=$(BANK_LAYOUT)/$(SPARE_STAGE).odb RECORD=$(BANK_LAYOUT)/spares.txt SETTINGS=flow/bank_settings.tcl \
+	  $(SPARE_CHECK) > $(SPARE_FOLDER)/hailstone_bank_$(SPARE_STAGE).txt 2>&1 || status=1; \
+	echo "hailstone_bank, $(SPARE_STAGE):"; $(SPARE_SUMMARY) $(SPARE_FOLDER)/hailstone_bank_$(SPARE_STAGE).txt; \
+	DB=$(TOP_LAYOUT)/$(SPARE_STAGE).odb RECORD=$(TOP_LAYOUT)/spares.txt SETTINGS=flow/top_settings.tcl BANK_LEF=$(SPARE_TOP_LEF) \
+	  $(SPARE_CHECK) > $(SPARE_FOLDER)/hailstone_ct_$(SPARE_STAGE).txt 2>&1 || status=1; \
+	echo "hailstone_ct, $(SPARE_STAGE):"; $(SPARE_SUMMARY) $(SPARE_FOLDER)/hailstone_ct_$(SPARE_STAGE).txt; \
+	exit $$status
+
+# The check must fail on three copies of the bank's final layout, each with the failure it must report: a
+# spare gate removed, a spare output that drives a logic cell, and an island removed with its record, which
+# leaves cells out of reach.
+SPARE_BAD_CASES := removed:place loaded:outputs unreached:coverage
+
+check-spares-bad: $(BANK_LAYOUT)/6_final.odb
+	@rm -rf $(SPARE_FOLDER)/bad
+	@mkdir -p $(SPARE_FOLDER)/bad
+	@status=0; for entry in $(SPARE_BAD_CASES); do \
+	  case=$${entry%%:*}; wanted=$${entry##*:}; copy=$(SPARE_FOLDER)/bad/$$case; \
+	  if ! DB=$(BANK_LAYOUT)/6_final.odb RECORD=$(BANK_LAYOUT)/spares.txt CASE=$$case OUT=$$copy.odb RECORD_OUT=$$copy.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_TOOL) -no_init -exit scripts/spare_break.tcl > $$copy.log 2>&1; then \
+	    echo "$$case: the bad copy was not made"; status=1; continue; fi; \
+	  if DB=$$copy.odb RECORD=$$copy.txt SETTINGS=flow/bank_settings.tcl $(SPARE_CHECK) > $$copy.check 2>&1; then \
+	    echo "$$case: the check passed a bad layout"; status=1; \
+	  elif grep -q "^FAIL $$wanted" $$copy.check; then \
+	    echo "$$case: failed as it must"; grep -h "^FAIL\|^  " $$copy.check | sed 's/^/  /'; \
+	  else echo "$$case: failed without the '$$wanted' failure"; grep -h "^FAIL" $$copy.check; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS spare check on bad inputs: all three failed as they must"; \
+	else echo "FAIL spare check on bad inputs"; fi; exit $$status
