@@ -98,6 +98,8 @@ foreach inst [$block getInsts] {
   set origin ""
   if {[$master isBlock]} {
     set origin "macros and banks"
+  } elseif {[string match spare_* $name]} {
+    set origin "spares"
   } elseif {[dict exists $synthesized $name]} {
     set origin "synthesized logic"
     # A flop swapped for its scan twin: the extra area is scan's.
@@ -156,17 +158,17 @@ set total_area 0.0
 set cells_total 0
 set cells_area 0.0
 foreach origin {{synthesized logic} scan {clock tree} {hold repair} {electrical repair} {timing repair}
-                {port buffers} {tie cells} {taps and end caps} {fill and decap} {macros and banks}} {
+                {port buffers} {tie cells} {taps and end caps} {spares} {fill and decap} {macros and banks}} {
   set count [expr {[dict exists $counts $origin] ? [dict get $counts $origin] : 0}]
   set area [expr {[dict exists $areas $origin] ? [dict get $areas $origin] : 0.0}]
   puts [format "%-22s %8d %12.1f" $origin $count $area]
-  if {$origin ni {{fill and decap} {macros and banks}}} {
+  if {$origin ni {spares {fill and decap} {macros and banks}}} {
     incr cells_total $count
     set cells_area [expr {$cells_area + $area}]
   }
 }
 puts [format "%-22s %8d %12.1f" "placed cells" $cells_total $cells_area]
-puts "placed cells count every cell but fill, decap, register files and banks"
+puts "placed cells count every cell but spares, fill, decap, register files and banks"
 puts [format "scan: %d flops swapped for their scan twins, %.1f um2 of their area counted as scan's" $scan_swapped $scan_extra]
 puts "synthesized netlist: [dict size $synthesized] instances, $removed of them not in the layout"
 dict for {kind count} $hold_loads {

@@ -27,7 +27,9 @@ if {[llength $argv] != 3} {
 lassign $argv origins slow fast
 
 set text [read_file $origins]
-foreach {label pattern} {hold {\nhold repair +(\d+) } taps {\ntaps and end caps +(\d+) } placed {\nplaced cells +(\d+) }} {
+# The placed cells row leaves the spares out, and the spares row must be there to show it.
+foreach {label pattern} {hold {\nhold repair +(\d+) } taps {\ntaps and end caps +(\d+) } spares {\nspares +(\d+) }
+                         placed {\nplaced cells +(\d+) }} {
   if {![regexp $pattern $text -> value]} {
     fail "no '$label' row in $origins"
   }
@@ -41,10 +43,11 @@ if {$setup eq "" || $hold eq ""} {
   fail "no worst flat slack in $slow or $fast"
 }
 
+puts "spares at the top, counted apart: $count(spares)"
 set failures {}
 set placed [expr {$count(placed) - $count(taps)}]
 foreach {name value limit kind} [list "hold buffers at the top" $count(hold) $hold_buffers_limit most \
-                                     "top placed cells, taps and end caps aside" $placed $placed_cells_limit most \
+                                     "top placed cells, spares, taps and end caps aside" $placed $placed_cells_limit most \
                                      "flat setup at the slow corner, ps" $setup $flat_setup_limit least \
                                      "flat hold at the fast corner, ps" $hold $flat_hold_limit least] {
   set met [expr {$kind eq "most" ? $value <= $limit : $value >= $limit}]

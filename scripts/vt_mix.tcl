@@ -22,8 +22,14 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 set counts [dict create]
-foreach {match cell} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(?:\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(} $text] {
+set spares 0
+foreach {match cell name} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(} $text] {
   if {$cell in {module input output inout wire reg assign}} continue
+  # A layout's spare cells are counted apart from the design's.
+  if {[string match spare_* $name]} {
+    incr spares
+    continue
+  }
   dict incr counts $cell
 }
 
@@ -72,6 +78,7 @@ puts [format "%-28s %8d" "buffers" $buffers]
 puts [format "%-28s %8d" "ties" $ties]
 puts [format "%-28s %8d" "flops" $flops]
 puts [format "%-28s %8d" "clock gates" $gates]
+puts [format "%-28s %8d" "spares, not counted above" $spares]
 foreach block $blocks {
   puts [format "%-28s %8d" "block $block" [expr {[dict exists $counts $block] ? [dict get $counts $block] : 0}]]
 }
