@@ -1,11 +1,11 @@
 # Continuous integration: function at both levels, the bank's flow through placement, equivalence of the
-# placed bank, the early sign-off of both levels and the floorplan check. Each step leaves a verdict file,
-# and the summary counts them.
+# placed bank, the early sign-off of both levels, the floorplan check and the spare check of both placed
+# levels. Each step leaves a verdict file, and the summary counts them.
 
 .PHONY: ci ci-summary
 
 CI := build/ci
-CI_STEPS := function-bank function-top flow equivalence early-bank early-top floorplan
+CI_STEPS := function-bank function-top flow equivalence early-bank early-top floorplan spares
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 ci: $(CI_STEPS:%=$(CI)/%.verdict)
@@ -53,3 +53,6 @@ $(CI)/early-top.verdict: $(CI)/flow.verdict
 
 $(CI)/floorplan.verdict: $(CI)/flow.verdict
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
+
+$(CI)/spares.verdict: $(CI)/flow.verdict
+	@$(call verdict,$(MAKE) --no-print-directory check-spares SPARE_STAGE=3_place,spares)

@@ -113,7 +113,7 @@ check-package-bad:
 # levels needs the bank's passing run, and then the project's own checks run.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
-  register-file-corners worst-paths banks-same pins-same release-targets fold-check
+  register-file-corners worst-paths banks-same pins-same release-targets fold-check spares
 SIGNOFF_FLAGS ?=
 
 signoff signoff-summary: CI := build/verdicts
@@ -136,6 +136,7 @@ signoff: top-final bank-views
 	@$(call verdict,$(MAKE) --no-print-directory pins-same,pins-same)
 	@$(call verdict,$(MAKE) --no-print-directory release-targets,release-targets)
 	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)
+	@$(call verdict,$(MAKE) --no-print-directory check-spares,spares)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
