@@ -471,3 +471,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 20,335 top cells, 3,436.8 um2
      - Release 1.2
+   * - release 1.3, spare islands at both levels
+     - final layouts of both levels, logic sign-off of both, flat timing (skew FAIL, 101.4 ps)
+     - +53.0 ps bank, +49.0 ps top (flow), flat +49.2 ps
+     - 0
+     - +9.4 and +10.1 ps (flow), flat +9.5 ps
+     - 0
+     - 0 router
+     - 20,404 top cells and 225 spares; 24,942 bank cells and 240 spares
+     - Spare cells at both levels
