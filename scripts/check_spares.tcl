@@ -85,7 +85,11 @@ foreach name [dict keys $recorded] {
     lappend problems "$name is recorded but in no island of the mix"
   }
 }
-verdict {![llength $problems]} "record: [dict size $islands] islands of [llength [spare_island_cells 0]] cells, as the mix gives them" $problems
+set grid [llength [spare_island_centres $spare_regions]]
+if {$grid != [dict size $islands]} {
+  lappend problems "the settings' grid has $grid islands, the record [dict size $islands]"
+}
+verdict {![llength $problems]} "record: [dict size $islands] islands of [llength [spare_island_cells 0]] cells, as the grid and the mix give them" $problems
 
 # place, orientation, cell and status as recorded
 set problems {}

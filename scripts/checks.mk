@@ -301,7 +301,8 @@ release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS)
 
 # Spare cells of both levels against the spare stage's records: islands and their cells, ties, open
 # outputs, clocks, places, and the reach over the logic area. SPARE_STAGE=3_place checks the placed
-# layouts, as CI does.
+# layouts, as CI does. The top's sign-off goal on placed cells takes a fixed number of spares off, which
+# must be the number in the layout.
 .PHONY: check-spares check-spares-bad
 SPARE_STAGE ?= 6_final
 SPARE_FOLDER := $(CHECK_FOLDER)/spares
@@ -318,6 +319,11 @@ check-spares: $(BANK_LAYOUT)/$(SPARE_STAGE).odb $(TOP_LAYOUT)/$(SPARE_STAGE).odb
 	DB=$(TOP_LAYOUT)/$(SPARE_STAGE).odb RECORD=$(TOP_LAYOUT)/spares.txt SETTINGS=flow/top_settings.tcl BANK_LEF=$(SPARE_TOP_LEF) \
 	  $(SPARE_CHECK) > $(SPARE_FOLDER)/hailstone_ct_$(SPARE_STAGE).txt 2>&1 || status=1; \
 	echo "hailstone_ct, $(SPARE_STAGE):"; $(SPARE_SUMMARY) $(SPARE_FOLDER)/hailstone_ct_$(SPARE_STAGE).txt; \
+	spares=$$(sed -n 's/^PASS count: \([0-9]*\) spares.*/\1/p' $(SPARE_FOLDER)/hailstone_ct_$(SPARE_STAGE).txt); \
+	taken=$$(sed -n 's/^value = "placed_cells - \([0-9]*\)"$$/\1/p' signoff/hailstone_ct.toml); \
+	if [ -n "$$spares" ] && [ "$$spares" = "$$taken" ]; then \
+	  echo "PASS the top's placed cells goal takes off $$taken spares, as the layout holds"; \
+	else echo "FAIL the top's placed cells goal takes off '$$taken' spares, the layout holds '$$spares'"; status=1; fi; \
 	exit $$status
 
 # The check must fail on three copies of the bank's final layout, each with the failure it must report: a
