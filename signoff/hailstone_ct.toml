@@ -127,9 +127,13 @@ fails = "bench"
 figure = "bench_fold_buckets_reached"
 min = 64
 
-# Targets of release 1.2, against release 1.1's 21,655 placed cells, +39.4 ps of setup and 125.0 mW
+# Targets of release 1.2, against release 1.1's 21,655 placed cells, +39.4 ps of setup and 125.0 mW.
+# The placed cells are counted with the spares aside. Sign-off's figure counts them, so their number is taken
+# off: 15 islands of 15 cells (flow/spare_mix.tcl and the spine and register front grids of the top's
+# settings), which make check-spares counts in the layout.
 [[goal]]
-figure = "placed_cells"
+figure = "placed_cells_without_spares"
+value = "placed_cells - 225"
 max = 20500
 
 [[goal]]
