@@ -366,8 +366,10 @@ proc check_chains {block count first_blocks register_clock} {
     }
     lappend clocks $chain_clocks
   }
+  # Spare flops stand in no chain.
   dict for {name uses} $all {
-    if {$uses != 1} {
+    set wanted [expr {[string match spare_* $name] ? 0 : 1}]
+    if {$uses != $wanted} {
       lappend faults "$name is in $uses chains"
     }
   }
@@ -377,7 +379,7 @@ proc check_chains {block count first_blocks register_clock} {
   foreach name [plain_flops $block] {
     lappend faults "plain flop $name"
   }
-  return [list $faults $lengths [dict size $all]]
+  return [list $faults $lengths [llength [lsearch -all -inline -not -glob [dict keys $all] spare_*]]]
 }
 
 set bank_names {u_bank0 u_bank1 u_bank2 u_bank3}

@@ -300,7 +300,16 @@ foreach module [dict keys $traced] {
   }
   set missing 0
   set repeated 0
+  set spares 0
   foreach name [scan_flops $module] {
+    # Spare flops stand in no chain.
+    if {[string match spare_* $name]} {
+      incr spares
+      if {[dict exists $seen $name]} {
+        lappend faults "$module: spare flop $name is on a chain"
+      }
+      continue
+    }
     if {![dict exists $seen $name]} {
       incr missing
     } elseif {[dict get $seen $name] > 1} {
@@ -308,8 +317,10 @@ foreach module [dict keys $traced] {
     }
   }
   if {$missing > 0} {
-    lappend faults "$module: $missing of [llength [scan_flops $module]] scan flops on no traced chain"
+    lappend faults "$module: $missing of [expr {[llength [scan_flops $module]] - $spares}] scan flops on no traced chain"
   }
+  puts "$module: $spares spare flops, on no chain"
+
   if {$repeated > 0} {
     lappend faults "$module: $repeated scan flops on more than one chain"
   }
@@ -336,4 +347,4 @@ set lengths [lsort -integer [lmap argument $arguments {
   if {![regexp {^\+chain_length_\d+=(\d+)$} $argument -> length]} continue
   set length
 }]]
-puts "PASS scan trace: $chain_count chains of $top, [lindex $lengths 0] to [lindex $lengths end] flops, every scan flop on one chain"
+puts "PASS scan trace: $chain_count chains of $top, [lindex $lengths 0] to [lindex $lengths end] flops, every scan flop but the spares on one chain"
