@@ -22,9 +22,12 @@ set spare_island_rows 2
 
 # Cells of island k as {name cell tie}, ties first
 proc spare_island_cells {island} {
+  variable spare_mix
+  variable spare_tie_high
+  variable spare_tie_low
   set prefix [format spare_%02d $island]
-  set cells [list [list ${prefix}_tiehi $::spare_tie_high {}] [list ${prefix}_tielo $::spare_tie_low {}]]
-  foreach {kind cell count tie} $::spare_mix {
+  set cells [list [list ${prefix}_tiehi $spare_tie_high {}] [list ${prefix}_tielo $spare_tie_low {}]]
+  foreach {kind cell count tie} $spare_mix {
     for {set n 0} {$n < $count} {incr n} {
       lappend cells [list ${prefix}_${kind}_$n $cell $tie]
     }
