@@ -5,7 +5,8 @@ Both levels now carry islands of spare cells, so that a later fix can be made in
 each level's placement (``flow/spares.tcl``) puts them down after global placement and the scan stitch,
 before legal placement, and ``make check-spares`` holds the final layouts to what the stage placed. These
 runs rebuilt the bank and the top from release 1.2's sources with the stage in place
-(``make bank-final bank-views top-final``, 4 threads).
+(``make bank-final bank-views top-final``, 4 threads). A second build after the last change to the spare
+scripts gave byte-identical final DEFs and netlists at both levels.
 
 Islands
 -------
@@ -81,6 +82,12 @@ The logic sign-off of the bank (``signoff run signoff/hailstone_bank.toml --only
 structure, equivalence, rtl and crossings with no entry for the spares. The same run of the top passed the
 same five, crossings with the register front's spare flop on ``reg_clk``.
 
+Sign-off's own figure of placed cells counts every cell but fill, decap and taps, so it holds the spares:
+a run of the top with ``--only placement,goals`` passed placement and read 20,629 placed cells. The top's goal
+now takes the 225 spares off (``placed_cells - 225``, read 20,404 against 20,500), and ``make check-spares``
+fails if that number and the layout's spares ever differ. The other goals of that run had no figure to read,
+since their checks were not run.
+
 Before and after
 ----------------
 
@@ -134,11 +141,16 @@ The spare flops' clock pins draw power. ``report_power`` at TT on the final layo
 for four banks, and 17.1 uW for the top's 15, about 0.095 mW in all, an estimate. The other spare cells hold
 still and take about 0.03 uW of leakage at each level.
 
+The scan check (``make check-scan``) and the floorplan check first failed on the spare flops, 16 in the bank
+and 15 at the top, as scan flops on no chain. Both now require each spare flop to stand in no chain and count
+them apart, and both passed on the placed and final layouts of both levels, as did ``make check-scan-bad``.
+
 Not run, and left alone
 -----------------------
 
 The full sign-off of either level, power on the workload, IR drop, DRC and LVS were not run on these
-layouts, and neither were the scan check, the views, flat IR drop or CI as a whole. The spare flops sit in no
+layouts, and neither were the top's views, flat IR drop or CI as a whole. The sign-off record
+(``runs/signoff.csv``) still holds release 1.2's figures and must be renewed with the next recorded run. The spare flops sit in no
 scan chain. ``make banks-same`` now fails, since the bank is laid out again, and is listed in
 ``signoff/pending``. The check does not judge whether an island's mix suits a given fix, and it reads reach
 from cell centres, not pins.
