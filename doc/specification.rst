@@ -217,7 +217,7 @@ Bank partition
 Bank ports
 ~~~~~~~~~~
 
-Every bank port is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
+Every bank port but the spare pins is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
 ``W*s`` for a field of width *W*.
 
 .. list-table::
@@ -324,6 +324,16 @@ Every bank port is registered inside the bank. Slot *s* of a two-slot field is i
      - in, in, out
      - 1, 8, 8
      - Scan. The scan outputs are low in the RTL.
+   * - ``spare_in``
+     - in
+     - 4
+     - Spare inputs for a later metal-only fix, read by nothing. Bits 1 and 0 lie among the insert pins,
+       bits 3 and 2 among the drain pins. The top ties them low.
+   * - ``spare_out``
+     - out
+     - 4
+     - Spare outputs for a later metal-only fix, low until such a fix drives them from spare cells. Bits 1
+       and 0 lie among the insert pins, bits 3 and 2 among the drain pins. The top leaves them open.
 
 Memories
 ~~~~~~~~
@@ -475,6 +485,13 @@ bottom and top, so that the outer rails keep their vias. The three SRAMs stand i
 MY, so their pins face east towards the pipeline, with halos of 2.16 um. Every bank pin is on the east edge on
 M4: inserts in the lower half, ``core_clk`` in the middle and drains in the upper half. Since the pins lie on
 one vertical edge in height order, the MY copies face the spine with the same order.
+
+From release 1.3 the bank keeps release 1.0's outline (107.46 x 97.74 um) as a setting, because the
+synthesized netlist alone would now give one row pair less. Its spare pins follow the last pin of their
+group at the group's own step, on tracks that no pin used: ``spare_in[0]``, ``spare_out[0]``,
+``spare_in[1]`` and ``spare_out[1]`` at 46.188 to 46.908 um, above ``scan_in[7]`` and 1.97 um below
+``core_clk``, and bits 3 and 2 at 96.108 to 97.116 um, above ``drn_stamp[11]``. Every pin of release 1.0
+keeps its place, layer and order, as ``make bank-pins-same`` checks against release 1.0's list.
 
 In the spine the data flows upward. Intake, merge, steer and crossbar sit at the foot, the spine registers
 beside each bank's pins, the register block at the mouth of the left channel, and the drain buffers and the L1

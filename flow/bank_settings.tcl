@@ -6,6 +6,9 @@ set row_pair 0.54
 set utilization 0.54
 # Height over width, from the plan's first estimate of 100 x 90 um
 set aspect 0.9
+# Release 1.0's outline in um. The top's floorplan and every bank pin rest on it, so a later netlist of
+# another size keeps it, and the size that its cells ask for is only reported.
+set outline {107.46 97.74}
 set sram_master fakeregfile_64x64
 set sram_orientation MY
 set sram_halo 2.16
@@ -19,6 +22,12 @@ set pin_groups {
   {0.50 0.50 {core_clk}}
   {0.53 0.98 {scan_out sts_* drn_credit drn_oldest_* drn_valid drn_line drn_sector drn_lanes drn_warp
               drn_tag drn_stamp}}
+}
+# Spare pins go beyond the last pin of their group at the group's own step, on free tracks, so that every
+# pin of release 1.0 keeps its place and order. Both orientations see them beside their group.
+set spare_pin_rows {
+  {scan_in[7] 0.240 {spare_in[0] spare_out[0] spare_in[1] spare_out[1]}}
+  {drn_stamp[11] 0.336 {spare_in[2] spare_out[2] spare_in[3] spare_out[3]}}
 }
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -46,6 +55,20 @@ foreach {flavour suffix} {RVT R LVT L SLVT SL} {
     lappend dont_use *_ASAP7_75t_$suffix
   }
 }
+
+# spares
+source [file join [file dirname [info script]] spare_mix.tcl]
+# Islands on a 4 x 4 grid east of the register files' halos (x from 8.36 + 2.16 um), each {name x0 y0 x1
+# y1 columns rows clocks} in um. Every cell of the logic area, the whole core, must lie within the reach of
+# an island's cells.
+set spare_regions {
+  {logic 10.52 0.54 107.46 97.20 4 4 core_clk}
+}
+set spare_logic_area {
+  {logic 0.00 0.54 107.46 97.20}
+}
+set spare_margin_strips {}
+set spare_reach 25.0
 
 # clock tree
 # Clock trunks are estimated on M5, whose resistance is a third of the platform's clock wire value.
