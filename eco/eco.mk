@@ -182,12 +182,12 @@ trial_fix_top ?= tests/cases/hold_reset_0x20.fix
 trial_patch_top ?= tests/cases/hold_reset_0x20.patch
 
 trial_level_bank := hailstone_bank
-trial_name_bank := drain_term
+trial_name_bank := flush_spare_in
 trial_start_bank ?= $(BANK_LAYOUT)/6_final.odb
-trial_fix_bank ?= tests/cases/drain_term_spare_in.fix
-trial_patch_bank ?= tests/cases/drain_term_spare_in.patch
+trial_fix_bank ?= tests/cases/flush_spare_in.fix
+trial_patch_bank ?= tests/cases/flush_spare_in.patch
 
-METAL_COMMON := eco/metal_fix.tcl tools/eco_hooks.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
+METAL_COMMON := eco/metal_fix.tcl tools/eco_hooks.tcl flow/read_corners.tcl flow/spare_mix.tcl $(LAYOUT_CONSTRAINTS)
 METAL_TIMING_COMMON := eco/metal_timing.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
 trial_settings_hailstone_ct := flow/top_settings.tcl
 trial_settings_hailstone_bank := flow/bank_settings.tcl
@@ -201,9 +201,10 @@ trial_lefs_hailstone_ct = $(PLATFORM_LEFS) $(abspath $(BANK_VIEWS)/hailstone_ban
 trial_lefs_hailstone_bank = $(PLATFORM_LEFS)
 trial_gds_hailstone_ct = $(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)
 trial_gds_hailstone_bank = $(PLATFORM_GDS)
-trial_equivalence_hailstone_ct = libraries "$(LIBRARIES) $(foreach vt,$(wordlist 2,3,$(VT)),$(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)" clocks "core_clk reg_clk" \
+TRIAL_LIBRARIES = $(LIBRARIES) $(foreach vt,$(wordlist 2,3,$(VT)),$(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+trial_equivalence_hailstone_ct = libraries "$(TRIAL_LIBRARIES)" clocks "core_clk reg_clk" \
   blackbox hailstone_bank rewire "u_bank0 scan_in scan_in\[7:0\]"
-trial_equivalence_hailstone_bank = libraries "$(LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
+trial_equivalence_hailstone_bank = libraries "$(TRIAL_LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
   clocks core_clk
 
 # $(call metal_trial,top|bank)
@@ -267,8 +268,10 @@ endef
 $(eval $(call metal_trial,top))
 $(eval $(call metal_trial,bank))
 
+.PHONY: trials
 trial-top: $(TRIAL_top)/frozen.verdict $(TRIAL_top)/equivalence.txt $(TRIAL_top)/timing.txt
 trial-bank: $(TRIAL_bank)/frozen.verdict $(TRIAL_bank)/equivalence.txt $(TRIAL_bank)/timing.txt
+trials: trial-bank trial-top
 
 # The trial's equivalence must fail against the sources without the patch.
 .PHONY: trial-equivalence-bad

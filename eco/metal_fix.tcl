@@ -79,10 +79,36 @@ proc terminal_points {net} {
   return $points
 }
 
+# An inverter of the design whose input is on the net, the nearest to a point
+proc inverter_output {net point} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match INV* [[$inst getMaster] getName]] \
+      || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [centre [$inst getBBox]] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "no inverter is loaded by net [$net getName]"
+  }
+  foreach iterm [[lindex $best 1] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+}
+
 # References, resolved on the start layout before any edit: {pin INST PIN} is the net on that pin,
-# {net NAME} and {port NAME} name a net, {gate NAME} is another new gate's output, and high or low keep
-# the spare's input on its island's tie net.
-proc resolve {block ref} {
+# {port NAME} the port's net, {inverse REF} the output of an existing inverter loaded by REF's net (the one
+# nearest to the gate's output), {gate NAME} another new gate's output, and high or low keep the spare's
+# input on its island's tie net. Net names change from build to build, so {net NAME} serves tests only.
+proc resolve {block ref anchor} {
   switch -- [lindex $ref 0] {
     high - low {
       return [list tie [lindex $ref 0]]
@@ -96,12 +122,24 @@ proc resolve {block ref} {
     net {
       set net [$block findNet [lindex $ref 1]]
     }
+    inverse {
+      lassign [resolve $block [lindex $ref 1] $anchor] kind net
+      if {$kind ne "net"} {
+        error "reference $ref: only a net has an inverse"
+      }
+      set net [inverter_output $net $anchor]
+    }
     port {
       set bterm [$block findBTerm [lindex $ref 1]]
       if {$bterm eq "NULL"} {
         error "no port [lindex $ref 1] in the start layout"
       }
       set net [$bterm getNet]
+      # a port that nothing reads may stand without a net
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [lindex $ref 1]]
+        $bterm connect $net
+      }
     }
     default {
       error "unknown reference $ref"
@@ -113,22 +151,36 @@ proc resolve {block ref} {
   return [list net $net]
 }
 
+set kinds {}
+foreach {kind cell count tie} $spare_mix {
+  lappend kinds $kind
+}
 set resolved [dict create]
 foreach gate $fix::gates {
   lassign $gate name kind inputs output
-  foreach {pin ref} $inputs {
-    dict set resolved $name input $pin [resolve $block $ref]
+  if {$kind ni $kinds} {
+    error "gate $name: the islands hold no kind $kind (they hold $kinds)"
   }
+  set anchor {}
   switch -- [lindex $output 0] {
     pin {
-      dict set resolved $name output [list pin [find_iterm $block [lindex $output 1] [lindex $output 2]]]
+      set iterm [find_iterm $block [lindex $output 1] [lindex $output 2]]
+      dict set resolved $name output [list pin $iterm]
+      set anchor [centre [[$iterm getInst] getBBox]]
     }
     net - port {
-      dict set resolved $name output [resolve $block $output]
+      dict set resolved $name output [resolve $block $output {0 0}]
+      set anchor [lindex [terminal_points [lindex [dict get $resolved $name output] 1]] 0]
     }
     default {
       dict set resolved $name output {}
     }
+  }
+  foreach {pin ref} $inputs {
+    if {$anchor eq ""} {
+      set anchor {0 0}
+    }
+    dict set resolved $name input $pin [resolve $block $ref $anchor]
   }
 }
 
@@ -167,7 +219,7 @@ puts "spares in the start layout $spare_count, free by kind: [dict map {kind lis
 
 # Each gate takes the free spare of its kind nearest to the centroid of the pins it joins, provided that
 # every net it joins has a terminal within reach of the spare, and every pin it drives lies within reach.
-set spare_reach 50.0
+set wire_reach 50.0
 set taken [dict create]
 set placed [dict create]
 set allocation {}
@@ -231,12 +283,12 @@ foreach gate $fix::gates {
       set reach [expr {max($reach, (abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / $units)}]
     }
     set distance [expr {(abs($x - [lindex $centroid 0]) + abs($y - [lindex $centroid 1])) / $units}]
-    if {$reach <= $spare_reach && ($best eq "" || $distance < [lindex $best 1])} {
+    if {$reach <= $wire_reach && ($best eq "" || $distance < [lindex $best 1])} {
       set best [list $candidate $distance $reach]
     }
   }
   if {$best eq ""} {
-    error "gate $name: no free $kind spare within $spare_reach um of every net it joins"
+    error "gate $name: no free $kind spare within $wire_reach um of every net it joins"
   }
   lassign $best candidate distance reach
   lassign $candidate inst island
@@ -247,12 +299,12 @@ foreach gate $fix::gates {
 
 # allocation record
 set record [open $::env(RESULTS)/allocation.txt w]
-puts $record "# gate kind spare master x_um y_um centroid_distance_um reach_um"
+puts $record "# gate kind spare master island x_um y_um centroid_distance_um reach_um"
 foreach entry $allocation {
   lassign $entry name kind inst island distance reach
   lassign [centre [$inst getBBox]] x y
-  set line [format "%s %s %s %s %.3f %.3f %.2f %.2f" $name $kind [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / $units}] [expr {$y / $units}] $distance $reach]
+  set line [format "%s %s %s %s %s %.3f %.3f %.2f %.2f" $name $kind [$inst getName] [[$inst getMaster] getName] \
+    $island [expr {$x / $units}] [expr {$y / $units}] $distance $reach]
   puts $record $line
   puts "allocated $line"
 }
