@@ -310,13 +310,22 @@ foreach entry $allocation {
 }
 close $record
 
-# Spare gates are dont_touch, which the database's edits refuse, so the mark is lifted around each edit.
-proc with_touch {iterm script} {
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
+# Spare gates and their tie nets are dont_touch, which the database's edits refuse, so the mark is lifted
+# around each edit, from the pin's cell, its net and the net it joins.
+proc with_touch {iterm script {joined NULL}} {
+  set objects [list [$iterm getInst] [$iterm getNet] $joined]
+  set held {}
+  foreach object $objects {
+    if {$object ne "NULL" && $object ne ""} {
+      lappend held [list $object [$object isDoNotTouch]]
+      $object setDoNotTouch 0
+    }
+  }
   uplevel 1 $script
-  $inst setDoNotTouch $held
+  foreach entry $held {
+    lassign $entry object mark
+    $object setDoNotTouch $mark
+  }
 }
 
 # reconnection, in the incremental routing session
@@ -361,10 +370,10 @@ foreach entry $allocation {
       with_touch $pin {
         $pin disconnect
         $pin connect $net
-      }
+      } $net
     }
   }
-  with_touch $out_iterm {$out_iterm connect $net}
+  with_touch $out_iterm {$out_iterm connect $net} $net
   dict set touched [$net getName] $net
   dict set gate_nets $name $net
 }
@@ -394,7 +403,7 @@ foreach entry $allocation {
     with_touch $iterm {
       $iterm disconnect
       $iterm connect $net
-    }
+    } $net
     dict set touched [$net getName] $net
   }
 }
