@@ -242,7 +242,10 @@ $$(TRIAL_$(1))/timing.txt: $$(TRIAL_$(1))/6_final.odb $$(METAL_TIMING_COMMON)
 
 # Equivalence of the trial's netlist with the patched RTL. At the top the bank is a black box, whose first bank's chain inputs come from the top's own scan segment in
 # the netlist and from the scan pins in the RTL, so the check takes them back to the pins (scan is held off).
-$$(TRIAL_$(1))/source/patched: $$(trial_patch_$(1)) $$(SOURCES)
+$$(TRIAL_$(1))/source.sha: FORCE
+	$$(call stamp,$$(SOURCES) $$(trial_patch_$(1)),)
+
+$$(TRIAL_$(1))/source/patched: $$(TRIAL_$(1))/source.sha
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	cp -r rtl $$(@D)/
