@@ -480,3 +480,21 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - 20,404 top cells and 225 spares; 24,942 bank cells and 240 spares
      - Spare cells at both levels
+   * - bank, metal-only trial (``spare_in[1]`` ORed into ``flush_q``)
+     - frozen check PASS, equivalence to the patched RTL, fixed path timed
+     - fixed path +193.8 ps (start +258.4), level not timed
+     - not timed
+     - fixed path +4.5 ps (start +28.4)
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Metal-only trials of release 1.3
+   * - top, metal-only trial (HOLD resets to 0x20)
+     - frozen check PASS, equivalence to the patched RTL, fixed paths timed
+     - fixed paths +290.0 and +323.2 ps (start +385.6, +383.9), level not timed
+     - not timed
+     - fixed paths +59.1 and +82.4 ps (start +59.7, +62.7)
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Metal-only trials of release 1.3

@@ -1,0 +1,180 @@
+Metal-only trials of release 1.3
+================================
+
+Release 1.3's spare islands are there so that a fix after tape-out can be made in metal alone. We took one
+paper fix at each level through the metal-only stage of the ECO flow (``eco/metal_fix.tcl``) on a copy of
+release 1.3's final layouts, as built in this tree by ``make top-final bank-views`` (4 threads). These are
+trials, not releases: the design, its layouts and its sign-off configurations are unchanged. ``make
+trial-bank`` and ``make trial-top`` (both: ``make trials``) start from ``build/layout/<level>/6_final.odb``
+and run the stage, the GDS merge, the sign-off command's frozen check, the equivalence proof against the
+patched RTL and the timing of the fixed paths.
+
+The stage reads a fix description of gate statements. Each names a spare kind, its inputs and the pin its
+output takes over, by register pins, ports and other new gates, never by a net name, since net names change
+from build to build. A reference ``{inverse REF}`` takes the output of an existing inverter loaded by
+``REF``'s net. The stage takes the nearest free spare of the kind within 50 um of every net it joins,
+writes ``allocation.txt``, reconnects the pins, destroys the touched nets' wires and routes them from
+incremental global routes. It then compares every cell's master, place, orientation and status with the
+start and stops if one changed. The crosstalk cures are off and it runs no repair. A hold pad, where one is
+needed, is a spare buffer written into the fix.
+
+Top: HOLD resets to 0x20
+------------------------
+
+The patch changes HOLD's reset value from 0x40 to 0x20. Two AO22 do it: bit 6's next state ANDed with the
+reset synchronizer's ``QN`` (not-reset), and bit 5's next state ORed with the reset, which the stage found
+as the output of the inverter that the synchronizer's ``QN`` already feeds. Each takes over its flop's
+``D`` pin.
+
+The HOLD flops stand at x = 49 to 53 um in the left channel. Each register-front island holds one AO22, so
+the second came from the next island (islands 00 and 01 are 35.5 um apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Island
+     - Place (um)
+     - Distance to the pins' centre
+     - Farthest net it joins
+   * - bit 6, AND not-reset
+     - ``spare_01_ao22_0``
+     - 01 (``core_clk``)
+     - 60.9, 106.8
+     - 16.9 um
+     - 33.5 um
+   * - bit 5, OR reset
+     - ``spare_00_ao22_0``
+     - 00 (``reg_clk``, mouth)
+     - 25.4, 106.8
+     - 18.5 um
+     - 24.8 um
+
+Nine nets were touched and seven had wires to destroy (the two flops' old ``D`` nets, the synchronizer's
+``QN`` net, the inverter's output, the tie nets of islands 00 and 01). The router ended with 0 violations.
+
+Bank: flush while spare_in[1] is high
+-------------------------------------
+
+The patch makes the boundary register ``flush_q`` take ``cfg_flush | spare_in[1]``, an extra term in the
+drain queue's eligibility enable, fed from a spare input of the insert group (east edge, 46.7 um, beside
+``cfg_flush`` at 43.8 um). One AO22 with its second pair on the tie-high net is the OR, and it takes over
+``flush_q``'s ``D`` pin. The first run wired ``spare_in[1]`` straight to the AO22, which missed hold at FF by
+6.8 ps, because the spare pin has no input buffer and the port's budget gives no minimum delay::
+
+    spare_in[1] (in)                     114.6
+    spare_07_ao22_0/Y                    137.7
+    flush_q$_DFF_P_/D                    138.4   data arrival time
+    library hold time                    145.2   data required time
+                                          -6.8   slack (VIOLATED)
+
+The fix now passes the pin through a spare buffer first. Both came from island 07, beside ``flush_q``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Place (um)
+     - Distance to the pins' centre
+     - Farthest net it joins
+   * - pad of ``spare_in[1]``
+     - ``spare_07_buf_0``
+     - 96.7, 36.6
+     - 20.7 um
+     - 20.7 um
+   * - OR of ``cfg_flush`` and the pad
+     - ``spare_07_ao22_0``
+     - 96.6, 36.9
+     - 10.3 um
+     - 15.8 um
+
+Six nets were touched, three had wires to destroy, and the router ended with 0 violations.
+
+Results
+-------
+
+The frozen check, ``signoff run signoff/trials/<level>_<name>.toml --only frozen --out
+build/trial_<level>_frozen``, keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline`` against the
+start, the level's final DEF as built::
+
+    bank: PASS  frozen       4 of 4 items passed, 72 s
+          base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+          cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 6
+    top:  PASS  frozen       4 of 4 items passed, 46 s
+          base_layers 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
+          cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 9
+
+The equivalence proof of each trial's routed netlist against the patched RTL passed (scan held off, the
+banks black boxes at the top)::
+
+    hailstone_bank_flush_spare_in/final.v: EQUIVALENT (exit 0)
+    hailstone_ct_hold_reset/final.v: EQUIVALENT (exit 0)
+
+``make trial-equivalence-bad`` proved the top's trial netlist against the unpatched RTL and got
+NOT-EQUIVALENT (exit 1), as it must. ``make metal-fix-bad`` stopped the stage on a gate that joins the
+register front and the spine: "no free xor2 spare within 50.0 um of every net it joins".
+
+Slack of the fixed paths, worst path through each spare, on the trial's own extraction, against the worst
+path to the same end in the start layout (``make trial-<level>``, ``timing.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Setup at SS, start
+     - Setup at SS, trial
+     - Hold at FF, start
+     - Hold at FF, trial
+   * - top ``u_reg_block.hold[6]`` D
+     - +383.9 ps
+     - +323.2 ps
+     - +59.7 ps
+     - +59.1 ps
+   * - top ``u_reg_block.hold[5]`` D
+     - +385.6 ps
+     - +290.0 ps
+     - +62.7 ps
+     - +82.4 ps
+   * - bank ``flush_q`` D
+     - +258.4 ps
+     - +193.8 ps
+     - +28.4 ps
+     - +4.5 ps
+
+A spare gate with its wires (wire to its input, the cell with its load, wire to the next pin) adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - At SS (setup path)
+     - At FF (hold path)
+   * - top AO22, bit 6 (33.5 um of reach)
+     - 51.1 ps
+     - 27.5 ps
+   * - top AO22, bit 5 (24.8 um)
+     - 66.9 ps
+     - 28.7 ps
+   * - bank AO22 (15.8 um)
+     - 54.0 ps
+     - 21.0 ps
+   * - bank BUFx2 (20.7 um)
+     - 30.9 ps
+     - 14.3 ps
+
+An AO22x2 with its wire thus costs 50 to 67 ps at SS, more than the 20 to 40 ps that the plan assumed for
+a spare gate (its setup reserve). All three ends have more than that to spare, but a fix on a path that
+holds only the +50 ps reserve would not fit with one AO22. The wire itself adds little (0.4 to 2.3 ps in,
+up to 1.3 ps out); the cell's own delay dominates.
+
+Not run
+-------
+
+Only the fixed paths were timed. The trials' whole-level timing, DRC, LVS, antenna and the rest of sign-off
+were not run on the copies, and neither was flat timing with the bank trial's netlist. The router's own
+check found 0 violations in both. The top trial leaves the bank as built, and the bank trial is not taken
+up to the top. The patched RTL was not simulated. The top trial uses the register front's ``reg_clk``
+island for a gate (not a flop), which is only combinational logic between ``core_clk`` flops, so no
+crossing arises; the crossing check was not run to show it.
