@@ -568,7 +568,7 @@ wire of the pins it joins.
      - ``INVx2``
      - An inverted compare whose result ends in a wide gate (fix 4), and a flop's value from its ``QN``.
    * - ``buf``
-     - ``BUFx2``, ``BUFx4``
+     - ``BUFx2``
      - A new signal carried beyond the reach of one gate (fix 3's bit towards the banks' spare inputs across
        the spine), and hold padding on a short path through a spare gate.
    * - ``flop``
@@ -594,7 +594,8 @@ wire of the pins it joins.
    * - 2. A ticket at the head of a bank's drain queue is also eligible while ``spare_in[1]`` is high
      - bank
      - One AO22 as an OR2 of ``cfg_flush`` and ``spare_in[1]`` ahead of the boundary register ``flush_q``,
-       whose ``D`` pin it takes over.
+       whose ``D`` pin it takes over, and a spare buffer on ``spare_in[1]``, which has no input buffer and
+       would otherwise miss hold at FF.
      - Bank logic beside the east edge, where ``cfg_flush`` and the insert group's spare pins enter.
    * - 3. CONTROL bit 2, read/write, reset 0, read back at bit 2
      - top
