@@ -339,7 +339,7 @@ bank-digests-record: $(BANK_HANDOFF_FILES)
 	{ echo "# Digests of release 1.3's bank hand-off files, by scripts/bank_digest.tcl (make bank-digests-record)"; \
 	  cat $(BANK_DIGESTS)/bank.sha256; } > $(BANK_RELEASE_RECORD)
 
-# Targets of release 1.2 that sign-off does not measure: hold buffers and placed cells at the top, flat
+# Targets of release 1.3 that sign-off does not measure: hold buffers and placed cells at the top, flat
 # setup and hold. The check must fail on a copy of the cell origins with one hold buffer too many.
 .PHONY: release-targets release-targets-bad
 RELEASE_TARGETS = tclsh scripts/release_targets.tcl

@@ -1,9 +1,9 @@
-# Targets of release 1.2 that sign-off does not measure, from the top's cell origins and its flat timing:
+# Targets of release 1.3 that sign-off does not measure, from the top's cell origins and its flat timing:
 # tclsh scripts/release_targets.tcl ORIGINS FLAT_FUNC_SLOW FLAT_FUNC_FAST
 
 set hold_buffers_limit 600
 set placed_cells_limit 20500
-set flat_setup_limit 34.4
+set flat_setup_limit 44.7
 set flat_hold_limit 0.0
 
 proc fail {message} {

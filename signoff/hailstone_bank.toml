@@ -34,3 +34,8 @@ reason = "spare inputs for later metal-only fixes, read by nothing until then an
 what = "constant_output"
 names = ["spare_out"]
 reason = "spare outputs for later metal-only fixes, held low until then and left open at the top"
+
+# Setup floor of release 1.3, which keeps room for a spare gate and its wire in a metal-only fix
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.050

@@ -127,7 +127,8 @@ fails = "bench"
 figure = "bench_fold_buckets_reached"
 min = 64
 
-# Targets of release 1.2, against release 1.1's 21,655 placed cells, +39.4 ps of setup and 125.0 mW.
+# Targets of release 1.3, against release 1.2's 20,335 placed cells, +55.0 ps of setup and 124.9 mW. The
+# setup floor keeps room for a spare gate and its wire in a metal-only fix.
 # The placed cells are counted with the spares aside. Sign-off's figure counts them, so their number is taken
 # off: 15 islands of 15 cells (flow/spare_mix.tcl and the spine and register front grids of the top's
 # settings), which make check-spares counts in the layout.
@@ -138,7 +139,7 @@ max = 20500
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0447
+min = 0.050
 
 [[goal]]
 figure = "hold_slack_ns"
@@ -146,4 +147,4 @@ min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 125.0
+max = 125.5
