@@ -5,14 +5,7 @@ set constraints [file dirname [info script]]
 # core clock
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 
-# Early group of core_clk. T0's beat fields and T1's data registers hang on taps higher up the tree and
-# are clocked ahead of the balanced registers (specification, Clocking). Their branch is declared as a
-# clock of its own, from the tap buffers' outputs, so that the mean arrival that port delays count from is
-# that of the balanced registers alone. The taps exist once the tree is built.
-set early_taps [get_pins -quiet clock_early_*/Y]
-if {[llength $early_taps]} {
-  create_generated_clock -name core_clk_early -source [get_ports core_clk] -divide_by 1 $early_taps
-}
+source [file join $constraints hailstone_ct_early.sdc]
 
 # register clock
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -28,12 +21,6 @@ source [file join $constraints hailstone_derate.sdc]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-
-# With several corners in one session the timer gives a generated clock's latency from one corner at all
-# of them, so there the early branch is given back to core_clk once its reference pin is chosen.
-if {[llength $early_taps] && [llength [sta::scenes]] > 1} {
-  delete_clock [get_clocks core_clk_early]
-}
 
 # intake
 set intake [get_ports {in_valid in_lane_valid* in_addr* in_warp* in_beat* in_tag*}]

@@ -23,3 +23,13 @@ foreach corner $corners {
   # The SRAM has a typical view only, so its arcs are estimates at the other corners.
   read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_64x64.lib
 }
+
+# With several corners in one session the timer gives a generated clock the latency of one corner at all
+# of them. Stages that load slow and fast together call this right after read_sdc, once the port delays'
+# reference pins are chosen, so that the early branch is timed as part of core_clk there.
+proc early_branch_to_core_clk {} {
+  set early [get_clocks -quiet core_clk_early]
+  if {[llength $early]} {
+    delete_clock $early
+  }
+}

@@ -11,6 +11,7 @@ foreach corner $corners {
 }
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
+early_branch_to_core_clk
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -147,6 +148,7 @@ foreach buffer [concat $trunk [list $root]] {
 # Port budgets count from the mean clock arrival, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -276,8 +278,10 @@ foreach name [lmap part [dict keys $early_gates] {string cat clock_early_ $part}
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# The constraints are read again, so that they declare the early branch as a clock of its own.
+# The constraints are read again with the taps in place, so that the port delays' reference pins are
+# chosen among the balanced registers.
 read_sdc $::env(SDC)
+early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_arrivals

@@ -11,6 +11,7 @@ foreach corner $corners {
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

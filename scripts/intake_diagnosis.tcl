@@ -10,6 +10,7 @@ foreach corner $corners {
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
