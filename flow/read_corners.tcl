@@ -33,3 +33,20 @@ proc early_branch_to_core_clk {} {
     delete_clock $early
   }
 }
+
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
+# The routed level's extraction by OpenROAD's extractor, which sign-off runs, read for every corner. The
+# layout tool's own extractor gives other wire loads (5% less on the early branch's clock nets), which
+# put the intake pins' hold about 3 ps above sign-off's figure.
+proc read_routed_extraction {def spef extra_lefs} {
+  write_def $def
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec env DEF=$def SPEF=$spef EXTRA_LEFS=$extra_lefs $::env(OPENROAD) -no_init -exit \
+                $::extract_script >& $log} message]} {
+    error "extraction failed, see $log: $message"
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}

@@ -21,27 +21,11 @@ global_connect
 check_placement -verbose
 report_design_area
 
-# The database and DEF are written before extraction, which drops the router's patches.
 write_db $::env(RESULTS)/6_final.odb
-write_def $::env(RESULTS)/final.def
 write_verilog $::env(RESULTS)/final.v
 
-# timing on extracted wires
-# The technology LEF gives vias no resistance, so each cut takes the platform's estimate, as sign-off's
-# extraction does.
-set rc [open $platform/setRC.tcl]
-foreach line [split [read $rc] \n] {
-  if {[regexp {set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kilohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-  }
-}
-close $rc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/final.spef
-}
+# timing on extracted wires, extracted as sign-off extracts them
+read_routed_extraction $::env(RESULTS)/final.def $::env(RESULTS)/final.spef $::env(BANK_LEF)
 foreach corner $corners {
   report_clock_latency -include_internal_latency -corner $corner -digits 1
   report_clock_skew -include_internal_latency -corner $corner -digits 1

@@ -6,7 +6,7 @@
 TOP_VIEWS := build/views/hailstone_ct
 TOP_BANK_FINAL = BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef BANK_VIEWS=$(BANK_VIEWS)
 TOP_BANK_INPUTS = $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
-TOP_BACK_END_COMMON := flow/read_corners.tcl flow/top_settings.tcl $(LAYOUT_CONSTRAINTS)
+TOP_BACK_END_COMMON := flow/read_corners.tcl flow/extract.tcl flow/top_settings.tcl $(LAYOUT_CONSTRAINTS)
 
 top-cts: $(TOP_LAYOUT)/4_cts.odb
 top-route: $(TOP_LAYOUT)/5_route.odb
@@ -34,15 +34,15 @@ $(TOP_LAYOUT)/5_repair.sha: $(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/5_route.odb $(TOP_BANK_INPUTS) flow/top_repair.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/5_repair.odb: $(TOP_LAYOUT)/5_repair.sha
-	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_repair.tcl \
+	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_repair.tcl \
 	  > $(@D)/5_repair.log 2>&1 || { tail -20 $(@D)/5_repair.log; false; }
-	@grep -h "^routed repair\|^worst slack\|^tns" $(@D)/5_repair.log | tail -5
+	@grep -h "^routed repair\|^hold repair on\|^worst slack\|^tns" $(@D)/5_repair.log | tail -6
 
 $(TOP_LAYOUT)/6_final.sha: $(TOP_LAYOUT)/5_repair.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/5_repair.odb $(TOP_BANK_INPUTS) flow/top_final.tcl $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/6_final.odb: $(TOP_LAYOUT)/6_final.sha
-	RESULTS=$(@D) SDC=$(TOP_SDC) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \
+	RESULTS=$(@D) SDC=$(TOP_SDC) OPENROAD=$(OPENROAD) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_final.tcl \
 	  > $(@D)/6_final.log 2>&1 || { tail -20 $(@D)/6_final.log; false; }
 	@grep -h "^worst slack\|^tns\|^Design area" $(@D)/6_final.log | tail -5
 

@@ -61,6 +61,49 @@ routed_repair $routed_setup_margin $hold_margin $extract_args \
   [list -bottom_routing_layer $route_bottom -top_routing_layer $route_top]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold once more on sign-off's extraction, to the same margin, and the new buffers' nets routed
+read_routed_extraction $::env(RESULTS)/5_repair_routed.def $::env(RESULTS)/5_repair_routed.spef $::env(BANK_LEF)
+report_worst_slack -min -digits 1
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] 1
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+set_case_analysis 0 [get_ports scan_en]
+
+set locked {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $routed [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $route_bottom -top_routing_layer $route_top
+puts "hold repair on sign-off's extraction: cells added [expr {[llength [$block getInsts]] - [dict size $routed]}], nets routed again [dict size $touched]"
+
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
 }
@@ -79,7 +122,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 puts "routed repair: cells added $added, resized $resized, removed $removed"
 
-extract_parasitics {*}$extract_args -for_timing
+read_routed_extraction $::env(RESULTS)/5_repair.def $::env(RESULTS)/5_repair.spef $::env(BANK_LEF)
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1
   report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1
