@@ -208,7 +208,16 @@ proc record_arrival {site clock words} {
 
 set ::clock_tree_built 1
 set sdc constraints/${level}_${mode}.sdc
+set early_file [file normalize constraints/hailstone_ct_early.sdc]
+set early_note {
+  "# The early group (T0's beat fields and T1's data registers, clocked from taps ahead of the balanced"
+  "# registers) is part of core_clk here. The reference pins below are resolved among the balanced"
+  "# registers, so the group moves none of them, and the text times the same with one corner or several."
+}
 source $sdc
+if {[llength [get_clocks -quiet core_clk_early]]} {
+  delete_clock [get_clocks core_clk_early]
+}
 after_constraints
 set figures [worst_slacks]
 
@@ -238,6 +247,13 @@ proc rewritten {path} {
       }
       set target [lindex $targets 0]
       if {$target eq $::helper} {
+        continue
+      }
+      if {$target eq $::early_file} {
+        if {[llength $out] > 0 && [string trim [lindex $out end]] ne ""} {
+          lappend out ""
+        }
+        lappend out {*}$::early_note
         continue
       }
       if {![string match $::root/* $target]} {
@@ -293,6 +309,11 @@ proc rewritten {path} {
         lappend out "set_propagated_clock \[all_clocks\]"
       }
       lappend out "# $note"
+      # A variable that holds the words is spelled out wherever it is expanded, so the text needs no {*}.
+      if {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival [^]]*\]\s*$} $line -> variable]} {
+        dict set ::expansions $variable "-clock $arguments -reference_pin \[get_pins {$name}\]"
+        continue
+      }
       set pattern "\[at_mean_arrival $arguments\]"
     } else {
       set words [format %.3f $result]
@@ -309,7 +330,17 @@ proc rewritten {path} {
 
 set comments {}
 set folder_variables {}
+set expansions {}
 set text [rewritten [file normalize $sdc]]
+dict for {variable words} $expansions {
+  set text [string map [list "{*}\$$variable" $words] $text]
+}
+
+# A clock's period, read by a timer's own property command, is written as its value.
+foreach clock [all_clocks] {
+  set period [get_property $clock period]
+  set text [string map [list "\[get_property \[get_clocks [get_name $clock]\] period\]" [format %.1f $period]] $text]
+}
 
 # What may not remain
 foreach {pattern reason} {
@@ -317,6 +348,9 @@ foreach {pattern reason} {
   {at_mean_arrival|mean_clock_arrival} "a call of the helper"
   {(^|\n)\s*source\s} "a source"
   {info script} "a path from the script's folder"
+  {\{\*\}} "an expansion"
+  {get_property} "a timer's property command"
+  {core_clk_early} "the early branch as a clock of its own"
 } {
   if {[regexp $pattern $text]} {
     lappend failures "the written text keeps $reason"
