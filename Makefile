@@ -14,6 +14,7 @@ include eco/eco.mk
 include handoff.mk
 include scripts/register_file_corners.mk
 include scripts/worst_paths.mk
+include scripts/constraint_comparison.mk
 include scripts/pin_plan.mk
 include ci.mk
 
