@@ -1,6 +1,6 @@
 # Hand-off views, and the sign-off of every level from the RTL to GDS
 
-.PHONY: views check-package check-package-bad signoff signoff-summary
+.PHONY: views check-package check-package-bad check-sdc-plain check-sdc-plain-bad signoff signoff-summary
 
 HANDOFF := build/handoff
 PIN_PLAN := doc/pin_plan.rst
@@ -31,6 +31,19 @@ $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.sha
 	  $(WITHOUT_HELPER) $(HANDOFF_SDC_STA) > $(@D)/$*.proof 2>&1; status=$$?; grep "^PASS\|^FAIL" $(@D)/$*.proof; \
 	  [ $$status -eq 0 ] && grep -q "^PASS .* read alone" $(@D)/$*.proof
 	@mv $@.new $@
+
+# The written constraints hold only SDC commands, so that any timer reads them alike in a session of one
+# corner or several. The check must fail on a copy of the top's with release 1.2's session test put back.
+SDC_PLAIN_BAD := build/checks/sdc_plain_bad
+
+check-sdc-plain: $(HANDOFF_SDC)
+	tclsh scripts/sdc_plain.tcl $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc
+
+check-sdc-plain-bad: $(HANDOFF_WORK)/hailstone_ct_func.sdc
+	@mkdir -p $(SDC_PLAIN_BAD)
+	{ cat $<; printf 'if {[llength [sta::scenes]] > 1} {\n  delete_clock [get_clocks core_clk_early]\n}\n'; } \
+	  > $(SDC_PLAIN_BAD)/hailstone_ct_func.sdc
+	if tclsh scripts/sdc_plain.tcl $(SDC_PLAIN_BAD)/hailstone_ct_func.sdc; then echo "the check passed a session test"; false; fi
 
 # Every file of a package with its sha256 and size, and the commit and worktree that it was built from
 define manifest
