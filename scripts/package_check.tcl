@@ -57,15 +57,24 @@ if {[info commands read_liberty] ne ""} {
     error "source $args: the package must time alone"
   }
 
-  set process [dict get {slow SS fast FF} $corner]
-  foreach vt {RVT LVT SLVT} {
-    foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                     OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
-                     SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
-    }
+  # A session of several corners loads them together, as a flow does; its parasitics are read once for
+  # all of them, since a read for one corner replaces that corner's earlier reads.
+  set several [expr {[llength $corner] > 1}]
+  if {$several} {
+    define_corners {*}$corner
   }
-  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+  foreach one $corner {
+    set process [dict get {slow SS fast FF} $one]
+    set options [expr {$several ? [list -corner $one] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+        read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_$group
+      }
+    }
+    read_liberty {*}$options $platform/lib/NLDM/fakeregfile_64x64.lib
+  }
 
   read_verilog $package/hailstone_bank.v
   read_verilog $package/hailstone_ct.v
@@ -123,6 +132,29 @@ if {[info commands read_liberty] ne ""} {
     }
   }
 
+  # Several corners: the worst slacks by corner, which the caller compares with the sessions of one
+  if {$several} {
+    foreach one $corner {
+      foreach {kind delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -scenes $one] 0]
+        if {$path eq ""} {
+          lappend failures "no $kind path at $one"
+          continue
+        }
+        puts [format "SEVERAL %s %s worst %s slack %+.1f ps at %s" $mode $one $kind [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    foreach failure $failures {
+      puts "FAIL $failure"
+    }
+    if {[llength $failures] > 0} {
+      exit 1
+    }
+    puts "PASS package timing, $mode at [join $corner { and }] together"
+    exit 0
+  }
+
   set record [recorded $package/flat_${mode}_$corner.txt]
   foreach {kind delay} {setup max hold min} {
     set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
@@ -162,6 +194,7 @@ lassign $argv package logs
 set package [file normalize $package]
 file mkdir $logs
 set failures {}
+set alone {}
 if {[info exists ::env(MODES)]} {
   set modes $::env(MODES)
 }
@@ -237,6 +270,43 @@ if {[llength $failures] == 0} {
       if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
         lappend failures "$mode at $corner, see $log"
       }
+      foreach line $lines {
+        if {[regexp {^(PASS|FAIL) \S+ (\S+) worst (\S+) slack (\S+) ps} $line -> - one kind slack]} {
+          dict set alone $mode $one $kind $slack
+        }
+      }
+    }
+
+    # The same package with every corner in one session must time alike: the written constraints hold no
+    # clock whose latency such a session would mix between corners.
+    if {[llength $corners] > 1} {
+      set log [file join $logs package_${mode}_together.log]
+      set status [catch {exec env PACKAGE=$package MODE=$mode CORNER=$corners $sta -threads $threads -no_splash \
+                           -exit $script >& $log}]
+      set file [open $log]
+      set lines [split [read $file] \n]
+      close $file
+      if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
+        lappend failures "$mode with [join $corners { and }] together, see $log"
+      }
+      foreach line $lines {
+        if {![regexp {^SEVERAL \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> one kind slack endpoint]} {
+          continue
+        }
+        if {![dict exists $alone $mode $one $kind]} {
+          lappend failures "$mode $kind at $one: no figure from the session of that corner alone"
+          continue
+        }
+        set single [dict get $alone $mode $one $kind]
+        set verdict PASS
+        if {abs($slack - $single) > $tolerance} {
+          set verdict FAIL
+          lappend failures [format "%s %s at %s: %+.1f ps with the corners together, %+.1f ps alone" $mode $kind $one \
+            $slack $single]
+        }
+        puts [format "%s %s %s %s with the corners together %+.1f ps at %s, alone %+.1f ps" $verdict $mode $one $kind \
+          $slack $endpoint $single]
+      }
     }
   }
 }
@@ -247,4 +317,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record"
+puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record, alone and together"
