@@ -1,6 +1,6 @@
 # Hand-off views, and the sign-off of every level from the RTL to GDS
 
-.PHONY: views check-package check-package-bad check-sdc-plain check-sdc-plain-bad signoff signoff-summary
+.PHONY: views check-package check-package-bad check-package-together-bad check-sdc-plain check-sdc-plain-bad signoff signoff-summary
 
 HANDOFF := build/handoff
 PIN_PLAN := doc/pin_plan.rst
@@ -121,6 +121,20 @@ check-package-bad:
 	    > $(BAD_PACKAGE)/$$case.txt 2>&1; then echo "$$case: the check passed a bad package"; status=1; \
 	  else echo "$$case:"; grep "^FAIL\|^parasitics" $(BAD_PACKAGE)/$$case.txt | sed 's/^/  /'; fi; \
 	done; exit $$status
+
+# The comparison of the top alone in one- and two-corner sessions must fail on a copy whose constraints
+# keep the early branch as a generated clock, whose latency a two-corner session mixes between corners.
+check-package-together-bad:
+	rm -rf $(BAD_PACKAGE)/early_clock
+	@mkdir -p $(BAD_PACKAGE)
+	cp -rl $(HANDOFF) $(BAD_PACKAGE)/early_clock
+	rm $(BAD_PACKAGE)/early_clock/hailstone_ct_func.sdc
+	sed '/^create_clock -name core_clk /a create_generated_clock -name core_clk_early -source [get_ports core_clk] -divide_by 1 [get_pins {clock_early_*/Y}]' \
+	  $(HANDOFF)/hailstone_ct_func.sdc > $(BAD_PACKAGE)/early_clock/hailstone_ct_func.sdc
+	$(call manifest,$(BAD_PACKAGE)/early_clock)
+	@if MODES=func $(PACKAGE_CHECK) $(BAD_PACKAGE)/early_clock $(BAD_PACKAGE)/early_clock.logs \
+	  > $(BAD_PACKAGE)/early_clock.txt 2>&1; then echo "early_clock: the check passed a generated early clock"; false; \
+	else grep "together\|^FAIL" $(BAD_PACKAGE)/early_clock.txt | sed 's/^/  /'; fi
 
 # Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
 # levels needs the bank's passing run, and then the project's own checks run.

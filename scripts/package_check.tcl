@@ -7,6 +7,8 @@ set corners {slow fast}
 # 0.1 ps, so the figures should agree to well under a ps. A bank instance without parasitics or a wrong
 # constraint moves the worst slack by far more than 3 ps.
 set tolerance 3.0
+# The top alone is timed from the same files in both kinds of session, so only the session may differ.
+set session_tolerance 0.5
 
 set required {
   MANIFEST.txt package_check.tcl pin_plan.rst hailstone_bank_budgets.csv
@@ -76,18 +78,38 @@ if {[info commands read_liberty] ne ""} {
     read_liberty {*}$options $platform/lib/NLDM/fakeregfile_64x64.lib
   }
 
-  read_verilog $package/hailstone_bank.v
-  read_verilog $package/hailstone_ct.v
-  link_design hailstone_ct
-  set banks [lsort [lmap bank [get_cells -filter "ref_name == hailstone_bank" *] { get_full_name $bank }]]
-  if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
-    puts "FAIL bank instances linked: $banks"
-    exit 1
-  }
-
-  read_spef $package/hailstone_ct.spef
-  foreach bank $banks {
-    read_spef -path $bank $package/hailstone_bank.spef
+  # The top alone, with the banks as their timing views, can have its extraction read for each corner,
+  # which the flat assembly's several extractions cannot in this timer: a read for one corner replaces
+  # that corner's earlier reads. Sessions of one corner and of both are compared on it.
+  if {$several} {
+    foreach one $corner {
+      read_liberty -corner $one $package/hailstone_bank_$one.lib
+    }
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    foreach one $corner {
+      read_spef -corner $one $package/hailstone_ct.spef
+    }
+    set banks {}
+  } elseif {[info exists ::env(TOP_ALONE)]} {
+    read_liberty $package/hailstone_bank_$corner.lib
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    read_spef $package/hailstone_ct.spef
+    set banks {}
+  } else {
+    read_verilog $package/hailstone_bank.v
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    set banks [lsort [lmap bank [get_cells -filter "ref_name == hailstone_bank" *] { get_full_name $bank }]]
+    if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+      puts "FAIL bank instances linked: $banks"
+      exit 1
+    }
+    read_spef $package/hailstone_ct.spef
+    foreach bank $banks {
+      read_spef -path $bank $package/hailstone_bank.spef
+    }
   }
 
   read_sdc $package/hailstone_ct_$mode.sdc
@@ -132,16 +154,19 @@ if {[info commands read_liberty] ne ""} {
     }
   }
 
-  # Several corners: the worst slacks by corner, which the caller compares with the sessions of one
-  if {$several} {
+  # The top alone: the worst slacks by corner, which the caller compares between sessions of one corner
+  # and of both
+  if {$several || [info exists ::env(TOP_ALONE)]} {
     foreach one $corner {
       foreach {kind delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack -scenes $one] 0]
+        set scenes [expr {$several ? [list -scenes $one] : {}}]
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$scenes] 0]
         if {$path eq ""} {
           lappend failures "no $kind path at $one"
           continue
         }
-        puts [format "SEVERAL %s %s worst %s slack %+.1f ps at %s" $mode $one $kind [get_property $path slack] \
+        puts [format "TOP %s %s %s worst %s slack %+.3f ps at %s" [expr {$several ? "together" : "alone"}] $mode $one \
+          $kind [get_property $path slack] \
           [get_full_name [get_property $path endpoint]]]
       }
     }
@@ -151,7 +176,7 @@ if {[info commands read_liberty] ne ""} {
     if {[llength $failures] > 0} {
       exit 1
     }
-    puts "PASS package timing, $mode at [join $corner { and }] together"
+    puts "PASS top timing, $mode at [join $corner { and }]"
     exit 0
   }
 
@@ -194,7 +219,6 @@ lassign $argv package logs
 set package [file normalize $package]
 file mkdir $logs
 set failures {}
-set alone {}
 if {[info exists ::env(MODES)]} {
   set modes $::env(MODES)
 }
@@ -270,42 +294,50 @@ if {[llength $failures] == 0} {
       if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
         lappend failures "$mode at $corner, see $log"
       }
-      foreach line $lines {
-        if {[regexp {^(PASS|FAIL) \S+ (\S+) worst (\S+) slack (\S+) ps} $line -> - one kind slack]} {
-          dict set alone $mode $one $kind $slack
-        }
-      }
     }
 
-    # The same package with every corner in one session must time alike: the written constraints hold no
-    # clock whose latency such a session would mix between corners.
+    # The top with every corner in one session must time as with each corner alone: the written
+    # constraints hold no clock whose latency such a session would mix between corners.
     if {[llength $corners] > 1} {
-      set log [file join $logs package_${mode}_together.log]
-      set status [catch {exec env PACKAGE=$package MODE=$mode CORNER=$corners $sta -threads $threads -no_splash \
-                           -exit $script >& $log}]
-      set file [open $log]
-      set lines [split [read $file] \n]
-      close $file
-      if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
-        lappend failures "$mode with [join $corners { and }] together, see $log"
+      set runs {}
+      foreach corner $corners {
+        set log [file join $logs top_${mode}_$corner.log]
+        lappend runs $log [list env TOP_ALONE=1 PACKAGE=$package MODE=$mode CORNER=$corner]
       }
-      foreach line $lines {
-        if {![regexp {^SEVERAL \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> one kind slack endpoint]} {
-          continue
+      set log [file join $logs top_${mode}_together.log]
+      lappend runs $log [list env PACKAGE=$package MODE=$mode CORNER=$corners]
+      set top {}
+      foreach {log command} $runs {
+        set status [catch {exec {*}$command $sta -threads $threads -no_splash -exit $script >& $log}]
+        set file [open $log]
+        set lines [split [read $file] \n]
+        close $file
+        if {$status || [lsearch -regexp $lines "^PASS top timing"] < 0} {
+          lappend failures "the top alone in $mode, see $log"
         }
-        if {![dict exists $alone $mode $one $kind]} {
-          lappend failures "$mode $kind at $one: no figure from the session of that corner alone"
-          continue
+        foreach line $lines {
+          if {[regexp {^TOP (\S+) \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> session one kind slack endpoint]} {
+            dict set top $one $kind $session [list $slack $endpoint]
+          }
         }
-        set single [dict get $alone $mode $one $kind]
-        set verdict PASS
-        if {abs($slack - $single) > $tolerance} {
-          set verdict FAIL
-          lappend failures [format "%s %s at %s: %+.1f ps with the corners together, %+.1f ps alone" $mode $kind $one \
-            $slack $single]
+      }
+      foreach corner $corners {
+        foreach kind {setup hold} {
+          if {![dict exists $top $corner $kind alone] || ![dict exists $top $corner $kind together]} {
+            lappend failures "the top alone in $mode: no $kind figure at $corner from both kinds of session"
+            continue
+          }
+          lassign [dict get $top $corner $kind alone] alone at
+          lassign [dict get $top $corner $kind together] together
+          set verdict PASS
+          if {abs($together - $alone) > $session_tolerance} {
+            set verdict FAIL
+            lappend failures [format "top %s %s at %s: %+.3f ps with the corners together, %+.3f ps alone" $mode \
+              $kind $corner $together $alone]
+          }
+          puts [format "%s top %s %s %s: corners together %+.3f ps, alone %+.3f ps at %s" $verdict $mode $corner $kind \
+            $together $alone $at]
         }
-        puts [format "%s %s %s %s with the corners together %+.1f ps at %s, alone %+.1f ps" $verdict $mode $one $kind \
-          $slack $endpoint $single]
       }
     }
   }
@@ -317,4 +349,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record, alone and together"
+puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record; the top alone the same with the corners together"
