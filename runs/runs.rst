@@ -471,3 +471,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router, 0 DRC
      - 20,335 top cells, 3,436.8 um2
      - Release 1.2
+   * - top, hold repaired again on sign-off's extraction
+     - final layout; sign-off's slack check only
+     - +55.0 ps top, flat +55.0 ps
+     - 0
+     - +9.3 ps top, flat +8.8 ps
+     - 0
+     - 0 router; DRC not run
+     - 20,442 top cells
+     - Comparison of the flow's timing and sign-off's on the early group's paths
