@@ -7,6 +7,8 @@ set corners {slow fast}
 # 0.1 ps, so the figures should agree to well under a ps. A bank instance without parasitics or a wrong
 # constraint moves the worst slack by far more than 3 ps.
 set tolerance 3.0
+# The top alone is timed from the same files in both kinds of session, so only the session may differ.
+set session_tolerance 0.5
 
 set required {
   MANIFEST.txt package_check.tcl pin_plan.rst hailstone_bank_budgets.csv
@@ -57,28 +59,57 @@ if {[info commands read_liberty] ne ""} {
     error "source $args: the package must time alone"
   }
 
-  set process [dict get {slow SS fast FF} $corner]
-  foreach vt {RVT LVT SLVT} {
-    foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
-                     OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
-                     SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
-      read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
+  # A session of several corners loads them together, as a flow does; its parasitics are read once for
+  # all of them, since a read for one corner replaces that corner's earlier reads.
+  set several [expr {[llength $corner] > 1}]
+  if {$several} {
+    define_corners {*}$corner
+  }
+  foreach one $corner {
+    set process [dict get {slow SS fast FF} $one]
+    set options [expr {$several ? [list -corner $one] : {}}]
+    foreach vt {RVT LVT SLVT} {
+      foreach group [list AO_${vt}_${process}_nldm_211120.lib.gz INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+                       OA_${vt}_${process}_nldm_211120.lib.gz SEQ_${vt}_${process}_nldm_220123.lib \
+                       SIMPLE_${vt}_${process}_nldm_211120.lib.gz] {
+        read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_$group
+      }
     }
-  }
-  read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
-
-  read_verilog $package/hailstone_bank.v
-  read_verilog $package/hailstone_ct.v
-  link_design hailstone_ct
-  set banks [lsort [lmap bank [get_cells -filter "ref_name == hailstone_bank" *] { get_full_name $bank }]]
-  if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
-    puts "FAIL bank instances linked: $banks"
-    exit 1
+    read_liberty {*}$options $platform/lib/NLDM/fakeregfile_64x64.lib
   }
 
-  read_spef $package/hailstone_ct.spef
-  foreach bank $banks {
-    read_spef -path $bank $package/hailstone_bank.spef
+  # The top alone, with the banks as their timing views, can have its extraction read for each corner,
+  # which the flat assembly's several extractions cannot in this timer: a read for one corner replaces
+  # that corner's earlier reads. Sessions of one corner and of both are compared on it.
+  if {$several} {
+    foreach one $corner {
+      read_liberty -corner $one $package/hailstone_bank_$one.lib
+    }
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    foreach one $corner {
+      read_spef -corner $one $package/hailstone_ct.spef
+    }
+    set banks {}
+  } elseif {[info exists ::env(TOP_ALONE)]} {
+    read_liberty $package/hailstone_bank_$corner.lib
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    read_spef $package/hailstone_ct.spef
+    set banks {}
+  } else {
+    read_verilog $package/hailstone_bank.v
+    read_verilog $package/hailstone_ct.v
+    link_design hailstone_ct
+    set banks [lsort [lmap bank [get_cells -filter "ref_name == hailstone_bank" *] { get_full_name $bank }]]
+    if {$banks ne {u_bank0 u_bank1 u_bank2 u_bank3}} {
+      puts "FAIL bank instances linked: $banks"
+      exit 1
+    }
+    read_spef $package/hailstone_ct.spef
+    foreach bank $banks {
+      read_spef -path $bank $package/hailstone_bank.spef
+    }
   }
 
   read_sdc $package/hailstone_ct_$mode.sdc
@@ -121,6 +152,32 @@ if {[info commands read_liberty] ne ""} {
     if {$count > 0} {
       lappend failures "$count loaded drivers without parasitics in $part"
     }
+  }
+
+  # The top alone: the worst slacks by corner, which the caller compares between sessions of one corner
+  # and of both
+  if {$several || [info exists ::env(TOP_ALONE)]} {
+    foreach one $corner {
+      foreach {kind delay} {setup max hold min} {
+        set scenes [expr {$several ? [list -scenes $one] : {}}]
+        set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$scenes] 0]
+        if {$path eq ""} {
+          lappend failures "no $kind path at $one"
+          continue
+        }
+        puts [format "TOP %s %s %s worst %s slack %+.3f ps at %s" [expr {$several ? "together" : "alone"}] $mode $one \
+          $kind [get_property $path slack] \
+          [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    foreach failure $failures {
+      puts "FAIL $failure"
+    }
+    if {[llength $failures] > 0} {
+      exit 1
+    }
+    puts "PASS top timing, $mode at [join $corner { and }]"
+    exit 0
   }
 
   set record [recorded $package/flat_${mode}_$corner.txt]
@@ -238,6 +295,51 @@ if {[llength $failures] == 0} {
         lappend failures "$mode at $corner, see $log"
       }
     }
+
+    # The top with every corner in one session must time as with each corner alone: the written
+    # constraints hold no clock whose latency such a session would mix between corners.
+    if {[llength $corners] > 1} {
+      set runs {}
+      foreach corner $corners {
+        set log [file join $logs top_${mode}_$corner.log]
+        lappend runs $log [list env TOP_ALONE=1 PACKAGE=$package MODE=$mode CORNER=$corner]
+      }
+      set log [file join $logs top_${mode}_together.log]
+      lappend runs $log [list env PACKAGE=$package MODE=$mode CORNER=$corners]
+      set top {}
+      foreach {log command} $runs {
+        set status [catch {exec {*}$command $sta -threads $threads -no_splash -exit $script >& $log}]
+        set file [open $log]
+        set lines [split [read $file] \n]
+        close $file
+        if {$status || [lsearch -regexp $lines "^PASS top timing"] < 0} {
+          lappend failures "the top alone in $mode, see $log"
+        }
+        foreach line $lines {
+          if {[regexp {^TOP (\S+) \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> session one kind slack endpoint]} {
+            dict set top $one $kind $session [list $slack $endpoint]
+          }
+        }
+      }
+      foreach corner $corners {
+        foreach kind {setup hold} {
+          if {![dict exists $top $corner $kind alone] || ![dict exists $top $corner $kind together]} {
+            lappend failures "the top alone in $mode: no $kind figure at $corner from both kinds of session"
+            continue
+          }
+          lassign [dict get $top $corner $kind alone] alone at
+          lassign [dict get $top $corner $kind together] together
+          set verdict PASS
+          if {abs($together - $alone) > $session_tolerance} {
+            set verdict FAIL
+            lappend failures [format "top %s %s at %s: %+.3f ps with the corners together, %+.3f ps alone" $mode \
+              $kind $corner $together $alone]
+          }
+          puts [format "%s top %s %s %s: corners together %+.3f ps, alone %+.3f ps at %s" $verdict $mode $corner $kind \
+            $together $alone $at]
+        }
+      }
+    }
   }
 }
 
@@ -247,4 +349,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record"
+puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record; the top alone the same with the corners together"
