@@ -182,8 +182,41 @@ proc worst {pins property pick} {
   return [tcl::mathfunc::$pick {*}$values]
 }
 
+# Leaf pins on each side of a bank pin: inside the bank and at the top
+proc pins_beside {bank port} {
+  set inside {}
+  set outside {}
+  foreach net [concat [get_nets -quiet $bank/$port] [get_nets -quiet -of_objects [get_pins $bank/$port]]] {
+    foreach pin [get_pins -of_objects $net] {
+      if {[get_property $pin is_hierarchical]} {
+        continue
+      }
+      if {[string match $bank/* [get_full_name $pin]]} {
+        lappend inside $pin
+      } else {
+        lappend outside $pin
+      }
+    }
+  }
+  return [list $inside $outside]
+}
+
+# A spare pin carries nothing until a metal-only fix uses it. Unused, an input is read by nothing in the
+# bank and driven by a tie cell at the top, and an output drives nothing at the top.
+proc spare_idle {bank port direction} {
+  lassign [pins_beside $bank $port] inside outside
+  if {$direction eq "input"} {
+    if {[llength $inside] > 0 || [llength $outside] != 1} {
+      return 0
+    }
+    return [string match TIE* [get_property [get_cells -of_objects [lindex $outside 0]] ref_name]]
+  }
+  return [expr {[llength $outside] == 0}]
+}
+
 # The bank's enable is held by case analysis in both modes, so it has no path.
 set untimed {scan_en}
+set spare_pins {spare_in spare_out}
 set ports 0
 foreach bank $banks {
   set name [get_full_name $bank]
@@ -212,6 +245,10 @@ foreach bank $banks {
       # In scan shift, scan_en holds every flop on its scan input, so data ports have no path.
       if {$mode eq "shift" && ![string match scan_* $base]} {
         puts [format "port %-28s %-6s budget %6.0f  no path, scan_en blocks it" $name/$port $direction $budget]
+        continue
+      }
+      if {$base in $spare_pins && [spare_idle $name $port $direction]} {
+        puts [format "port %-28s %-6s budget %6.0f  spare, unused: tied or open at the top" $name/$port $direction $budget]
         continue
       }
       lappend failures "$name/$port has no timed path in $mode"
