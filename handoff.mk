@@ -32,6 +32,23 @@ $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.sha
 	  [ $$status -eq 0 ] && grep -q "^PASS .* read alone" $(@D)/$*.proof
 	@mv $@.new $@
 
+# Spare list of each level, from its final layout and checked against the spare stage's record
+SPARE_LIST = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/spare_list.tcl
+HANDOFF_SPARES := $(HANDOFF_WORK)/hailstone_ct_spares.txt $(HANDOFF_WORK)/hailstone_bank_spares.txt
+
+$(HANDOFF_WORK)/hailstone_bank_spares.txt: $(BANK_LAYOUT)/6_final.odb $(BANK_LAYOUT)/spares.txt scripts/spare_list.tcl
+	@mkdir -p $(@D)
+	DB=$< RECORD=$(BANK_LAYOUT)/spares.txt OUT=$@.new $(SPARE_LIST) > $(@D)/hailstone_bank_spares.log 2>&1 \
+	  || { grep "^FAIL\|^Error" $(@D)/hailstone_bank_spares.log; false; }
+	@mv $@.new $@
+
+$(HANDOFF_WORK)/hailstone_ct_spares.txt: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/spares.txt $(BANK_VIEWS)/hailstone_bank.lef \
+  scripts/spare_list.tcl
+	@mkdir -p $(@D)
+	DB=$< RECORD=$(TOP_LAYOUT)/spares.txt BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef OUT=$@.new $(SPARE_LIST) \
+	  > $(@D)/hailstone_ct_spares.log 2>&1 || { grep "^FAIL\|^Error" $(@D)/hailstone_ct_spares.log; false; }
+	@mv $@.new $@
+
 # The written constraints hold only SDC commands, so that any timer reads them alike in a session of one
 # corner or several. The check must fail on a copy of the top's with release 1.2's session test put back.
 SDC_PLAIN_BAD := build/checks/sdc_plain_bad
@@ -60,9 +77,9 @@ define manifest
 endef
 
 # GDS of the top with its four banks and of the bank, LEF, Liberty by corner, netlists, SPEF and the
-# self-contained constraints of both levels, the bank's budgets, the pin plan, the flat timing record
-# without the timer's warnings, and the check that times the package alone
-views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) pin-plan scripts/budget_table.tcl \
+# self-contained constraints of both levels, the bank's budgets, the pin plan, the spare lists, the flat
+# timing record without the timer's warnings, and the check that times the package alone
+views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) $(HANDOFF_SPARES) pin-plan scripts/budget_table.tcl \
        signoff/hailstone_bank.budgets.toml scripts/package_check.tcl
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -77,6 +94,7 @@ views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) pin-plan script
 	cp $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc $(HANDOFF)/
 	tclsh scripts/budget_table.tcl signoff/hailstone_bank.budgets.toml > $(HANDOFF)/hailstone_bank_budgets.csv
 	cp $(PIN_PLAN) $(HANDOFF)/pin_plan.rst
+	cp $(HANDOFF_SPARES) $(HANDOFF)/
 	for report in $(FLAT_REPORTS); do grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report); done
 	cp scripts/package_check.tcl $(HANDOFF)/
 	$(call manifest,$(HANDOFF))
@@ -95,11 +113,12 @@ check-package:
 
 # The check must fail on copies of the package: without the bank's SPEF, with a bank SPEF cut after its
 # first net, which leaves every bank instance unannotated, with a worst slack in the record moved by 5 ps,
-# and with a record that lacks its worst hold line. The copies share the package's files by hard links,
-# and each changed file is replaced, never written through. Each copy but the first gets a manifest of
-# its own, so that the check gets past the manifest to the fault.
+# with a record that lacks its worst hold line, without the bank's spare list, and with a top spare list
+# that leaves out one spare and states the smaller count. The copies share the package's files by hard
+# links, and each changed file is replaced, never written through. Each copy but the first gets a
+# manifest of its own, so that the check gets past the manifest to the fault.
 BAD_PACKAGE := $(PACKAGE_CHECKS)/bad
-BAD_PACKAGE_CASES := no_spef unannotated moved unparsed
+BAD_PACKAGE_CASES := no_spef unannotated moved unparsed no_spare_list spare_count
 
 check-package-bad:
 	rm -rf $(BAD_PACKAGE)
@@ -116,6 +135,12 @@ check-package-bad:
 	rm $(BAD_PACKAGE)/unparsed/flat_shift_fast.txt
 	grep -v "^worst flat hold slack" $(HANDOFF)/flat_shift_fast.txt > $(BAD_PACKAGE)/unparsed/flat_shift_fast.txt
 	$(call manifest,$(BAD_PACKAGE)/unparsed)
+	rm $(BAD_PACKAGE)/no_spare_list/hailstone_bank_spares.txt
+	$(call manifest,$(BAD_PACKAGE)/no_spare_list)
+	rm $(BAD_PACKAGE)/spare_count/hailstone_ct_spares.txt
+	awk '/^spare_07_ao22_0 / { next } /^spares / { $$2 = $$2 - 1 } { print }' $(HANDOFF)/hailstone_ct_spares.txt \
+	  > $(BAD_PACKAGE)/spare_count/hailstone_ct_spares.txt
+	$(call manifest,$(BAD_PACKAGE)/spare_count)
 	@status=0; for case in $(BAD_PACKAGE_CASES); do \
 	  if MODES=func CORNERS=slow $(PACKAGE_CHECK) $(BAD_PACKAGE)/$$case $(BAD_PACKAGE)/$$case.logs \
 	    > $(BAD_PACKAGE)/$$case.txt 2>&1; then echo "$$case: the check passed a bad package"; status=1; \
