@@ -18,7 +18,8 @@ LAYOUT_COMMON := flow/read_kit.tcl flow/scan.tcl flow/pins.tcl flow/spare_mix.tc
 # the spare stage and the mix of its islands, which the level settings read
 SPARE_SCRIPTS := flow/spares.tcl flow/spare_mix.tcl
 PNR_RUN = PLATFORM_DIR=$(PLATFORM_DIR) VT="$(VT)" $(LAYOUT_RUN)
-PICTURE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl
+# The gui runs offscreen, since highlights need it.
+PICTURE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/picture.tcl
 
 # bank
 bank-floorplan: $(BANK_LAYOUT)/1_floorplan.odb
@@ -137,6 +138,15 @@ bank-cts: $(BANK_LAYOUT)/4_cts.odb
 bank-route: $(BANK_LAYOUT)/5_route.odb
 bank-final: $(BANK_LAYOUT)/final.gds
 bank-views: $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
+
+# The routed bank's picture with its spare islands (runs/hailstone_bank.png is a copy)
+.PHONY: bank-final-picture
+bank-final-picture: $(BANK_LAYOUT)/hailstone_bank_final.png
+
+$(BANK_LAYOUT)/hailstone_bank_final.png: $(BANK_LAYOUT)/6_final.odb flow/picture.tcl
+	DEF=$(@D)/final.def SPARES=1 WIDTH=500 IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1 \
+	  || { tail -5 $(@D)/final_picture.log; false; }
+	@grep "^spares highlighted" $(@D)/final_picture.log
 
 $(BANK_LAYOUT)/4_cts.sha: $(BANK_LAYOUT)/3_place.odb FORCE
 	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl $(BACK_END_COMMON),$(BACK_END_VERSIONS))

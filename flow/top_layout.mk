@@ -55,11 +55,14 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/final.gds flow
 	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; false; }
 	@tail -1 $(@D)/final_gds.log
 
-# The routed top's picture, the banks drawn as their abstracts (runs/hailstone_ct.png is a copy)
+# The routed top's picture with its spare islands, the banks drawn as their abstracts (runs/hailstone_ct.png
+# is a copy)
 top-final-picture: $(TOP_LAYOUT)/hailstone_ct_final.png
 
 $(TOP_LAYOUT)/hailstone_ct_final.png: $(TOP_LAYOUT)/6_final.odb flow/picture.tcl
-	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1
+	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef SPARES=1 WIDTH=900 IMAGE=$@ $(PICTURE_RUN) \
+	  > $(@D)/final_picture.log 2>&1 || { tail -5 $(@D)/final_picture.log; false; }
+	@grep "^spares highlighted" $(@D)/final_picture.log
 
 # Views from constraints without the driving cells and from one corner a session, as for the bank
 $(TOP_VIEWS)/constraints.sha: FORCE
