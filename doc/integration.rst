@@ -29,14 +29,17 @@ timing record inside it.
    * - Final netlists and SPEF of both levels
      - The bank's SPEF is read once for each instance (``read_spef -path u_bankN``) for flat timing.
    * - Constraints of both levels, ``func`` and ``shift``
-     - Self-contained, in ps and fF. The mean clock arrivals are resolved into reference pins, and every
-       exception keeps its reason. The top's constraints declare the early group's clock, ``core_clk_early``.
+     - Self-contained plain SDC, in ps and fF. The mean clock arrivals are resolved into reference pins, and
+       every exception keeps its reason. The early group is part of ``core_clk`` (see Constraints below).
    * - The bank's port budgets
      - As a table and as the bank's own constraints.
    * - The pin plan
      - The pin plan document, generated from the final layouts.
    * - Flat timing
      - Every bank port's budget beside its flat slack, in both modes at the slow and fast corners.
+   * - Spare lists of both levels
+     - Every spare cell with its island, place, orientation and, for a flop, its clock, generated from the
+       final layout and checked there against the placement stage's own record (see Spare cells).
    * - Manifest
      - Every file with its checksum, and the commit that it was built from.
 
@@ -214,6 +217,105 @@ constraints give it 5 ns of input delay in ``shift``, half the shift period. Ins
 drives a buffer tree of its own to every scan flop and clock gate. The scan ports are timed at half the
 period of their chain's clock in both modes, so the tester's timing must keep within that.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a fix after tape-out can be made in the metal layers
+alone (specification, Spare cells). An island takes two rows, about 3.7 x 0.54 um, and holds 15 cells: two
+``INVx2``, a ``BUFx2``, two ``NAND2x2``, two ``NOR2x2``, an ``AOI22x1``, an ``OAI22x1``, an ``AO22x2``, an
+``XOR2x2``, an ``XNOR2x2`` and an ``SDFHx1``, with a ``TIEHIx1`` and a ``TIELOx1`` that hold every spare
+input. Spare outputs have no net. Island *kk* names its cells ``spare_<kk>_<kind>_<n>``, and every spare is
+placed fixed. The spare lists in the package give each cell's island, place, orientation and clock.
+
+.. list-table:: Islands (record Spare cells at both levels, sections Grid and Results)
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Spares
+     - Farthest cell from an island
+   * - Bank
+     - 4 x 4 over the logic area east of the register files' halos (96.9 x 96.7 um), pitch 24.2 um
+     - 16 islands, 240 cells, 0.96% of the bank's 24,942 placed cells
+     - 22.0 um
+   * - Top, spine
+     - two columns of six over the spine's full height, pitches 16.7 and 34.9 um
+     - 12 islands
+     - 23.8 um
+   * - Top, register front and left channel
+     - three along the lower half of the left channel, 35.5 um apart, the one at the mouth on ``reg_clk``
+     - 3 islands
+     - 20.6 um
+   * - Top, intake foot
+     - reached by the spine's lowest row
+     - none of its own
+     - 24.4 um
+   * - Top in all
+     -
+     - 15 islands, 225 cells, 1.10% of the top's 20,404 placed cells
+     -
+
+Reach is the Manhattan distance from a cell's centre to an island's cells, and every cell of the logic area
+lies within 25 um of an island, so a new net of a fix stays within about 50 um of wire. The top's margin
+strips (5.40 um on the left, 6.48 um at the bottom) hold only the clock trunk and port buffers and have no
+island. Their 492 and 248 cells lie up to 124.8 and 102.3 um from one, out of a fix's reach. Cell counts
+here and in the README keep the spares apart from the design's cells.
+
+Each spare flop is an ordinary balanced leaf of the clock around it, ``core_clk`` everywhere but the
+register front's island, whose flop is on ``reg_clk``. None hangs on an early tap or a clock gate. Their
+clock pins draw about 0.095 mW in all at TT (an estimate). The spare flops are in no scan chain, so a fix
+that uses one loses that bit's scan coverage, and the fix's record must say so.
+
+Spare pins of the bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix in a bank's behaviour usually needs a signal from the top, where the registers and most control sit.
+The bank therefore has four spare inputs and four spare outputs on its east edge on M4 (specification, Bank
+ports and Floorplan). ``spare_in[1:0]`` and ``spare_out[1:0]`` follow the insert group at 46.188 to 46.908
+um, above ``scan_in[7]`` and 1.97 um below ``core_clk``, and ``spare_in[3:2]`` and ``spare_out[3:2]`` follow
+the drain group at 96.108 to 97.116 um, above ``drn_stamp[11]``. The pin plan lists each one. Every other pin
+keeps release 1.0's place, layer and order, so both orientations still meet the spine as before.
+
+Inside the bank the spare inputs are read by nothing and the spare outputs are low. At the top each of the
+16 spare inputs is held low by a tie cell of its own, so that no gate input floats and a fix can cut one tie
+and wire a top signal to that pin in metal. The spare outputs are left open, since nothing at the top reads
+them yet. Flat timing lists these pins as having no path.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix to a released layout goes through the metal-only stage of the ECO flow (record Metal-only trials of
+release 1.3). The fix is written as a short description of gate statements. Each names a spare kind, its
+inputs and the pin that its output takes over, by register pins, ports and other new gates, never by net
+names, which change between builds. The stage gives each gate the nearest free spare of its kind within 50
+um of every net it joins, and records the allocation. It adds, moves, resizes and removes no cell and runs
+no repair, and it stops if any cell's master, place, orientation or status differs from the start. A hold pad
+is a spare buffer written into the fix. The touched nets' wires are removed and routed again from
+incremental global routes.
+
+The result must pass the sign-off command's frozen check against the released layout, with
+``base_layers``, ``pins``, ``pin_order`` and ``outline`` kept, and the routed netlist must be proved
+equivalent to the RTL with the fix's patch applied. The trials did this with one fix at each level (a reset
+value of HOLD at the top, an extra term in the bank's flush enable from ``spare_in[1]``), and both passed.
+
+One spare gate with its wire adds 50 to 67 ps at SS in the trials (``AO22x2``, 21 to 29 ps at FF), and a
+spare buffer about 31 ps, more than the 20 to 40 ps estimated before the trials. The cell's own delay
+dominates, and the wire adds at most a few ps. A path can take a gate of a fix only when its setup slack
+covers that, so the +50 ps of setup that each level's targets keep is not enough for one ``AO22`` on a path
+that holds no more. This bounds what a fix can touch. A spare input pin fed straight into a spare gate missed hold at FF by
+6.8 ps in the bank's trial, because the pin has no input buffer, and needed a spare buffer as a pad.
+
+Constraints
+-----------
+
+The written constraints in the package are plain SDC. They hold no session test, and the early group is
+part of ``core_clk``, with each port delay's reference pin resolved, so they time the same in sessions of one
+corner and of several (record Comparison of the flow's timing and sign-off's on the early group's paths,
+section Fix). The project's own constraints keep ``core_clk_early`` as a clock of its own, since there the
+port delays count from the mean of the balanced registers, and the flow gives the group back to ``core_clk``
+where it loads several corners together. ``make check-sdc-plain`` checks the written text, and
+``make check-package`` times the top with its corners together and alone.
+
 Known limits
 ------------
 
@@ -226,8 +328,8 @@ Known limits
   repair margin of 10 ps. These paths were closed with a minimum input delay of 0 ps from the mean arrival,
   so an address unit register clocked earlier than the mean reduces this slack. The banks keep +11.2 ps.
 - The early group runs up to about 87 ps ahead of the balanced registers at the slow corner, and it sets the
-  skew across both levels (92.2 ps against the limit of 100 ps). A timer that keeps ``core_clk_early`` in a
-  session of several corners gives it one corner's latency at all of them.
+  skew across both levels (92.2 ps against the limit of 100 ps). In the written constraints the group is part of
+  ``core_clk`` (see Constraints), so a session of several corners times it as one of each corner does.
 - Crosstalk is not analysed. The layout tool's own crosstalk cures run at every stage of the top's layout,
   whose electrical repair leaves 4,011 cells, mostly on long nets of the spine, but sign-off does not judge
   noise.
