@@ -23,6 +23,7 @@ set bank_groups {
   {"drains" {drn_*}}
   {"status" {sts_*}}
   {"scan" {scan_*}}
+  {"spare pins" {spare_*}}
 }
 
 # A bus is one row while every bit lies this close to the line from its first bit to its last. Evenly
@@ -538,6 +539,38 @@ foreach run $bank_runs {
   lappend net_rows $row
 }
 
+# Spare pins at the top: each input held low by a tie cell of its own, each output open
+set spare_ties {}
+foreach instance $instances {
+  foreach pin $bank_pins {
+    set name [lindex $pin 0]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    if {![dict exists $top(nets) $instance,$name]} {
+      if {[lindex $pin 7] ne "out"} {
+        fail "$top_def: $instance/$name has no net"
+      }
+      continue
+    }
+    set net [dict get $top(nets) $instance,$name]
+    set others [lsearch -all -inline -not -exact [dict get $top(members) $net] [list $instance $name]]
+    if {[lindex $pin 7] eq "out"} {
+      if {[llength $others] > 0} {
+        fail "$top_def: $instance/$name is read at the top by [join $others]"
+      }
+    } elseif {[llength $others] != 1 || [lindex $others 0 1] ne "L"
+              || ![string match TIELO* [dict get $top(masters) [lindex $others 0 0]]]} {
+      fail "$top_def: $instance/$name is not held by a tie-low cell of its own: [join $others]"
+    } else {
+      lappend spare_ties [lindex $others 0 0]
+    }
+  }
+}
+if {[llength [lsort -unique $spare_ties]] != [llength $spare_ties]} {
+  fail "$top_def: tie cells are shared between spare inputs"
+}
+
 if {[llength $failures] > 0} {
   foreach message [lrange $failures 0 19] {
     puts "FAIL pin plan: $message"
@@ -608,7 +641,13 @@ append text [heading "Top level" -]
 append text $top_text
 
 append text [heading "Bank" -]
-append text "The abstract has the same pins, layers and shapes as the bank's layout.\n\n"
+append text "The abstract has the same pins, layers and shapes as the bank's layout."
+if {[llength $spare_ties] > 0} {
+  append text " The spare pins serve later metal-only fixes. Inside the bank the inputs are read by nothing\
+    and the outputs are low. At the top each of the [llength $spare_ties] spare inputs is held low by a tie\
+    cell of its own and every spare output is left open, as the script checks."
+}
+append text "\n\n"
 append text $bank_text
 
 append text [heading "One abstract in both orientations" -]
