@@ -144,7 +144,7 @@ bank-views: $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,
 bank-final-picture: $(BANK_LAYOUT)/hailstone_bank_final.png
 
 $(BANK_LAYOUT)/hailstone_bank_final.png: $(BANK_LAYOUT)/6_final.odb flow/picture.tcl
-	DEF=$(@D)/final.def SPARES=1 WIDTH=500 IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1 \
+	DEF=$(@D)/final.def SPARES=1 WIDTH=400 IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1 \
 	  || { tail -5 $(@D)/final_picture.log; false; }
 	@grep "^spares highlighted" $(@D)/final_picture.log
 
