@@ -589,8 +589,8 @@ wire of the pins it joins.
      - top
      - Two AO22. Bit 5's next state is ORed with the reset (second pair on tie-high), and bit 6's is ANDed
        with not-reset (second pair on tie-low). Each output takes over the flop's ``D`` pin.
-     - Register front: the register block in the left channel, where the HOLD flops, their next-state gates
-       and the reset's buffers lie within 5 um of each other.
+     - Register front: the register block in the left channel. The HOLD flops and their next-state gates lie
+       together, and the reset synchronizer's output about 25 um away in release 1.3's layout.
    * - 2. A ticket at the head of a bank's drain queue is also eligible while ``spare_in[1]`` is high
      - bank
      - One AO22 as an OR2 of ``cfg_flush`` and ``spare_in[1]`` ahead of the boundary register ``flush_q``,
@@ -798,10 +798,19 @@ As a clock of its own it leaves the mean of ``core_clk`` to the balanced registe
 chosen among them, as in the earlier releases (design review, P4). The intake's constraints are unchanged,
 with a minimum input delay of 0 ps.
 
-In a timing session with more than one corner (the layout flow, the hand-off writer) the timer gives a
-generated clock the latency of one corner at every corner. The constraints therefore delete ``core_clk_early``
-in such a session once the reference pin is chosen, and the early branch is then part of ``core_clk``. In a
-single-corner session that form times every path the same as the two clocks, to 0.1 ps.
+The constraints by mode hold no session test. The early branch's clock stands in a file of its own
+(``constraints/hailstone_ct_early.sdc``), which each mode's file reads after ``core_clk`` and which declares
+the clock wherever the taps exist. In a timing session with more than one corner the timer gives a generated
+clock the latency of one corner at every corner, so the layout flow's stages that load both corners give the
+early branch back to ``core_clk`` right after reading the constraints, in the flow's own scripts. Sign-off
+times each corner in a session of its own, where the two forms time every path the same, to 0.1 ps on
+release 1.2's tree. The hand-off constraints leave the group in ``core_clk``, with their reference pins
+written out as resolved, so they hold only SDC commands and time the same in one- and several-corner
+sessions (Integration notes).
+
+A single clock, with the group inside ``core_clk`` in the project's constraints too, was not taken (design
+review, Q5). The mean arrival from which the port delays count, and the reference pin with it, would move
+with the offset, as described above, while the offset is already held by the skew limit.
 
 The top's sign-off configuration gives ``core_clk_early`` the period and uncertainties of ``core_clk``, and
 lists the 840 registers of the group, with the reason, as registers clocked apart for the timing of the pins.

@@ -139,14 +139,19 @@ bank-route: $(BANK_LAYOUT)/5_route.odb
 bank-final: $(BANK_LAYOUT)/final.gds
 bank-views: $(BANK_VIEWS)/hailstone_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
 
-# The routed bank's picture with its spare islands (runs/hailstone_bank.png is a copy)
+# The routed bank's pictures: with its wires (runs/hailstone_bank.png is a copy), and with its spare islands
+# alone (runs/hailstone_bank_spares.png)
 .PHONY: bank-final-picture
-bank-final-picture: $(BANK_LAYOUT)/hailstone_bank_final.png
+bank-final-picture: $(BANK_LAYOUT)/hailstone_bank_final.png $(BANK_LAYOUT)/hailstone_bank_spares.png
 
 $(BANK_LAYOUT)/hailstone_bank_final.png: $(BANK_LAYOUT)/6_final.odb flow/picture.tcl
-	DEF=$(@D)/final.def SPARES=1 WIDTH=400 IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1 \
+	DEF=$(@D)/final.def WIDTH=400 IMAGE=$@ $(PICTURE_RUN) > $(@D)/final_picture.log 2>&1 \
 	  || { tail -5 $(@D)/final_picture.log; false; }
-	@grep "^spares highlighted" $(@D)/final_picture.log
+
+$(BANK_LAYOUT)/hailstone_bank_spares.png: $(BANK_LAYOUT)/6_final.odb flow/picture.tcl
+	DEF=$(@D)/final.def SPARES=1 WIDTH=400 IMAGE=$@ $(PICTURE_RUN) > $(@D)/spares_picture.log 2>&1 \
+	  || { tail -5 $(@D)/spares_picture.log; false; }
+	@grep "^spares highlighted" $(@D)/spares_picture.log
 
 $(BANK_LAYOUT)/4_cts.sha: $(BANK_LAYOUT)/3_place.odb FORCE
 	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl $(BACK_END_COMMON),$(BACK_END_VERSIONS))

@@ -55,14 +55,18 @@ $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/final.gds flow
 	  > $(@D)/final_gds.log 2>&1 || { tail -20 $(@D)/final_gds.log; false; }
 	@tail -1 $(@D)/final_gds.log
 
-# The routed top's picture with its spare islands, the banks drawn as their abstracts (runs/hailstone_ct.png
-# is a copy)
-top-final-picture: $(TOP_LAYOUT)/hailstone_ct_final.png
+# The routed top's pictures, the banks drawn as their abstracts: with its wires (runs/hailstone_ct.png is a
+# copy), and with its spare islands alone (runs/hailstone_ct_spares.png)
+top-final-picture: $(TOP_LAYOUT)/hailstone_ct_final.png $(TOP_LAYOUT)/hailstone_ct_spares.png
 
 $(TOP_LAYOUT)/hailstone_ct_final.png: $(TOP_LAYOUT)/6_final.odb flow/picture.tcl
-	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef SPARES=1 WIDTH=900 IMAGE=$@ $(PICTURE_RUN) \
+	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef WIDTH=900 IMAGE=$@ $(PICTURE_RUN) \
 	  > $(@D)/final_picture.log 2>&1 || { tail -5 $(@D)/final_picture.log; false; }
-	@grep "^spares highlighted" $(@D)/final_picture.log
+
+$(TOP_LAYOUT)/hailstone_ct_spares.png: $(TOP_LAYOUT)/6_final.odb flow/picture.tcl
+	DEF=$(@D)/final.def EXTRA_LEFS=$(BANK_VIEWS)/hailstone_bank.lef SPARES=1 WIDTH=900 IMAGE=$@ $(PICTURE_RUN) \
+	  > $(@D)/spares_picture.log 2>&1 || { tail -5 $(@D)/spares_picture.log; false; }
+	@grep "^spares highlighted" $(@D)/spares_picture.log
 
 # Views from constraints without the driving cells and from one corner a session, as for the bank
 $(TOP_VIEWS)/constraints.sha: FORCE

@@ -141,12 +141,12 @@ and that no spare output is read there. ``make pin-plan-bad`` saw it fail on a c
 input's tie removed and on one with a spare output read by a cell. In the unannotated copy the top also showed
 1,948 loaded drivers without parasitics, which the record above of the earlier run does not list. The cause was not looked into.
 
-The pictures ``runs/hailstone_ct.png`` and ``runs/hailstone_bank.png`` are from the same final layouts
-(``make top-final-picture`` and ``make bank-final-picture``). The spare cells are highlighted in magenta,
-and the signal and clock wires are left out, since an island is about 3.7 x 0.54 um and the wires over it
-cover it. At these widths the standard cells are too small to be drawn, so the pictures show the outline,
-the register files, the bank abstracts at the top and the islands. The cells inside the banks are not drawn
-at the top.
+The pictures are from the same final layouts (``make top-final-picture`` and ``make bank-final-picture``).
+``runs/hailstone_ct.png`` and ``runs/hailstone_bank.png`` show the routed levels with their wires.
+``runs/hailstone_ct_spares.png`` and ``runs/hailstone_bank_spares.png`` highlight the spare cells in magenta
+and leave the signal and clock wires out, since an island is about 3.7 x 0.54 um and the wires over it cover
+it. At these widths the standard cells are too small to be drawn, so those two show the outline, the register
+files, the bank abstracts at the top and the islands. The cells inside the banks are not drawn at the top.
 
 The list checks the layout against the spare stage's record, and the package check holds the list to the
 netlist. Neither compares the places in the list with the GDS. Sign-off, power and IR drop were not run in
