@@ -166,7 +166,8 @@ check-package-together-bad:
 # From release 1.3 the bank changes, so its pins are held to release 1.0's and its digests are recorded.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
-  register-file-corners worst-paths bank-pins-same bank-digests pins-same release-targets fold-check spares
+  register-file-corners worst-paths bank-pins-same bank-digests pins-same release-targets fold-check spares \
+  sdc-plain trials
 SIGNOFF_FLAGS ?=
 
 signoff signoff-summary: CI := build/verdicts
@@ -191,6 +192,8 @@ signoff: top-final bank-views
 	@$(call verdict,$(MAKE) --no-print-directory release-targets,release-targets)
 	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)
 	@$(call verdict,$(MAKE) --no-print-directory check-spares,spares)
+	@$(call verdict,$(MAKE) --no-print-directory check-sdc-plain,sdc-plain)
+	@$(call verdict,$(MAKE) --no-print-directory trials,trials)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
