@@ -329,3 +329,85 @@ later changes for power (specification, Release 1.2).
        its own buffers, and repair may size scan flops within their family, so that long nets are driven by
        cells that the cure accepts or buffers once.
      - The cures net by net (``make top-diagnosis``), ``make pins-same``
+
+Release 1.3
+-----------
+
+Release 1.3 lays spare cells into both levels, adds four spare inputs and four spare outputs to the bank,
+and makes the written constraints plain SDC (specification, Spare cells and Release 1.3). The plan's changes
+went through the same kind of review, with cases worked on release 1.2's layouts and on fixes worked out on
+paper. Each finding below names the run or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Release 1.1's ECO flow places the new gates of a fix as new instances, adds tap buffers (278 in
+       release 1.1) and repairs the routed top with the crosstalk cures (1,824 cells). A fix through it on
+       release 1.3's layout adds and moves cells, so the sign-off command's frozen check with
+       ``base_layers`` kept fails.
+     - high
+     - A metal-only stage in the ECO flow (``eco/metal_fix.tcl``). It maps each new gate of a fix to the
+       nearest free spare of its kind within 50 um, records the allocation, moves only pins between nets,
+       stops if any cell was added, moved, resized or removed, runs no repair, keeps the crosstalk cures
+       off and routes the touched nets incrementally.
+     - ``make trials``: the HOLD reset change at the top and an extra term in the bank's flush enable from
+       ``spare_in[1]``, each on a scratch copy of release 1.3's routed level. The frozen check with
+       ``base_layers``, ``pins``, ``pin_order`` and ``outline`` passes at both levels with no cell added,
+       removed, resized or moved, and each trial netlist is proved equal to its patched RTL (record
+       Metal-only trials of release 1.3)
+   * - Q2
+     - No setup reserve at the top or flat for the gate and wire that a metal-only fix adds. Most paper
+       fixes land at the top or on bank port paths, which flat timing judges.
+     - medium
+     - Setup floors of +50 ps at the bank's and the top's sign-off and +44.7 ps flat, as goals of the
+       levels' configurations and in ``make release-targets``.
+     - Release 1.3's sign-off: bank +58.8 ps, top +59.2 ps, flat +49.6 ps. The trials measure one AO22
+       with its wire at 51 to 67 ps at SS, more than the 20 to 40 ps that the floors allow for, so a fix on
+       a path that holds only the floor does not fit (README, Known weaknesses)
+   * - Q3
+     - A spare flop at the intake foot on the nearest leaf hangs on an early tap, so a fix from it into a
+       balanced register fails hold at FF. A spare flop on ``core_clk`` at the register front makes an
+       unsynchronized crossing into ``reg_clk`` logic. A tied clock pin is an unclocked register, and
+       hooking it up later loads a leaf that the tree did not balance.
+     - medium
+     - Every spare flop's clock pin is put on its domain's root net before the tree, so that the tree makes
+       it a balanced leaf: ``core_clk`` everywhere but the register front's island, which is on
+       ``reg_clk``. No spare flop is behind a clock gate, so none can join the early group.
+     - ``make check-spares`` traces each spare flop's clock through buffers alone to its domain's port.
+       Flat timing counts the 79 spare flops among its 43,611 sinks (skew 86.7 ps, insertion 537.4 ps at
+       SS), and the top's crossing check passes with the ``reg_clk`` spare flop
+   * - Q4
+     - A fix to a bank's behaviour from a new control bit needs the bit to enter the bank, and a read-back
+       of bank state needs an output, but the bank kept release 1.0's pins.
+     - medium
+     - Four spare inputs and four spare outputs on the bank's east edge, two of each beyond the last pin of
+       the insert group and two beyond the last pin of the drain group, declared in the bank's RTL. The top
+       ties each input low with a tie cell of its own and leaves each output open.
+     - ``make bank-pins-same``: the 341 pins of release 1.0's bank keep their places, layers and order, and
+       the 8 new pins are on the east edge. The bank's trial takes its new term from ``spare_in[1]``
+   * - Q5
+     - Flow and sign-off time the early group with different clock sets. As stated the case does not
+       arise, since sign-off times each corner in a session of its own, where both forms time every path
+       the same, but release 1.2's flow read the intake's worst hold at 10 ps or more where sign-off read
+       +6.7 ps.
+     - medium
+     - The proposed single clock, the group inside ``core_clk`` in the project's constraints too, was not
+       taken: the mean arrival that the port delays count from would move with the offset (P4), and the
+       offset is already held by the skew limit. The gap was traced to the extraction, not the clock set:
+       the flow's own extractor put about 5% less capacitance on the early branch's clock nets. The top's
+       routed repair and final report now time on sign-off's extraction and repair hold once more on it,
+       at the same 10 ps margin.
+     - ``make constraint-comparison``: the flow and sign-off agree to 0.7 ps on average over the group's
+       endpoints, hold and setup, in both kinds of session (record Comparison of the flow's timing and
+       sign-off's on the early group's paths)
+
+The review also found top cells in the margin strips, which hold the clock trunk and port buffers, 50 to
+110 um from any island. The 25 um reach now covers the logic area, and ``make check-spares`` lists the
+margin strips apart (up to 125 um on the left strip and 82 um on the bottom strip in release 1.3).

@@ -25,18 +25,18 @@ hailstone_bank,bench_victim_found_again_trials,8
 hailstone_bank,bench_victim_merge_before_drain,23
 hailstone_bank,bench_victims,37
 hailstone_bank,bench_ways_filled,512
-hailstone_bank,cell_area_um2,5362
+hailstone_bank,cell_area_um2,5403.52
 hailstone_bank,core_area_um2,10387.1
 hailstone_bank,die_area_um2,10503.1
 hailstone_bank,excepted_endpoints,0
 hailstone_bank,exceptions,2
-hailstone_bank,hold_slack_ns,0.011166
+hailstone_bank,hold_slack_ns,0.011438
 hailstone_bank,period_ns,1
-hailstone_bank,power_mw,29.7034
-hailstone_bank,setup_slack_ns,0.071583
-hailstone_bank,synth_cells,21236
+hailstone_bank,power_mw,29.7689
+hailstone_bank,setup_slack_ns,0.058776
+hailstone_bank,synth_cells,21227
 hailstone_bank,timed_endpoints,40180
-hailstone_bank,wire_length_um,202741
+hailstone_bank,wire_length_um,207982
 hailstone_ct,bench_back_to_back_four_pass,21
 hailstone_ct,bench_beats_offered_at_reset_release,31
 hailstone_ct,bench_beats_per_cycle,1
@@ -68,7 +68,7 @@ hailstone_ct,bench_victim_found_again_trials,8
 hailstone_ct,bench_victim_merge_before_drain,23
 hailstone_ct,bench_victims,37
 hailstone_ct,bench_ways_filled,512
-hailstone_ct,cell_area_um2,3436.75
+hailstone_ct,cell_area_um2,3480.76
 hailstone_ct,core_area_um2,53628.7
 hailstone_ct,die_area_um2,53905.2
 hailstone_ct,excepted_endpoints,1108
@@ -76,7 +76,8 @@ hailstone_ct,exceptions,8
 hailstone_ct,hold_slack_ns,0.006695
 hailstone_ct,max_delays_ns,1
 hailstone_ct,period_ns,1
-hailstone_ct,power_mw,124.896
+hailstone_ct,placed_cells_without_spares,20484
+hailstone_ct,power_mw,125.319
 hailstone_ct,setup_slack_ns,0.054997
 hailstone_ct,synth_cells,15288
 hailstone_ct,timed_endpoints,22198
