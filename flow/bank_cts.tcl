@@ -87,18 +87,26 @@ foreach sram $srams {
       set best $distance
     }
   }
+  # The SRAM's buffer drives two clock pins of about 25 fF and takes about twice a leaf buffer's delay, so it
+  # is fed from the net one level above the leaf, the input of the leaf's own driver.
+  set feed [[$nearest findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $sram_clock_buffer] [$sram getName]_clock_buffer]
   set box [$sram getBBox]
   $buffer setLocation [expr {[$box xMax] + round($sram_halo * [$block getDbUnitsPerMicron])}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   set net [odb::dbNet_create $block [$sram getName]_clock]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach pin $sram_clock_pins {
     [$sram findITerm $pin] connect $net
   }
-  puts "SRAM clock: [$sram getName] beside [$nearest getName]"
+  puts "SRAM clock: [$sram getName] beside [$nearest getName], fed from [$feed getName]"
 }
 global_connect
 detailed_placement
