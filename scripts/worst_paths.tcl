@@ -98,16 +98,25 @@ foreach line [lrange [split $annotation \n] 1 end] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
+  # An input port drives its net too, the net of its own name. One that nothing reads has no load and
+  # needs no parasitics.
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    fail "unannotated driver $name is no pin of the design"
+  if {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    set own_pins 1
+    set own_ports 0
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+    set own_pins 0
+    set own_ports 1
+  } else {
+    fail "unannotated driver $name is no pin or port of the design"
   }
   # An output left open has no net and needs no parasitics.
-  set net [get_nets -quiet -of_objects $pin]
   if {$net eq "" || $net eq "NULL"} {
     continue
   }
-  if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+  if {[llength [get_pins -of_objects $net]] > $own_pins || [llength [get_ports -quiet -of_objects $net]] > $own_ports} {
     incr missing
   }
 }
