@@ -368,7 +368,7 @@ paper. Each finding below names the run or check that now covers it.
      - medium
      - Setup floors of +50 ps at the bank's and the top's sign-off and +44.7 ps flat, as goals of the
        levels' configurations and in ``make release-targets``.
-     - Release 1.3's sign-off: bank +58.8 ps, top +59.2 ps, flat +49.6 ps. The trials measure one AO22
+     - Release 1.3's sign-off: bank +73.9 ps, top +54.5 ps, flat +54.5 ps. The trials measure one AO22
        with its wire at 51 to 67 ps at SS, more than the 20 to 40 ps that the floors allow for, so a fix on
        a path that holds only the floor does not fit (README, Known weaknesses)
    * - Q3
@@ -381,7 +381,7 @@ paper. Each finding below names the run or check that now covers it.
        it a balanced leaf: ``core_clk`` everywhere but the register front's island, which is on
        ``reg_clk``. No spare flop is behind a clock gate, so none can join the early group.
      - ``make check-spares`` traces each spare flop's clock through buffers alone to its domain's port.
-       Flat timing counts the 79 spare flops among its 43,611 sinks (skew 86.7 ps, insertion 537.4 ps at
+       Flat timing counts the 79 spare flops among its 43,611 sinks (skew 81.3 ps, insertion 506.4 ps at
        SS), and the top's crossing check passes with the ``reg_clk`` spare flop
    * - Q4
      - A fix to a bank's behaviour from a new control bit needs the bit to enter the bank, and a read-back
@@ -410,4 +410,4 @@ paper. Each finding below names the run or check that now covers it.
 
 The review also found top cells in the margin strips, which hold the clock trunk and port buffers, 50 to
 110 um from any island. The 25 um reach now covers the logic area, and ``make check-spares`` lists the
-margin strips apart (up to 125 um on the left strip and 82 um on the bottom strip in release 1.3).
+margin strips apart (up to 125 um on the left strip and 103 um on the bottom strip in release 1.3).

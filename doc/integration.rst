@@ -2,9 +2,10 @@ Integration notes
 =================
 
 Hailstone-CT is delivered as one hard macro, ``hailstone_ct``, 255.96 x 210.60 um, that holds its four bank
-instances. The package of release 1.2 holds the top as the layout flow builds it from release 1.1's sources,
-with the four banks as released in 1.0. Its outline and pins, in order, are those of releases 1.0 and 1.1. Its
-clock tree is new, built from smaller buffers and with two parts of the top clocked early (see Clocking). This
+instances. The package of release 1.3 holds the top and the bank with their spare cells, and the bank with
+four spare inputs and four spare outputs (see Spare cells). The top's outline and pins, in order, are those
+of releases 1.0 to 1.2, and every other pin of the bank keeps release 1.0's place. Two parts of the top are
+clocked early (see Clocking). This
 page says what the shader core's integration needs to place, connect, clock, power and test it. The ports and
 registers themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
 
@@ -69,45 +70,45 @@ spine, so that the intake pins meet hold with few hold buffers (specification, C
    * - T0's beat fields
      - 304 (``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``)
      - ``clock_early_head``
-     - 87.3 ps
+     - 82.2 ps
    * - T1's data registers
      - 536 (every register that ``u_merge.u_data_gate`` clocks)
      - ``clock_early_t1``
-     - 45.8 ps
+     - 51.0 ps
 
-The offsets are the layout flow's estimates. With them the skew across both levels is 92.2 ps at the slow
-corner and 68.8 ps at the fast. At the slow corner it runs from ``u_intake.head_addr[277]`` at 392.2 ps to
-the write clock of a register file in ``u_bank3`` at 484.4 ps, which is also the insertion delay.
+The offsets are the layout flow's estimates. With them the skew across both levels is 81.3 ps at the slow
+corner and 59.2 ps at the fast. At the slow corner it runs from ``u_intake.head_addr[73]`` at 425.1 ps to a
+drain buffer register of the spine at 506.4 ps, which is also the insertion delay.
 
-The hand-off constraints declare the early branch as a generated clock, ``core_clk_early`` (``core_clk``
-divided by 1), at the tap buffers' outputs ``clock_early_head/Y`` and ``clock_early_t1/Y``. It is a clock of
-its own so that the mean arrival of ``core_clk``, from which the port delays count, is that of the balanced
-registers alone. In a timing session with more than one corner the timer would give the generated clock one
-corner's latency at every corner, so the constraints delete ``core_clk_early`` in such a session, after the
-reference pin is chosen, and the branch is then timed as part of ``core_clk``. Both forms time every path the
-same in a session of one corner. A timer that reads the constraints must therefore define its corners before
-it reads them.
+The hand-off constraints leave the early branch in ``core_clk``. The port delays count from reference pins
+that are resolved among the balanced registers and written out, so the early group moves none of them, and
+the constraints hold only SDC commands and time the same in a session of one corner or of several (see
+Constraints). The project's own constraints keep the branch as a clock of its own, ``core_clk_early``, for
+the sign-off command's restatement of the budgets (specification, Clocking).
 
 Port budgets count from the mean clock arrival at the table's balanced registers, not from the clock pin and
 not from the early group. The mean arrivals from the corner pin, which the hand-off constraints of release
-1.2 resolve at the slow and fast corners, are:
+1.3 resolve at the slow and fast corners, are:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival of ``core_clk`` (4,169 registers)
-     - Mean arrival of ``reg_clk`` (55 registers)
+     - Mean arrival of ``core_clk`` (4,183 registers)
+     - Mean arrival of ``reg_clk`` (56 registers)
    * - slow (SS, 0.63 V, 100 C)
-     - 470.2 ps
-     - 55.2 ps
+     - 497.6 ps
+     - 57.2 ps
    * - fast (FF)
-     - 281.6 ps
-     - 29.7 ps
+     - 295.3 ps
+     - 30.8 ps
 
-The mean of ``core_clk`` is about 20 ps later than release 1.1's (450.3 ps at the slow corner and 271.0 ps at
-the fast, over 5,009 registers, from its hand-off constraints rebuilt from commit 358474e), because release
-1.2's tree is built from smaller buffers. The early group's 840 registers are not counted in it.
+The mean of ``core_clk`` is about 27 ps later than release 1.2's (470.2 ps at the slow corner and 281.6 ps
+at the fast, over 4,169 registers). Release 1.3's tree has 351 buffers where release 1.2's had 317. The
+change came with the synthesis of the sources that declare the bank's spare pins: a layout with the spare
+islands alone on release 1.2's netlists kept the balanced mean within 6 ps of release 1.2's by the flow's
+estimate (record Spare cells at both levels), and its cause in the tree was not analysed further. The
+early group's 840 registers are not counted in the mean, and the spare flops are.
 
 The address unit's registers that drive ``in_*`` and take ``in_ready``, and the L1's registers on ``l1_*``,
 must be clocked with that latency from the point where ``core_clk`` enters the table, at each corner, within
@@ -122,10 +123,11 @@ outputs and is clocked later than the mean gains setup time by as much.
 The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both corners
 as the reference pin of every port delay, so that a timer without the sign-off command's ``at_mean_arrival``
 counts the budgets as sign-off does. At the top these are registers of the top itself, which the top's netlist
-holds whether the banks are read as netlists or as their timing views. In release 1.2's functional constraints
-the reference of ``core_clk`` is ``spine[1].u_drain_buffer.entries[1].value[9]$_DFF_P_/CLK``, a balanced
-register, and that of ``reg_clk`` is ``u_register_reset.reset$_DFF_PN1_/CLK``. In release 1.1 the reference of
-``core_clk`` was ``u_steer.banks[2].line[30]$_DFF_P_/CLK``. The ``shift`` constraints hold ``scan_en`` at 1.
+holds whether the banks are read as netlists or as their timing views. In release 1.3's functional constraints
+the reference of ``core_clk`` is ``spine[0].u_drain_buffer.entries[1].value[15]$_DFF_P_/CLK``, a balanced
+register, and that of ``reg_clk`` is ``u_reg_front.reg_rdata[22]$_DFFE_PP_/CLK``. In release 1.2 the reference of ``core_clk`` was
+``spine[1].u_drain_buffer.entries[1].value[9]$_DFF_P_/CLK``, and in release 1.1
+``u_steer.banks[2].line[30]$_DFF_P_/CLK``. The ``shift`` constraints hold ``scan_en`` at 1.
 OpenSTA then passes no clock edge through a clock gate whose test enable is held at 1 and leaves the flops
 behind it untimed, so the package's own check, like the flat timing, moves that case analysis to the ``SE``
 pin of every scan flop and leaves ``scan_en`` free.
@@ -227,7 +229,7 @@ alone (specification, Spare cells). An island takes two rows, about 3.7 x 0.54 u
 input. Spare outputs have no net. Island *kk* names its cells ``spare_<kk>_<kind>_<n>``, and every spare is
 placed fixed. The spare lists in the package give each cell's island, place, orientation and clock.
 
-.. list-table:: Islands (record Spare cells at both levels, sections Grid and Results)
+.. list-table:: Islands (record Spare cells at both levels, section Release 1.3's build)
    :header-rows: 1
 
    * - Level
@@ -236,29 +238,29 @@ placed fixed. The spare lists in the package give each cell's island, place, ori
      - Farthest cell from an island
    * - Bank
      - 4 x 4 over the logic area east of the register files' halos (96.9 x 96.7 um), pitch 24.2 um
-     - 16 islands, 240 cells, 0.96% of the bank's 24,942 placed cells
-     - 22.0 um
+     - 16 islands, 240 cells, 0.96% of the bank's 24,973 placed cells
+     - 21.9 um
    * - Top, spine
      - two columns of six over the spine's full height, pitches 16.7 and 34.9 um
      - 12 islands
-     - 23.8 um
+     - 23.9 um
    * - Top, register front and left channel
      - three along the lower half of the left channel, 35.5 um apart, the one at the mouth on ``reg_clk``
      - 3 islands
-     - 20.6 um
+     - 20.4 um
    * - Top, intake foot
      - reached by the spine's lowest row
      - none of its own
      - 24.4 um
    * - Top in all
      -
-     - 15 islands, 225 cells, 1.10% of the top's 20,404 placed cells
+     - 15 islands, 225 cells, 1.10% of the top's 20,486 placed cells
      -
 
 Reach is the Manhattan distance from a cell's centre to an island's cells, and every cell of the logic area
 lies within 25 um of an island, so a new net of a fix stays within about 50 um of wire. The top's margin
 strips (5.40 um on the left, 6.48 um at the bottom) hold only the clock trunk and port buffers and have no
-island. Their 492 and 248 cells lie up to 124.8 and 102.3 um from one, out of a fix's reach. Cell counts
+island. Their 461 and 256 cells lie up to 124.9 and 102.6 um from one, out of a fix's reach. Cell counts
 here and in the README keep the spares apart from the design's cells.
 
 Each spare flop is an ordinary balanced leaf of the clock around it, ``core_clk`` everywhere but the
@@ -323,15 +325,15 @@ Known limits
   estimates. The requirement on their slow view is given above.
 - The register files' power is counted twice over in effect: 3 mW each on top of their Liberty power, which
   is most of a bank's 29.7 mW. Real IR drop and power should be lower.
-- Hold at the fast corner is thin at the intake pins. The top's sign-off reads +6.7 ps from ``in_addr[194]``
-  to ``u_intake.head_addr[194]``, and flat timing +8.5 ps at ``u_intake.head_addr[77]``, under the layout's
-  repair margin of 10 ps. These paths were closed with a minimum input delay of 0 ps from the mean arrival,
-  so an address unit register clocked earlier than the mean reduces this slack. The banks keep +11.2 ps.
-- The early group runs up to about 87 ps ahead of the balanced registers at the slow corner, and it sets the
-  skew across both levels (92.2 ps against the limit of 100 ps). In the written constraints the group is part of
+- Hold at the fast corner is about 10 ps at the intake pins: the top's sign-off reads +9.9 ps at
+  ``u_intake.head_addr[168]`` and flat timing +9.6 ps at the same register. These paths were closed with a minimum input delay of 0 ps
+  from the mean arrival, so an address unit register clocked earlier than the mean reduces this slack. The
+  banks keep +12.1 ps.
+- The early group runs up to about 82 ps ahead of the balanced registers at the slow corner, and it sets the
+  skew across both levels (81.3 ps against the limit of 100 ps). In the written constraints the group is part of
   ``core_clk`` (see Constraints), so a session of several corners times it as one of each corner does.
 - Crosstalk is not analysed. The layout tool's own crosstalk cures run at every stage of the top's layout,
-  whose electrical repair leaves 4,011 cells, mostly on long nets of the spine, but sign-off does not judge
+  whose electrical repair leaves about 4,000 cells, mostly on long nets of the spine, but sign-off does not judge
   noise.
 - The register files have no layout, so the GDS has empty cells in their place, and the DRC and LVS
   figures exclude their inside.

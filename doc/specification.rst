@@ -24,7 +24,7 @@ Levels
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
-     - 20,500 of its own (20,335 in release 1.2)
+     - 20,500 of its own (20,486 in release 1.3)
      - none
    * - partition
      - ``hailstone_bank``
@@ -68,6 +68,12 @@ gone. Since T0 is clocked early (Clocking), 12 hold buffers are left between the
 1.0's top had 19,114 of these cells, and release 1.1's, after its ECO, 21,655. In release 1.2 the layout also
 gives cells on paths with more than 45 ps of setup slack back for power, and repairs the routed top once more
 on its extracted wires (Release 1.2).
+
+Release 1.3 adds spare cells to both levels, counted apart from these figures: 240 in each bank and 225 at
+the top (Spare cells). The top then has 20,486 placed cells, spares, taps and end caps aside, with 175 hold
+buffers, and the bank 24,973. The bank also gains four spare inputs, ``spare_in[3:0]``, read by nothing, and
+four spare outputs, ``spare_out[3:0]``, held low, for metal-only fixes. They stand on its east edge beside the
+insert and drain groups (Floorplan). At the top each spare input is tied low and each spare output left open.
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -535,6 +541,18 @@ placed fixed, and no later stage of the flow moves or changes them. A spare flop
 clock domain around it, a balanced leaf of ``core_clk`` or, at the register front, of ``reg_clk``. Spares are
 in no scan chain, so a fix that uses a spare flop loses that bit's scan coverage.
 
+The islands lie on a regular grid over each level's logic area, never in a macro halo, on a clock or port
+buffer's site or in the margin strips. Each island is two rows of about 3.7 um, and a cell's reach is the
+Manhattan distance from its centre to the box around the nearest island's cells. In the bank the logic area
+is the core east of the register files' halos, 96.9 x 96.7 um, and a 4 x 4 grid (pitches of 24.2 um) keeps
+every cell within 22 um: 16 islands and 240 spares, 0.96% of the bank's 24,973 placed cells. At the top the
+spine gets two columns of six islands over its full height (pitches of 16.7 and 34.9 um), whose lowest row
+also reaches the intake foot, and the left channel three islands along its lower half, the one at its mouth
+for the register front. That is 15 islands and 225 spares, 1.10% of the top's 20,486 placed cells, with a
+worst reach of 24.4 um. The margin strips, 5.40 um on the left and 6.48 um at the bottom, hold only the clock
+trunk and the port buffers, and their cells lie up to 125 and 103 um from an island. The counts are those of
+release 1.3's build (record Release 1.3), and every count of cells in this project states the spares apart.
+
 The mix was chosen from four fixes worked out on paper against release 1.2's RTL and final netlists, read
 with the layout tool. Each fix is listed below with the gates it takes and the place where they land. A fix
 joins nets that are already there, so a new gate must find a free spare of its kind within about 50 um of
@@ -766,17 +784,22 @@ The upper bound on the offsets is skew. The group is the early end of ``core_clk
 levels must stay within 100 ps. With T0 96 ps ahead by the flow's estimate, flat skew read 98.3 ps (run a12 of
 the record Attempts of release 1.2), so the asked offset was lowered to 88 ps. In release 1.2 T0 leads by 87.3
 ps, and flat skew reads 92.2 ps at the slow corner (68.8 ps at the fast), from ``u_intake.head_addr[277]`` at
-392.2 ps to a register file's write clock in ``u_bank3`` at 484.4 ps. That is also the insertion delay from
-the corner, against the limit of 595 ps.
+392.2 ps to a register file's write clock in ``u_bank3`` at 484.4 ps. In release 1.3, with the spare flops
+among the sinks, T0 leads by 82.2 ps and T1 by 51.0 ps by the flow's estimate, and flat skew reads 81.3 ps
+at the slow corner (59.2 ps at the fast), from ``u_intake.head_addr[73]`` at 425.1 ps to a drain buffer
+register of the spine at 506.4 ps. That is also the insertion delay from the corner, against the limit of
+595 ps.
 
 Below its tap, a path that leaves the group has no clock path in common with its capture register. It loses
 the offset and also the credit for the derates' pessimism on the part of the tree below the tap, which a path
 between two registers of one branch keeps (design review, P3). The layout's hold repair runs on global routes
 with the taps in place, so it counts that loss, and the routed top is repaired once more on its extracted
-wires with the tree locked, at the same margin of 10 ps. After routing, the worst hold at the fast corner is
-at the intake pins. The top's sign-off reads +6.7 ps from ``in_addr[194]`` to ``u_intake.head_addr[194]``, in
-the ``core_clk_early`` group, and flat timing reads +8.5 ps at ``u_intake.head_addr[77]``. The layout's
-estimates put that intake path at 10 ps or more, so it got no hold buffer.
+wires with the tree locked, at the same margin of 10 ps. In release 1.2 the worst hold at the fast corner was at
+the intake pins, +6.7 ps at sign-off where the layout's own extraction put the path at 10 ps or more, so it
+got no hold buffer. That extraction had about 5% less capacitance on the early branch's clock nets than
+sign-off's. From release 1.3 the routed repair and the final report time on sign-off's extraction and hold is
+repaired once more on it (record Comparison of the flow's timing and sign-off's on the early group's paths).
+Release 1.3's top reads +9.9 ps at sign-off, where the flow reads 10.0 ps, and +9.6 ps flat.
 
 The taps are made once the tree and trunk are built. Each part's clock gate is moved from its leaf buffer to
 a tap buffer (``clock_early_head``, ``clock_early_t1``) placed beside the driver of a net higher up the gate's
@@ -823,10 +846,11 @@ The RTL is frozen at commit d5a2456 ("Assertions wait for the first reset"), aft
 and judged by the sign-off command. From here an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
-One change has been made since: commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
+Three changes have been made since. Commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
 for the budget overruns that the flat timing of the first routed assembly showed (see Insert credits). The
-bank's RTL is unchanged since the freeze. Release 1.1's change of the folds was first a patch applied to a
-copy, and is now in ``rtl/`` with its reference model and tests (Release 1.1). Release 1.2 changes no RTL.
+bank's RTL was unchanged from the freeze until release 1.3, which adds its four spare inputs and four spare
+outputs (design review, Q4). Release 1.1's change of the folds was first a patch applied to a
+copy, and is now in ``rtl/`` with its reference model and tests (Release 1.1). Release 1.2 changes no RTL, and release 1.3 changes no function.
 
 Release 1.1
 -----------
@@ -943,3 +967,66 @@ comes from its hand-off constraints, rebuilt from commit 358474e. Every slack an
 register files' typical-only views, so the figures are estimates. The release 1.2 figures are those of the
 layout of commit 502fcb8 (run a23). Each attempt on the way, with its figures, is in the record Attempts of
 release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 lays spare cells into both levels, so that a fix after tape-out can be made in metal alone, and
+gives the bank four spare inputs and four spare outputs (Spare cells). It changes no function and no pin of
+the top. The bank's spare pins stand on the east edge beyond the last pin of the insert group
+(``spare_in[1:0]``, ``spare_out[1:0]``, at the insert group's step of 0.24 um) and beyond the last pin of the
+drain group (``spare_in[3:2]``, ``spare_out[3:2]``, at its step of 0.336 um), so every other pin keeps release
+1.0's place, layer and order, and both orientations still meet the spine as before. The bank's outline,
+107.46 x 97.74 um, is now a setting of its floorplan, since the netlist synthesized from release 1.3's
+sources would have asked for one row pair less. At the top each spare input has a tie-low cell of its own,
+and each spare output is left open, until a metal-only fix uses them.
+
+A metal-only fix goes through a stage of the ECO flow (``eco/metal_fix.tcl``). The fix is given as new gates
+and the pins they join. The stage maps each gate to the nearest free spare of its kind within 50 um of every
+net it joins, records the allocation, moves only pins between nets, adds, moves, resizes and removes no cell,
+runs no repair, keeps the layout tool's crosstalk cures off and routes only the touched nets. One trial at
+each level, on a scratch copy of release 1.3's routed layout, passes the sign-off command's frozen check with
+the base layers, pins, pin order and outline kept, and its netlist is proved equal to its patched RTL (record
+Metal-only trials of release 1.3). A spare AO22 with its wire adds 51 to 67 ps at SS in those trials, so the
+setup floors of +50 ps at both levels and +44.7 ps flat hold room for one gate on most paths, but not on a
+path that holds only the floor.
+
+The top's last repair now times on the sign-off command's own extraction and repairs hold once more on it,
+since the layout tool's extraction put about 5% less capacitance on the early branch's clock nets and left
+release 1.2's intake hold at +6.7 ps where the flow read 10 ps (Clocking). The constraints by mode hold no
+session test, and the hand-off constraints are plain SDC with the early group in ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Spare cells, bank and top
+     - none
+     - 240 in 16 islands, 225 in 15 islands
+   * - Top placed cells, spares, taps and end caps aside
+     - 20,335
+     - 20,486
+   * - Hold buffers at the top
+     - 126
+     - 175
+   * - Setup at SS: bank, top sign-off, flat
+     - +71.6, +55.0, +47.4 ps
+     - +73.9, +54.5, +54.5 ps
+   * - Hold at FF: bank, top sign-off, flat
+     - +11.2, +6.7, +8.5 ps
+     - +12.1, +9.9, +9.6 ps
+   * - Flat skew and insertion delay at SS
+     - 92.2, 484.4 ps
+     - 81.3, 506.4 ps
+   * - Power at TT on the workload
+     - 124.9 mW
+     - 125.42 mW
+
+The figures are those of release 1.3's build (record Release 1.3), on the register files' typical-only views,
+so they are estimates. The spares' own cells take 0.095 mW, almost all in the flops' clock pins. The bank's
+SRAM clock buffers are now fed one level higher in its tree, since the SRAMs had become its latest sinks
+(record Clock tree of the bank). The balanced registers' mean clock arrival at the top is later than in
+release 1.2 (Integration notes, Clocking). That came with the synthesis of release 1.3's sources, not with
+the spares, and its cause in the top's tree was not analysed.

@@ -26,6 +26,14 @@ flop at the slow corner. A fixed BUFx12f keeps them with their neighbours. The f
 leaf behind a clock gate for SRAMs A and C, since the walk of the scan step passes through clock gates. The
 walk now stops at any cell that is not a buffer.
 
+In release 1.3 the bank's netlist and tree changed, and the SRAMs became the latest sinks: the project's
+skew check read 41.7 ps at the slow corner, over the bank's share of 40 ps, with the three SRAMs' clock pins
+at 223.6 to 232.7 ps against the registers' median of 203.8 ps. Each BUFx12f took about 43 ps into its two
+pins, about twice a leaf buffer's delay. It is now fed from the net one level above the nearest leaf, the
+input of that leaf's own driver. The SRAMs then arrive at 185.7 to 192.2 ps against a median of 204.9 ps,
+and the skew reads 35.0 / 24.2 / 20.0 ps at the slow, typical and fast corners, with an insertion delay of
+220.6 ps (Sign-off of the bank, thirteenth run).
+
 Skew bound
 ----------
 

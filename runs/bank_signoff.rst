@@ -159,9 +159,65 @@ checks passed, the goals check among them::
 The records of the changes are Scan chains ordered by clock group and Register file paths at the slow and
 fast corners. The mutant of signature bit 0 still survives, for the reason given under the seventh run.
 
+Eleventh to thirteenth runs: release 1.3's bank
+-----------------------------------------------
+
+Release 1.3 lays the bank out again with 16 spare islands and four spare inputs and four spare outputs on its
+east edge (Spare cells at both levels). The eleventh and twelfth runs were ``signoff run
+signoff/hailstone_bank.toml`` on the first such layout. The eleventh passed every check but record, whose
+figures were release 1.0's (wire length 207,982 against 202,741 um). The twelfth, with ``--record``, gave
+SIGNOFF PASS, with the structure check listing the spare pins as an unread input and a constant output, and
+the new setup goal of +50 ps met at +58.8 ps.
+
+The project's own skew check of that layout then failed at the slow corner: 41.7 ps against the bank's share
+of 40 ps, from a drain queue register at 191.0 ps to a register file's write clock at 232.7 ps. Each SRAM's
+clock buffer, a BUFx12f that drives two clock pins of about 25 fF, took about 43 ps, twice a leaf buffer's
+delay, and it was fed from the same net as its nearest leaf, so the three SRAMs were the latest sinks, 20 to
+29 ps after the registers' median of 203.8 ps. The buffer is now fed from the net one level above that leaf.
+The SRAMs then arrive at 185.7 to 192.2 ps, a little ahead of the median of 204.9 ps, and the skew reads
+35.0, 24.2 and 20.0 ps at the slow, typical and fast corners. The thirteenth run is the bank of release 1.3's
+release run (Release 1.3)::
+
+    goals        die_area_um2 10503 (at most 10620), setup_slack_ns 0.073903 (at least 0.05)
+    slack        setup/func/SS +0.073903 ns, u_input_queue.commit_pointer[2] to drn_oldest_stamp[11]
+                 hold/func/FF +0.012126 ns, u_input_queue.g_entry[4].data[45] to g_entry[30].data[45]/SI
+    SIGNOFF PASS hailstone_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+     - Cell area
+     - Placed cells
+     - Power
+   * - tenth, release 1.0's bank
+     - +71.6 ps
+     - +11.2 ps
+     - 5,362.0 um2
+     - 24,845
+     - 29.70 mW
+   * - twelfth, spares and spare pins (recorded)
+     - +58.8 ps
+     - +11.4 ps
+     - 5,403.5 um2
+     - 24,909 and 240 spares
+     - 29.77 mW
+   * - thirteenth, SRAM clock buffers one level up (release 1.3)
+     - +73.9 ps
+     - +12.1 ps
+     - 5,423.9 um2
+     - 24,973 and 240 spares
+     - 29.78 mW
+
+In the twelfth run setup had fallen by 12.8 ps on a path from the pipeline's P0 data into the input queue's
+issue pointer, which no spare island sits on. It was not traced further, and the thirteenth run's layout
+regained it.
+
 Weaknesses
 ----------
 
-Hold at the fast corner is +11.2 ps, which the repair margin of 10 ps sets. Before the chains were ordered
+Hold at the fast corner is +12.1 ps, which the repair margin of 10 ps sets. Before the chains were ordered
 by clock group it was +7.1 ps, and 2,220 of the 2,738 hold buffers led to scan inputs; now 157 of 870 do. One
 mutant survives, for the reason given under the seventh run.

@@ -169,6 +169,42 @@ a spare gate (its setup reserve). All three ends have more than that to spare, b
 holds only the +50 ps reserve would not fit with one AO22. The wire itself adds little (0.4 to 2.3 ps in,
 up to 1.3 ps out); the cell's own delay dominates.
 
+Release run
+-----------
+
+The figures above are those of the first build of release 1.3's layouts. ``make signoff`` runs ``make
+trials`` too, and in release 1.3's release run (Release 1.3), on layouts whose bank tree feeds its SRAM clock
+buffers one level higher, both trials passed again with the same allocation::
+
+    bank: PASS  frozen       4 of 4 items passed, 41 s     nets touched 6, cells unchanged 58573
+          hailstone_bank_flush_spare_in/final.v: EQUIVALENT (exit 0)
+    top:  PASS  frozen       4 of 4 items passed, 32 s     nets touched 9, cells unchanged 61633
+          hailstone_ct_hold_reset/final.v: EQUIVALENT (exit 0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - End, or spare
+     - Setup at SS, start and trial
+     - Hold at FF, start and trial
+     - Spare with its wires, SS and FF
+   * - top ``u_reg_block.hold[6]`` D, ``spare_01_ao22_0``
+     - +444.8, +370.3 ps
+     - +54.7, +64.5 ps
+     - 51.6, 31.2 ps
+   * - top ``u_reg_block.hold[5]`` D, ``spare_00_ao22_0``
+     - +441.7, +345.9 ps
+     - +59.4, +81.9 ps
+     - 65.1, 29.3 ps
+   * - bank ``flush_q`` D, ``spare_07_ao22_0``
+     - +257.3, +187.4 ps
+     - +29.2, +6.2 ps
+     - 56.3, 21.5 ps
+   * - bank ``flush_q`` D, ``spare_07_buf_0``
+     - same end
+     - same end
+     - 31.4, 14.5 ps
+
 Not run
 -------
 

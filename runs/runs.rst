@@ -507,3 +507,30 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - unchanged, 2 spares used
      - Metal-only trials of release 1.3
+   * - bank, twelfth sign-off (spares and spare pins, recorded)
+     - sign-off PASS; the own skew check then read 41.7 ps against 40
+     - +58.8 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 5,403.5 um2, 24,909 cells and 240 spares
+     - Sign-off of the bank
+   * - release 1.3's first release run (commit 36804df)
+     - both sign-offs PASS, 18 of 20 steps; clock (bank skew) and worst paths failed
+     - bank +58.8 ps, top +59.2 ps, flat +49.6 ps
+     - 0
+     - bank +11.4 ps, top +10.8 ps, flat +10.1 ps
+     - 0
+     - 0
+     - 20,484 top cells and 225 spares
+     - Release 1.3
+   * - release 1.3, release run (commit f64b45b)
+     - both sign-offs PASS with the release bars, 20 of 20 steps, package checked
+     - bank +73.9 ps, top +54.5 ps, flat +54.5 ps
+     - 0
+     - bank +12.1 ps, top +9.9 ps, flat +9.6 ps
+     - 0
+     - 0
+     - 5,423.9 um2 bank; 20,486 top cells and 225 spares; 24,973 bank cells and 240 spares
+     - Release 1.3

@@ -154,3 +154,26 @@ layouts, and neither were the top's views, flat IR drop or CI as a whole. The si
 scan chain. ``make banks-same`` now fails, since the bank is laid out again, and is listed in
 ``signoff/pending``. The check does not judge whether an island's mix suits a given fix, and it reads reach
 from cell centres, not pins.
+
+Release 1.3's build
+-------------------
+
+With the bank's spare pins, the sources synthesized again, the top's last repair on sign-off's extraction
+(record Comparison of the flow's timing and sign-off's on the early group's paths) and the bank's SRAM clock
+buffers fed one level higher (record Clock tree of the bank), the islands are the same and the figures
+moved. ``make check-spares`` on both final layouts of release 1.3's release run::
+
+    PASS count: 240 spares in 16 islands, 0.96% of 24973 placed cells (taps, end caps, fill and spares aside), about 1% wanted
+    PASS coverage: every cell of the logic area within 25.0 um of an island, worst 21.92 um; margin strips and other cells listed apart
+    PASS count: 225 spares in 15 islands, 1.10% of 20486 placed cells (taps, end caps, fill and spares aside), about 1% wanted
+    reach strip left: 461 cells, worst 124.85 um, input5280 at 0.24 3.65 um from island 00
+    reach strip bottom: 256 cells, worst 102.63 um, load_slew8876 at 30.67 5.00 um from island 03
+    PASS coverage: every cell of the logic area within 25.0 um of an island, worst 24.35 um; margin strips and other cells listed apart
+
+Flat skew reads 81.3 ps at SS, within its limit, with the head part 82.2 ps and T1 51.0 ps ahead of the
+balanced mean by the flow's estimate, so the pending row was removed. Before the bank's SRAM clock change,
+with the new netlists, the flow's estimate of the top's balanced mean had been about 60 ps later than in the
+runs above (591.6 against 525.1 ps before the taps), with 351 tree buffers against 317. It moved with the
+new netlists, not with the islands, and the cause in the tree was not analysed. Sign-off's power check gives
+the spares' own cells 0.0195 mW in each bank and 0.0171 mW at the top on the workload, 0.095 mW in all,
+almost all of it in the flops (Release 1.3).
