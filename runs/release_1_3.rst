@@ -9,9 +9,9 @@ the start::
     make views                                 0 min 16 s (its flat timing was already built)
     make check-package                         4 min 37 s
 
-A clean clone's CI (``.ci/run``, with no home folder) passed 8 of 8 steps in 9.8 minutes on commit 4aceb19,
-whose CI steps are those of f64b45b: the later changes (the bank's SRAM clock feed, the worst-path script and
-the emptied pending list) lie in stages and checks that CI does not run.
+A clean clone's CI (``.ci/run``, with no home folder) passed 8 of 8 steps in 8.2 minutes on commit d76ba3f,
+which adds only documents and records to f64b45b. An earlier CI run on commit 4aceb19 had passed 8 of 8 in
+9.8 minutes.
 
 What changed from release 1.2
 -----------------------------
