@@ -141,7 +141,9 @@ and that no spare output is read there. ``make pin-plan-bad`` saw it fail on a c
 input's tie removed and on one with a spare output read by a cell. In the unannotated copy the top also showed
 1,948 loaded drivers without parasitics, which the record above of the earlier run does not list. The cause was not looked into.
 
-The pictures are from the same final layouts (``make top-final-picture`` and ``make bank-final-picture``).
+In release 1.3's release run (commit f64b45b, Release 1.3) ``make views`` and ``make check-package`` passed
+again on the released layouts, with the same two spare counts. The pictures are from those final layouts
+(``make top-final-picture`` and ``make bank-final-picture`` in the release clone).
 ``runs/hailstone_ct.png`` and ``runs/hailstone_bank.png`` show the routed levels with their wires.
 ``runs/hailstone_ct_spares.png`` and ``runs/hailstone_bank_spares.png`` highlight the spare cells in magenta
 and leave the signal and clock wires out, since an island is about 3.7 x 0.54 um and the wires over it cover
