@@ -1,6 +1,9 @@
 # Hailstone-CT build
 
 THREADS ?= 4
+
+# The layout is built at the 1.1 GHz grade's period, exactly 909 ps, and serves the 1.0 GHz grade too.
+export CORE_PERIOD := 909
 VICTIM_ENTRIES ?= 24
 VT ?= RVT LVT
 STA ?= sta
@@ -42,7 +45,7 @@ endef
 synth-bank: build/synth/hailstone_bank/synth.v
 
 build/synth/hailstone_bank/inputs.sha: FORCE
-	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES))
+	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) VICTIM_ENTRIES=$(VICTIM_ENTRIES) CORE_PERIOD=$(CORE_PERIOD))
 
 build/synth/hailstone_bank/synth.v: build/synth/hailstone_bank/inputs.sha
 	$(SYNTHESIS) top hailstone_bank sources "$(SOURCES)" sdc constraints/hailstone_bank_func.sdc \
@@ -54,7 +57,7 @@ build/synth/hailstone_bank/synth.v: build/synth/hailstone_bank/inputs.sha
 synth-top: build/synth/hailstone_ct/synth.v
 
 build/synth/hailstone_ct/inputs.sha: FORCE
-	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT))
+	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) CORE_PERIOD=$(CORE_PERIOD))
 
 build/synth/hailstone_ct/synth.v: build/synth/hailstone_ct/inputs.sha
 	$(SYNTHESIS) top hailstone_ct sources "$(SOURCES)" sdc constraints/hailstone_ct_func.sdc \

@@ -3,7 +3,10 @@
 set constraints [file dirname [info script]]
 
 # core clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The grade sets the period, 1000 ps or exactly 909 ps, through CORE_PERIOD. The port delays below stay
+# in ps at both grades, because the neighbours' own delays do not shrink with our clock.
+set core_period $::env(CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 source [file join $constraints hailstone_ct_early.sdc]
 

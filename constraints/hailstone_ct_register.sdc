@@ -16,18 +16,18 @@ set_input_delay {*}$register 0 [get_ports reg_rst_n]
 
 # Both resets are asynchronous at the pins and reach only the flops of their synchronizers, which assert
 # at once and release through two stages. One core period bounds the wire, and hold does not apply.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 
 # register handshake, reg_clk to core_clk
 # The request level enters a synchronizer, and the request fields launched with it are held until the
 # core side acts on the synchronized request, at least two core edges later. One core period bounds both.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # register handshake, core_clk to reg_clk
 # The acknowledge level enters a synchronizer, and the read data launched with it is held until the
 # front end acts on the synchronized acknowledge, at least two register edges later. One core period
 # bounds both.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]

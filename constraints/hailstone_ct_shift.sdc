@@ -5,6 +5,9 @@ set constraints [file dirname [info script]]
 # core clock
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
+# The register port's crossings keep the functional period of the grade as their bound.
+set core_period $::env(CORE_PERIOD)
+
 source [file join $constraints hailstone_ct_early.sdc]
 
 # register clock

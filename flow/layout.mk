@@ -28,7 +28,7 @@ bank-place: $(BANK_LAYOUT)/3_place.odb
 bank-picture: $(BANK_LAYOUT)/hailstone_bank.png
 
 # A stamp holds the hash of each stage's inputs, so a stage is redone when their content changes.
-PLACE_VERSIONS = $(LAYOUT_VERSION) VT=$(VT) threads=$(LAYOUT_THREADS)
+PLACE_VERSIONS = $(LAYOUT_VERSION) VT=$(VT) threads=$(LAYOUT_THREADS) CORE_PERIOD=$(CORE_PERIOD)
 # The constraints must match what they name. A stage whose log shows an object not found has failed.
 UNMATCHED = if grep -h "WARNING STA-[0-9]*\] .* not found" $(@D)/$(1).log; then echo "a constraint matches nothing"; false; fi
 
@@ -124,7 +124,7 @@ check-floorplan-bad: $(BANK_LAYOUT)/3_place.odb $(TOP_LAYOUT)/3_place.odb
 
 BANK_VIEWS := build/views/hailstone_bank
 BACK_END_COMMON := flow/read_corners.tcl flow/bank_settings.tcl flow/spare_mix.tcl $(LAYOUT_CONSTRAINTS)
-BACK_END_VERSIONS = $(LAYOUT_VERSION) VT=$(VT) threads=$(LAYOUT_THREADS)
+BACK_END_VERSIONS = $(LAYOUT_VERSION) VT=$(VT) threads=$(LAYOUT_THREADS) CORE_PERIOD=$(CORE_PERIOD)
 # options of the layout tool's own, which the scripts take from the tools' folder
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 KLAYOUT ?= klayout

@@ -1,41 +1,24 @@
-# Bank partition, hardened four times at the top
-include = ["signoff/hailstone_bank.limits.toml", "signoff/hailstone_bank.budgets.toml"]
+# Bank partition, hardened four times at the top, 1.0 GHz grade
+include = ["signoff/hailstone_bank.limits.toml", "signoff/hailstone_bank.budgets.toml", "signoff/hailstone_bank.common.toml"]
 design = "designs/hailstone_bank.json"
-
-[files]
-synth = "build/synth/hailstone_bank/synth.v"
-def = "build/layout/hailstone_bank/final.def"
-gds = "build/layout/hailstone_bank/final.gds"
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
 
 [[mode]]
 name = "func"
 sdc = ["constraints/hailstone_bank_func.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/hailstone_bank_shift.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+# Targets of release 1.4 at this grade. The placed cells are counted with the spares aside: 16 islands of
+# 15 cells (flow/spare_mix.tcl and the bank's settings), which make check-spares counts in the layout.
+[[goal]]
+figure = "placed_cells_without_spares"
+value = "placed_cells - 240"
+max = 25722
 
-[[allow]]
-what = "unread_input"
-names = ["spare_in"]
-reason = "spare inputs for later metal-only fixes, read by nothing until then and tied low at the top"
-
-[[allow]]
-what = "constant_output"
-names = ["spare_out"]
-reason = "spare outputs for later metal-only fixes, held low until then and left open at the top"
-
-# Setup floor of release 1.3, which keeps room for a spare gate and its wire in a metal-only fix
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
