@@ -3,7 +3,7 @@
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set period [dict get {func 1000.0 shift 10000.0} $mode]
+set period [dict get [list func [expr {double($::env(CORE_PERIOD))}] shift 10000.0] $mode]
 set uncertainty 30.0
 set insertion_limit 595.0
 set skew_limit 100.0

@@ -336,6 +336,9 @@ dict for {variable words} $expansions {
   set text [string map [list "{*}\$$variable" $words] $text]
 }
 
+# The grade's period, read from the environment by the constraints, is written as its value.
+set text [regsub -all {\$::env\(CORE_PERIOD\)} $text $::env(CORE_PERIOD)]
+
 # A clock's period, read by a timer's own property command, is written as its value.
 foreach clock [all_clocks] {
   set period [get_property $clock period]
@@ -351,6 +354,7 @@ foreach {pattern reason} {
   {\{\*\}} "an expansion"
   {get_property} "a timer's property command"
   {core_clk_early} "the early branch as a clock of its own"
+  {::env} "a variable of the environment"
 } {
   if {[regexp $pattern $text]} {
     lappend failures "the written text keeps $reason"
