@@ -32,7 +32,7 @@ set_output_delay {*}$core -min 0 $outputs
 # scan
 # Scan ports carry no data while scan_en is low, but they are timed like the other ports, at half the
 # period, so that no exception is needed.
-set_input_delay {*}$core -max [expr {$core_period / 2}] [get_ports scan_in*]
+set_input_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports scan_out*]
+set_output_delay {*}$core -max [expr {$core_period / 2.0}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
