@@ -4,6 +4,14 @@ THREADS ?= 4
 
 # The layout is built at the 1.1 GHz grade's period, exactly 909 ps, and serves the 1.0 GHz grade too.
 export CORE_PERIOD := 909
+
+# Grade that the own checks judge: 1000 or 1100 (MHz). It gives the core period to those checks' commands
+# alone, never as a make variable, so that a check's grade never redoes the layout. The 1.0 GHz grade keeps
+# the folders' plain names, and the 1.1 GHz grade's take the suffix _1100.
+GRADE ?= 1000
+GRADE_PERIOD := $(or $(if $(filter 1000,$(GRADE)),1000),$(if $(filter 1100,$(GRADE)),909),$(error GRADE is 1000 or 1100, not '$(GRADE)'))
+GRADE_SUFFIX := $(if $(filter 1100,$(GRADE)),_1100)
+GRADE_CHECKS := build/checks$(GRADE_SUFFIX)
 VICTIM_ENTRIES ?= 24
 VT ?= RVT LVT
 STA ?= sta

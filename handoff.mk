@@ -11,17 +11,17 @@ PIN_PLAN := doc/pin_plan.rst
 HANDOFF_SDC := $(foreach level,hailstone_ct hailstone_bank,$(foreach mode,func shift,$(HANDOFF_WORK)/$(level)_$(mode).sdc))
 HANDOFF_BANK_INPUTS = $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef
 HANDOFF_SDC_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
-  TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS)
+  TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS) CORE_PERIOD=$(GRADE_PERIOD)
 HANDOFF_BANK_VIEWS = $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
 HANDOFF_SDC_STA = $(STA) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl
 # The proof runs in a mount namespace of its own, with an empty file system over the helper's folder.
 WITHOUT_HELPER = unshare --mount --propagation private sh -c 'mount -t tmpfs none /opt/signoff && exec "$$@"' sh
 
 $(HANDOFF_WORK)/hailstone_bank_%.sha: $(BANK_LAYOUT)/6_final.odb FORCE
-	$(call stamp,$(HANDOFF_BANK_INPUTS) $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+	$(call stamp,$(HANDOFF_BANK_INPUTS) $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR) CORE_PERIOD=$(GRADE_PERIOD))
 
 $(HANDOFF_WORK)/hailstone_ct_%.sha: $(TOP_LAYOUT)/6_final.odb $(HANDOFF_BANK_VIEWS) FORCE
-	$(call stamp,$(HANDOFF_BANK_VIEWS) $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+	$(call stamp,$(HANDOFF_BANK_VIEWS) $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR) CORE_PERIOD=$(GRADE_PERIOD))
 
 $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.sha
 	name=$*; LEVEL=$${name%_*} MODE=$${name##*_} OUT=$@.new RECORD=$(@D)/$*.record $(HANDOFF_SDC_ENV) \

@@ -89,10 +89,12 @@ $(TOP_VIEWS)/hailstone_ct_%.lib: $(TOP_VIEWS)/views.sha $(TOP_VIEWS)/constraints
 
 # Flat timing of the assembly: both levels' final netlists and extractions, each bank port's budget against
 # its flat slack, and the insertion delay and skew of core_clk from the corner, in each mode and corner.
-FLAT_CHECKS := build/checks/hailstone_ct
-HANDOFF_WORK := build/handoff_work
+# The grade gives the period, the bank's budgets and the written constraints.
+FLAT_CHECKS := $(GRADE_CHECKS)/hailstone_ct
+HANDOFF_WORK := build/handoff_work$(GRADE_SUFFIX)
+GRADE_BUDGETS := signoff/hailstone_bank$(GRADE_SUFFIX).budgets.toml
 FLAT_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
-  TOP_SPEF=$(TOP_LAYOUT)/final.spef BUDGETS=signoff/hailstone_bank.budgets.toml $(STA) -no_splash -exit scripts/flat_timing.tcl
+  TOP_SPEF=$(TOP_LAYOUT)/final.spef BUDGETS=$(GRADE_BUDGETS) CORE_PERIOD=$(GRADE_PERIOD) $(STA) -no_splash -exit scripts/flat_timing.tcl
 FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_CHECKS)/flat_$(mode)_$(corner).txt))
 
 flat-timing: $(FLAT_REPORTS)
@@ -101,7 +103,8 @@ flat-timing: $(FLAT_REPORTS)
 # A report is kept whether the check passes or fails; the summary above gives the verdict.
 $(FLAT_CHECKS)/flat_func_slow.txt $(FLAT_CHECKS)/flat_func_fast.txt: $(HANDOFF_WORK)/hailstone_ct_func.sdc
 $(FLAT_CHECKS)/flat_shift_slow.txt $(FLAT_CHECKS)/flat_shift_fast.txt: $(HANDOFF_WORK)/hailstone_ct_shift.sdc
-$(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/flat_timing.tcl $(LAYOUT_CONSTRAINTS)
+$(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/flat_timing.tcl $(LAYOUT_CONSTRAINTS) \
+  $(GRADE_BUDGETS)
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TOP_NETLIST=$(TOP_LAYOUT)/final.v \
 	  TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_$(word 1,$(subst _, ,$*)).sdc $(FLAT_TIMING) > $@.new 2>&1 || true
