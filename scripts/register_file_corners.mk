@@ -4,16 +4,16 @@
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STA ?= sta
-REGISTER_FILE_FOLDER ?= build/register_file_corners
+REGISTER_FILE_FOLDER ?= build/register_file_corners$(GRADE_SUFFIX)
 REGISTER_FILE_NETLIST ?= build/layout/hailstone_bank/final.v
 REGISTER_FILE_SPEF ?= build/layout/hailstone_bank/final.spef
 REGISTER_FILE_SDC ?= constraints/hailstone_bank_func.sdc
 REGISTER_FILE_REPORTS := $(foreach corner,slow fast,$(REGISTER_FILE_FOLDER)/register_file_$(corner).txt)
 
-# One session: $(1) corner, $(2) netlist, $(3) extraction, $(4) report. The report is kept whatever the
-# outcome, and a run that ends without a verdict line gets one.
+# One session at the grade's period: $(1) corner, $(2) netlist, $(3) extraction, $(4) report. The report is
+# kept whatever the outcome, and a run that ends without a verdict line gets one.
 define register_file_run
-	CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(2) SPEF=$(3) SDC=$(REGISTER_FILE_SDC) \
+	CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(2) SPEF=$(3) SDC=$(REGISTER_FILE_SDC) CORE_PERIOD=$(GRADE_PERIOD) \
 	  $(STA) -no_splash -exit scripts/register_file_corners.tcl > $(4).new 2>&1; \
 	status=$$?; \
 	if [ $$status -ne 0 ] && ! grep -q "^FAIL" $(4).new; then echo "FAIL exit $$status without a verdict" >> $(4).new; fi
