@@ -199,10 +199,32 @@ signoff: top-final bank-views
 signoff-summary:
 	@$(MAKE) --no-print-directory ci-summary CI=$(CI) CI_STEPS="$(SIGNOFF_STEPS)"
 
-# The top's drop at the banks' power pins plus the bank's own, per rail, from the two sign-off reports
-.PHONY: flat-ir
-BANK_REPORT ?= build/signoff/hailstone_bank/report.json
-TOP_REPORT ?= build/signoff/hailstone_ct/report.json
+# The top's drop at the banks' power pins plus the bank's own, per rail, from the grade's two sign-off
+# reports, which must be those of the grade's configurations
+.PHONY: flat-ir flat-ir-bad
+BANK_REPORT ?= build/signoff/hailstone_bank$(GRADE_SUFFIX)/report.json
+TOP_REPORT ?= build/signoff/hailstone_ct$(GRADE_SUFFIX)/report.json
+FLAT_IR_NAMES := hailstone_bank$(GRADE_SUFFIX) hailstone_ct$(GRADE_SUFFIX)
 
 flat-ir:
-	tclsh scripts/flat_ir_drop.tcl $(BANK_REPORT) $(TOP_REPORT)
+	tclsh scripts/flat_ir_drop.tcl -names "$(FLAT_IR_NAMES)" $(BANK_REPORT) $(TOP_REPORT)
+
+# The check must fail on two copies of the grade's bank report: one that names the other grade's
+# configuration, and one whose drop on VDD is raised to 2.5%, which takes the flat sum over 3%.
+FLAT_IR_BAD := $(GRADE_CHECKS)/flat_ir_bad
+OTHER_GRADE_BANK := hailstone_bank$(if $(GRADE_SUFFIX),,_1100)
+
+flat-ir-bad:
+	@mkdir -p $(FLAT_IR_BAD)
+	test -f $(BANK_REPORT)
+	sed '0,/^ "name": "[^"]*",/s// "name": "$(OTHER_GRADE_BANK)",/' $(BANK_REPORT) > $(FLAT_IR_BAD)/other_grade.json
+	sed '/"name": "drop\/VDD"/,/"text"/s/"text": "[0-9.]* %/"text": "2.5 %/' $(BANK_REPORT) > $(FLAT_IR_BAD)/high_drop.json
+	@status=0; for entry in other_grade:"is the report of $(OTHER_GRADE_BANK)" high_drop:"FAIL VDD"; do \
+	  case=$${entry%%:*}; wanted=$${entry#*:}; \
+	  if tclsh scripts/flat_ir_drop.tcl -names "$(FLAT_IR_NAMES)" $(FLAT_IR_BAD)/$$case.json $(TOP_REPORT) \
+	    > $(FLAT_IR_BAD)/$$case.txt 2>&1; then echo "$$case: the check passed a bad report"; status=1; \
+	  elif grep -q "$$wanted" $(FLAT_IR_BAD)/$$case.txt; then echo "$$case: $$(grep "^FAIL" $(FLAT_IR_BAD)/$$case.txt | head -1)"; \
+	  else echo "$$case: failed for another reason: $$(head -1 $(FLAT_IR_BAD)/$$case.txt)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS flat IR drop on bad inputs: both failed as they must"; \
+	else echo "FAIL flat IR drop on bad inputs"; fi; exit $$status

@@ -2,9 +2,15 @@
 package require json
 
 set limit 3.0
+# With -names, the reports must be those of the named configurations, so that one grade's bank report is
+# never added to another grade's top.
+set names {}
+if {[lindex $argv 0] eq "-names"} {
+  set argv [lassign $argv -> names]
+}
 lassign $argv bank_report top_report
 
-proc drops {path} {
+proc drops {path name} {
   if {![file exists $path]} {
     puts "FAIL flat IR drop: no report at $path"
     exit 1
@@ -12,6 +18,16 @@ proc drops {path} {
   set channel [open $path]
   set report [json::json2dict [read $channel]]
   close $channel
+  if {$name ne ""} {
+    if {![dict exists $report name]} {
+      puts "FAIL flat IR drop: $path names no configuration"
+      exit 1
+    }
+    if {[dict get $report name] ne $name} {
+      puts "FAIL flat IR drop: $path is the report of [dict get $report name], not of $name"
+      exit 1
+    }
+  }
   if {![dict exists $report checks ir items]} {
     puts "FAIL flat IR drop: $path has no ir check"
     exit 1
@@ -35,8 +51,12 @@ proc drops {path} {
   return $result
 }
 
-set bank [drops $bank_report]
-set top [drops $top_report]
+if {[llength $names] ni {0 2}} {
+  puts "FAIL flat IR drop: -names takes the bank's and the top's configuration names"
+  exit 1
+}
+set bank [drops $bank_report [lindex $names 0]]
+set top [drops $top_report [lindex $names 1]]
 
 set failed 0
 foreach rail [lsort [dict keys $top]] {
