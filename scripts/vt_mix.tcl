@@ -3,16 +3,18 @@
 
 set max_slvt 0.35
 set blocks {}
+set aside {}
 while {[string match -* [lindex $argv 0]]} {
   set argv [lassign $argv option value]
   switch -- $option {
     -max_slvt { set max_slvt $value }
     -blocks { set blocks $value }
+    -aside { set aside $value }
     default { puts stderr "vt_mix: unknown option $option"; exit 2 }
   }
 }
 if {[llength $argv] != 1} {
-  puts stderr {usage: tclsh scripts/vt_mix.tcl [-max_slvt SHARE] [-blocks {NAME ..}] NETLIST}
+  puts stderr {usage: tclsh scripts/vt_mix.tcl [-max_slvt SHARE] [-blocks {NAME ..}] [-aside {PATTERN ..}] NETLIST}
   exit 2
 }
 set netlist [lindex $argv 0]
@@ -23,11 +25,23 @@ set text [read $channel]
 close $channel
 set counts [dict create]
 set spares 0
+set physical 0
 foreach {match cell name} [regexp -all -inline -line {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\].]*)\s*\(} $text] {
   if {$cell in {module input output inout wire reg assign}} continue
   # A layout's spare cells are counted apart from the design's.
   if {[string match spare_* $name]} {
     incr spares
+    continue
+  }
+  # A layout's taps, fill and decap carry no logic and are counted apart too.
+  set matched 0
+  foreach pattern $aside {
+    if {[string match $pattern $cell]} {
+      set matched 1
+    }
+  }
+  if {$matched} {
+    incr physical
     continue
   }
   dict incr counts $cell
@@ -57,7 +71,7 @@ dict for {cell count} $counts {
   } else {
     incr logic $count
   }
-  if {[string match DFF* $kind]} { incr flops $count }
+  if {[string match DFF* $kind] || [string match SDF* $kind]} { incr flops $count }
   if {[string match ICG* $kind]} { incr gates $count }
 }
 
@@ -79,6 +93,9 @@ puts [format "%-28s %8d" "ties" $ties]
 puts [format "%-28s %8d" "flops" $flops]
 puts [format "%-28s %8d" "clock gates" $gates]
 puts [format "%-28s %8d" "spares, not counted above" $spares]
+if {[llength $aside]} {
+  puts [format "%-28s %8d" "set aside, not counted above" $physical]
+}
 foreach block $blocks {
   puts [format "%-28s %8d" "block $block" [expr {[dict exists $counts $block] ? [dict get $counts $block] : 0}]]
 }
