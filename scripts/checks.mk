@@ -339,21 +339,42 @@ bank-digests-record: $(BANK_HANDOFF_FILES)
 	{ echo "# Digests of release 1.3's bank hand-off files, by scripts/bank_digest.tcl (make bank-digests-record)"; \
 	  cat $(BANK_DIGESTS)/bank.sha256; } > $(BANK_RELEASE_RECORD)
 
-# Targets of release 1.3 that sign-off does not measure: hold buffers and placed cells at the top, flat
-# setup and hold. The check must fail on a copy of the cell origins with one hold buffer too many.
+# Threshold mix of each level's final netlist, with the taps, end caps, fill and decap set aside as the
+# spares are. Release targets judge the SLVT share, so the mix itself sets no bound here.
+FINAL_MIX := $(foreach level,hailstone_bank hailstone_ct,$(CHECK_FOLDER)/cells/final_mix_$(level).txt)
+
+$(CHECK_FOLDER)/cells/final_mix_%.txt: build/layout/%/6_final.odb scripts/vt_mix.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/vt_mix.tcl -max_slvt 1.0 -blocks "fakeregfile_64x64 hailstone_bank" -aside "TAPCELL* FILLER* DECAP*" \
+	  build/layout/$*/final.v > $@.new
+	@mv $@.new $@
+
+# Targets of release 1.4 at the grade that sign-off does not measure: hold buffers and placed cells at the
+# top, flat setup and hold, and each level's SLVT share. The check must fail on a copy of the cell origins
+# with one hold buffer too many, and on a copy of the bank's mix with 36% of its cells SLVT.
 .PHONY: release-targets release-targets-bad
-RELEASE_TARGETS = tclsh scripts/release_targets.tcl
+RELEASE_TARGETS = tclsh scripts/release_targets.tcl $(GRADE)
 RELEASE_TARGET_INPUTS = $(FLAT_CHECKS)/flat_func_slow.txt $(FLAT_CHECKS)/flat_func_fast.txt
+RELEASE_TARGETS_BAD := $(GRADE_CHECKS)/release_targets_bad
 
-release-targets: cell-origins $(RELEASE_TARGET_INPUTS)
-	$(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt $(RELEASE_TARGET_INPUTS)
+release-targets: cell-origins $(RELEASE_TARGET_INPUTS) $(FINAL_MIX)
+	$(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt $(RELEASE_TARGET_INPUTS) $(FINAL_MIX)
 
-release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS)
-	@mkdir -p $(CHECK_FOLDER)/cells/bad
-	sed 's/^\(hold repair *\)[0-9]* /\1601 /' $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt > $(CHECK_FOLDER)/cells/bad/origins.txt
-	@if $(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/bad/origins.txt $(RELEASE_TARGET_INPUTS); then \
-	  echo "the check passed 601 hold buffers"; false; \
-	else echo "PASS release targets on bad input: 601 hold buffers failed"; fi
+release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS) $(FINAL_MIX)
+	@mkdir -p $(RELEASE_TARGETS_BAD)
+	sed 's/^\(hold repair *\)[0-9]* /\1601 /' $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt > $(RELEASE_TARGETS_BAD)/origins.txt
+	awk '/^cells / { cells = $$2 } /^SLVT cells / { $$0 = sprintf("%-28s %8d", "SLVT cells", int(cells * 0.36)) } { print }' \
+	  $(word 1,$(FINAL_MIX)) > $(RELEASE_TARGETS_BAD)/final_mix_hailstone_bank.txt
+	@status=0; \
+	if $(RELEASE_TARGETS) $(RELEASE_TARGETS_BAD)/origins.txt $(RELEASE_TARGET_INPUTS) $(FINAL_MIX) \
+	  > $(RELEASE_TARGETS_BAD)/hold_buffers.txt; then echo "the check passed 601 hold buffers"; status=1; \
+	else grep "^FAIL hold buffers" $(RELEASE_TARGETS_BAD)/hold_buffers.txt || status=1; fi; \
+	if $(RELEASE_TARGETS) $(CHECK_FOLDER)/cells/origins_hailstone_ct.txt $(RELEASE_TARGET_INPUTS) \
+	  $(RELEASE_TARGETS_BAD)/final_mix_hailstone_bank.txt $(word 2,$(FINAL_MIX)) > $(RELEASE_TARGETS_BAD)/slvt.txt; \
+	then echo "the check passed a bank with 36% SLVT"; status=1; \
+	else grep "^FAIL SLVT share of the bank" $(RELEASE_TARGETS_BAD)/slvt.txt || status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS release targets on bad inputs: 601 hold buffers and 36% SLVT failed"; \
+	else echo "FAIL release targets on bad inputs"; fi; exit $$status
 
 # Spare cells of both levels against the spare stage's records: islands and their cells, ties, open
 # outputs, clocks, places, and the reach over the logic area. SPARE_STAGE=3_place checks the placed
