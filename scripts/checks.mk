@@ -376,6 +376,75 @@ release-targets-bad: cell-origins $(RELEASE_TARGET_INPUTS) $(FINAL_MIX)
 	if [ $$status -eq 0 ]; then echo "PASS release targets on bad inputs: 601 hold buffers and 36% SLVT failed"; \
 	else echo "FAIL release targets on bad inputs"; fi; exit $$status
 
+# Mean clock arrival of the top's balanced core_clk registers, flat at the slow and fast corners, against
+# release 1.3's. The neighbours are clocked to it, so it may move by the limit at most. The reference is a
+# record that make mean-arrival-record writes from a build of release 1.3 (MEAN_ARRIVAL_SOURCE, laid out as
+# build/ is).
+.PHONY: mean-arrival mean-arrival-bad mean-arrival-record
+MEAN_ARRIVAL_LIMIT := 5.0
+MEAN_ARRIVAL_RECORD := tests/cases/release_1_3_mean_arrival.txt
+MEAN_ARRIVAL_FOLDER := $(GRADE_CHECKS)/mean_arrival
+MEAN_ARRIVAL_REPORTS := $(foreach corner,slow fast,$(MEAN_ARRIVAL_FOLDER)/mean_arrival_$(corner).txt)
+MEAN_ARRIVAL = PLATFORM_DIR=$(PLATFORM_DIR) CORE_PERIOD=$(GRADE_PERIOD) $(STA) -no_splash -exit scripts/mean_arrival.tcl
+MEAN_ARRIVAL_LAYOUTS = BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_SPEF=$(TOP_LAYOUT)/final.spef TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc
+MEAN_ARRIVAL_SUMMARY = grep -h "^mean arrival\|^PASS\|^FAIL"
+
+mean-arrival: $(MEAN_ARRIVAL_REPORTS)
+	@status=0; for report in $^; do $(MEAN_ARRIVAL_SUMMARY) $$report; \
+	  grep -q "^PASS mean arrival" $$report || status=1; done; exit $$status
+
+# The limit is a setting of this file, so each report is made again at every call.
+$(MEAN_ARRIVAL_FOLDER)/mean_arrival_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb \
+  $(HANDOFF_WORK)/hailstone_ct_func.sdc scripts/mean_arrival.tcl FORCE
+	@mkdir -p $(@D)
+	CORNER=$* TOP_NETLIST=$(TOP_LAYOUT)/final.v $(MEAN_ARRIVAL_LAYOUTS) REFERENCE=$(MEAN_ARRIVAL_RECORD) \
+	  LIMIT=$(MEAN_ARRIVAL_LIMIT) $(MEAN_ARRIVAL) > $@.new 2>&1 || true
+	@mv $@.new $@
+
+# The check must fail at the slow corner on two bad inputs, each against the final layout's own mean, so
+# that the layout's distance from release 1.3 plays no part: the final top with its trunk buffers swapped
+# for BUFx2, which makes every arrival later, and a record whose mean is moved by just over the limit.
+MEAN_ARRIVAL_BAD := $(MEAN_ARRIVAL_FOLDER)/bad
+
+mean-arrival-bad: $(MEAN_ARRIVAL_FOLDER)/mean_arrival_slow.txt
+	@mkdir -p $(MEAN_ARRIVAL_BAD)
+	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(MEAN_ARRIVAL_BAD)/final.v
+	sed -n 's/^mean arrival of core_clk at slow: \([0-9.]*\) ps/\1/p' $< | awk -v limit=$(MEAN_ARRIVAL_LIMIT) \
+	  '{ printf "mean arrival of core_clk at slow: %.1f ps over 0 balanced top registers\n", $$1 + limit + 0.2 }' \
+	  > $(MEAN_ARRIVAL_BAD)/moved_record.txt
+	@status=0; for case in weak_trunk moved; do \
+	  netlist=$(TOP_LAYOUT)/final.v; record=$<; \
+	  [ $$case = weak_trunk ] && netlist=$(MEAN_ARRIVAL_BAD)/final.v; \
+	  [ $$case = moved ] && record=$(MEAN_ARRIVAL_BAD)/moved_record.txt; \
+	  if CORNER=slow TOP_NETLIST=$$netlist $(MEAN_ARRIVAL_LAYOUTS) REFERENCE=$$record LIMIT=$(MEAN_ARRIVAL_LIMIT) \
+	    $(MEAN_ARRIVAL) > $(MEAN_ARRIVAL_BAD)/$$case.txt 2>&1; then echo "$$case: the check passed a bad input"; status=1; \
+	  elif grep -q "^FAIL mean arrival at slow" $(MEAN_ARRIVAL_BAD)/$$case.txt; then \
+	    echo "$$case: $$(grep "^FAIL" $(MEAN_ARRIVAL_BAD)/$$case.txt)"; \
+	  else echo "$$case: failed for another reason: $$(grep -v "^Warning" $(MEAN_ARRIVAL_BAD)/$$case.txt | tail -1)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS mean arrival on bad inputs: both failed as they must"; \
+	else echo "FAIL mean arrival on bad inputs"; fi; exit $$status
+
+MEAN_ARRIVAL_SOURCE ?= build
+MEAN_ARRIVAL_RECORDING := $(CHECK_FOLDER)/mean_arrival_record
+
+mean-arrival-record:
+	@rm -rf $(MEAN_ARRIVAL_RECORDING)
+	@mkdir -p $(MEAN_ARRIVAL_RECORDING)
+	for corner in slow fast; do \
+	  CORNER=$$corner TOP_NETLIST=$(MEAN_ARRIVAL_SOURCE)/layout/hailstone_ct/final.v \
+	    BANK_NETLIST=$(MEAN_ARRIVAL_SOURCE)/layout/hailstone_bank/final.v BANK_SPEF=$(MEAN_ARRIVAL_SOURCE)/layout/hailstone_bank/final.spef \
+	    TOP_SPEF=$(MEAN_ARRIVAL_SOURCE)/layout/hailstone_ct/final.spef TOP_SDC=$(MEAN_ARRIVAL_SOURCE)/handoff_work/hailstone_ct_func.sdc \
+	    $(MEAN_ARRIVAL) > $(MEAN_ARRIVAL_RECORDING)/$$corner.txt 2>&1 || { grep "^FAIL\|^Error" $(MEAN_ARRIVAL_RECORDING)/$$corner.txt; exit 1; }; \
+	done
+	{ echo "# Flat mean clock arrival of core_clk at the top's balanced registers, the reference of make mean-arrival"; \
+	  echo "# Written by make mean-arrival-record (scripts/mean_arrival.tcl) at commit $$(git rev-parse --short HEAD) from the"; \
+	  echo "# final layouts and written functional constraints in $(MEAN_ARRIVAL_SOURCE)"; \
+	  grep -h "^early group\|^mean arrival" $(MEAN_ARRIVAL_RECORDING)/slow.txt $(MEAN_ARRIVAL_RECORDING)/fast.txt; } \
+	  > $(MEAN_ARRIVAL_RECORD)
+	@cat $(MEAN_ARRIVAL_RECORD)
+
 # Spare cells of both levels against the spare stage's records: islands and their cells, ties, open
 # outputs, clocks, places, and the reach over the logic area. SPARE_STAGE=3_place checks the placed
 # layouts, as CI does. The top's sign-off goal on placed cells takes a fixed number of spares off, which
