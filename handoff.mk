@@ -161,14 +161,23 @@ check-package-together-bad:
 	  > $(BAD_PACKAGE)/early_clock.txt 2>&1; then echo "early_clock: the check passed a generated early clock"; false; \
 	else grep "together\|^FAIL" $(BAD_PACKAGE)/early_clock.txt | sed 's/^/  /'; fi
 
-# Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
-# levels needs the bank's passing run, and then the project's own checks run.
+# Both levels are rebuilt as far as their GDS and judged at both grades, one after the other. In each
+# grade the bank is judged first, since the top's check of its levels reads that grade's bank report. The
+# project's own checks then run, those that depend on the grade once for each, under step names that end in
+# -1100 for the 1.1 GHz grade.
 # From release 1.3 the bank changes, so its pins are held to release 1.0's and its digests are recorded.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
-SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
-  register-file-corners worst-paths bank-pins-same bank-digests pins-same release-targets fold-check spares \
-  sdc-plain trials
+SIGNOFF_STEPS := signoff-bank signoff-top signoff-bank-1100 signoff-top-1100 floorplan clock reset scan \
+  $(foreach step,flat-timing flat-ir mean-arrival,$(step) $(step)-1100) cells cell-origins \
+  register-file-corners register-file-corners-1100 worst-paths bank-pins-same bank-digests pins-same \
+  release-targets release-targets-1100 fold-check spares sdc-plain trials
 SIGNOFF_FLAGS ?=
+
+# A check at both grades: $(1) target, $(2) step name at 1.0 GHz
+define verdicts_by_grade
+@$(call verdict,$(MAKE) --no-print-directory $(1) GRADE=1000,$(2))
+@$(call verdict,$(MAKE) --no-print-directory $(1) GRADE=1100,$(2)-1100)
+endef
 
 signoff signoff-summary: CI := build/verdicts
 
@@ -176,23 +185,26 @@ signoff: top-final bank-views
 	@mkdir -p $(CI)
 	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank)
 	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top)
+	@$(call verdict,signoff run signoff/hailstone_bank_1100.toml $(SIGNOFF_FLAGS),signoff-bank-1100)
+	@$(call verdict,signoff run signoff/hailstone_ct_1100.toml $(SIGNOFF_FLAGS),signoff-top-1100)
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
 	@$(call verdict,$(MAKE) --no-print-directory check-clock,clock)
 	@$(call verdict,$(MAKE) --no-print-directory check-reset,reset)
 	@$(call verdict,$(MAKE) --no-print-directory check-scan,scan)
-	@$(call verdict,$(MAKE) --no-print-directory flat-timing,flat-timing)
-	@$(call verdict,$(MAKE) --no-print-directory flat-ir,flat-ir)
+	$(call verdicts_by_grade,flat-timing,flat-timing)
+	$(call verdicts_by_grade,flat-ir,flat-ir)
+	$(call verdicts_by_grade,mean-arrival,mean-arrival)
 	@$(call verdict,$(MAKE) --no-print-directory cells,cells)
 	@$(call verdict,$(MAKE) --no-print-directory cell-origins,cell-origins)
-	@$(call verdict,$(MAKE) --no-print-directory register-file-corners,register-file-corners)
+	$(call verdicts_by_grade,register-file-corners,register-file-corners)
 	@$(call verdict,$(MAKE) --no-print-directory worst-paths,worst-paths)
 	@$(call verdict,$(MAKE) --no-print-directory bank-pins-same,bank-pins-same)
 	@$(call verdict,$(MAKE) --no-print-directory bank-digests,bank-digests)
 	@$(call verdict,$(MAKE) --no-print-directory pins-same,pins-same)
-	@$(call verdict,$(MAKE) --no-print-directory release-targets,release-targets)
+	$(call verdicts_by_grade,release-targets,release-targets)
 	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)
 	@$(call verdict,$(MAKE) --no-print-directory check-spares,spares)
-	@$(call verdict,$(MAKE) --no-print-directory check-sdc-plain,sdc-plain)
+	@$(call verdict,$(MAKE) --no-print-directory check-sdc-plain GRADE=1000,sdc-plain)
 	@$(call verdict,$(MAKE) --no-print-directory trials,trials)
 	@$(MAKE) --no-print-directory signoff-summary
 
