@@ -11,17 +11,17 @@ PIN_PLAN := doc/pin_plan.rst
 HANDOFF_SDC := $(foreach level,hailstone_ct hailstone_bank,$(foreach mode,func shift,$(HANDOFF_WORK)/$(level)_$(mode).sdc))
 HANDOFF_BANK_INPUTS = $(BANK_LAYOUT)/final.v $(BANK_LAYOUT)/final.spef
 HANDOFF_SDC_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
-  TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS)
+  TOP_NETLIST=$(TOP_LAYOUT)/final.v TOP_SPEF=$(TOP_LAYOUT)/final.spef BANK_VIEWS=$(BANK_VIEWS) CORE_PERIOD=$(GRADE_PERIOD)
 HANDOFF_BANK_VIEWS = $(foreach corner,slow fast,$(BANK_VIEWS)/hailstone_bank_$(corner).lib)
 HANDOFF_SDC_STA = $(STA) -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl
 # The proof runs in a mount namespace of its own, with an empty file system over the helper's folder.
 WITHOUT_HELPER = unshare --mount --propagation private sh -c 'mount -t tmpfs none /opt/signoff && exec "$$@"' sh
 
 $(HANDOFF_WORK)/hailstone_bank_%.sha: $(BANK_LAYOUT)/6_final.odb FORCE
-	$(call stamp,$(HANDOFF_BANK_INPUTS) $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+	$(call stamp,$(HANDOFF_BANK_INPUTS) $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR) CORE_PERIOD=$(GRADE_PERIOD))
 
 $(HANDOFF_WORK)/hailstone_ct_%.sha: $(TOP_LAYOUT)/6_final.odb $(HANDOFF_BANK_VIEWS) FORCE
-	$(call stamp,$(HANDOFF_BANK_VIEWS) $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR))
+	$(call stamp,$(HANDOFF_BANK_VIEWS) $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(LAYOUT_CONSTRAINTS) scripts/handoff_sdc.tcl,$(STA) $(PLATFORM_DIR) CORE_PERIOD=$(GRADE_PERIOD))
 
 $(HANDOFF_WORK)/%.sdc: $(HANDOFF_WORK)/%.sha
 	name=$*; LEVEL=$${name%_*} MODE=$${name##*_} OUT=$@.new RECORD=$(@D)/$*.record $(HANDOFF_SDC_ENV) \
@@ -161,14 +161,23 @@ check-package-together-bad:
 	  > $(BAD_PACKAGE)/early_clock.txt 2>&1; then echo "early_clock: the check passed a generated early clock"; false; \
 	else grep "together\|^FAIL" $(BAD_PACKAGE)/early_clock.txt | sed 's/^/  /'; fi
 
-# Both levels are rebuilt as far as their GDS, the bank is judged first, since the top's check of its
-# levels needs the bank's passing run, and then the project's own checks run.
+# Both levels are rebuilt as far as their GDS and judged at both grades, one after the other. In each
+# grade the bank is judged first, since the top's check of its levels reads that grade's bank report. The
+# project's own checks then run, those that depend on the grade once for each, under step names that end in
+# -1100 for the 1.1 GHz grade.
 # From release 1.3 the bank changes, so its pins are held to release 1.0's and its digests are recorded.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
-SIGNOFF_STEPS := signoff-bank signoff-top floorplan clock reset scan flat-timing flat-ir cells cell-origins \
-  register-file-corners worst-paths bank-pins-same bank-digests pins-same release-targets fold-check spares \
-  sdc-plain trials
+SIGNOFF_STEPS := signoff-bank signoff-top signoff-bank-1100 signoff-top-1100 floorplan clock reset scan \
+  $(foreach step,flat-timing flat-ir mean-arrival,$(step) $(step)-1100) cells cell-origins \
+  register-file-corners register-file-corners-1100 worst-paths bank-pins-same bank-digests pins-same \
+  release-targets release-targets-1100 fold-check spares sdc-plain trials
 SIGNOFF_FLAGS ?=
+
+# A check at both grades: $(1) target, $(2) step name at 1.0 GHz
+define verdicts_by_grade
+@$(call verdict,$(MAKE) --no-print-directory $(1) GRADE=1000,$(2))
+@$(call verdict,$(MAKE) --no-print-directory $(1) GRADE=1100,$(2)-1100)
+endef
 
 signoff signoff-summary: CI := build/verdicts
 
@@ -176,33 +185,58 @@ signoff: top-final bank-views
 	@mkdir -p $(CI)
 	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank)
 	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top)
+	@$(call verdict,signoff run signoff/hailstone_bank_1100.toml $(SIGNOFF_FLAGS),signoff-bank-1100)
+	@$(call verdict,signoff run signoff/hailstone_ct_1100.toml $(SIGNOFF_FLAGS),signoff-top-1100)
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
 	@$(call verdict,$(MAKE) --no-print-directory check-clock,clock)
 	@$(call verdict,$(MAKE) --no-print-directory check-reset,reset)
 	@$(call verdict,$(MAKE) --no-print-directory check-scan,scan)
-	@$(call verdict,$(MAKE) --no-print-directory flat-timing,flat-timing)
-	@$(call verdict,$(MAKE) --no-print-directory flat-ir,flat-ir)
+	$(call verdicts_by_grade,flat-timing,flat-timing)
+	$(call verdicts_by_grade,flat-ir,flat-ir)
+	$(call verdicts_by_grade,mean-arrival,mean-arrival)
 	@$(call verdict,$(MAKE) --no-print-directory cells,cells)
 	@$(call verdict,$(MAKE) --no-print-directory cell-origins,cell-origins)
-	@$(call verdict,$(MAKE) --no-print-directory register-file-corners,register-file-corners)
+	$(call verdicts_by_grade,register-file-corners,register-file-corners)
 	@$(call verdict,$(MAKE) --no-print-directory worst-paths,worst-paths)
 	@$(call verdict,$(MAKE) --no-print-directory bank-pins-same,bank-pins-same)
 	@$(call verdict,$(MAKE) --no-print-directory bank-digests,bank-digests)
 	@$(call verdict,$(MAKE) --no-print-directory pins-same,pins-same)
-	@$(call verdict,$(MAKE) --no-print-directory release-targets,release-targets)
+	$(call verdicts_by_grade,release-targets,release-targets)
 	@$(call verdict,$(MAKE) --no-print-directory fold-check,fold-check)
 	@$(call verdict,$(MAKE) --no-print-directory check-spares,spares)
-	@$(call verdict,$(MAKE) --no-print-directory check-sdc-plain,sdc-plain)
+	@$(call verdict,$(MAKE) --no-print-directory check-sdc-plain GRADE=1000,sdc-plain)
 	@$(call verdict,$(MAKE) --no-print-directory trials,trials)
 	@$(MAKE) --no-print-directory signoff-summary
 
 signoff-summary:
 	@$(MAKE) --no-print-directory ci-summary CI=$(CI) CI_STEPS="$(SIGNOFF_STEPS)"
 
-# The top's drop at the banks' power pins plus the bank's own, per rail, from the two sign-off reports
-.PHONY: flat-ir
-BANK_REPORT ?= build/signoff/hailstone_bank/report.json
-TOP_REPORT ?= build/signoff/hailstone_ct/report.json
+# The top's drop at the banks' power pins plus the bank's own, per rail, from the grade's two sign-off
+# reports, which must be those of the grade's configurations
+.PHONY: flat-ir flat-ir-bad
+BANK_REPORT ?= build/signoff/hailstone_bank$(GRADE_SUFFIX)/report.json
+TOP_REPORT ?= build/signoff/hailstone_ct$(GRADE_SUFFIX)/report.json
+FLAT_IR_NAMES := hailstone_bank$(GRADE_SUFFIX) hailstone_ct$(GRADE_SUFFIX)
 
 flat-ir:
-	tclsh scripts/flat_ir_drop.tcl $(BANK_REPORT) $(TOP_REPORT)
+	tclsh scripts/flat_ir_drop.tcl -names "$(FLAT_IR_NAMES)" $(BANK_REPORT) $(TOP_REPORT)
+
+# The check must fail on two copies of the grade's bank report: one that names the other grade's
+# configuration, and one whose drop on VDD is raised to 2.5%, which takes the flat sum over 3%.
+FLAT_IR_BAD := $(GRADE_CHECKS)/flat_ir_bad
+OTHER_GRADE_BANK := hailstone_bank$(if $(GRADE_SUFFIX),,_1100)
+
+flat-ir-bad:
+	@mkdir -p $(FLAT_IR_BAD)
+	test -f $(BANK_REPORT)
+	sed '0,/^ "name": "[^"]*",/s// "name": "$(OTHER_GRADE_BANK)",/' $(BANK_REPORT) > $(FLAT_IR_BAD)/other_grade.json
+	sed '/"name": "drop\/VDD"/,/"text"/s/"text": "[0-9.]* %/"text": "2.5 %/' $(BANK_REPORT) > $(FLAT_IR_BAD)/high_drop.json
+	@status=0; for entry in other_grade:"is the report of $(OTHER_GRADE_BANK)" high_drop:"FAIL VDD"; do \
+	  case=$${entry%%:*}; wanted=$${entry#*:}; \
+	  if tclsh scripts/flat_ir_drop.tcl -names "$(FLAT_IR_NAMES)" $(FLAT_IR_BAD)/$$case.json $(TOP_REPORT) \
+	    > $(FLAT_IR_BAD)/$$case.txt 2>&1; then echo "$$case: the check passed a bad report"; status=1; \
+	  elif grep -q "$$wanted" $(FLAT_IR_BAD)/$$case.txt; then echo "$$case: $$(grep "^FAIL" $(FLAT_IR_BAD)/$$case.txt | head -1)"; \
+	  else echo "$$case: failed for another reason: $$(head -1 $(FLAT_IR_BAD)/$$case.txt)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS flat IR drop on bad inputs: both failed as they must"; \
+	else echo "FAIL flat IR drop on bad inputs"; fi; exit $$status
