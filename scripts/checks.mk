@@ -294,34 +294,41 @@ bank-pins-record: $(BANK_HANDOFF_FILES)
 	  echo "# from the bank's final DEF of release 1.2's build, whose hand-off files make banks-same showed equal to release 1.0's"; \
 	  tclsh scripts/pin_list.tcl $(BANK_LAYOUT)/final.def; } > $(BANK_PINS_RECORD)
 
-# The bank's outline and pins against release 1.0's: each recorded pin keeps its edge, place, layer,
-# shape and order, and the only new pins are the spare pins, each on the east edge.
+# The bank's outline and pins against release 1.3's: each pin, the spare pins included, keeps its edge,
+# place, layer, shape and order, and no pin is new. The record was written by scripts/pin_list.tcl from
+# release 1.3's bank.
 .PHONY: bank-pins-same bank-pins-same-bad
 BANK_PINS_FOLDER := $(CHECK_FOLDER)/bank_pins
-BANK_NEW_PINS := east 'spare_in*' 'spare_out*'
+BANK_RELEASE_PINS := tests/cases/release_1_3_bank_pins.txt
 
 bank-pins-same: $(BANK_LAYOUT)/6_final.odb
 	@mkdir -p $(BANK_PINS_FOLDER)
 	tclsh scripts/pin_list.tcl $(BANK_LAYOUT)/final.def > $(BANK_PINS_FOLDER)/pins.txt
-	tclsh scripts/pin_compare.tcl $(BANK_PINS_RECORD) $(BANK_PINS_FOLDER)/pins.txt $(BANK_NEW_PINS)
+	tclsh scripts/pin_compare.tcl $(BANK_RELEASE_PINS) $(BANK_PINS_FOLDER)/pins.txt
 
-# The comparison must fail on two copies of the bank's DEF: one whose clock pin is moved to the top edge,
-# and one whose spare output is.
+# The comparison must fail on three copies of the bank's DEF: one whose clock pin is moved to the top edge,
+# one whose spare output is, and one with a fifth spare input beside the fourth on the east edge, a new pin
+# that release 1.0's rule for spare pins would have let pass.
 bank-pins-same-bad: $(BANK_LAYOUT)/6_final.odb
 	@mkdir -p $(BANK_PINS_FOLDER)/bad
-	@status=0; for port in core_clk 'spare_out[3]'; do \
+	awk '/^PINS [0-9]+ ;/ { $$2 = $$2 + 1 } { print } \
+	  /^ *- spare_in\[3\] \+ NET/ { copying = 1; entry = "" } \
+	  copying { if ($$2 == "PLACED") { $$5 = $$5 + 672 }; line = $$0; gsub(/spare_in\[3\]/, "spare_in[4]", line); entry = entry line "\n" } \
+	  copying && /;$$/ { copying = 0; printf "%s", entry }' $(BANK_LAYOUT)/final.def > $(BANK_PINS_FOLDER)/bad/spare_in4.def
+	@status=0; for port in core_clk 'spare_out[3]' 'spare_in[4]'; do \
 	  case=$$(echo $$port | tr -d '[]'); \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_LAYOUT)/final.def BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef \
-	    PORT=$$port OUT=$(BANK_PINS_FOLDER)/bad/$$case.def $(OPENROAD) -no_init -exit scripts/move_pin.tcl > /dev/null; \
+	  if [ $$port != 'spare_in[4]' ]; then \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_LAYOUT)/final.def BANK_LEF=$(BANK_VIEWS)/hailstone_bank.lef \
+	      PORT=$$port OUT=$(BANK_PINS_FOLDER)/bad/$$case.def $(OPENROAD) -no_init -exit scripts/move_pin.tcl > /dev/null; fi; \
 	  tclsh scripts/pin_list.tcl $(BANK_PINS_FOLDER)/bad/$$case.def > $(BANK_PINS_FOLDER)/bad/$$case.txt || status=1; \
-	  if tclsh scripts/pin_compare.tcl $(BANK_PINS_RECORD) $(BANK_PINS_FOLDER)/bad/$$case.txt $(BANK_NEW_PINS) \
+	  if tclsh scripts/pin_compare.tcl $(BANK_RELEASE_PINS) $(BANK_PINS_FOLDER)/bad/$$case.txt \
 	    > $(BANK_PINS_FOLDER)/bad/$$case.verdict; then \
-	    echo "the comparison passed a bank with $$port moved"; status=1; \
+	    echo "the comparison passed a bank with $$port moved or added"; status=1; \
 	  elif grep "^FAIL pin comparison" $(BANK_PINS_FOLDER)/bad/$$case.verdict | grep -qF "$$port"; then \
-	    echo "$$port moved: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; \
-	  else echo "$$port moved: failed for another reason: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; status=1; fi; \
+	    echo "$$port: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; \
+	  else echo "$$port: failed for another reason: $$(cat $(BANK_PINS_FOLDER)/bad/$$case.verdict)"; status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS bank pins comparison on bad inputs: both moved pins were found"; \
+	if [ $$status -eq 0 ]; then echo "PASS bank pins comparison on bad inputs: both moved pins and the new pin were found"; \
 	else echo "FAIL bank pins comparison on bad inputs"; false; fi
 
 # Digests of the bank's hand-off files as built, which make signoff keeps with its verdicts. Once release

@@ -1,6 +1,7 @@
 # A pin list against a recorded one: the outline and every recorded pin must be unchanged, in the same
 # order, and a pin that the record lacks must match one of the given names and lie on the given edge.
-# tclsh scripts/pin_compare.tcl RECORD LIST EDGE NEW_PIN_PATTERN ...
+# Without an edge and names, no new pin is allowed.
+# tclsh scripts/pin_compare.tcl RECORD LIST [EDGE NEW_PIN_PATTERN ...]
 
 proc fail {message} {
   puts "FAIL pin comparison: $message"
@@ -22,8 +23,8 @@ proc read_lines {path} {
   return $lines
 }
 
-if {[llength $argv] < 4} {
-  fail "give a record, a pin list, an edge and the names of the allowed new pins"
+if {[llength $argv] < 2 || [llength $argv] == 3} {
+  fail "give a record, a pin list, and an edge with the names of the allowed new pins if there are any"
 }
 set patterns [lassign $argv record_path list_path new_edge]
 set record [read_lines $record_path]
@@ -54,6 +55,9 @@ foreach line [lrange $current 1 end] {
       set allowed 1
     }
   }
+  if {[llength $patterns] == 0} {
+    fail "new pin $name, where the record allows none"
+  }
   if {!$allowed} {
     fail "new pin $name is not one of $patterns"
   }
@@ -81,5 +85,9 @@ foreach line [lrange $record 1 end] {
 if {$index != [llength $kept]} {
   fail "[expr {[llength $kept] - $index}] recorded pins twice"
 }
-puts "PASS pin comparison: outline and [llength $kept] recorded pins unchanged and in order, [llength $added] new\
-  pins on the $new_edge edge ([join $added { }])"
+if {[llength $patterns] == 0} {
+  puts "PASS pin comparison: outline and [llength $kept] recorded pins unchanged and in order, no new pin"
+} else {
+  puts "PASS pin comparison: outline and [llength $kept] recorded pins unchanged and in order, [llength $added] new\
+    pins on the $new_edge edge ([join $added { }])"
+}
