@@ -50,7 +50,8 @@ $(HANDOFF_WORK)/hailstone_ct_spares.txt: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)
 	@mv $@.new $@
 
 # The written constraints hold only SDC commands, so that any timer reads them alike in a session of one
-# corner or several. The check must fail on a copy of the top's with release 1.2's session test put back.
+# corner or several. The check must fail on two copies of the top's: one with release 1.2's session test put
+# back, and one that reads the grade's period from the environment again.
 SDC_PLAIN_BAD := build/checks/sdc_plain_bad
 
 check-sdc-plain: $(HANDOFF_SDC)
@@ -60,7 +61,15 @@ check-sdc-plain-bad: $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(SDC_PLAIN_BAD)
 	{ cat $<; printf 'if {[llength [sta::scenes]] > 1} {\n  delete_clock [get_clocks core_clk_early]\n}\n'; } \
 	  > $(SDC_PLAIN_BAD)/hailstone_ct_func.sdc
-	if tclsh scripts/sdc_plain.tcl $(SDC_PLAIN_BAD)/hailstone_ct_func.sdc; then echo "the check passed a session test"; false; fi
+	sed 's/^set core_period [0-9]*$$/set core_period $$::env(CORE_PERIOD)/' $< > $(SDC_PLAIN_BAD)/hailstone_ct_func_env.sdc
+	@if cmp -s $< $(SDC_PLAIN_BAD)/hailstone_ct_func_env.sdc; then echo "no period line to put the environment into"; false; fi
+	@status=0; for entry in hailstone_ct_func:"sta::scenes" hailstone_ct_func_env:environment; do \
+	  copy=$${entry%%:*}; wanted=$${entry#*:}; \
+	  if tclsh scripts/sdc_plain.tcl $(SDC_PLAIN_BAD)/$$copy.sdc > $(SDC_PLAIN_BAD)/$$copy.txt; then \
+	    echo "the check passed $$copy.sdc"; status=1; \
+	  elif grep -q "$$wanted" $(SDC_PLAIN_BAD)/$$copy.txt; then echo "$$copy.sdc:"; sed 's/^/  /' $(SDC_PLAIN_BAD)/$$copy.txt; \
+	  else echo "$$copy.sdc failed without naming $$wanted"; status=1; fi; \
+	done; exit $$status
 
 # Every file of a package with its sha256 and size, and the commit and worktree that it was built from
 define manifest

@@ -339,6 +339,27 @@ dict for {variable words} $expansions {
 # The grade's period, read from the environment by the constraints, is written as its value.
 set text [regsub -all {\$::env\(CORE_PERIOD\)} $text $::env(CORE_PERIOD)]
 
+# Values that the constraints look up by grade (the bank's port budgets) are written as plain assignments
+# of what the lookup gave here. Each such variable must be set once, or the value at the end of the read
+# would not be the one the lookup gave.
+set plain {}
+foreach line [split $text \n] {
+  if {![regexp {^(\s*)lassign\s+\[.*\]((?:\s+\w+)+)\s*$} $line -> indent names]} {
+    lappend plain $line
+    continue
+  }
+  foreach name $names {
+    if {![info exists ::$name]} {
+      error "$name, set by a lookup, has no value after the constraints were read"
+    }
+    if {[regexp -all -line "^\\s*(set|lassign\\M.*)\\s+$name\\M" $text] != 1} {
+      error "$name is set more than once in the constraints"
+    }
+    lappend plain "${indent}set $name [set ::$name]"
+  }
+}
+set text [join $plain \n]
+
 # A clock's period, read by a timer's own property command, is written as its value.
 foreach clock [all_clocks] {
   set period [get_property $clock period]
@@ -354,7 +375,8 @@ foreach {pattern reason} {
   {\{\*\}} "an expansion"
   {get_property} "a timer's property command"
   {core_clk_early} "the early branch as a clock of its own"
-  {::env} "a variable of the environment"
+  {::env|\menv\(} "a variable of the environment"
+  {\m(lassign|dict)\M} "a Tcl lookup"
 } {
   if {[regexp $pattern $text]} {
     lappend failures "the written text keeps $reason"

@@ -50,7 +50,8 @@ foreach path $argv {
       lappend faults "line $number: [string range $text 0 60]"
       continue
     }
-    foreach {pattern reason} {{\{\*\}} "an expansion" {::} "a namespace" {;} "two commands on a line"} {
+    foreach {pattern reason} {{\{\*\}} "an expansion" {::} "a namespace" {;} "two commands on a line"
+                              {\menv\(} "a variable of the environment"} {
       if {[regexp $pattern $text]} {
         lappend faults "line $number: $reason"
       }
