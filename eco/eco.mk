@@ -294,3 +294,53 @@ metal-fix-bad: $(trial_start_top) tests/cases/out_of_reach.fix $(METAL_COMMON)
 	if START=$(trial_start_top) FIX=tests/cases/out_of_reach.fix RESULTS=$(METAL_BAD) $(TRIAL_RUN_top) eco/metal_fix.tcl \
 	  > $(METAL_BAD)/metal_fix.log 2>&1; then echo "the stage took a gate beyond reach"; false; \
 	else grep "no free .* spare within" $(METAL_BAD)/metal_fix.log; fi
+
+# Reserve for a metal-only fix at the 1.1 GHz grade: the end points of the bank, of the top alone and of the
+# flat assembly by setup slack at SS at 909 ps, from the grade's written constraints, and how many have more
+# than one spare gate with its wire to spare. 67 ps is the most that one spare AO22 with its wire took in
+# release 1.3's trials. RESERVE_LAYOUTS and RESERVE_CONSTRAINTS let it count other layouts, such as an
+# earlier release's, with their own written constraints at 909 ps.
+.PHONY: reserve reserve-bad
+RESERVE_PERIOD := 909
+RESERVE_SLACK := 67
+RESERVE_LAYOUTS ?= build/layout
+RESERVE_BANK_VIEWS ?= $(BANK_VIEWS)
+RESERVE_CONSTRAINTS ?= build/handoff_work_1100
+RESERVE_FOLDER ?= build/checks_1100/reserve
+RESERVE_SDC = $(RESERVE_CONSTRAINTS)/hailstone_bank_func.sdc $(RESERVE_CONSTRAINTS)/hailstone_ct_func.sdc
+RESERVE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PERIOD=$(RESERVE_PERIOD) RESERVE=$(RESERVE_SLACK) \
+  BANK_NETLIST=$(RESERVE_LAYOUTS)/hailstone_bank/final.v BANK_SPEF=$(RESERVE_LAYOUTS)/hailstone_bank/final.spef \
+  TOP_NETLIST=$(RESERVE_LAYOUTS)/hailstone_ct/final.v TOP_SPEF=$(RESERVE_LAYOUTS)/hailstone_ct/final.spef \
+  BANK_VIEWS=$(RESERVE_BANK_VIEWS)
+RESERVE_STA = $(STA) -threads $(THREADS) -no_splash -exit scripts/reserve.tcl
+RESERVE_SUMMARY = grep -v "^Warning" $(1).log | sed -n '/: setup slack of the end points\|^FAIL/,$$p' > $(1).txt
+RESERVE_LEVELS := hailstone_bank:hailstone_bank hailstone_ct:hailstone_ct flat:hailstone_ct
+
+reserve:
+	$(MAKE) --no-print-directory GRADE=1100 $(RESERVE_SDC)
+	@mkdir -p $(RESERVE_FOLDER)
+	@status=0; for entry in $(RESERVE_LEVELS); do \
+	  level=$${entry%%:*}; sdc=$(RESERVE_CONSTRAINTS)/$${entry#*:}_func.sdc; \
+	  $(RESERVE_ENV) LEVEL=$$level SDC=$$sdc $(RESERVE_STA) > $(RESERVE_FOLDER)/$$level.log 2>&1 || status=1; \
+	  $(call RESERVE_SUMMARY,$(RESERVE_FOLDER)/$$level); \
+	  cat $(RESERVE_FOLDER)/$$level.txt; grep -q "^PASS reserve" $(RESERVE_FOLDER)/$$level.txt || status=1; \
+	done; exit $$status
+
+# The count must fail on the bank read with the 1.0 GHz grade's written constraints, and on the bank read
+# with an extraction cut after its first net.
+reserve-bad: $(BANK_LAYOUT)/6_final.odb
+	$(MAKE) --no-print-directory GRADE=1000 build/handoff_work/hailstone_bank_func.sdc
+	@mkdir -p $(RESERVE_FOLDER)/bad
+	awk '/^\*D_NET/ { nets++ } nets < 2 { print }' $(BANK_LAYOUT)/final.spef > $(RESERVE_FOLDER)/bad/final.spef
+	@status=0; \
+	if $(RESERVE_ENV) LEVEL=hailstone_bank SDC=build/handoff_work/hailstone_bank_func.sdc $(RESERVE_STA) \
+	  > $(RESERVE_FOLDER)/bad/period.log 2>&1; \
+	then echo "the count passed the 1.0 GHz grade's constraints"; status=1; \
+	else echo "period: $$(grep "^FAIL" $(RESERVE_FOLDER)/bad/period.log)"; \
+	  grep -q "^FAIL core_clk has a period of 1000.0 ps" $(RESERVE_FOLDER)/bad/period.log || status=1; fi; \
+	if $(RESERVE_ENV) LEVEL=hailstone_bank SDC=$(RESERVE_CONSTRAINTS)/hailstone_bank_func.sdc \
+	  BANK_SPEF=$(RESERVE_FOLDER)/bad/final.spef $(RESERVE_STA) > $(RESERVE_FOLDER)/bad/unannotated.log 2>&1; \
+	then echo "the count passed a bank without parasitics"; status=1; \
+	else echo "unannotated: $$(grep "^FAIL" $(RESERVE_FOLDER)/bad/unannotated.log)"; \
+	  grep -q "^FAIL .* loaded drivers without parasitics" $(RESERVE_FOLDER)/bad/unannotated.log || status=1; fi; \
+	exit $$status
