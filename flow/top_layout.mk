@@ -108,13 +108,22 @@ $(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb 
 	@mv $@.new $@
 	@grep "^insertion\|^skew\|^ports timed\|^PASS\|^FAIL" $@ | head -8
 
-# The check must fail on the final top with its trunk buffers swapped for BUFx2.
+# The check must fail on two copies of the final top: one with its trunk buffers swapped for BUFx2, and one
+# in which the first bank's cfg_flush pin is left open. An unused spare pin, tied or open at the top, is
+# listed as having no path, and that rule must not pass an ordinary pin with none.
 flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(FLAT_CHECKS)/bad
 	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
 	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
 	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi
+	sed 's/^\( *hailstone_bank u_bank0 (\.cfg_flush(\)[^)]*)/\1)/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/open_pin.v
+	@if cmp -s $(TOP_LAYOUT)/final.v $(FLAT_CHECKS)/bad/open_pin.v; then echo "u_bank0's cfg_flush was not found"; false; fi
+	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/open_pin.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
+	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/open_pin.txt 2>&1; \
+	then echo "the check passed an open bank pin"; false; fi
+	@grep "^port u_bank0/cfg_flush \|^port u_bank0/spare_in\[0\] \|^port u_bank0/spare_out\[0\] \|^FAIL" $(FLAT_CHECKS)/bad/open_pin.txt
+	@grep -q "^FAIL u_bank0/cfg_flush has no timed path in func" $(FLAT_CHECKS)/bad/open_pin.txt
 
 # Diagnosis of the top's tree before repair (the intake's hold and the early group's paths) and of the
 # crosstalk cures on its global routes, net by net
