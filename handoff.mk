@@ -54,8 +54,8 @@ $(HANDOFF_WORK)/hailstone_ct_spares.txt: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)
 # back, and one that reads the grade's period from the environment again.
 SDC_PLAIN_BAD := build/checks/sdc_plain_bad
 
-check-sdc-plain: $(HANDOFF_SDC)
-	tclsh scripts/sdc_plain.tcl $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc
+check-sdc-plain: grade-constraints
+	tclsh scripts/sdc_plain.tcl $(call grade_sdc,1000) $(call grade_sdc,1100) constraints/hailstone_bank_memory.sdc
 
 check-sdc-plain-bad: $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(SDC_PLAIN_BAD)
@@ -85,11 +85,40 @@ define manifest
 @mv $(1)/MANIFEST.new $(1)/MANIFEST.txt
 endef
 
-# GDS of the top with its four banks and of the bank, LEF, Liberty by corner, netlists, SPEF and the
-# self-contained constraints of both levels, the bank's budgets, the pin plan, the spare lists, the flat
-# timing record without the timer's warnings, and the check that times the package alone
-views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) $(HANDOFF_SPARES) pin-plan scripts/budget_table.tcl \
-       signoff/hailstone_bank.budgets.toml scripts/package_check.tcl
+# One grade's written constraints, budgets and flat timing record into the package
+define package_grade
+for sdc in $(call grade_sdc,$(1)); do cp $$sdc $(HANDOFF)/$$(basename $$sdc .sdc)$(call grade_suffix,$(1)).sdc; done
+tclsh scripts/budget_table.tcl $(call grade_budgets,$(1)) > $(HANDOFF)/hailstone_bank_budgets$(call grade_suffix,$(1)).csv
+for report in $(call grade_flat,$(1)); do \
+  grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report .txt)$(call grade_suffix,$(1)).txt; done
+endef
+
+# Each grade's written constraints and flat timing record come from that grade's own run (make GRADE=1000
+# or GRADE=1100), which keeps them in build/handoff_work and build/checks/hailstone_ct, with _1100 after the
+# first folder's name for the 1.1 GHz grade. The package keeps the 1.0 GHz grade's files under release 1.3's
+# names, and the 1.1 GHz grade's beside them with _1100 before the extension.
+.PHONY: grade-constraints grade-flat-timing
+grade_suffix = $(if $(filter 1100,$(1)),_1100)
+grade_sdc = $(foreach level,hailstone_ct hailstone_bank,$(foreach mode,func shift,\
+  build/handoff_work$(call grade_suffix,$(1))/$(level)_$(mode).sdc))
+grade_flat = $(foreach mode,func shift,$(foreach corner,slow fast,\
+  build/checks$(call grade_suffix,$(1))/hailstone_ct/flat_$(mode)_$(corner).txt))
+grade_budgets = signoff/hailstone_bank$(call grade_suffix,$(1)).budgets.toml
+
+grade-constraints:
+	$(MAKE) --no-print-directory GRADE=1000 $(call grade_sdc,1000)
+	$(MAKE) --no-print-directory GRADE=1100 $(call grade_sdc,1100)
+
+grade-flat-timing: grade-constraints
+	$(MAKE) --no-print-directory GRADE=1000 flat-timing
+	$(MAKE) --no-print-directory GRADE=1100 flat-timing
+
+# GDS of the top with its four banks and of the bank, LEF, Liberty by corner, netlists, SPEF, the pin plan
+# and the spare lists, which serve both grades; each grade's self-contained constraints of both levels, the
+# bank's budgets and the flat timing record without the timer's warnings; and the check that times the
+# package alone
+views: top-final top-views bank-views grade-flat-timing $(HANDOFF_SPARES) pin-plan scripts/budget_table.tcl \
+       $(call grade_budgets,1000) $(call grade_budgets,1100) scripts/package_check.tcl
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	cp $(TOP_LAYOUT)/final.gds $(HANDOFF)/hailstone_ct.gds
@@ -100,18 +129,18 @@ views: top-final top-views bank-views flat-timing $(HANDOFF_SDC) $(HANDOFF_SPARE
 	cp $(BANK_LAYOUT)/final.v $(HANDOFF)/hailstone_bank.v
 	cp $(TOP_LAYOUT)/final.spef $(HANDOFF)/hailstone_ct.spef
 	cp $(BANK_LAYOUT)/final.spef $(HANDOFF)/hailstone_bank.spef
-	cp $(HANDOFF_SDC) constraints/hailstone_bank_memory.sdc $(HANDOFF)/
-	tclsh scripts/budget_table.tcl signoff/hailstone_bank.budgets.toml > $(HANDOFF)/hailstone_bank_budgets.csv
+	cp constraints/hailstone_bank_memory.sdc $(HANDOFF)/
 	cp $(PIN_PLAN) $(HANDOFF)/pin_plan.rst
 	cp $(HANDOFF_SPARES) $(HANDOFF)/
-	for report in $(FLAT_REPORTS); do grep -v "^Warning" $$report > $(HANDOFF)/$$(basename $$report); done
+	$(call package_grade,1000)
+	$(call package_grade,1100)
 	cp scripts/package_check.tcl $(HANDOFF)/
 	$(call manifest,$(HANDOFF))
 	@sed -n '2,3p' $(HANDOFF)/MANIFEST.txt
 	@ls $(HANDOFF)
 
-# Flat timing of the package as it stands, read alone with the kit's Liberty, in both modes and at both
-# corners
+# Flat timing of the package as it stands, read alone with the kit's Liberty, at both grades, in both modes
+# and at both corners
 PACKAGE_CHECKS := build/checks/handoff
 PACKAGE_CHECK = PLATFORM_DIR=$(PLATFORM_DIR) STA=$(STA) THREADS=2 tclsh scripts/package_check.tcl
 
@@ -122,12 +151,14 @@ check-package:
 
 # The check must fail on copies of the package: without the bank's SPEF, with a bank SPEF cut after its
 # first net, which leaves every bank instance unannotated, with a worst slack in the record moved by 5 ps,
-# with a record that lacks its worst hold line, without the bank's spare list, and with a top spare list
-# that leaves out one spare and states the smaller count. The copies share the package's files by hard
-# links, and each changed file is replaced, never written through. Each copy but the first gets a
-# manifest of its own, so that the check gets past the manifest to the fault.
+# with a record that lacks its worst hold line, without the bank's spare list, with a top spare list that
+# leaves out one spare and states the smaller count, with the 1.1 GHz grade's top constraints set to
+# 1000 ps, and with the 1.1 GHz grade's record in func at slow replaced by the 1.0 GHz grade's. The copies
+# share the package's files by hard links, and each changed file is replaced, never written through. Each
+# copy but the first gets a manifest of its own, so that the check gets past the manifest to the fault. The
+# cases that reach the timer run at one grade, in func at slow.
 BAD_PACKAGE := $(PACKAGE_CHECKS)/bad
-BAD_PACKAGE_CASES := no_spef unannotated moved unparsed no_spare_list spare_count
+BAD_PACKAGE_CASES := no_spef unannotated moved unparsed no_spare_list spare_count period_1100 record_1100
 
 check-package-bad:
 	rm -rf $(BAD_PACKAGE)
@@ -150,8 +181,18 @@ check-package-bad:
 	awk '/^spare_07_ao22_0 / { next } /^spares / { $$2 = $$2 - 1 } { print }' $(HANDOFF)/hailstone_ct_spares.txt \
 	  > $(BAD_PACKAGE)/spare_count/hailstone_ct_spares.txt
 	$(call manifest,$(BAD_PACKAGE)/spare_count)
+	rm $(BAD_PACKAGE)/period_1100/hailstone_ct_func_1100.sdc
+	sed 's/^set core_period 909$$/set core_period 1000/' $(HANDOFF)/hailstone_ct_func_1100.sdc \
+	  > $(BAD_PACKAGE)/period_1100/hailstone_ct_func_1100.sdc
+	@if cmp -s $(HANDOFF)/hailstone_ct_func_1100.sdc $(BAD_PACKAGE)/period_1100/hailstone_ct_func_1100.sdc; then \
+	  echo "no 909 ps period to change"; false; fi
+	$(call manifest,$(BAD_PACKAGE)/period_1100)
+	rm $(BAD_PACKAGE)/record_1100/flat_func_slow_1100.txt
+	cp $(HANDOFF)/flat_func_slow.txt $(BAD_PACKAGE)/record_1100/flat_func_slow_1100.txt
+	$(call manifest,$(BAD_PACKAGE)/record_1100)
 	@status=0; for case in $(BAD_PACKAGE_CASES); do \
-	  if MODES=func CORNERS=slow $(PACKAGE_CHECK) $(BAD_PACKAGE)/$$case $(BAD_PACKAGE)/$$case.logs \
+	  grade=1000; case $$case in *_1100) grade=1100;; esac; \
+	  if GRADES=$$grade MODES=func CORNERS=slow $(PACKAGE_CHECK) $(BAD_PACKAGE)/$$case $(BAD_PACKAGE)/$$case.logs \
 	    > $(BAD_PACKAGE)/$$case.txt 2>&1; then echo "$$case: the check passed a bad package"; status=1; \
 	  else echo "$$case:"; grep "^FAIL\|^parasitics" $(BAD_PACKAGE)/$$case.txt | sed 's/^/  /'; fi; \
 	done; exit $$status
@@ -166,7 +207,7 @@ check-package-together-bad:
 	sed '/^create_clock -name core_clk /a create_generated_clock -name core_clk_early -source [get_ports core_clk] -divide_by 1 [get_pins {clock_early_*/Y}]' \
 	  $(HANDOFF)/hailstone_ct_func.sdc > $(BAD_PACKAGE)/early_clock/hailstone_ct_func.sdc
 	$(call manifest,$(BAD_PACKAGE)/early_clock)
-	@if MODES=func $(PACKAGE_CHECK) $(BAD_PACKAGE)/early_clock $(BAD_PACKAGE)/early_clock.logs \
+	@if GRADES=1000 MODES=func $(PACKAGE_CHECK) $(BAD_PACKAGE)/early_clock $(BAD_PACKAGE)/early_clock.logs \
 	  > $(BAD_PACKAGE)/early_clock.txt 2>&1; then echo "early_clock: the check passed a generated early clock"; false; \
 	else grep "together\|^FAIL" $(BAD_PACKAGE)/early_clock.txt | sed 's/^/  /'; fi
 

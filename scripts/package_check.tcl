@@ -3,6 +3,13 @@
 set modes {func shift}
 set corners {slow fast}
 
+# Each grade's written constraints and flat timing record: the 1.0 GHz grade's under the names of release
+# 1.3, the 1.1 GHz grade's with _1100 before the extension. One netlist, extraction and view of each level
+# serve both.
+set grades {1000 1100}
+set grade_suffix {1000 "" 1100 _1100}
+set grade_period {1000 1000.0 1100 909.0}
+
 # The record was timed with the same written constraints in a session of one corner, and it rounds to
 # 0.1 ps, so the figures should agree to well under a ps. A bank instance without parasitics or a wrong
 # constraint moves the worst slack by far more than 3 ps.
@@ -11,10 +18,9 @@ set tolerance 3.0
 set session_tolerance 0.5
 
 set required {
-  MANIFEST.txt package_check.tcl pin_plan.rst hailstone_bank_budgets.csv
+  MANIFEST.txt package_check.tcl pin_plan.rst
   hailstone_ct.gds hailstone_bank.gds hailstone_ct.lef hailstone_bank.lef
   hailstone_ct.v hailstone_bank.v hailstone_ct.spef hailstone_bank.spef
-  hailstone_ct_func.sdc hailstone_ct_shift.sdc hailstone_bank_func.sdc hailstone_bank_shift.sdc
   hailstone_bank_memory.sdc hailstone_ct_spares.txt hailstone_bank_spares.txt
 }
 foreach level {hailstone_ct hailstone_bank} {
@@ -22,9 +28,16 @@ foreach level {hailstone_ct hailstone_bank} {
     lappend required ${level}_$corner.lib
   }
 }
-foreach mode $modes {
-  foreach corner $corners {
-    lappend required flat_${mode}_$corner.txt
+foreach grade $grades {
+  set suffix [dict get $grade_suffix $grade]
+  lappend required hailstone_bank_budgets$suffix.csv
+  foreach mode $modes {
+    foreach level {hailstone_ct hailstone_bank} {
+      lappend required ${level}_$mode$suffix.sdc
+    }
+    foreach corner $corners {
+      lappend required flat_${mode}_$corner$suffix.txt
+    }
   }
 }
 
@@ -50,6 +63,9 @@ if {[info commands read_liberty] ne ""} {
   set package $::env(PACKAGE)
   set mode $::env(MODE)
   set corner $::env(CORNER)
+  set grade $::env(GRADE)
+  set suffix [dict get $grade_suffix $grade]
+  set period [dict get $grade_period $grade]
   set platform $::env(PLATFORM_DIR)
   set failures {}
 
@@ -112,9 +128,20 @@ if {[info commands read_liberty] ne ""} {
     }
   }
 
-  read_sdc $package/hailstone_ct_$mode.sdc
+  read_sdc $package/hailstone_ct_$mode$suffix.sdc
   read_sdc $package/hailstone_bank_memory.sdc
   set_propagated_clock [all_clocks]
+
+  # the grade's period, as the timer has it
+  if {$mode eq "func"} {
+    set read_period [get_property [get_clocks core_clk] period]
+    if {abs($read_period - $period) > 0.001} {
+      puts [format "FAIL core_clk has a period of %.1f ps in hailstone_ct_func%s.sdc, the grade's is %.1f ps" \
+        $read_period $suffix $period]
+      exit 1
+    }
+    puts [format "PASS core_clk period %.1f ps, the grade's" $read_period]
+  }
 
   # The timer passes no clock edge through a clock gate whose test enable is held at 1. The gates are
   # open in shift whatever their enables, so the case analysis moves from scan_en to the scan flops.
@@ -125,7 +152,10 @@ if {[info commands read_liberty] ne ""} {
     }
   }
 
-  # parasitics, every loaded net of both levels
+  # Parasitics, every loaded net of both levels. A net across a bank's edge is annotated in two halves, the
+  # top's extraction up to the bank pin and the bank's from its port, and without the bank's half the timer
+  # names the net's pins at the top. Those are counted apart, against the bank whose edge the net crosses.
+  # An input port is named by itself, and counts as loaded when its net reaches a pin.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -134,21 +164,56 @@ if {[info commands read_liberty] ne ""} {
     exit 1
   }
   set missing {}
+  set across {}
+  set unloaded 0
   foreach line [lrange [split $annotation \n] 1 end] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins $name]]
-    if {[llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0} {
-      set part top
-      regexp {^(u_bank[0-9]+)/} $name -> part
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
+      puts "FAIL unannotated driver $name is neither a pin nor a port"
+      exit 1
+    }
+    # pins and ports on the net besides the one named
+    if {[llength $net] == 0
+        || [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+      incr unloaded
+      continue
+    }
+    if {[regexp {^(u_bank[0-9]+)/} $name -> part]} {
       dict incr missing $part
+      continue
+    }
+    set edge ""
+    foreach other [get_pins -of_objects $net] {
+      if {[get_property $other is_hierarchical] && [regexp {^(u_bank[0-9]+)/[^/]+$} [get_full_name $other] -> edge]} {
+        break
+      }
+    }
+    if {$edge ne ""} {
+      dict incr across $edge
+    } else {
+      dict incr missing top
     }
   }
+  puts "parasitics: $unannotated drivers unannotated, $unloaded of them without a load"
   foreach part [concat top $banks] {
     set count [expr {[dict exists $missing $part] ? [dict get $missing $part] : 0}]
-    puts "parasitics on $part: $count loaded drivers unannotated"
+    if {$part eq "top"} {
+      puts "parasitics on top: $count loaded drivers unannotated"
+    } else {
+      set edge [expr {[dict exists $across $part] ? [dict get $across $part] : 0}]
+      puts "parasitics on $part: $count loaded drivers unannotated, $edge pins of the top on nets across its edge"
+      if {$edge > 0} {
+        lappend failures "$edge pins of the top on nets across the edge of $part without parasitics"
+      }
+    }
     if {$count > 0} {
       lappend failures "$count loaded drivers without parasitics in $part"
     }
@@ -176,11 +241,11 @@ if {[info commands read_liberty] ne ""} {
     if {[llength $failures] > 0} {
       exit 1
     }
-    puts "PASS top timing, $mode at [join $corner { and }]"
+    puts "PASS top timing, $mode at [join $corner { and }], grade [format %.0f $period] ps"
     exit 0
   }
 
-  set record [recorded $package/flat_${mode}_$corner.txt]
+  set record [recorded $package/flat_${mode}_$corner$suffix.txt]
   foreach {kind delay} {setup max hold min} {
     set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
     if {$path eq ""} {
@@ -195,8 +260,8 @@ if {[info commands read_liberty] ne ""} {
       set verdict FAIL
       lappend failures [format "%s slack %+.1f ps against %+.1f ps in the record" $kind $slack $expected]
     }
-    puts [format "%s %s %s worst %s slack %+.1f ps at %s, record %+.1f ps at %s" $verdict $mode $corner $kind \
-      $slack $endpoint $expected [dict get $record ${kind}_endpoint]]
+    puts [format "%s %s %s, grade %.0f ps: worst %s slack %+.1f ps at %s, record %+.1f ps at %s" $verdict $mode \
+      $corner $period $kind $slack $endpoint $expected [dict get $record ${kind}_endpoint]]
   }
 
   foreach failure $failures {
@@ -205,12 +270,12 @@ if {[info commands read_liberty] ne ""} {
   if {[llength $failures] > 0} {
     exit 1
   }
-  puts "PASS package timing, $mode at $corner"
+  puts "PASS package timing, $mode at $corner, grade [format %.0f $period] ps"
   exit 0
 }
 
-# Files and figures first, then one session for each mode and corner, two at a time. PLATFORM_DIR
-# gives the kit, MODES and CORNERS narrow the run, STA names the timer.
+# Files and figures first, then one session for each grade, mode and corner, two at a time. PLATFORM_DIR
+# gives the kit, GRADES, MODES and CORNERS narrow the run, STA names the timer.
 if {[llength $argv] != 2} {
   puts stderr "usage: tclsh package_check.tcl PACKAGE LOGS"
   exit 2
@@ -219,6 +284,9 @@ lassign $argv package logs
 set package [file normalize $package]
 file mkdir $logs
 set failures {}
+if {[info exists ::env(GRADES)]} {
+  set grades $::env(GRADES)
+}
 if {[info exists ::env(MODES)]} {
   set modes $::env(MODES)
 }
@@ -323,72 +391,98 @@ foreach path [glob -nocomplain -directory $package flat_*.txt] {
   }
 }
 
+# The period that each grade's constraints set, wherever they set it
+foreach grade [dict keys $grade_suffix] {
+  set suffix [dict get $grade_suffix $grade]
+  set period [format %.0f [dict get $grade_period $grade]]
+  foreach name [glob -nocomplain -tails -directory $package "hailstone_*_{func,shift}$suffix.sdc"] {
+    if {$suffix eq "" && [string match *_1100.sdc $name]} {
+      continue
+    }
+    set file [open $package/$name]
+    set settings [regexp -all -inline -line {^\s*set\s+core_period\s+(\S+)\s*$} [read $file]]
+    close $file
+    if {[string match *_func* $name] && [llength $settings] == 0} {
+      lappend failures "$name sets no core period"
+    }
+    foreach {-> value} $settings {
+      if {$value ne $period} {
+        lappend failures "$name sets the core period to $value ps, the grade's is $period ps"
+      }
+    }
+  }
+}
+
 if {[llength $failures] == 0} {
   set script [file normalize [info script]]
-  foreach mode $modes {
-    set running {}
-    foreach corner $corners {
-      set log [file join $logs package_${mode}_$corner.log]
-      set command [list env PACKAGE=$package MODE=$mode CORNER=$corner $sta -threads $threads -no_splash -exit $script]
-      lappend running [list $corner $log [open "|$command >& $log" w]]
-    }
-    foreach entry $running {
-      lassign $entry corner log channel
-      set status [catch {close $channel}]
-      set file [open $log]
-      set lines [split [read $file] \n]
-      close $file
-      foreach line $lines {
-        if {[regexp {^(PASS|FAIL|parasitics) } $line]} {
-          puts $line
-        }
-      }
-      if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
-        lappend failures "$mode at $corner, see $log"
-      }
-    }
-
-    # The top with every corner in one session must time as with each corner alone: the written
-    # constraints hold no clock whose latency such a session would mix between corners.
-    if {[llength $corners] > 1} {
-      set runs {}
+  foreach grade $grades {
+    set suffix [dict get $grade_suffix $grade]
+    foreach mode $modes {
+      set running {}
       foreach corner $corners {
-        set log [file join $logs top_${mode}_$corner.log]
-        lappend runs $log [list env TOP_ALONE=1 PACKAGE=$package MODE=$mode CORNER=$corner]
+        set log [file join $logs package_${mode}_$corner$suffix.log]
+        set command [list env PACKAGE=$package GRADE=$grade MODE=$mode CORNER=$corner $sta -threads $threads -no_splash \
+          -exit $script]
+        lappend running [list $corner $log [open "|$command >& $log" w]]
       }
-      set log [file join $logs top_${mode}_together.log]
-      lappend runs $log [list env PACKAGE=$package MODE=$mode CORNER=$corners]
-      set top {}
-      foreach {log command} $runs {
-        set status [catch {exec {*}$command $sta -threads $threads -no_splash -exit $script >& $log}]
+      foreach entry $running {
+        lassign $entry corner log channel
+        set status [catch {close $channel}]
         set file [open $log]
         set lines [split [read $file] \n]
         close $file
-        if {$status || [lsearch -regexp $lines "^PASS top timing"] < 0} {
-          lappend failures "the top alone in $mode, see $log"
-        }
         foreach line $lines {
-          if {[regexp {^TOP (\S+) \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> session one kind slack endpoint]} {
-            dict set top $one $kind $session [list $slack $endpoint]
+          if {[regexp {^(PASS|FAIL|parasitics)[ :]} $line]} {
+            puts $line
           }
+        }
+        if {$status || [lsearch -regexp $lines "^PASS package timing"] < 0} {
+          lappend failures "$mode at $corner, grade $grade, see $log"
         }
       }
-      foreach corner $corners {
-        foreach kind {setup hold} {
-          if {![dict exists $top $corner $kind alone] || ![dict exists $top $corner $kind together]} {
-            lappend failures "the top alone in $mode: no $kind figure at $corner from both kinds of session"
-            continue
+
+      # The top with every corner in one session must time as with each corner alone: the written
+      # constraints hold no clock whose latency such a session would mix between corners.
+      if {[llength $corners] > 1} {
+        set runs {}
+        foreach corner $corners {
+          set log [file join $logs top_${mode}_$corner$suffix.log]
+          lappend runs $log [list env TOP_ALONE=1 PACKAGE=$package GRADE=$grade MODE=$mode CORNER=$corner]
+        }
+        set log [file join $logs top_${mode}_together$suffix.log]
+        lappend runs $log [list env PACKAGE=$package GRADE=$grade MODE=$mode CORNER=$corners]
+        set top {}
+        foreach {log command} $runs {
+          set status [catch {exec {*}$command $sta -threads $threads -no_splash -exit $script >& $log}]
+          set file [open $log]
+          set lines [split [read $file] \n]
+          close $file
+          if {$status || [lsearch -regexp $lines "^PASS top timing"] < 0} {
+            lappend failures "the top alone in $mode, grade $grade, see $log"
           }
-          lassign [dict get $top $corner $kind alone] alone at
-          lassign [dict get $top $corner $kind together] together
-          set verdict PASS
-          if {abs($together - $alone) > $session_tolerance} {
-            set verdict FAIL
-            lappend failures [format "top %s %s at %s: %+.3f ps with the corners together, %+.3f ps alone" $mode \
-              $kind $corner $together $alone]
+          foreach line $lines {
+            if {[regexp {^TOP (\S+) \S+ (\S+) worst (\S+) slack (\S+) ps at (\S+)} $line -> session one kind slack endpoint]} {
+              dict set top $one $kind $session [list $slack $endpoint]
+            }
           }
-          puts [format "%s top %s %s %s: corners together %+.3f ps, alone %+.3f ps at %s" $verdict $mode $corner $kind \
-            $together $alone $at]
+        }
+        foreach corner $corners {
+          foreach kind {setup hold} {
+            if {![dict exists $top $corner $kind alone] || ![dict exists $top $corner $kind together]} {
+              lappend failures "the top alone in $mode, grade $grade: no $kind figure at $corner from both kinds of session"
+              continue
+            }
+            lassign [dict get $top $corner $kind alone] alone at
+            lassign [dict get $top $corner $kind together] together
+            set verdict PASS
+            if {abs($together - $alone) > $session_tolerance} {
+              set verdict FAIL
+              lappend failures [format "top %s %s at %s, grade %s: %+.3f ps with the corners together, %+.3f ps alone" \
+                $mode $kind $corner $grade $together $alone]
+            }
+            puts [format "%s top %s %s %s, grade %.0f ps: corners together %+.3f ps, alone %+.3f ps at %s" $verdict \
+              $mode $corner $kind [dict get $grade_period $grade] $together $alone $at]
+          }
         }
       }
     }
@@ -401,4 +495,5 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts "PASS package check: [join $modes {, }] at [join $corners { and }] within $tolerance ps of the flat timing record; the top alone the same with the corners together"
+puts "PASS package check: grades [join $grades { and }], [join $modes {, }] at [join $corners { and }], each within\
+  $tolerance ps of its own flat timing record; the top alone the same with the corners together"
