@@ -189,6 +189,8 @@ trial_patch_bank ?= tests/cases/flush_spare_in.patch
 
 METAL_COMMON := eco/metal_fix.tcl tools/eco_hooks.tcl flow/read_corners.tcl flow/spare_mix.tcl $(LAYOUT_CONSTRAINTS)
 METAL_TIMING_COMMON := eco/metal_timing.tcl flow/read_corners.tcl $(LAYOUT_CONSTRAINTS)
+TRIAL_PERIODS := 1000 909
+TRIAL_FLOOR_PERIOD := 909
 trial_settings_hailstone_ct := flow/top_settings.tcl
 trial_settings_hailstone_bank := flow/bank_settings.tcl
 trial_sdc_hailstone_ct := $(TOP_SDC)
@@ -230,13 +232,20 @@ $$(TRIAL_$(1))/final.gds: $$(TRIAL_$(1))/6_final.odb flow/stream_gds.py
 	  > $$(@D)/final_gds.log 2>&1 || { tail -20 $$(@D)/final_gds.log; false; }
 	@tail -1 $$(@D)/final_gds.log
 
-# slack of the paths through the new gates at SS and FF, the spare's delay, and the same ends in the start
+# Slack of the paths through the new gates at SS and FF, the spare's delay, and the same ends in the start,
+# at each grade's period. At the 1.1 GHz grade's a fixed path must keep a setup slack of at least 0.
 $$(TRIAL_$(1))/timing.txt: $$(TRIAL_$(1))/6_final.odb $$(METAL_TIMING_COMMON)
-	DB=$$(@D)/6_final.odb SPEF=$$(@D)/final.spef ALLOCATION=$$(@D)/allocation.txt ENDPOINTS=$$(@D)/endpoints.txt \
-	  $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl > $$(@D)/timing_trial.log 2>&1 || { tail -20 $$(@D)/timing_trial.log; false; }
-	DB=$$(trial_start_$(1)) SPEF=$$(dir $$(trial_start_$(1)))final.spef START_ENDPOINTS=$$(@D)/endpoints.txt \
-	  $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl > $$(@D)/timing_start.log 2>&1 || { tail -20 $$(@D)/timing_start.log; false; }
-	grep -h "^fixed path\|^spare delay\|^start path" $$(@D)/timing_trial.log $$(@D)/timing_start.log > $$@.new
+	for period in $$(TRIAL_PERIODS); do \
+	  floor=""; if [ $$$$period = $$(TRIAL_FLOOR_PERIOD) ]; then floor=0; fi; \
+	  CORE_PERIOD=$$$$period SETUP_FLOOR=$$$$floor DB=$$(@D)/6_final.odb SPEF=$$(@D)/final.spef \
+	    ALLOCATION=$$(@D)/allocation.txt ENDPOINTS=$$(@D)/endpoints_$$$$period.txt $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl \
+	    > $$(@D)/timing_trial_$$$$period.log 2>&1 || { grep -v "^Warning" $$(@D)/timing_trial_$$$$period.log | tail -20; exit 1; }; \
+	  CORE_PERIOD=$$$$period DB=$$(trial_start_$(1)) SPEF=$$(dir $$(trial_start_$(1)))final.spef \
+	    START_ENDPOINTS=$$(@D)/endpoints_$$$$period.txt $$(TRIAL_RUN_$(1)) eco/metal_timing.tcl \
+	    > $$(@D)/timing_start_$$$$period.log 2>&1 || { tail -20 $$(@D)/timing_start_$$$$period.log; exit 1; }; \
+	done
+	grep -h "^fixed path\|^spare delay\|^start path" \
+	  $$(foreach period,$$(TRIAL_PERIODS),$$(@D)/timing_trial_$$(period).log $$(@D)/timing_start_$$(period).log) > $$@.new
 	@mv $$@.new $$@
 	@cat $$@
 
@@ -294,6 +303,15 @@ metal-fix-bad: $(trial_start_top) tests/cases/out_of_reach.fix $(METAL_COMMON)
 	if START=$(trial_start_top) FIX=tests/cases/out_of_reach.fix RESULTS=$(METAL_BAD) $(TRIAL_RUN_top) eco/metal_fix.tcl \
 	  > $(METAL_BAD)/metal_fix.log 2>&1; then echo "the stage took a gate beyond reach"; false; \
 	else grep "no free .* spare within" $(METAL_BAD)/metal_fix.log; fi
+
+# The floor must fail the top trial's fixed paths timed at a period that they cannot meet, 500 ps.
+.PHONY: trial-timing-bad
+
+trial-timing-bad: $(TRIAL_top)/6_final.odb $(METAL_TIMING_COMMON)
+	if CORE_PERIOD=500 SETUP_FLOOR=0 DB=$(TRIAL_top)/6_final.odb SPEF=$(TRIAL_top)/final.spef \
+	  ALLOCATION=$(TRIAL_top)/allocation.txt ENDPOINTS=$(TRIAL_top)/endpoints_bad.txt $(TRIAL_RUN_top) eco/metal_timing.tcl \
+	  > $(TRIAL_top)/timing_bad.log 2>&1; then echo "the floor passed fixed paths timed at 500 ps"; false; \
+	else grep "^FAIL fixed path" $(TRIAL_top)/timing_bad.log; fi
 
 # Reserve for a metal-only fix at the 1.1 GHz grade: the end points of the bank, of the top alone and of the
 # flat assembly by setup slack at SS at 909 ps, from the grade's written constraints, and how many have more

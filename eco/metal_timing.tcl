@@ -1,4 +1,5 @@
-# Slack of the paths through a metal fix's gates at SS and FF, and the delay of each spare gate and its wires
+# Slack of the paths through a metal fix's gates at SS and FF, and the delay of each spare gate and its wires,
+# at the grade's period that the constraints take from CORE_PERIOD
 
 set flow $::env(FLOW)
 set corners {slow fast}
@@ -17,6 +18,17 @@ set_propagated_clock [all_clocks]
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
+set period [get_property [get_clocks core_clk] period]
+if {abs($period - $::env(CORE_PERIOD)) > 0.001} {
+  error "core_clk has a period of $period ps, where CORE_PERIOD is $::env(CORE_PERIOD)"
+}
+
+# A grade with a floor on setup slack fails a fixed path below it, at SS.
+set floor ""
+if {[info exists ::env(SETUP_FLOOR)] && $::env(SETUP_FLOOR) ne ""} {
+  set floor [expr {double($::env(SETUP_FLOOR))}]
+}
+set failures {}
 
 # One line a path point: delay, arrival and pin, from a report with input pins.
 proc path_points {report} {
@@ -67,9 +79,14 @@ if {[info exists ::env(ALLOCATION)]} {
       set cell [expr {[lindex $output 2] - [lindex $input 2]}]
       set wire_out [expr {[lindex $load 2] - [lindex $output 2]}]
       set end [lindex [lindex $points end] 0]
-      puts [format "fixed path %s %s %s end %s slack %s" $gate $check $corner $end [slack_of $report]]
-      puts [format "spare delay %s %s %s wire in %.1f, cell %.1f, wire out %.1f, together %.1f ps" $gate $check \
-        $corner $wire_in $cell $wire_out [expr {$wire_in + $cell + $wire_out}]]
+      set slack [slack_of $report]
+      puts [format "fixed path %s %s %s %.0f ps end %s slack %s" $gate $check $corner $period $end $slack]
+      puts [format "spare delay %s %s %s %.0f ps wire in %.1f, cell %.1f, wire out %.1f, together %.1f ps" $gate \
+        $check $corner $period $wire_in $cell $wire_out [expr {$wire_in + $cell + $wire_out}]]
+      if {$check eq "max" && $floor ne "" && $slack < $floor} {
+        lappend failures [format "fixed path %s at %.0f ps: setup slack %s ps at %s, below %+.1f ps" $gate $period \
+          $slack $end $floor]
+      }
       puts $endpoints [list $gate $check $corner $end]
     }
   }
@@ -87,7 +104,14 @@ if {[info exists ::env(START_ENDPOINTS)]} {
     lassign $line gate check corner end
     set report [path_report -to [get_pins $end] -path_delay $check -corner $corner]
     puts $report
-    puts [format "start path %s %s %s end %s slack %s" $gate $check $corner $end [slack_of $report]]
+    puts [format "start path %s %s %s %.0f ps end %s slack %s" $gate $check $corner $period $end [slack_of $report]]
   }
   close $channel
+}
+
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
 }
