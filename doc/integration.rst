@@ -14,7 +14,9 @@ Views
 
 ``make views`` gathers the hand-off package in ``build/handoff``, and ``make check-package`` times the
 package alone, with nothing but its own files and the kit's Liberty, and compares the result with the flat
-timing record inside it.
+timing record inside it. One layout serves both speed grades. The constraints, the bank's budgets and the
+flat timing record come once for each grade: the 1.0 GHz grade's under the names below, and the 1.1 GHz
+grade's beside them with ``_1100`` before the extension (``hailstone_ct_func_1100.sdc``).
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +31,14 @@ timing record inside it.
      - Each written in a session of its own with only its own corner loaded.
    * - Final netlists and SPEF of both levels
      - The bank's SPEF is read once for each instance (``read_spef -path u_bankN``) for flat timing.
-   * - Constraints of both levels, ``func`` and ``shift``
-     - Self-contained plain SDC, in ps and fF. The mean clock arrivals are resolved into reference pins, and
+   * - Constraints of both levels, ``func`` and ``shift``, for each grade
+     - Self-contained plain SDC, in ps and fF, with the grade's period written in (1000 or 909 ps). The mean clock arrivals are resolved into reference pins, and
        every exception keeps its reason. The early group is part of ``core_clk`` (see Constraints below).
-   * - The bank's port budgets
+   * - The bank's port budgets, for each grade
      - As a table and as the bank's own constraints.
    * - The pin plan
      - The pin plan document, generated from the final layouts.
-   * - Flat timing
+   * - Flat timing, for each grade
      - Every bank port's budget beside its flat slack, in both modes at the slow and fast corners.
    * - Spare lists of both levels
      - Every spare cell with its island, place, orientation and, for a flop, its clock, generated from the

@@ -497,7 +497,8 @@ synthesized netlist alone would now give one row pair less. Its spare pins follo
 group at the group's own step, on tracks that no pin used: ``spare_in[0]``, ``spare_out[0]``,
 ``spare_in[1]`` and ``spare_out[1]`` at 46.188 to 46.908 um, above ``scan_in[7]`` and 1.97 um below
 ``core_clk``, and bits 3 and 2 at 96.108 to 97.116 um, above ``drn_stamp[11]``. Every pin of release 1.0
-keeps its place, layer and order, as ``make bank-pins-same`` checks against release 1.0's list.
+keeps its place, layer and order, which release 1.3 showed against release 1.0's list. From release 1.4
+``make bank-pins-same`` holds every pin, spare pins included, to release 1.3's list and allows no new pin.
 
 In the spine the data flows upward. Intake, merge, steer and crossbar sit at the foot, the spine registers
 beside each bank's pins, the register block at the mouth of the left channel, and the drain buffers and the L1

@@ -139,7 +139,8 @@ and ``make check-package`` then passed::
 The pin plan generator now checks that each of the 16 spare inputs at the top has a tie-low cell of its own
 and that no spare output is read there. ``make pin-plan-bad`` saw it fail on a copy of the top's DEF with one
 input's tie removed and on one with a spare output read by a cell. In the unannotated copy the top also showed
-1,948 loaded drivers without parasitics, which the record above of the earlier run does not list. The cause was not looked into.
+1,948 loaded drivers without parasitics, which the record above of the earlier run does not list. They lie
+on the nets across the banks' edges, as the section on them below shows.
 
 In release 1.3's release run (commit f64b45b, Release 1.3) ``make views`` and ``make check-package`` passed
 again on the released layouts, with the same two spare counts. The pictures are from those final layouts
@@ -153,3 +154,107 @@ files, the bank abstracts at the top and the islands. The cells inside the banks
 The list checks the layout against the spare stage's record, and the package check holds the list to the
 netlist. Neither compares the places in the list with the GDS. Sign-off, power and IR drop were not run in
 this work, and the flat timing record was written anew by ``make views`` from the current layouts.
+
+Both grades
+-----------
+
+From release 1.4 one layout of each level serves the 1.0 GHz and the 1.1 GHz grade, so the package holds each
+grade's written constraints, the bank's budgets and the flat timing record. The 1.0 GHz grade's files keep
+their names, and the 1.1 GHz grade's stand beside them with ``_1100`` before the extension
+(``hailstone_ct_func_1100.sdc``, ``hailstone_bank_budgets_1100.csv``, ``flat_func_slow_1100.txt``). The
+netlists, extractions, views, pin plan and spare lists serve both. Each grade's files come from that grade's
+own flat timing run (``GRADE=1000`` or ``GRADE=1100``), which keeps them in ``build/handoff_work`` and
+``build/checks``, with ``_1100`` after the folder's name for the 1.1 GHz grade. In the build below these
+folders were written by the constraint writer's and the flat timing's recipes, run with ``CORE_PERIOD`` at
+1000 and at 909 ps and each grade's bank budgets.
+
+The constraints take the core period from the grade, and the bank's look up their port budgets by it. The
+writer copied that lookup (``lassign [dict get ...]``) into the written text, which the plain-SDC check
+refused. It now writes each value that a lookup gave as a plain assignment, and refuses a lookup or an
+environment variable in the text. On release 1.3's layouts at 1000 ps the four written files then differ from
+release 1.3's only in how the period and the budgets are spelled (``set core_period 1000`` with ``-period
+$core_period`` for ``-period 1000``, ``set input_budget 500`` with ``-max $input_budget`` for ``-max 500``,
+``[expr {$core_period / 2}]`` for 500), name the same reference pins, and time the same (the top's ``func``
+setup at slow is +54.488 ps, as in release 1.3's package check). On the build below the two grades' files differ only in the period and in
+the bank's budgets (500 and 550 ps against 480 and 520 ps).
+
+The package check holds every grade's constraint files to the grade's period, in the text and as the timer
+reads ``core_clk``, and times both grades against their own records, in sessions of one corner and of both.
+``make views`` and ``make check-package`` at commit f8948d3 (worktree clean but for the pin plan, which ``make
+views`` writes anew), on layouts built at 909 ps and not yet closed, gave, among 47 PASS lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``func`` setup, slow
+     - ``func`` hold, fast
+     - ``shift`` setup, slow
+     - ``shift`` hold, fast
+   * - 1000 ps
+     - +140.0 ps
+     - +9.8 ps
+     - +233.8 ps
+     - +10.4 ps
+   * - 909 ps
+     - +52.7 ps
+     - +9.8 ps
+     - +142.8 ps
+     - +10.4 ps
+
+::
+
+    PASS func slow, grade 909 ps: worst setup slack +52.7 ps at u_l1_stage.u_next_gate.u_cell/ENA, record +52.7 ps at u_l1_stage.u_next_gate.u_cell/ENA
+    PASS top func fast hold, grade 909 ps: corners together +9.775 ps, alone +9.775 ps at u_intake.head_addr[263]$_DFF_P_/D
+    PASS package check: grades 1000 and 1100, func, shift at slow and fast, each within 3.0 ps of its own flat timing record; the top alone the same with the corners together
+
+Every figure equals its record's to 0.1 ps, and each session of both corners equals the sessions of one to
+the thousandth of a ps. ``make check-package-bad`` now makes eight broken copies, and the check failed on each::
+
+    no_spef:       FAIL missing hailstone_bank.spef
+    unannotated:   FAIL 25163 loaded drivers without parasitics in u_bank0 (and in the other three)
+                   FAIL 396 pins of the top on nets across the edge of u_bank0 without parasitics (653, 362, 612)
+    moved:         FAIL setup slack +140.0 ps against +145.0 ps in the record
+    unparsed:      FAIL no worst flat hold slack in flat_shift_fast.txt
+    no_spare_list: FAIL missing hailstone_bank_spares.txt
+    spare_count:   FAIL hailstone_ct_spares.txt: lists 224 spares, the netlist holds 225
+    period_1100:   FAIL hailstone_ct_func_1100.sdc sets the core period to 1000 ps, the grade's is 909 ps
+    record_1100:   FAIL setup slack +52.7 ps against +140.0 ps in the record
+
+The last two are new. ``period_1100`` sets the 1.1 GHz grade's top constraints to 1000 ps, and
+``record_1100`` gives the 1.1 GHz grade the 1.0 GHz grade's record. ``make check-package-together-bad`` failed
+too, at the 1.0 GHz grade (setup at slow +18.731 ps with the corners together against +139.953 ps alone), and
+``make check-sdc-plain-bad`` refused both its copies, the second a copy of the top's constraints that reads
+the period from the environment again ("a variable of the environment"). ``make check-sdc-plain`` passed on
+all eight written files of both grades.
+
+The unannotated copy's top pins
+-------------------------------
+
+Every net across a bank's edge is annotated in two halves: the top's extraction runs from the net's driver or
+loads at the top to the bank pin, and the bank's, read once for each instance, from the bank's port to the
+loads or driver inside. The unannotated copy cuts the bank's extraction after its first net, so it removes the
+inside half of every such net as well, and the timer then names the net's pins at the top (the driver of a bank
+input, the loads of a bank output) as unannotated. These are the 1,948 top drivers of the earlier record. They
+are not a fault of the top's extraction, and the good package has none.
+
+This was shown on release 1.3's package in a scratch session. With the cut bank extraction, all 1,983
+unannotated loaded top pins lay on nets that reach a bank pin, 339 pins of each bank (every pin but the clock,
+the test enable and the eight spare pins). With a bank extraction that kept only the nets of the bank's ports
+and dropped all others, the top's count fell to 0, while each bank still lacked 25,046 drivers.
+
+The check now counts a top pin on a net across a bank's edge against that bank, as above. It also names an
+input port as a port: before, the port's name found no pin, and the port was taken as a driver without a
+load, so a loaded input port without parasitics would have passed. The good package's 1,365 unannotated
+drivers all lack a load. On release 1.3's package a scratch session sorted its 1,368: 64 unread input bits
+(``in_addr`` and ``reg_wdata``), 1,027 spare outputs, 173 unused adder outputs at the top and 104 unused read
+data bits of the register files.
+
+Still open
+----------
+
+- The flat timing script classes unannotated drivers as the package check did before, so a loaded input port
+  without parasitics would read there as a driver without a load. It was not changed in this work.
+- Sign-off was not run on the layouts above, and every figure rests on the flow's own extraction and the
+  register files' typical-only views, so all are estimates. The layouts are the flow's first at 909 ps, not a
+  release.

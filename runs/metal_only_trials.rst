@@ -214,3 +214,155 @@ check found 0 violations in both. The top trial leaves the bank as built, and th
 up to the top. The patched RTL was not simulated. The top trial uses the register front's ``reg_clk``
 island for a gate (not a flop), which is only combinational logic between ``core_clk`` flops, so no
 crossing arises; the crossing check was not run to show it.
+
+Both grades
+-----------
+
+From release 1.4 the trials time their fixed paths, and the same ends in the start layout, at 1000 and at
+909 ps, and ``make trials`` fails when a fixed path's setup slack at SS is below 0 at 909 ps. The timing script
+checks that ``core_clk`` has the period it was given. ``make trial-timing-bad`` times the top trial at 500 ps,
+where it must fail, and it did::
+
+    FAIL fixed path hold_6_clear at 500 ps: setup slack -249.6 ps at u_reg_block.hold[6]$_DFFE_PP_/D, below +0.0 ps
+    FAIL fixed path hold_5_set at 500 ps: setup slack -272.6 ps at u_reg_block.hold[5]$_DFFE_PP_/D, below +0.0 ps
+
+``make trials`` at commit f8948d3 ran both fixes on the flow's first layouts at 909 ps, which are not yet
+closed and are not a release. The spare stage placed the islands again. The top's gates came from islands
+02 and 09 (24.4 and 34.2 um to the farthest net each joins), and the bank's again from island 07. Both frozen checks
+passed (4 of 4 items, 0 cells added, removed, resized or moved), and both netlists were EQUIVALENT to their
+patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End, or spare
+     - Setup at SS, start and trial, 1000 ps
+     - Setup at SS, start and trial, 909 ps
+     - Hold at FF, start and trial
+     - Spare with its wires, SS and FF
+   * - top ``u_reg_block.hold[6]`` D, ``spare_02_ao22_0``
+     - +349.6, +250.4 ps
+     - +258.6, +159.4 ps
+     - +64.9, +54.6 ps
+     - 61.9, 24.7 ps
+   * - top ``u_reg_block.hold[5]`` D, ``spare_09_ao22_0``
+     - +362.6, +227.4 ps
+     - +271.6, +136.4 ps
+     - +50.0, +72.6 ps
+     - 76.2, 33.8 ps
+   * - bank ``flush_q`` D, ``spare_07_ao22_0``
+     - +286.1, +221.1 ps
+     - +215.1, +150.1 ps
+     - +19.2, +8.2 ps
+     - 55.8, 21.3 ps
+   * - bank ``flush_q`` D, ``spare_07_buf_0``
+     - same end
+     - same end
+     - same end
+     - 30.9, 14.4 ps
+
+Every fixed path keeps more than 130 ps at 909 ps. The top's second AO22, 34.2 um from the farthest net it
+joins, took 76.2 ps at SS, more than the 51 to 67 ps of release 1.3's trials, so one spare gate with its wire
+can cost more than the 67 ps that the reserve count below assumes.
+
+Reserve at the 1.1 GHz grade
+----------------------------
+
+At 1.1 GHz a metal-only fix can touch only a path with more setup slack than one spare gate with its wire.
+``make reserve`` times the bank, the top alone (with the banks as their slow views) and the flat assembly at
+SS from the grade's written constraints, and counts the end points by setup slack. It fails where the
+constraints' period is not 909 ps or a loaded net lacks parasitics, and ``make reserve-bad`` saw both::
+
+    period: FAIL core_clk has a period of 1000.0 ps in hailstone_bank_func.sdc, the grade's is 909.0 ps
+    unannotated: FAIL 25501 loaded drivers without parasitics
+
+On the layouts above (commit f53d4a2 for the script) and on release 1.3's layouts, with constraints written
+for each at 909 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack at SS, 909 ps
+     - Bank, 1.4 build
+     - Top, 1.4 build
+     - Flat, 1.4 build
+     - Bank, 1.3
+     - Top, 1.3
+     - Flat, 1.3
+   * - below 0 ps
+     - 0
+     - 0
+     - 0
+     - 73
+     - 18
+     - 310
+   * - 0 to 20 ps
+     - 0
+     - 0
+     - 0
+     - 54
+     - 7
+     - 223
+   * - 20 to 40 ps
+     - 0
+     - 0
+     - 0
+     - 52
+     - 32
+     - 240
+   * - 40 to 67 ps
+     - 21
+     - 40
+     - 122
+     - 180
+     - 94
+     - 814
+   * - 67 to 100 ps
+     - 96
+     - 133
+     - 519
+     - 676
+     - 190
+     - 2,678
+   * - 100 to 200 ps
+     - 1,343
+     - 501
+     - 5,333
+     - 1,414
+     - 456
+     - 5,096
+   * - 200 to 400 ps
+     - 4,770
+     - 880
+     - 19,156
+     - 4,339
+     - 804
+     - 18,045
+   * - 400 ps and more
+     - 13,860
+     - 9,545
+     - 64,981
+     - 13,302
+     - 9,498
+     - 62,705
+   * - Worst
+     - +54.5 ps
+     - +52.7 ps
+     - +52.7 ps
+     - -26.4 ps
+     - -36.5 ps
+     - -36.5 ps
+   * - More than 67 ps
+     - 20,069 of 20,090
+     - 11,059 of 11,099
+     - 89,989 of 90,111
+     - 19,731 of 20,090
+     - 10,948 of 11,099
+     - 88,524 of 90,111
+
+The flat count takes each bank's end points four times. End points without a timed path are counted apart: in
+the new bank 10,305 (9,979 scan and test enables held by the functional mode, 192 spare outputs, the spare
+flops' pins and 3 register-file write clocks), in release 1.3's 10,304, and 5,364 at the top in both. With 77 ps, just over the
+top trial's AO22, 89,771 flat end points (99.6%) qualify on the new layouts and 87,750 (97.4%) on release 1.3's.
+These figures rest on the flow's extraction and the register files' typical-only views, so they are estimates,
+and the new layouts are not closed at the grade.
