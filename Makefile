@@ -17,6 +17,7 @@ include eco/eco.mk
 include handoff.mk
 include scripts/register_file_corners.mk
 include scripts/worst_paths.mk
+include scripts/miss_sort.mk
 include scripts/constraint_comparison.mk
 include scripts/pin_plan.mk
 include ci.mk
