@@ -206,6 +206,7 @@ proc mean {values} {
 }
 set late_ungated {}
 set early_ungated {}
+set ungated_pins {}
 set gated_arrivals {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
   set cell [get_cells -of_objects $pin]
@@ -219,6 +220,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
   set gate [gate_behind $pin]
   if {$gate eq ""} {
+    lappend ungated_pins $pin
     lappend late_ungated $late
     lappend early_ungated $early
   } else {
@@ -632,4 +634,15 @@ puts "rules: register file if the path starts or ends on a register file pin or 
   clock comes more than $late_limit ps after the mean late arrival of the ungated registers, less any lateness\
   of the capture against their mean early arrival; wire if net delay exceeds [expr {round($wire_limit * 100)}]% of the data path; cell Vt if\
   the path's RVT cells in LVT would meet; logic depth otherwise"
+# The balanced means again without the derates, which leaves the timer's own difference between late and
+# early arrivals. This times the design again, so it comes last.
+unset_timing_derate
+set late_nominal {}
+set early_nominal {}
+foreach pin $ungated_pins {
+  lappend late_nominal [get_property $pin arrival_max_rise]
+  lappend early_nominal [get_property $pin arrival_min_rise]
+}
+puts [format "ungated core_clk registers without derates: late mean %.1f ps, early mean %.1f ps" \
+  [mean $late_nominal] [mean $early_nominal]]
 puts "PASS miss sort, $level at slow: [llength $records] of [llength $failing] failing end points sorted"
