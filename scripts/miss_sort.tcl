@@ -592,7 +592,7 @@ puts "(depth least-most, wire share most, RVT share of cell delay mean; counts o
 
 # Launch minus capture, after CRPR, over the sorted set, for gated and ungated launches apart, and its
 # parts: the launch's lateness against the balanced late mean, the capture's earliness against the
-# balanced early mean, the derates' spread between those two means, less the CRPR
+# balanced early mean, the gap between those two means, less the CRPR
 proc spread {values} {
   if {[llength $values] == 0} {
     return "none"
@@ -625,7 +625,7 @@ puts "  ungated launch: [spread [dict get $figures ungated]]"
 puts "  no register clock read (port, bank view pin or delay constraint): $unread paths"
 if {[llength [dict get $figures launch_late]] > 0} {
   puts [format "  mean parts, register captures: launch %+.1f after the balanced late mean, capture %+.1f before the balanced early\
-    mean, derates' spread %.1f between the means, CRPR %.1f ps" [mean [dict get $figures launch_late]] \
+    mean, %.1f between the two means, CRPR %.1f ps" [mean [dict get $figures launch_late]] \
     [mean [dict get $figures capture_early]] [expr {$balanced_late - $balanced_early}] \
     [mean [dict get $figures pessimism]]]
 }
