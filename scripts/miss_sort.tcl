@@ -379,7 +379,13 @@ proc describe {slack end} {
     set pessimism 0.0
   }
   dict set record pessimism $pessimism
-  if {$launch eq "" || $capture eq ""} {
+  set clocked [expr {$launch_cell ne "" && $capture_cell ne "" && $group ne "path delay"
+                     && [get_property $launch_cell ref_name] ne "hailstone_bank"
+                     && [get_property $capture_cell ref_name] ne "hailstone_bank"}]
+  if {$clocked && ($launch eq "" || $capture eq "")} {
+    fail "no launch or capture clock arrival read from the report of [dict get $record end]"
+  }
+  if {!$clocked} {
     # a port, a bank view's pin or a path under set_max_delay has no register clock to read
     foreach key {launch capture late launch_late capture_early counted_late} {
       dict set record $key -
