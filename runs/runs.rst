@@ -534,3 +534,58 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0
      - 5,423.9 um2 bank; 20,486 top cells and 225 spares; 24,973 bank cells and 240 spares
      - Release 1.3
+   * - release 1.3's bank judged at 909 ps (1.1 GHz configuration, release 1.3's layout, commit aa5ca09)
+     - sign-off FAIL: slack, and record (no recorded row for the grade)
+     - -17.1 ps, 49 of 19,960 end points
+     - -347.0 ps
+     - +12.1 ps
+     - as release 1.3
+     - 0 router (release 1.3), DRC PASS
+     - 5,423.9 um2, 24,973 cells and 240 spares
+     - Release 1.3's layouts at 1.1 GHz
+   * - release 1.3's top judged at 909 ps (1.1 GHz configuration, commit aa5ca09)
+     - sign-off FAIL: slack (bank views' minimum period 936.2 ps as well), record; power, drop, levels and goals
+       read before the bank's report existed
+     - -36.5 ps, 18 of 10,966 end points
+     - -422.2 ps
+     - +9.9 ps
+     - as release 1.3
+     - 0 router (release 1.3), DRC PASS
+     - 20,486 top cells and 225 spares
+     - Release 1.3's layouts at 1.1 GHz
+   * - release 1.3's top at 909 ps, power, drop and levels alone (commit aa5ca09)
+     - power PASS, 134.03 mW (estimate); drop PASS, 0.76% (estimate); levels FAIL on the bank's report
+     - not timed
+     - not timed
+     - not timed
+     - as release 1.3
+     - not run
+     - as above
+     - Release 1.3's layouts at 1.1 GHz
+   * - flat timing of release 1.3's layouts at 909 ps (commit aa5ca09)
+     - own check FAIL: setup; every bank port within its 1.1 GHz budget
+     - -36.5 ps
+     - -4,365.3 ps over 310 end points (miss sort, flow extractions)
+     - +9.6 ps
+     - as release 1.3
+     - not run
+     - both levels
+     - Release 1.3's layouts at 1.1 GHz
+   * - register file corners of release 1.3's bank at 909 ps (commit aa5ca09)
+     - own check FAIL: four classes at the kit's slow ratios (estimates)
+     - -28.7 ps
+     - 119 end points fail
+     - fast corner PASS
+     - as release 1.3
+     - not run
+     - bank
+     - Release 1.3's layouts at 1.1 GHz
+   * - miss sort of release 1.3's layouts at 909 ps (commits bbce86d and f9a47d0)
+     - own check PASS: every miss sorted; bank 49 (sign-off's extraction), top 18, flat 310
+     - -17.1 ps bank, -36.5 ps top and flat
+     - -347.0, -422.2 and -4,365.3 ps
+     - not timed
+     - as release 1.3
+     - not run
+     - both levels
+     - Release 1.3's layouts at 1.1 GHz
