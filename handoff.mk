@@ -211,11 +211,11 @@ check-package-together-bad:
 	  > $(BAD_PACKAGE)/early_clock.txt 2>&1; then echo "early_clock: the check passed a generated early clock"; false; \
 	else grep "together\|^FAIL" $(BAD_PACKAGE)/early_clock.txt | sed 's/^/  /'; fi
 
-# Both levels are rebuilt as far as their GDS and judged at both grades, one after the other. In each
-# grade the bank is judged first, since the top's check of its levels reads that grade's bank report. The
-# project's own checks then run, those that depend on the grade once for each, under step names that end in
-# -1100 for the 1.1 GHz grade.
-# From release 1.3 the bank changes, so its pins are held to release 1.0's and its digests are recorded.
+# Both levels are rebuilt as far as their GDS and judged at both grades. The banks of both grades are
+# judged first, side by side, since a top's check of its levels reads its grade's bank report, and then the
+# tops one after the other, since a top's run takes most of the memory. The project's own checks then run,
+# those that depend on the grade once for each, under step names that end in -1100 for the 1.1 GHz grade.
+# The bank's pins are held to release 1.3's and its digests are recorded.
 # SIGNOFF_FLAGS=--release applies the release bars, under which nothing may be open.
 SIGNOFF_STEPS := signoff-bank signoff-top signoff-bank-1100 signoff-top-1100 floorplan clock reset scan \
   $(foreach step,flat-timing flat-ir mean-arrival,$(step) $(step)-1100) cells cell-origins \
@@ -233,9 +233,9 @@ signoff signoff-summary: CI := build/verdicts
 
 signoff: top-final bank-views
 	@mkdir -p $(CI)
-	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank)
+	@$(call verdict,signoff run signoff/hailstone_bank.toml $(SIGNOFF_FLAGS),signoff-bank) & \
+	  $(call verdict,signoff run signoff/hailstone_bank_1100.toml $(SIGNOFF_FLAGS),signoff-bank-1100) & wait
 	@$(call verdict,signoff run signoff/hailstone_ct.toml $(SIGNOFF_FLAGS),signoff-top)
-	@$(call verdict,signoff run signoff/hailstone_bank_1100.toml $(SIGNOFF_FLAGS),signoff-bank-1100)
 	@$(call verdict,signoff run signoff/hailstone_ct_1100.toml $(SIGNOFF_FLAGS),signoff-top-1100)
 	@$(call verdict,$(MAKE) --no-print-directory check-floorplan,floorplan)
 	@$(call verdict,$(MAKE) --no-print-directory check-clock,clock)
