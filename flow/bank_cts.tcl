@@ -74,6 +74,7 @@ proc ungated_leaves {} {
 # SRAM clock pins on the register tree: each SRAM gets a leaf buffer of its own, fed from the same net
 # as the nearest ungated leaf, so that its clock arrives with its neighbours'.
 source $flow/scan.tcl
+source $flow/clock_groups.tcl
 set leaves [ungated_leaves]
 set db [ord::get_db]
 foreach sram $srams {
@@ -118,6 +119,7 @@ register_file_derates
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
+report_gate_groups core_clk {}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -141,6 +143,7 @@ estimate_parasitics -placement
 
 report_design_area
 report_clock_latency -digits 1
+report_gate_groups core_clk {}
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -format end -group_path_count 1 -digits 1
   report_checks -path_delay min -corner $corner -format end -group_path_count 1 -digits 1

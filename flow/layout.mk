@@ -154,7 +154,7 @@ $(BANK_LAYOUT)/hailstone_bank_spares.png: $(BANK_LAYOUT)/6_final.odb flow/pictur
 	@grep "^spares highlighted" $(@D)/spares_picture.log
 
 $(BANK_LAYOUT)/4_cts.sha: $(BANK_LAYOUT)/3_place.odb FORCE
-	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl $(BACK_END_COMMON),$(BACK_END_VERSIONS))
+	$(call stamp,$(BANK_LAYOUT)/3_place.odb flow/bank_cts.tcl flow/scan.tcl flow/clock_groups.tcl $(BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(BANK_LAYOUT)/4_cts.odb: $(BANK_LAYOUT)/4_cts.sha
 	RESULTS=$(@D) SDC=$(BANK_SDC) $(PNR_RUN) flow/bank_cts.tcl \

@@ -20,6 +20,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 source $flow/scan.tcl
+source $flow/clock_groups.tcl
 
 # Registers of an early part, found by name
 proc part_registers {patterns} {
@@ -285,6 +286,7 @@ early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_arrivals
+report_gate_groups core_clk $early_group
 foreach corner $corners {
   report_clock_latency -include_internal_latency -corner $corner -digits 1
   report_clock_skew -include_internal_latency -corner $corner -digits 1
@@ -326,6 +328,7 @@ estimate_parasitics -placement
 
 report_design_area
 report_arrivals
+report_gate_groups core_clk $early_group
 foreach corner $corners {
   report_clock_latency -include_internal_latency -corner $corner -digits 1
   report_clock_skew -include_internal_latency -corner $corner -digits 1

@@ -14,12 +14,12 @@ top-final: $(TOP_LAYOUT)/final.gds
 top-views: $(TOP_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/hailstone_ct_$(corner).lib)
 
 $(TOP_LAYOUT)/4_cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) FORCE
-	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl flow/scan.tcl flow/clock_groups.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
 	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_cts.tcl \
 	  > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; false; }
-	@grep -h "^clock trunk\|^top registers\|^bank pin\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -11
+	@grep -h "^clock trunk\|^top registers\|^bank pin\|gate\(d\| group\)\|^ungated\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -15
 
 $(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
