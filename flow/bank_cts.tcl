@@ -120,6 +120,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_gate_groups core_clk {}
+trim_gated_branches core_clk {} $clock_buffers $gate_trim_tolerance
+detailed_placement
+estimate_parasitics -placement
+report_gate_groups core_clk {}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -20,8 +20,9 @@ proc gate_above {net} {
   return ungated
 }
 
-# Latest arrival at the slow corner, mean of each group; registers named by the skip patterns are left out.
-proc report_gate_groups {port skip} {
+# Register clock pins of the port's clock by the gate above them; registers named by the skip patterns are
+# left out.
+proc gate_groups {port skip} {
   set nets {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
@@ -36,32 +37,91 @@ proc report_gate_groups {port skip} {
     if {[clock_source $iterm] ne $port} {
       continue
     }
-    dict lappend nets [$iterm getNet] "$name/CLK"
+    dict lappend nets [$iterm getNet] [get_pins "$name/CLK"]
   }
   set groups {}
   dict for {net pins} $nets {
-    set gate [gate_above $net]
-    foreach pin $pins {
-      dict lappend groups $gate [get_property [get_pins $pin] arrival_max_rise]
-    }
+    dict lappend groups [gate_above $net] {*}$pins
   }
+  return $groups
+}
+
+# Mean of the latest arrivals at the session's slow corner
+proc mean_late_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc report_gate_groups {port skip} {
+  set groups [gate_groups $port $skip]
   set means {}
   set gated {}
-  dict for {gate arrivals} $groups {
+  dict for {gate pins} $groups {
     if {$gate ne "ungated"} {
-      lappend gated {*}$arrivals
-      lappend means [list $gate [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+      lappend gated {*}$pins
+      lappend means [list $gate [mean_late_arrival $pins]]
     }
   }
   set ungated [dict get $groups ungated]
-  set reference [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set reference [mean_late_arrival $ungated]
   set means [lsort -real -index 1 $means]
   puts [format "ungated registers: %d, mean %.1f ps" [llength $ungated] $reference]
   puts [format "gated registers: %d behind %d gates, mean %.1f ps" [llength $gated] [llength $means] \
-    [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+    [mean_late_arrival $gated]]
   foreach {label entry} [list earliest [lindex $means 0] latest [lindex $means end]] {
     lassign $entry gate mean
     puts [format "%s gate group: %s, %.1f ps, %+.1f ps from the ungated mean" $label [string map {\\ {}} $gate] $mean \
       [expr {$mean - $reference}]]
   }
+}
+
+# The tree builder sizes the buffers behind a clock gate as if the gate drove them like a tree buffer, but
+# an ICGx1 into a BUFx24 is slow, so such branches come late. The first buffers behind each gate whose
+# registers lie more than the tolerance from the ungated mean are sized again, within the tree's buffers,
+# to bring them nearest it. The wires stay as they are, so the timer needs no new estimate between tries.
+proc trim_gated_branches {port skip masters tolerance} {
+  set db [ord::get_db]
+  set groups [gate_groups $port $skip]
+  set reference [mean_late_arrival [dict get $groups ungated]]
+  set trimmed 0
+  set worst_before 0.0
+  set worst_after 0.0
+  dict for {gate pins} $groups {
+    if {$gate eq "ungated"} {
+      continue
+    }
+    set before [expr {[mean_late_arrival $pins] - $reference}]
+    set worst_before [expr {max($worst_before, abs($before))}]
+    set buffers {}
+    set output [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {abs($before) <= $tolerance || ![llength $buffers]} {
+      set worst_after [expr {max($worst_after, abs($before))}]
+      continue
+    }
+    set best [list [[[lindex $buffers 0] getMaster] getName] $before]
+    foreach master $masters {
+      foreach buffer $buffers {
+        $buffer swapMaster [$db findMaster $master]
+      }
+      set offset [expr {[mean_late_arrival $pins] - $reference}]
+      if {abs($offset) < abs([lindex $best 1])} {
+        set best [list $master $offset]
+      }
+    }
+    foreach buffer $buffers {
+      $buffer swapMaster [$db findMaster [lindex $best 0]]
+    }
+    set worst_after [expr {max($worst_after, abs([lindex $best 1]))}]
+    incr trimmed
+  }
+  puts [format "gated branches trimmed: %d, worst offset from the ungated mean %.1f ps before, %.1f ps after" \
+    $trimmed $worst_before $worst_after]
 }
