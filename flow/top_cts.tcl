@@ -172,6 +172,10 @@ proc report_arrivals {} {
   }
 }
 report_arrivals
+report_gate_groups core_clk $early_group
+trim_gated_branches core_clk $early_group $clock_buffers $gate_trim_tolerance
+estimate_parasitics -placement
+report_gate_groups core_clk $early_group
 
 # Mean clock arrival at a list of registers, the slow corner's
 proc mean_arrival {registers} {
