@@ -111,7 +111,7 @@ $(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb 
 # The check must fail on the final top with its trunk buffers swapped for BUFx2.
 flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(FLAT_CHECKS)/bad
-	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
+	sed 's/^ *BUF[A-Za-z0-9_]* clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
 	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
 	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi
