@@ -116,6 +116,30 @@ flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_
 	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi
 
+# The top's balanced mean clock arrival, flat, against release 1.3's at each corner, with the registers behind
+# clock gates against the ungated ones at each level
+CLOCK_GROUPS = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_SPEF=$(TOP_LAYOUT)/final.spef $(STA) -no_splash -exit scripts/clock_groups.tcl
+CLOCK_GROUPS_REPORTS := $(foreach corner,slow fast,$(FLAT_CHECKS)/clock_groups_$(corner).txt)
+
+.PHONY: clock-groups clock-groups-bad
+clock-groups: $(CLOCK_GROUPS_REPORTS)
+	@status=0; for report in $^; do tail -1 $$report; grep -q "^PASS clock groups" $$report || status=1; done; exit $$status
+
+# A report is kept whether the check passes or fails; the summary above gives the verdict.
+$(FLAT_CHECKS)/clock_groups_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/clock_groups.tcl $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* TOP_NETLIST=$(TOP_LAYOUT)/final.v $(CLOCK_GROUPS) > $@.new 2>&1 || true
+	@mv $@.new $@
+	@grep -A1 "^top at\|^u_bank0 at" $@ | grep -v "^--"; grep "^top balanced" $@
+
+# The check must fail on the final top with its root buffer swapped for BUFx2.
+clock-groups-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(FLAT_CHECKS)/bad
+	sed 's/^ *BUF[A-Za-z0-9_]* clkbuf_0_core_clk / BUFx2_ASAP7_75t_R clkbuf_0_core_clk /' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/root.v
+	if CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/root.v $(CLOCK_GROUPS) > $(FLAT_CHECKS)/bad/clock_groups.txt 2>&1; \
+	then echo "the check passed a weak root"; false; else grep "^top balanced\|^FAIL" $(FLAT_CHECKS)/bad/clock_groups.txt; fi
+
 # Diagnosis of the top's tree before repair (the intake's hold and the early group's paths) and of the
 # crosstalk cures on its global routes, net by net
 .PHONY: top-diagnosis
