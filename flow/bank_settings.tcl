@@ -79,7 +79,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root BUFx24_ASAP7_75t_L
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
-# Gated branches further than this from the ungated registers' mean get their first buffer sized again (ps).
+# Gated branches later than this after the ungated registers' mean get a smaller first buffer (ps).
 set gate_trim_tolerance 3.0
 
 # timing repair, after the tree and at global route

@@ -80,8 +80,10 @@ proc report_gate_groups {port skip} {
 
 # The tree builder sizes the buffers behind a clock gate as if the gate drove them like a tree buffer, but
 # an ICGx1 into a BUFx24 is slow, so such branches come late. The first buffers behind each gate whose
-# registers lie more than the tolerance from the ungated mean are sized again, within the tree's buffers,
-# to bring them nearest it. The wires stay as they are, so the timer needs no new estimate between tries.
+# registers lie more than the tolerance after the ungated mean are made smaller, within the tree's buffers
+# (listed from the smallest), to bring them nearest it. Early branches are left: trimmed with larger
+# buffers too, the bank's final setup came out about 9 ps lower. The wires stay as they are, so the timer
+# needs no new estimate between tries.
 proc trim_gated_branches {port skip masters tolerance} {
   set db [ord::get_db]
   set groups [gate_groups $port $skip]
@@ -102,12 +104,17 @@ proc trim_gated_branches {port skip masters tolerance} {
         lappend buffers [$iterm getInst]
       }
     }
-    if {abs($before) <= $tolerance || ![llength $buffers]} {
+    if {$before <= $tolerance || ![llength $buffers]} {
       set worst_after [expr {max($worst_after, abs($before))}]
       continue
     }
     set best [list [[[lindex $buffers 0] getMaster] getName] $before]
-    foreach master $masters {
+    set current [lsearch -exact $masters [lindex $best 0]]
+    if {$current < 0} {
+      set worst_after [expr {max($worst_after, abs($before))}]
+      continue
+    }
+    foreach master [lrange $masters 0 $current] {
       foreach buffer $buffers {
         $buffer swapMaster [$db findMaster $master]
       }
@@ -122,6 +129,6 @@ proc trim_gated_branches {port skip masters tolerance} {
     set worst_after [expr {max($worst_after, abs([lindex $best 1]))}]
     incr trimmed
   }
-  puts [format "gated branches trimmed: %d, worst offset from the ungated mean %.1f ps before, %.1f ps after" \
+  puts [format "late gated branches trimmed: %d, worst offset from the ungated mean %.1f ps before, %.1f ps after" \
     $trimmed $worst_before $worst_after]
 }
