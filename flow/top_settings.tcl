@@ -95,10 +95,7 @@ set clock_wire_layer M5
 # The trunk runs up the left margin and along the left channel to the spine's centre, with a buffer
 # at most trunk_step um apart.
 set trunk_step 80.0
-# The trunk's RVT BUFx16f delay every sink alike, by about 10 ps at SS and not at FF against LVT BUFx24, so
-# that the balanced registers' mean arrival stays at the figure published for the neighbours
-# (specification, Clocking) at both corners.
-set trunk_buffer BUFx16f_ASAP7_75t_R
+set trunk_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_skew_limit 30
@@ -123,7 +120,7 @@ dict for {part fields} $early_parts {
   lappend early_group {*}[dict get $fields registers]
 }
 set early_tap_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-# Gated branches further than this from the ungated registers' mean get their first buffer sized again (ps).
+# Gated branches later than this after the ungated registers' mean get a smaller first buffer (ps).
 set gate_trim_tolerance 3.0
 
 # electrical repair at placement and global route: margins on Liberty's slew and capacitance limits,
