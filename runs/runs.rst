@@ -534,3 +534,12 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0
      - 5,423.9 um2 bank; 20,486 top cells and 225 spares; 24,973 bank cells and 240 spares
      - Release 1.3
+   * - release 1.4, gated leaves and the top's mean clock arrival (commit 1eeaabb)
+     - final layouts of both levels at 909 ps; sign-off slack only at the top
+     - bank +48.0 ps, top +49.3 ps, flat +48.0 ps (sign-off top +51.9 ps)
+     - 0
+     - bank +7.3 ps, top +10.6 ps, flat +7.1 ps
+     - 0
+     - 0
+     - 21,065 top cells, 25,236 bank cells
+     - Clock tree: gated leaves and the mean clock arrival at 1.1 GHz
