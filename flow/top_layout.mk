@@ -14,12 +14,12 @@ top-final: $(TOP_LAYOUT)/final.gds
 top-views: $(TOP_VIEWS)/hailstone_ct.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/hailstone_ct_$(corner).lib)
 
 $(TOP_LAYOUT)/4_cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) FORCE
-	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
+	$(call stamp,$(TOP_LAYOUT)/3_place.odb $(TOP_BANK_INPUTS) flow/top_cts.tcl flow/scan.tcl flow/clock_groups.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/4_cts.sha
 	RESULTS=$(@D) SDC=$(TOP_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(TOP_BANK_FINAL) $(PNR_RUN) flow/top_cts.tcl \
 	  > $(@D)/4_cts.log 2>&1 || { tail -20 $(@D)/4_cts.log; false; }
-	@grep -h "^clock trunk\|^top registers\|^bank pin\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -11
+	@grep -h "^clock trunk\|^top registers\|^bank pin\|gate\(d\| group\)\|^ungated\|^worst slack\|^tns\|^Design area" $(@D)/4_cts.log | tail -15
 
 $(TOP_LAYOUT)/5_route.sha: $(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) FORCE
 	$(call stamp,$(TOP_LAYOUT)/4_cts.odb $(TOP_BANK_INPUTS) flow/top_route.tcl $(LAYOUT_HOOKS) $(TOP_BACK_END_COMMON),$(BACK_END_VERSIONS))
@@ -116,7 +116,7 @@ $(FLAT_CHECKS)/flat_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb 
 # listed as having no path, and that rule must not pass an ordinary pin with none.
 flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_WORK)/hailstone_ct_func.sdc
 	@mkdir -p $(FLAT_CHECKS)/bad
-	sed 's/^ *BUFx24_ASAP7_75t_L clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
+	sed 's/^ *BUF[A-Za-z0-9_]* clock_trunk_/ BUFx2_ASAP7_75t_R clock_trunk_/' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/final.v
 	if MODE=func CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/final.v TOP_SDC=$(HANDOFF_WORK)/hailstone_ct_func.sdc \
 	  $(FLAT_TIMING) > $(FLAT_CHECKS)/bad/flat.txt 2>&1; \
 	then echo "the check passed a weak trunk"; false; else grep "^insertion\|^FAIL insertion" $(FLAT_CHECKS)/bad/flat.txt; fi
@@ -127,6 +127,30 @@ flat-timing-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb $(HANDOFF_
 	then echo "the check passed an open bank pin"; false; fi
 	@grep "^port u_bank0/cfg_flush \|^port u_bank0/spare_in\[0\] \|^port u_bank0/spare_out\[0\] \|^FAIL" $(FLAT_CHECKS)/bad/open_pin.txt
 	@grep -q "^FAIL u_bank0/cfg_flush has no timed path in func" $(FLAT_CHECKS)/bad/open_pin.txt
+
+# The top's balanced mean clock arrival, flat, against release 1.3's at each corner, with the registers behind
+# clock gates against the ungated ones at each level
+CLOCK_GROUPS = PLATFORM_DIR=$(PLATFORM_DIR) BANK_NETLIST=$(BANK_LAYOUT)/final.v BANK_SPEF=$(BANK_LAYOUT)/final.spef \
+  TOP_SPEF=$(TOP_LAYOUT)/final.spef $(STA) -no_splash -exit scripts/clock_groups.tcl
+CLOCK_GROUPS_REPORTS := $(foreach corner,slow fast,$(FLAT_CHECKS)/clock_groups_$(corner).txt)
+
+.PHONY: clock-groups clock-groups-bad
+clock-groups: $(CLOCK_GROUPS_REPORTS)
+	@status=0; for report in $^; do tail -1 $$report; grep -q "^PASS clock groups" $$report || status=1; done; exit $$status
+
+# A report is kept whether the check passes or fails; the summary above gives the verdict.
+$(FLAT_CHECKS)/clock_groups_%.txt: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb scripts/clock_groups.tcl $(LAYOUT_CONSTRAINTS)
+	@mkdir -p $(@D)
+	CORNER=$* TOP_NETLIST=$(TOP_LAYOUT)/final.v $(CLOCK_GROUPS) > $@.new 2>&1 || true
+	@mv $@.new $@
+	@grep -A1 "^top at\|^u_bank0 at" $@ | grep -v "^--"; grep "^top balanced" $@
+
+# The check must fail on the final top with its root buffer swapped for BUFx2.
+clock-groups-bad: $(TOP_LAYOUT)/6_final.odb $(BANK_LAYOUT)/6_final.odb
+	@mkdir -p $(FLAT_CHECKS)/bad
+	sed 's/^ *BUF[A-Za-z0-9_]* clkbuf_0_core_clk / BUFx2_ASAP7_75t_R clkbuf_0_core_clk /' $(TOP_LAYOUT)/final.v > $(FLAT_CHECKS)/bad/root.v
+	if CORNER=slow TOP_NETLIST=$(FLAT_CHECKS)/bad/root.v $(CLOCK_GROUPS) > $(FLAT_CHECKS)/bad/clock_groups.txt 2>&1; \
+	then echo "the check passed a weak root"; false; else grep "^top balanced\|^FAIL" $(FLAT_CHECKS)/bad/clock_groups.txt; fi
 
 # Diagnosis of the top's tree before repair (the intake's hold and the early group's paths) and of the
 # crosstalk cures on its global routes, net by net

@@ -120,6 +120,8 @@ dict for {part fields} $early_parts {
   lappend early_group {*}[dict get $fields registers]
 }
 set early_tap_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# Gated branches later than this after the ungated registers' mean get a smaller first buffer (ps).
+set gate_trim_tolerance 3.0
 
 # electrical repair at placement and global route: margins on Liberty's slew and capacitance limits,
 # since sign-off's extraction reads the finished wires
