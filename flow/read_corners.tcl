@@ -50,3 +50,31 @@ proc read_routed_extraction {def spef extra_lefs} {
     read_spef -corner $corner $spef
   }
 }
+
+# Mean clock arrival at the top's balanced registers, every core_clk register of the top itself but the
+# early group's, as the port delays' reference takes them: late at the slow corner and early at the fast.
+proc balanced_mean {} {
+  set late 0.0
+  set early 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match u_bank* $name]} {
+      continue
+    }
+    set grouped 0
+    foreach pattern $::early_group {
+      if {[string match $pattern $name]} {
+        set grouped 1
+        break
+      }
+    }
+    if {$grouped} {
+      continue
+    }
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    incr count
+  }
+  return [list [expr {$late / $count}] [expr {$early / $count}] $count]
+}

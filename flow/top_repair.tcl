@@ -47,6 +47,44 @@ foreach net [$block getNets] {
 }
 puts "clock tree cells locked [llength $clock_cells]"
 
+# Trunk flavour. The neighbours are clocked to the balanced registers' mean arrival that the integration
+# notes publish, at the slow and the fast corner. The tree below the root moves that mean by 10 ps and more
+# from one placement to the next, so the trunk's buffers take the threshold flavour that brings it nearest
+# the published figures on sign-off's extraction: the first n from the corner in RVT, which adds delay
+# mostly at the slow corner, or in SLVT, which takes it off, and the rest in LVT. A flavour keeps the cell's
+# footprint and pins, so the wires stay as they are.
+read_routed_extraction $::env(RESULTS)/5_trunk.def $::env(RESULTS)/5_trunk.spef $::env(BANK_LEF)
+set trunk [lsort -dictionary [lmap inst [$block getInsts] {
+  if {![string match clock_trunk_*_buffer [$inst getName]]} {
+    continue
+  }
+  set inst
+}]]
+proc trunk_flavour {trunk flavour count} {
+  set index 0
+  foreach inst $trunk {
+    set suffix [expr {$index < $count ? $flavour : "L"}]
+    $inst swapMaster [[ord::get_db] findMaster [regsub {_[A-Z]+$} $::trunk_buffer _$suffix]]
+    incr index
+  }
+  return [balanced_mean]
+}
+lassign $balanced_mean_published published_late published_early
+set choices {}
+foreach flavour {SL R} {
+  for {set count 0} {$count <= [llength $trunk]} {incr count} {
+    lassign [trunk_flavour $trunk $flavour $count] late early
+    set distance [expr {max(abs($late - $published_late) / 1.05, abs($early - $published_early) / 0.95)}]
+    puts [format "trunk with %d of %d buffers in %s: balanced mean %.1f ps late at slow, %.1f ps early at fast" \
+      $count [llength $trunk] $flavour $late $early]
+    lappend choices [list $distance $flavour $count]
+  }
+}
+lassign [lindex [lsort -real -index 0 $choices] 0] distance flavour count
+lassign [trunk_flavour $trunk $flavour $count] late early
+puts [format "trunk: %d of %d buffers in %s, balanced mean %.1f ps late at slow, %.1f ps early at fast, published %.1f and %.1f ps" \
+  $count [llength $trunk] $flavour $late $early $published_late $published_early]
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]

@@ -96,6 +96,11 @@ set clock_wire_layer M5
 # at most trunk_step um apart.
 set trunk_step 80.0
 set trunk_buffer BUFx24_ASAP7_75t_L
+# Mean clock arrival at the balanced registers that the integration notes publish (497.6 ps at SS and
+# 295.3 ps at FF), as balanced_mean reads it on release 1.3's final top with sign-off's extraction: late at
+# the slow corner and early at the fast, derates included. The routed repair chooses the trunk's flavour
+# to hold it.
+set balanced_mean_published {533.1 283.3}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_skew_limit 30
