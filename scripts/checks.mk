@@ -331,10 +331,12 @@ bank-pins-same-bad: $(BANK_LAYOUT)/6_final.odb
 	if [ $$status -eq 0 ]; then echo "PASS bank pins comparison on bad inputs: both moved pins and the new pin were found"; \
 	else echo "FAIL bank pins comparison on bad inputs"; false; fi
 
-# Digests of the bank's hand-off files as built, which make signoff keeps with its verdicts. Once release
-# 1.3's bank is final, make bank-digests-record writes them as its record, after its pins have passed.
+# Digests of the bank's hand-off files as built, which make signoff keeps with its verdicts. Once a
+# release's bank is final, make bank-digests-record writes them as its record, after its pins have passed.
+# Release 1.3's record stays as it was written; release 1.4's is the one written now.
 .PHONY: bank-digests bank-digests-record
-BANK_RELEASE_RECORD := tests/cases/release_1_3_bank.sha256
+BANK_RELEASE := 1.4
+BANK_RELEASE_RECORD := tests/cases/release_$(subst .,_,$(BANK_RELEASE))_bank.sha256
 
 bank-digests: $(BANK_HANDOFF_FILES)
 	@mkdir -p $(BANK_DIGESTS)
@@ -343,7 +345,7 @@ bank-digests: $(BANK_HANDOFF_FILES)
 
 bank-digests-record: $(BANK_HANDOFF_FILES)
 	$(MAKE) --no-print-directory bank-pins-same bank-digests
-	{ echo "# Digests of release 1.3's bank hand-off files, by scripts/bank_digest.tcl (make bank-digests-record)"; \
+	{ echo "# Digests of release $(BANK_RELEASE)'s bank hand-off files, by scripts/bank_digest.tcl (make bank-digests-record)"; \
 	  cat $(BANK_DIGESTS)/bank.sha256; } > $(BANK_RELEASE_RECORD)
 
 # Threshold mix of each level's final netlist, with the taps, end caps, fill and decap set aside as the
