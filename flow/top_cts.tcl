@@ -324,7 +324,10 @@ write_db $::env(RESULTS)/4_tree.odb
 
 # Setup repair only. Hold is repaired once, on global routes after the electrical repair, whose buffers
 # speed up many of the short paths that hold repair here would pad.
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair here sizes and rebuilds logic but adds no buffers. The estimate on placement reads about
+# 30 ps worse than the one on global routes that follows (+0.6 against +33.4 ps at 909 ps), and buffering
+# here added 395 cells for 16 ends that were still short after sizing.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 detailed_placement
 global_connect
 check_placement -verbose
