@@ -106,14 +106,136 @@ Three fixed settings did not hold the mean within 5 ps at both corners:
 
 The same netlist placed twice moved the mean by 12 ps at SS and 9 ps at FF, more than the 5 ps allowed.
 A trim on the routed top that turns the root and trunk cells RVT one by one could only add delay, about 8 ps
-at SS and 3 ps at FF each, and kept none on the last layout. The banks' views do not set the top's mean:
-with 20 ps added to the bank's clock tree path in its view, the tree put the bank pins 22 ps earlier and the
-top's registers moved by 3 ps. The trunk stays LVT BUFx24.
+at SS and 3 ps at FF each, and kept none on the last layout. With 20 ps added to the bank's clock tree path
+in its view, the tree put the bank pins 22 ps earlier and the top's registers moved by 3 ps. The trunk stays
+LVT BUFx24.
 
-Release 1.3's mean was 27 ps later than release 1.2's with 351 tree buffers against 317. This study has no
-release 1.2 layout, so that cause is not established. It shows that the mean follows the top's own tree below
-the root and moves by about 10 ps between placements, and that buffer count alone does not set its sign.
+Release 1.3's mean against release 1.2's
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.3's mean was about 27 ps later than release 1.2's, with 351 tree buffers against 317. We rebuilt
+release 1.2 from commit 502fcb8 as far as the top's final layout (``make top-final``, 2026-12-22, 03:09 UTC)
+and release 1.3 from commit f64b45b (03:11 UTC), and read both with the script of ``make clock-groups`` at
+this commit, pointed at the rebuilt layouts. Release 1.2 reads 470.4 ps at SS and 290.9 ps at FF, release 1.3
+its known 497.8 and 303.6 ps. A second build of 502fcb8 gave the same figures, and the rebuilt top has release
+1.2's 126 hold buffers.
+
+Two things moved the mean. The first is the extraction that it is read on. Since commit 59d6ede the top's
+final extraction is sign-off's, made by OpenROAD's extractor, in place of the layout tool's own, and it gives
+the clock wires more delay. Release 1.2's final DEF, extracted by the flow's script of f64b45b, reads 477.7
+and 297.4 ps, and a build at 59d6ede gives exactly these figures. That accounts for 7.3 ps at SS and 6.5 ps at
+FF, mostly in the trunk and the upper levels of the tree.
+
+The second is the top's tree, 20.1 ps at SS and 6.2 ps at FF on the same extraction. The trunk, the root, the
+tree's settings and buffer list are the same in both releases, and every tree buffer is LVT in both. The first
+four levels below the root differ by less than 3 ps at SS. Below them most paths pass one more buffer (10.15
+buffers from the root on average, the root included, against 9.36), with more BUFx6f and BUFx4 and fewer
+BUFx8, and that part takes 17.0 ps more at SS and 11.1 ps more at FF. The clock gates and their own branches
+are the same within 3 ps. From the root's input down, the cells take 21.2 ps more at SS and the wires 1.2 ps
+less. Arrivals below are flat, midway between early and late, averaged over the balanced registers of the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part, SS / FF
+     - Release 1.2 rebuilt (502fcb8)
+     - The same, sign-off's extraction
+     - Release 1.3 rebuilt (f64b45b)
+   * - Corner pin to the root's input (three LVT BUFx24)
+     - 109.9 / 73.2 ps
+     - 112.2 / 75.1 ps
+     - 112.4 / 75.2 ps
+   * - Root's input to the fourth buffer below it
+     - 201.3 / 127.2 ps
+     - 207.4 / 132.3 ps
+     - 210.3 / 127.3 ps
+   * - Fourth buffer to the register
+     - 159.2 / 90.5 ps
+     - 158.1 / 90.0 ps
+     - 175.1 / 101.1 ps
+   * - Balanced mean (sum of the above)
+     - 470.4 / 290.9 ps
+     - 477.7 / 297.4 ps
+     - 497.8 / 303.6 ps
+   * - Gate and its branch, 3,566 gated registers
+     - 92.0 / 50.2 ps
+     - 91.2 / 49.9 ps
+     - 88.9 / 48.7 ps
+   * - Buffers on a register's path from the root, the root included
+     - 9.36
+     - 9.36
+     - 10.15
+   * - Bank's root buffer input, ``u_bank0``
+     - 272.1 / 181.4 ps
+     - 281.8 / 189.1 ps
+     - 280.6 / 184.3 ps
+   * - Bank's own insertion to its registers
+     - 190.5 / 112.8 ps
+     - 190.5 / 112.8 ps
+     - 196.8 / 115.9 ps
+
+No single change made the tree deeper. We built the top at each commit between the releases that changes its
+layout, from 03:41 to 04:47 UTC, and read it the same way. The bank's spare pins, with both netlists
+synthesized again, and the spare islands on release 1.2's netlists each left the mean a little earlier. Merged
+(8d50491), they gave a tree of 351 buffers and a mean 48 ps later at SS and 29 ps later at FF. The bank's SRAM
+clock buffers, fed one level higher (8b12b19), changed only the bank's layout and views, the top being placed
+as before, and took the mean 30 ps earlier again. The bank's registers are not in the mean, so its views act
+only through the tree builder, which balances the top's registers against the banks' pins plus the insertion
+in those views. The mean does not follow that insertion in step (the latest clock path below is the view's
+``max_clock_tree_path`` at the smallest input slew).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Mean, SS / FF
+     - Tree buffers
+     - Bank view's latest clock path, SS
+   * - 502fcb8
+     - release 1.2
+     - 470.4 / 290.9 ps
+     - 317
+     - 206.0 ps
+   * - 7760112
+     - bank spare pins, both netlists synthesized again
+     - 467.5 / 290.6 ps
+     - 337
+     - 217.4 ps
+   * - 0b3b5f4
+     - spare islands on release 1.2's netlists
+     - 464.2 / 285.8 ps
+     - 317
+     - 208.8 ps
+   * - 8d50491
+     - both of the above
+     - 518.6 / 319.7 ps
+     - 351
+     - 224.3 ps
+   * - 59d6ede
+     - sign-off's extraction, on release 1.2's netlists
+     - 477.7 / 297.4 ps
+     - 317
+     - 206.0 ps
+   * - 717bd0f
+     - 8d50491 with sign-off's extraction
+     - 528.0 / 326.7 ps
+     - 351
+     - 224.3 ps
+   * - 8b12b19
+     - the bank's SRAM clock buffers one level higher
+     - 497.8 / 303.6 ps
+     - 351
+     - 214.0 ps
+
+Commits 8afc117, 1f52dc0, 8a6075d and 36804df gave the figures of 7760112, 8d50491, 502fcb8 and 717bd0f in
+that order. A build of 177813d, the bank's spare pins before they had a place, stops at the bank's floorplan.
+The 27 ps of release 1.3 are thus the extraction plus the tree that the tree builder made from release 1.3's
+placement and bank views. Small changes to either moved the mean by 30 to 50 ps in these builds, more than the
+10 ps seen between placements above, and the views moved it where the trial with 20 ps added to the bank's
+view did not. Why the builder put one more level below the fourth for these inputs was not traced. None of
+these builds was signed off, and the hand-off constraints' figures (``make mean-arrival``) were not made for
+them, since ``make views`` was not run.
 Figures
 -------
 
