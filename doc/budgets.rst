@@ -81,24 +81,71 @@ keeps 1000 - 500 - 30 = 470 ps for the 90 ps that it needs. A drain needs 280 ps
 380 ps, so the top gets 550 ps and the bank keeps 1000 - 550 - 30 = 420 ps for its 270 ps. Each side then has
 between 70 ps and 380 ps in hand.
 
+From release 1.4 one layout serves two grades, 1.0 GHz and 1.1 GHz, whose period is exactly 909 ps. The
+estimates above do not depend on the period, so the top still needs 430 ps for an insert and 380 ps for a
+drain, skew included, and the bank 90 and 270 ps. The shorter period takes 91 ps from every path. Most of it
+goes to the bank, which had the most in hand. The top's inserts already had the least, so they give up only
+20 ps and its drains 30 ps:
+
+.. list-table:: Split of a cycle at each grade (ps)
+   :header-rows: 1
+
+   * - Path
+     - Grade
+     - Top's budget
+     - Top in hand
+     - Bank keeps
+     - Bank in hand
+   * - Insert
+     - 1.0 GHz
+     - 500
+     - 70
+     - 1000 - 500 - 30 = 470
+     - 380
+   * - Insert
+     - 1.1 GHz
+     - 480
+     - 50
+     - 909 - 480 - 30 = 399
+     - 309
+   * - Drain
+     - 1.0 GHz
+     - 550
+     - 170
+     - 1000 - 550 - 30 = 420
+     - 150
+   * - Drain
+     - 1.1 GHz
+     - 520
+     - 140
+     - 909 - 520 - 30 = 359
+     - 89
+
+At 1.1 GHz each side has between 50 and 309 ps in hand. The bank's constraints pick the pair of budgets by
+the period that the grade sets.
+
 .. list-table:: Budgets in the bank's functional constraints
    :header-rows: 1
 
    * - Ports
      - Direction
-     - Latest (ps)
+     - Latest at 1.0 GHz (ps)
+     - Latest at 1.1 GHz (ps)
      - Earliest (ps)
-   * - ``core_reset``, ``ins_*``, ``stamp_now``, ``cfg_hold``, ``cfg_flush``, ``drn_credit``
+   * - ``core_reset``, ``ins_*``, ``stamp_now``, ``cfg_hold``, ``cfg_flush``, ``drn_credit``, ``spare_in``
      - in
      - 500
+     - 480
      - 0
-   * - ``ins_credit``, ``drn_*``, ``sts_*``
+   * - ``ins_credit``, ``drn_*``, ``sts_*``, ``spare_out``
      - out
      - 550
+     - 520
      - 0
    * - ``scan_in``, ``scan_out``
      - in, out
      - 500
+     - 454.5
      - 0
 
 The earliest arrival is 0 both ways, so the bank counts on no delay from the top for hold. The top's own clock
@@ -131,6 +178,34 @@ counters (up to 742 ps), ``ins_credit`` of the upper banks into the credit count
 bank's ``scan_out`` into the top's ``scan_out`` ports, whose own output delay is half the period. The table
 above had estimated none of these paths. The budgets stand; the top now registers ``ins_credit`` and
 ``sts_*`` before its counters, and ends each scan chain on a top flop after the last bank. On the rebuilt
-assembly no port exceeds its budget in either mode or corner. On the final layouts the closest is a scan
-input, ``u_bank2/scan_in[7]``, at 400.6 of 500 ps at the slow corner, and the hand-off package carries these
-budgets as a table and as the bank's own constraints.
+assembly no port exceeds its budget in either mode or corner, and the hand-off package carries these budgets
+as a table and as the bank's own constraints.
+
+Release 1.4's layouts were checked at both grades in the release 1.4 run. At each grade flat timing timed
+1,348 bank port pins, none over its budget, in either mode or corner. The 32 spare pins are listed apart,
+since they are tied or open at the top. The top's share of a path does not depend on the grade, so the same
+ports come closest at both:
+
+.. list-table:: Closest ports, functional mode at the slow corner (release 1.4 run)
+   :header-rows: 1
+
+   * - Port
+     - Top uses (ps)
+     - Budget at 1.0 GHz (ps)
+     - Budget at 1.1 GHz (ps)
+   * - ``u_bank1/scan_out[2]``
+     - 408.5
+     - 500
+     - 454.5
+   * - ``u_bank2/drn_valid``
+     - 418.1
+     - 550
+     - 520
+   * - ``u_bank1/core_reset``
+     - 272.4
+     - 500
+     - 480
+
+The drain path comes within 102 ps of its budget at 1.1 GHz, where the estimate above left the top 140 ps
+in hand, and the inserts stay far inside theirs. The least flat setup slack at any bank port is +241.2 ps at
+1.1 GHz (+332.2 ps at 1.0 GHz), and the least flat hold slack +28.9 ps at the fast corner.
