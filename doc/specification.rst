@@ -4,9 +4,10 @@ Hailstone-CT specification
 Hailstone-CT is the load coalescing table of one shader core's memory unit. It takes quarter-warp beats from
 the address unit, merges the lanes that fall in one 128-byte line, holds each line in a hash-bucketed table
 for a short window so that later beats of the same instruction join it, and sends each line to the L1 once,
-oldest first. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C) as one top level,
-``hailstone_ct``, with four hardened copies of one bank partition, ``hailstone_bank``. The ports and
-registers are specified in the interface document, which this plan does not repeat.
+oldest first. It is built in ASAP7 for 1.0 GHz at the SS corner (0.63 V, 100 C), and from release 1.4 also for
+1.1 GHz (Release 1.4), as one top level, ``hailstone_ct``, with four hardened copies of one bank partition,
+``hailstone_bank``. The ports and registers are specified in the interface document, which this plan does not
+repeat.
 
 Levels
 ------
@@ -74,6 +75,8 @@ the top (Spare cells). The top then has 20,486 placed cells, spares, taps and en
 buffers, and the bank 24,973. The bank also gains four spare inputs, ``spare_in[3:0]``, read by nothing, and
 four spare outputs, ``spare_out[3:0]``, held low, for metal-only fixes. They stand on its east edge beside the
 insert and drain groups (Floorplan). At the top each spare input is tied low and each spare output left open.
+Release 1.4, laid out at 909 ps, places 21,083 cells at the top with 129 hold buffers and 25,063 in a bank,
+within the 21,100 and 25,722 that the grade allows (Release 1.4).
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -426,12 +429,13 @@ RTL's default. A bank then holds at most 128 + 24 = 152 lines.
 Clocks, resets, scan and clock gates
 ------------------------------------
 
-``core_clk`` (1.0 ns in ``func``, 10 ns in ``shift``) and ``reg_clk`` (10 ns in both) are asynchronous to
-each other. ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins. Each is synchronized
-by two flops in its own domain and then acts synchronously, so every other flop can be a scan flop (ASAP7 has
-no scan flop with an asynchronous reset). ``reg_rst_n`` is also synchronized into ``core_clk`` for the core
-side of the register handshake, so that a core reset cannot change an acknowledge that the front end is
-already reading. The top drives each bank's ``core_reset`` from a register of its own.
+``core_clk`` (1.0 ns in ``func``, or exactly 909 ps at the 1.1 GHz grade, and 10 ns in ``shift``) and
+``reg_clk`` (10 ns in both) are asynchronous to each other. ``core_rst_n`` and ``reg_rst_n`` are active low
+and asynchronous at the pins. Each is synchronized by two flops in its own domain and then acts synchronously,
+so every other flop can be a scan flop (ASAP7 has no scan flop with an asynchronous reset). ``reg_rst_n`` is
+also synchronized into ``core_clk`` for the core side of the register handshake, so that a core reset cannot
+change an acknowledge that the front end is already reading. The top drives each bank's ``core_reset`` from a
+register of its own.
 
 Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement,
 so that placement sees the chains. At the top, repair may size a scan flop up within its family (``SDFHx2``
@@ -493,12 +497,14 @@ M4: inserts in the lower half, ``core_clk`` in the middle and drains in the uppe
 one vertical edge in height order, the MY copies face the spine with the same order.
 
 From release 1.3 the bank keeps release 1.0's outline (107.46 x 97.74 um) as a setting, because the
-synthesized netlist alone would now give one row pair less. Its spare pins follow the last pin of their
-group at the group's own step, on tracks that no pin used: ``spare_in[0]``, ``spare_out[0]``,
-``spare_in[1]`` and ``spare_out[1]`` at 46.188 to 46.908 um, above ``scan_in[7]`` and 1.97 um below
-``core_clk``, and bits 3 and 2 at 96.108 to 97.116 um, above ``drn_stamp[11]``. Every pin of release 1.0
-keeps its place, layer and order, which release 1.3 showed against release 1.0's list. From release 1.4
-``make bank-pins-same`` holds every pin, spare pins included, to release 1.3's list and allows no new pin.
+synthesized netlist alone would now give one row pair less. Its spare pins follow the last pin of their group
+at the group's own step, on tracks that no pin used: ``spare_in[0]``, ``spare_out[0]``, ``spare_in[1]`` and
+``spare_out[1]`` at 46.188 to 46.908 um, above ``scan_in[7]`` and 1.97 um below ``core_clk``, and bits 3 and 2
+at 96.108 to 97.116 um, above ``drn_stamp[11]``. Every pin of release 1.0 keeps its place, layer and order,
+which release 1.3 showed against release 1.0's list. From release 1.4 ``make bank-pins-same`` holds the bank's
+outline and every pin, spare pins included, in order, to release 1.3's list
+(``tests/cases/release_1_3_bank_pins.txt``) and allows no new pin. ``make pins-same`` holds the top's outline
+and its 531 pins to release 1.1's list. Both passed in the release 1.4 run.
 
 In the spine the data flows upward. Intake, merge, steer and crossbar sit at the foot, the spine registers
 beside each bank's pins, the register block at the mouth of the left channel, and the drain buffers and the L1
@@ -1029,5 +1035,152 @@ The figures are those of release 1.3's build (record Release 1.3), on the regist
 so they are estimates. The spares' own cells take 0.095 mW, almost all in the flops' clock pins. The bank's
 SRAM clock buffers are now fed one level higher in its tree, since the SRAMs had become its latest sinks
 (record Clock tree of the bank). The balanced registers' mean clock arrival at the top is later than in
-release 1.2 (Integration notes, Clocking). That came with the synthesis of release 1.3's sources, not with
-the spares, and its cause in the top's tree was not analysed.
+release 1.2 (Integration notes, Clocking). Of its 27.4 ps at SS, 7.3 ps come from the final extraction being
+sign-off's, and 20.1 ps from a tree with one more buffer on most paths below its fourth level, which the tree
+builder made from release 1.3's placement and bank views (record Clock tree: gated leaves and the mean clock
+arrival at 1.1 GHz, section Release 1.3's mean against release 1.2's).
+
+Release 1.4
+-----------
+
+Release 1.4 adds a faster speed grade of the same block. Both levels are closed at 1.1 GHz, a period of
+exactly 909 ps, at SS, 0.63 V, 100 C with 5% OCV and the same uncertainties (30 ps setup, 8 ps hold), and
+stay signed off at 1.0 GHz. One layout of each level is built at 909 ps and serves both grades. Synthesis,
+placement, the clock tree and every repair see 909 ps, and sign-off judges the same GDS once with each
+grade's configuration. The function, the bench, the outline of each level and every pin stay as in release
+1.3.
+
+The constraints take the core period from ``CORE_PERIOD``, which each sign-off configuration sets for its
+modes, 1000 or 909 ps. The period is written as exactly 909 ps, because 1e6/1100 ps would miss the grade's
+0.909 ns by more than the limits' tolerance. The top's port delays stay in ps as the requirements give them
+(400 ps on intake inputs, 450 ps on ``l1_ready``, 500 ps on ``in_ready`` and the L1 requests), since the
+neighbours' own delays do not shrink with our clock (design review, G3). The register port and scan shift
+do not change. The bank's port budgets are derived again for the grade in the budget notes (Bank port
+budgets, section Functional mode), 480 ps in and 520 ps out, and flat timing checks them at both grades. Each
+top configuration names the bank report of its own grade, so that the top's power, drop and levels check
+read the bank run of the same grade (design review, G2).
+
+Where the time went
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layouts, judged as they stood at 909 ps, missed setup by 17.1 ps in the bank and 36.5 ps at
+the top and flat, and the register file paths at the kit's slow ratios by 28.7 ps (an estimate). Every miss
+was sorted by cause (record Release 1.3's layouts at 1.1 GHz). None was a late gated launch, and wire took at
+most 2% of any failing path. Most were RVT cells on paths of 18 to 25 cells that the netlists, synthesized and
+repaired for 1,000 ps, had left in place. The top's worst were 12 logic-depth misses into the L1 stage's
+oldest stamp, whose cone already had three quarters of its delay in LVT.
+
+What changed
+~~~~~~~~~~~~
+
+Synthesis and every repair now target 909 ps, since the whole layout flow runs with ``CORE_PERIOD`` at 909.
+That alone closes both levels with RVT and LVT cells. The placement settings are release 1.3's, the register
+files stay on the west edge of the bank, and the RTL is unchanged.
+
+At both levels the tree now counts the clock gate's own delay on gated branches. The tree builder sizes the
+first buffer behind a clock gate as if the gate were one of its buffers, so an ``ICGx1`` that drives a
+``BUFx24`` takes 42 to 45 ps against the 38 ps that the tree counted. After the tree is built, every gate
+whose registers arrive more than 3 ps after the ungated registers' mean gets a smaller first buffer, chosen by
+the timer among the tree's buffers to bring them nearest that mean. Early branches are left alone: trimming
+them with larger buffers as well cost the bank about 9 ps of final setup in three runs (record Clock tree:
+gated leaves and the mean clock arrival at 1.1 GHz). At the top the trim runs before the early taps are made.
+In the release 1.4 run the bank's tree trimmed 25 of its 340 gated branches, and its latest gate group moved
+from +14.1 to +3.5 ps after the ungated mean by the tree stage's estimate, while the earliest stayed at -10.5
+ps. At the top no branch lay more than 2.5 ps after the mean, so none was trimmed.
+
+The top's routed repair chooses the flavour of the three trunk buffers. The neighbours are clocked to the
+balanced registers' mean arrival, which the integration notes publish, and the tree below the root moved that
+mean by about 10 ps from one placement to the next. On sign-off's extraction, the repair tries the first
+*n* trunk buffers from the corner in RVT, which adds delay mostly at the slow corner, or in SLVT, which
+takes it off, with the rest in LVT, and keeps the choice that brings the mean nearest release 1.3's (533.1 ps
+late at SS and 283.3 ps early at FF, as the flow reads release 1.3's final top). A flavour keeps the cell's
+footprint and pins, so no wire changes. In the release 1.4 run the first two took RVT, and the flow read the
+mean at 537.0 ps late at SS and 286.9 ps early at FF.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Cells on failing paths may take LVT or SLVT, chosen by slack, and SLVT may be at most 35% of each level's
+cells, spares, taps, fill and decaps aside. Synthesis and the repairs draw logic from the thresholds in the
+flow's ``VT`` setting and choose among them by slack. The setting stays RVT and LVT, as in release 1.3, since
+both levels close with them. The only SLVT cells that the flow can place are trunk buffers, when the routed
+repair chooses that flavour. ``make release-targets`` states each level's share and fails above 35%. Letting
+the tree stage's setup repair take SLVT was tried at the top. It added 435 buffers there and took the flow's
+routed setup estimate from +47.3 to +26.7 ps, so it was not kept. The tree stage's setup repair at the top now
+sizes and rebuilds logic but adds no buffers, since its estimate on placement reads about 30 ps worse than the
+one on global routes that follows.
+
+.. list-table:: Thresholds of the final netlists, spares, taps, fill and decaps aside (release 1.4 run)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+   * - bank
+     - 25,063
+     - 21,989
+     - 3,074 (12.3%)
+     - 0 (0%)
+   * - top
+     - 21,083
+     - 17,252
+     - 3,831 (18.2%)
+     - 0 (0%)
+
+Power
+~~~~~
+
+Power at TT on the workload rises with the clock. Release 1.3 took 125.42 mW at 1.0 GHz, of which 36 mW are
+the 3 mW counted for each of the 12 register files, which do not scale. The other 89.42 mW scale to
+98.36 mW at 1.1 GHz, so the table would take 134.4 mW. The grade may add 2% for faster cells, upsizing and
+leakage, which gives the budget of 137.0 mW at 1.1 GHz. At 1.0 GHz the same 2% on 125.42 mW gives 127.9 mW.
+Each grade's workload runs at that grade's period. Static IR drop is checked at the grade's power, within 2%
+in a bank and 3% flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup at SS, 1.1 GHz: bank, top sign-off, flat
+     - -17.1, -36.5, -36.5 ps
+     - +42.8, +50.1, +34.3 ps
+   * - Setup at SS, 1.0 GHz: bank, top sign-off, flat
+     - +73.9, +54.5, +54.5 ps
+     - +133.8, +135.3, +125.3 ps
+   * - Hold at FF, both grades: bank, top sign-off, flat
+     - +12.1, +9.9, +9.6 ps
+     - +8.0, +10.2, +10.2 ps
+   * - Register file paths at the kit's slow ratios, 1.1 GHz and 1.0 GHz
+     - -28.7 ps, about +54 ps
+     - +43.0 ps, +134.0 ps
+   * - Flat skew and insertion delay at SS
+     - 81.3, 506.4 ps
+     - 91.6, 514.0 ps
+   * - Mean arrival of the top's balanced registers, flat, SS and FF
+     - 497.8, 303.6 ps
+     - 500.2, 308.2 ps
+   * - Top placed cells, spares, taps and end caps aside, and its hold buffers
+     - 20,486 and 175
+     - 21,083 and 129
+   * - Bank placed cells, spares, taps and end caps aside
+     - 24,973
+     - 25,063
+   * - Power at TT on the workload
+     - 125.42 mW at 1.0 GHz
+     - 125.03 mW at 1.0 GHz, 133.59 mW at 1.1 GHz
+   * - Flat static IR drop, worst rail
+     - 1.41%
+     - 1.38% at 1.0 GHz, 1.48% at 1.1 GHz
+
+The release 1.4 figures are those of the release 1.4 run, from a clean clone of commit cb3cc1a (record
+Release 1.4). Release 1.3's figures at 1.1 GHz come from its layouts judged at 909 ps (record Release 1.3's
+layouts at 1.1 GHz). Every slack, power and drop figure rests on the register files' typical-only views, so
+all are estimates. The mean arrival is measured flat by ``make mean-arrival``, midway between early and late,
+against release 1.3's figures by the same measure, and stays within the 5 ps that the neighbours' clocking
+allows (Integration notes, Clocking). The four banks take 4 x 29.67 mW of the top's power at 1.0 GHz and
+4 x 31.66 mW at 1.1 GHz. Power at 1.0 GHz is below release 1.3's, although the netlists were built for a
+shorter period.
