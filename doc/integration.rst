@@ -2,21 +2,58 @@ Integration notes
 =================
 
 Hailstone-CT is delivered as one hard macro, ``hailstone_ct``, 255.96 x 210.60 um, that holds its four bank
-instances. The package of release 1.3 holds the top and the bank with their spare cells, and the bank with
-four spare inputs and four spare outputs (see Spare cells). The top's outline and pins, in order, are those
-of releases 1.0 to 1.2, and every other pin of the bank keeps release 1.0's place. Two parts of the top are
-clocked early (see Clocking). This
-page says what the shader core's integration needs to place, connect, clock, power and test it. The ports and
-registers themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
+instances. The package of release 1.4 holds the top and the bank, laid out once at 909 ps, with their spare
+cells, and serves two speed grades, 1.0 GHz and 1.1 GHz (see Speed grades). The top's outline and its 531
+pins, in order, are those of release 1.1, and the bank's, its four spare inputs and four spare outputs
+included, those of release 1.3. Two parts of the top are clocked early (see Clocking). This page says what the
+shader core's integration needs to place, connect, clock, power and test it. The ports and registers
+themselves are in the interface document, and every pin's edge, layer and offset is in the pin plan.
+
+Speed grades
+------------
+
+From release 1.4 the table has two speed grades, and one layout of each level serves both. The GDS, LEF,
+Liberty, netlists, extractions, pin plan and spare lists are the same for either grade. The grades differ
+only in the core clock's period and in what is written for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Core period
+     - Written constraints, both levels
+     - Bank budgets
+     - Flat timing record
+     - Sign-off configurations
+   * - 1.0 GHz
+     - 1000 ps
+     - ``hailstone_ct_func.sdc``, ``hailstone_ct_shift.sdc``, ``hailstone_bank_func.sdc``,
+       ``hailstone_bank_shift.sdc``
+     - ``hailstone_bank_budgets.csv``
+     - ``flat_func_slow.txt``, ``flat_func_fast.txt``, ``flat_shift_slow.txt``, ``flat_shift_fast.txt``
+     - ``hailstone_bank``, ``hailstone_ct``
+   * - 1.1 GHz
+     - 909 ps, written exactly
+     - the same names with ``_1100`` before the extension (``hailstone_ct_func_1100.sdc``)
+     - ``hailstone_bank_budgets_1100.csv``
+     - ``flat_func_slow_1100.txt`` and the other three
+     - ``hailstone_bank_1100``, ``hailstone_ct_1100``
+
+At both grades the top's port delays are those of the requirements in ps (400 ps on intake, 450 ps on
+``l1_ready``, 500 ps on ``in_ready`` and the L1 requests, 5 ns each way on the register port), and scan
+shift runs at 10 ns. The register port's crossings are bounded by one core period of the grade in both
+modes. The bank's budgets are 500 ps in and 550 ps out at 1.0 GHz, and 480 ps in and 520 ps out at 1.1 GHz
+(Bank port budgets, section Functional mode). A part used at 1.0 GHz is timed with the 1.0 GHz files and a
+part at 1.1 GHz with the ``_1100`` files. Both grades were signed off on the same layouts in the release 1.4
+run (record Release 1.4), and the README's target tables give its figures for each grade.
 
 Views
 -----
 
 ``make views`` gathers the hand-off package in ``build/handoff``, and ``make check-package`` times the
 package alone, with nothing but its own files and the kit's Liberty, and compares the result with the flat
-timing record inside it. One layout serves both speed grades. The constraints, the bank's budgets and the
-flat timing record come once for each grade: the 1.0 GHz grade's under the names below, and the 1.1 GHz
-grade's beside them with ``_1100`` before the extension (``hailstone_ct_func_1100.sdc``).
+timing record inside it. The constraints, the bank's budgets and the flat timing record come once for each
+grade, as Speed grades lists them, and every other view serves both.
 
 .. list-table::
    :header-rows: 1
@@ -72,15 +109,16 @@ spine, so that the intake pins meet hold with few hold buffers (specification, C
    * - T0's beat fields
      - 304 (``u_intake.head_lane_valid``, ``head_addr``, ``head_warp``, ``head_beat``, ``head_tag``)
      - ``clock_early_head``
-     - 82.2 ps
+     - 92.3 ps
    * - T1's data registers
      - 536 (every register that ``u_merge.u_data_gate`` clocks)
      - ``clock_early_t1``
-     - 51.0 ps
+     - 47.5 ps
 
-The offsets are the layout flow's estimates. With them the skew across both levels is 81.3 ps at the slow
-corner and 59.2 ps at the fast. At the slow corner it runs from ``u_intake.head_addr[73]`` at 425.1 ps to a
-drain buffer register of the spine at 506.4 ps, which is also the insertion delay.
+The offsets are the layout flow's estimates at the tree stage of the release 1.4 run. Flat, the skew across
+both levels is then 91.6 ps at the slow corner and 65.5 ps at the fast. At the slow corner it runs from
+``u_intake.head_addr[194]`` at 422.4 ps to a drain buffer register of the spine at 514.0 ps, which is also the
+insertion delay.
 
 The hand-off constraints leave the early branch in ``core_clk``. The port delays count from reference pins
 that are resolved among the balanced registers and written out, so the early group moves none of them, and
@@ -89,28 +127,46 @@ Constraints). The project's own constraints keep the branch as a clock of its ow
 the sign-off command's restatement of the budgets (specification, Clocking).
 
 Port budgets count from the mean clock arrival at the table's balanced registers, not from the clock pin and
-not from the early group. The mean arrivals from the corner pin, which the hand-off constraints of release
-1.3 resolve at the slow and fast corners, are:
+not from the early group. The mean arrivals from the corner pin, which the hand-off constraints resolve at the
+slow and fast corners, are the same at both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean arrival of ``core_clk`` (4,183 registers)
-     - Mean arrival of ``reg_clk`` (56 registers)
+     - ``core_clk``, release 1.3
+     - ``core_clk``, release 1.4 (4,183 registers)
+     - ``reg_clk``, release 1.3
+     - ``reg_clk``, release 1.4 (56 registers)
    * - slow (SS, 0.63 V, 100 C)
      - 497.6 ps
+     - 500.0 ps
      - 57.2 ps
+     - 90.7 ps
    * - fast (FF)
      - 295.3 ps
+     - 298.5 ps
      - 30.8 ps
+     - 50.4 ps
 
-The mean of ``core_clk`` is about 27 ps later than release 1.2's (470.2 ps at the slow corner and 281.6 ps
-at the fast, over 4,169 registers). Release 1.3's tree has 351 buffers where release 1.2's had 317. The
-change came with the synthesis of the sources that declare the bank's spare pins: a layout with the spare
-islands alone on release 1.2's netlists kept the balanced mean within 6 ps of release 1.2's by the flow's
-estimate (record Spare cells at both levels), and its cause in the tree was not analysed further. The
-early group's 840 registers are not counted in the mean, and the spare flops are.
+The neighbours of release 1.3 keep their clocking. The mean of ``core_clk`` moved by +2.4 ps at the slow
+corner and +3.2 ps at the fast, within the 5 ps that release 1.4 allows it. The early group's 840 registers
+are not counted in the mean, and the spare flops are. ``make mean-arrival`` measures the same mean flat,
+midway between early and late, with both levels' extractions, and holds it within 5 ps of release 1.3's by
+the same measure: 500.2 ps against 497.8 ps at the slow corner and 308.2 ps against 303.6 ps at the fast in the
+release 1.4 run, +2.4 and +4.6 ps. The fast corner uses most of that allowance. The top's routed repair
+chooses the trunk buffers' threshold flavour to hold the mean there (two RVT and one LVT in release 1.4),
+since the tree below the root moves it by about 10 ps from one placement to the next (specification, Release
+1.4).
+
+The mean of ``reg_clk`` is 33.5 ps later than release 1.3's at the slow corner and 19.6 ps at the fast.
+The register port's budgets are 5 ns each way, so this leaves its timing far inside them, but a neighbour
+that is clocked to the published figure should take the new one.
+
+Release 1.3's mean of ``core_clk`` was about 27 ps later than release 1.2's (470.2 ps at the slow corner). Of
+that, about 7 ps came from the top's final extraction being sign-off's, and about 20 ps from a tree with one
+more buffer below its fourth level (record Clock tree: gated leaves and the mean clock arrival at 1.1 GHz,
+section Release 1.3's mean against release 1.2's).
 
 The address unit's registers that drive ``in_*`` and take ``in_ready``, and the L1's registers on ``l1_*``,
 must be clocked with that latency from the point where ``core_clk`` enters the table, at each corner, within
@@ -125,9 +181,10 @@ outputs and is clocked later than the mean gains setup time by as much.
 The hand-off constraints name, for each clock, the register whose arrival is nearest the mean at both corners
 as the reference pin of every port delay, so that a timer without the sign-off command's ``at_mean_arrival``
 counts the budgets as sign-off does. At the top these are registers of the top itself, which the top's netlist
-holds whether the banks are read as netlists or as their timing views. In release 1.3's functional constraints
-the reference of ``core_clk`` is ``spine[0].u_drain_buffer.entries[1].value[15]$_DFF_P_/CLK``, a balanced
-register, and that of ``reg_clk`` is ``u_reg_front.reg_rdata[22]$_DFFE_PP_/CLK``. In release 1.2 the reference of ``core_clk`` was
+holds whether the banks are read as netlists or as their timing views. In release 1.4's functional constraints
+of both grades the reference of ``core_clk`` is ``spine[3].u_drain_buffer.entries[4].value[89]$_DFF_P_/CLK``,
+a balanced register, and that of ``reg_clk`` is ``u_reg_front.reg_rdata[1]$_DFFE_PP_/CLK``. In release 1.3 the
+reference of ``core_clk`` was ``spine[0].u_drain_buffer.entries[1].value[15]$_DFF_P_/CLK``, in release 1.2
 ``spine[1].u_drain_buffer.entries[1].value[9]$_DFF_P_/CLK``, and in release 1.1
 ``u_steer.banks[2].line[30]$_DFF_P_/CLK``. The ``shift`` constraints hold ``scan_en`` at 1.
 OpenSTA then passes no clock edge through a clock gate whose test enable is held at 1 and leaves the flops
@@ -155,11 +212,30 @@ Register files
 
 The bank's three ``fakeregfile_64x64`` register files have a typical timing view only. Sign-off derates it by
 10%, and the bank's layout was closed with the kit's own slow-to-typical ratios on top (1.549 on delays and
-1.572 on setup checks). With the routed bank, setup at SS, 0.63 V, 100 C holds if the register file's slow
-view gives at most 392 ps from clock to ``rdata_out`` at loads up to 14 fF and at most 138 ps of setup on
-every input, and hold at FF holds with at most 73 ps of hold on every input. A register file that is
-slower than this needs the bank to be closed again. These bounds are estimates from the typical view (see
-the register file corners record).
+1.572 on setup checks). The project's register file corner check times the routed bank with those ratios at
+each grade's period, and in the release 1.4 run every class of register file path met both (worst +43.0 ps at
+1.1 GHz and +134.0 ps at 1.0 GHz, read data into ``u_signatures.valid``). The register file's slow view must
+then stay within these bounds:
+
+.. list-table:: Slow view that release 1.4's bank meets (release 1.4 run)
+   :header-rows: 1
+
+   * - Figure of the slow view, SS, 0.63 V, 100 C
+     - For 1.1 GHz
+     - For 1.0 GHz
+   * - Clock to ``rdata_out``, before the 5% derate
+     - at most 362.7 ps
+     - at most 449.3 ps
+   * - Setup on every input, as timed
+     - at most 131.5 ps
+     - at most 222.5 ps
+   * - Hold on every input at FF, as timed
+     - at most 78.4 ps
+     - at most 78.4 ps
+
+The 1.1 GHz column is the bound for a part sold at that grade, and it is 29 ps tighter on clock to output than
+the 392 ps that release 1.3's bank needed at 1.0 GHz. A register file that is slower than this needs the bank
+to be closed again. These bounds are estimates from the typical view (see the register file corners record).
 
 Resets
 ------
@@ -231,7 +307,7 @@ alone (specification, Spare cells). An island takes two rows, about 3.7 x 0.54 u
 input. Spare outputs have no net. Island *kk* names its cells ``spare_<kk>_<kind>_<n>``, and every spare is
 placed fixed. The spare lists in the package give each cell's island, place, orientation and clock.
 
-.. list-table:: Islands (record Spare cells at both levels, section Release 1.3's build)
+.. list-table:: Islands (``make check-spares`` in the release 1.4 run)
    :header-rows: 1
 
    * - Level
@@ -240,12 +316,12 @@ placed fixed. The spare lists in the package give each cell's island, place, ori
      - Farthest cell from an island
    * - Bank
      - 4 x 4 over the logic area east of the register files' halos (96.9 x 96.7 um), pitch 24.2 um
-     - 16 islands, 240 cells, 0.96% of the bank's 24,973 placed cells
-     - 21.9 um
+     - 16 islands, 240 cells, 0.96% of the bank's 25,063 placed cells
+     - 22.0 um
    * - Top, spine
      - two columns of six over the spine's full height, pitches 16.7 and 34.9 um
      - 12 islands
-     - 23.9 um
+     - 23.6 um
    * - Top, register front and left channel
      - three along the lower half of the left channel, 35.5 um apart, the one at the mouth on ``reg_clk``
      - 3 islands
@@ -253,21 +329,21 @@ placed fixed. The spare lists in the package give each cell's island, place, ori
    * - Top, intake foot
      - reached by the spine's lowest row
      - none of its own
-     - 24.4 um
+     - 24.5 um
    * - Top in all
      -
-     - 15 islands, 225 cells, 1.10% of the top's 20,486 placed cells
+     - 15 islands, 225 cells, 1.07% of the top's 21,083 placed cells
      -
 
 Reach is the Manhattan distance from a cell's centre to an island's cells, and every cell of the logic area
 lies within 25 um of an island, so a new net of a fix stays within about 50 um of wire. The top's margin
 strips (5.40 um on the left, 6.48 um at the bottom) hold only the clock trunk and port buffers and have no
-island. Their 461 and 256 cells lie up to 124.9 and 102.6 um from one, out of a fix's reach. Cell counts
+island. Their 527 and 267 cells lie up to 124.9 and 81.9 um from one, out of a fix's reach. Cell counts
 here and in the README keep the spares apart from the design's cells.
 
 Each spare flop is an ordinary balanced leaf of the clock around it, ``core_clk`` everywhere but the
 register front's island, whose flop is on ``reg_clk``. None hangs on an early tap or a clock gate. Their
-clock pins draw about 0.095 mW in all at TT (an estimate). The spare flops are in no scan chain, so a fix
+clock pins drew about 0.095 mW in all at TT in release 1.3 (an estimate). The spare flops are in no scan chain, so a fix
 that uses one loses that bit's scan coverage, and the fix's record must say so.
 
 Spare pins of the bank
@@ -300,14 +376,52 @@ incremental global routes.
 The result must pass the sign-off command's frozen check against the released layout, with
 ``base_layers``, ``pins``, ``pin_order`` and ``outline`` kept, and the routed netlist must be proved
 equivalent to the RTL with the fix's patch applied. The trials did this with one fix at each level (a reset
-value of HOLD at the top, an extra term in the bank's flush enable from ``spare_in[1]``), and both passed.
+value of HOLD at the top, an extra term in the bank's flush enable from ``spare_in[1]``), and both passed on
+release 1.3's layouts and again on release 1.4's in the release 1.4 run. There the fixed paths kept at least
++99.1 ps of setup at SS at 909 ps and +11.5 ps of hold at FF.
 
-One spare gate with its wire adds 50 to 67 ps at SS in the trials (``AO22x2``, 21 to 29 ps at FF), and a
-spare buffer about 31 ps, more than the 20 to 40 ps estimated before the trials. The cell's own delay
-dominates, and the wire adds at most a few ps. A path can take a gate of a fix only when its setup slack
-covers that, so the +50 ps of setup that each level's targets keep is not enough for one ``AO22`` on a path
-that holds no more. This bounds what a fix can touch. A spare input pin fed straight into a spare gate missed hold at FF by
-6.8 ps in the bank's trial, because the pin has no input buffer, and needed a spare buffer as a pad.
+One spare gate with its wire adds 51 to 67 ps at SS in release 1.3's trials and 55 to 75 ps in release
+1.4's (``AO22x2``, 21 to 35 ps at FF), and a spare buffer about 31 ps. The cell's own delay dominates, and
+the wire adds at most a few ps. A path can take a gate of a fix only when its setup slack covers that. A
+spare input pin fed straight into a spare gate missed hold at FF by 6.8 ps in the bank's first trial,
+because the pin has no input buffer, and needed a spare buffer as a pad.
+
+At 1.0 GHz release 1.4 keeps at least +125.3 ps of setup flat, room for one gate on every path. At 1.1 GHz
+a metal-only fix can touch only a path whose setup slack exceeds one spare gate with its wire. ``make
+reserve`` counts the end points by setup slack at SS at 909 ps, with more than 67 ps taken as room for one
+gate. On release 1.4's layouts (release 1.4 run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup slack at SS, 1.1 GHz
+     - Bank alone
+     - Top alone
+     - Flat
+   * - 20 to 40 ps
+     - 6
+     - 0
+     - 24
+   * - 40 to 67 ps
+     - 79
+     - 16
+     - 328
+   * - 67 to 100 ps
+     - 173
+     - 104
+     - 770
+   * - more than 100 ps
+     - 19,832
+     - 10,979
+     - 88,989
+   * - more than 67 ps, of all timed end points
+     - 20,005 of 20,090 (99.6%)
+     - 11,083 of 11,099 (99.9%)
+     - 89,759 of 90,111 (99.6%)
+
+No end point has less than 20 ps. The 352 flat end points with 67 ps or less, 85 in the bank alone and 16 at
+the top alone, cannot take a spare gate at 1.1 GHz. One AO22 of release 1.4's top trial took 75.4 ps, so an end point
+between 67 and 76 ps may not fit one either.
 
 Constraints
 -----------
@@ -327,13 +441,15 @@ Known limits
   estimates. The requirement on their slow view is given above.
 - The register files' power is counted twice over in effect: 3 mW each on top of their Liberty power, which
   is most of a bank's 29.7 mW. Real IR drop and power should be lower.
-- Hold at the fast corner is about 10 ps at the intake pins: the top's sign-off reads +9.9 ps at
-  ``u_intake.head_addr[168]`` and flat timing +9.6 ps at the same register. These paths were closed with a minimum input delay of 0 ps
-  from the mean arrival, so an address unit register clocked earlier than the mean reduces this slack. The
-  banks keep +12.1 ps.
-- The early group runs up to about 82 ps ahead of the balanced registers at the slow corner, and it sets the
-  skew across both levels (81.3 ps against the limit of 100 ps). In the written constraints the group is part of
-  ``core_clk`` (see Constraints), so a session of several corners times it as one of each corner does.
+- Hold at the fast corner is about 10 ps. The top's sign-off and flat timing read +10.2 ps at worst, at
+  ``u_steer.banks[0].signature[4]``, and the written constraints, timed on the top with the banks' views,
+  read +8.7 ps at the intake register ``u_intake.head_addr[96]``. The intake paths were closed with a minimum
+  input delay of 0 ps from the mean arrival, so an address unit register clocked earlier than the mean
+  reduces this slack. The bank's sign-off reads +8.0 ps at its insert inputs. All of these are at both grades.
+- The early group runs up to about 92 ps ahead of the balanced registers at the slow corner, and it sets the
+  skew across both levels (91.6 ps against the limit of 100 ps). In the written constraints the group is part
+  of ``core_clk`` (see Constraints), so a session of several corners times it as one of each corner does.
+- At 1.1 GHz, 352 flat end points have too little setup slack for a spare gate (see Metal-only fixes).
 - Crosstalk is not analysed. The layout tool's own crosstalk cures run at every stage of the top's layout,
   whose electrical repair leaves about 4,000 cells, mostly on long nets of the spine, but sign-off does not judge
   noise.
