@@ -411,3 +411,88 @@ paper. Each finding below names the run or check that now covers it.
 The review also found top cells in the margin strips, which hold the clock trunk and port buffers, 50 to
 110 um from any island. The 25 um reach now covers the logic area, and ``make check-spares`` lists the
 margin strips apart (up to 125 um on the left strip and 103 um on the bottom strip in release 1.3).
+
+Release 1.4
+-----------
+
+Release 1.4 closes the same layouts at 1.1 GHz as well as 1.0 GHz (specification, Release 1.4). The plan for
+the grade and its draft limits went through the same kind of review, with cases worked on release 1.3's
+layouts and figures. Each finding below names the run or check that now covers it. The figures are those of
+the release 1.4 run, and every figure through a register file or of power is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off times the register file from its typical view plus 10% (240 ps from clock to read data, 50
+       ps of setup). At the kit's slow ratios (337.8 and 78.6 ps) the register file corner check left about
+       54 ps on read data into ``live`` and ``commit_pointer`` and 59 ps on P0 into ``raddr``, ``ren`` and
+       ``wmask`` at 1.0 GHz, so about -37 and -32 ps at 909 ps, which sign-off of the grade would not show.
+     - high
+     - The register file corner check at 909 ps is a target of the grade, a step of ``make signoff``
+       (``register-file-corners-1100``) and a class of the miss sort. The integration notes give the slow
+       view's bound for 1.1 GHz. Synthesis and repair at 909 ps, with the register file derated by the
+       kit's ratios, closed these paths without moving either end of the bank's pipeline.
+     - The register file corner check at 909 ps in the release 1.4 run: every class meets, worst +43.0 ps
+       (read data into ``u_signatures.valid``) and +52.9 ps from P0 to a read address, where release 1.3's
+       layouts read -28.7 ps. The slow view may take at most 362.7 ps from clock to read data and 131.5 ps
+       of setup (Integration notes, Register files)
+   * - G2
+     - Both bank configurations judge the same GDS under one top name, and a top configuration without a
+       named bank report takes the newest. With the 1.1 GHz bank run newer the 1.0 GHz top reads about
+       4 x 31.9 + 6.3 = 133.9 mW and fails its 127.9 mW goal, in the other order the 1.1 GHz top reads about
+       8 mW low, and a failing bank run of one grade can hide behind a passing one of the other.
+     - high
+     - Each top configuration names its own grade's bank report under ``[[macro]] report``, and each
+       grade's workload runs at that grade's period. Flat IR drop reads the two reports of one grade and
+       refuses a report of the other configuration.
+     - The release 1.4 run: the 1.0 GHz top counts each bank with the 29.67 mW of its own run and reads
+       125.03 mW, the 1.1 GHz top counts 31.66 mW, runs its workload at 0.91 ns and reads 133.59 mW, and
+       each levels check reads its own grade's bank report (``hailstone_bank/report.json``,
+       ``hailstone_bank_1100/report.json``)
+   * - G3
+     - The draft locked the top's port delays as shares of the period (``input_pct`` 40 and 45,
+       ``output_pct`` 50), which come to 363.6, 409.1 and 454.5 ps at 909 ps where the requirements give
+       400, 450 and 500 ps. The constraint check would then pass a block that gives the address unit and
+       the L1 36 to 45 ps less than promised.
+     - high
+     - The grade's locked limits keep the requirements' delays in ns, and the constraints keep them in ps
+       at both grades.
+     - The 1.1 GHz top's sign-off in the release 1.4 run: its constraint check holds the input and output
+       delays to the locked limits at all three corners, and the port paths meet them at SS, ``l1_ready``
+       at +50.1 ps (the level's worst setup) and ``l1_valid`` at +90.3 ps
+   * - G4
+     - The neighbours are clocked to the published mean arrival of the balanced registers (497.6 ps at SS,
+       295.3 ps at FF), and the intake meets hold at FF with about 10 ps. Rebalancing the gated leaves can
+       move that mean, and sign-off re-resolves its reference and still passes, so the move would show only
+       as a hold failure at chip level.
+     - medium
+     - The mean at SS and FF stays within 5 ps of release 1.3's, measured flat by ``make mean-arrival`` at
+       both grades in ``make signoff``, or the new mean is published as a change. The top's routed repair
+       chooses the trunk buffers' threshold flavour to hold it.
+     - ``make mean-arrival`` in the release 1.4 run: 500.2 ps against release 1.3's 497.8 ps at SS (+2.4
+       ps) and 308.2 ps against 303.6 ps at FF (+4.6 ps) by the same measure. The hand-off constraints
+       resolve 500.0 and 298.5 ps (Integration notes, Clocking)
+   * - G5
+     - One spare AO22 with its wire costs 51 to 67 ps at SS, and the grade's target is only 0 ps of setup
+       at 909 ps, so the 1.0 GHz floors protect nothing at the grade and a metal-only fix may find no room.
+     - medium
+     - The trials time their fixed paths at both grades, with a floor of 0 ps at 909 ps. The README and the
+       integration notes state that a fix at 1.1 GHz can touch only paths with more slack than one spare
+       gate, and how many end points have it.
+     - ``make trials`` in the release 1.4 run: both frozen checks and both proofs pass, and the fixed paths
+       keep +99.1 to +241.2 ps at SS at 909 ps, with a spare AO22 and its wires taking 55.3 to 75.4 ps.
+       The reserve count on the run's layouts finds 89,759 of 90,111 flat end points with more than 67 ps
+       at 909 ps, and none under 20 ps (Integration notes, Metal-only fixes)
+
+The review also found smaller faults in the draft limits, all mended before they were locked. The grade's
+limits did not cover ``core_clk_early``, whose period would have come from the 1.0 GHz entry, so they carry
+optional entries for it at 0.909 ns with the same uncertainties. The period is written as exactly 909 ps,
+since 1e6/1100 ps misses 0.909 ns by more than the constraint check's tolerance. Both outline goals regained
+their derivation.
