@@ -636,6 +636,11 @@ append text "An offset runs from the die's lower left corner to the pin's centre
 append text "The script stops with a FAIL line and writes no page when a port of either netlist has no\
   placed pin, when a signal pin is off the die edge, when the abstract's pins differ from the bank\
   layout's, or when a bank instance has a pin that does not face the spine.\n\n"
+append text "Every pin is held to an earlier release. ``make pins-same`` compares the top's outline and its pins,\
+  supplies included, in order, with release 1.1's list (``tests/cases/release_1_1_top_pins.txt``), and\
+  ``make bank-pins-same`` compares the bank's, spare pins included, with release 1.3's list\
+  (``tests/cases/release_1_3_bank_pins.txt``) and allows no new pin. ``make signoff`` runs both. Release 1.4\
+  keeps every pin of both levels, the top's 531 as in release 1.1 and the bank's 349 as in release 1.3.\n\n"
 
 append text [heading "Top level" -]
 append text $top_text
