@@ -598,3 +598,39 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0
      - 21,065 top cells, 25,236 bank cells
      - Clock tree: gated leaves and the mean clock arrival at 1.1 GHz
+   * - release 1.4, release run at 1.1 GHz (commit cb3cc1a)
+     - both sign-offs PASS with the release bars at 909 ps, 28 of 28 steps of ``make signoff``
+     - bank +42.8 ps, top +50.1 ps, flat +34.3 ps
+     - 0
+     - bank +8.0 ps, top +10.2 ps, flat +10.2 ps
+     - 0
+     - 0
+     - 5,410.9 um2 bank; 21,083 top cells and 225 spares; 25,063 bank cells and 240 spares
+     - Release 1.4
+   * - release 1.4, release run at 1.0 GHz (commit cb3cc1a, the same layouts)
+     - both sign-offs PASS with the release bars at 1000 ps
+     - bank +133.8 ps, top +135.3 ps, flat +125.3 ps
+     - 0
+     - bank +8.0 ps, top +10.2 ps, flat +10.2 ps
+     - 0
+     - 0
+     - as above
+     - Release 1.4
+   * - bank, metal-only trial on release 1.4's layout (``spare_in[1]`` ORed into ``flush_q``)
+     - frozen check PASS, equivalence to the patched RTL, fixed path timed at 1000 and 909 ps
+     - fixed path +157.8 ps at 909 ps (start +221.7), +228.8 ps at 1000 ps, level not timed
+     - not timed
+     - fixed path +11.5 ps (start +17.8)
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Release 1.4
+   * - top, metal-only trial on release 1.4's layout (HOLD resets to 0x20)
+     - frozen check PASS, equivalence to the patched RTL, fixed paths timed at 1000 and 909 ps
+     - fixed paths +172.7 and +99.1 ps at 909 ps (start +274.6, +231.6), level not timed
+     - not timed
+     - fixed paths +57.7 and +76.7 ps (start +58.4, +55.4)
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Release 1.4
