@@ -389,7 +389,7 @@ because the pin has no input buffer, and needed a spare buffer as a pad.
 At 1.0 GHz release 1.4 keeps at least +125.3 ps of setup flat, room for one gate on every path. At 1.1 GHz
 a metal-only fix can touch only a path whose setup slack exceeds one spare gate with its wire. ``make
 reserve`` counts the end points by setup slack at SS at 909 ps, with more than 67 ps taken as room for one
-gate. Its script, run on the layouts and 909 ps constraints that the release 1.4 run wrote, counted:
+gate. Run on the release 1.4 build after its release run (record Release 1.4), it counted:
 
 .. list-table::
    :header-rows: 1
