@@ -16,8 +16,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.0 GHz in functional mode, 100 MHz in scan shift. Every port but the register port is
-       timed to it.
+     - Core clock, 1.0 GHz in functional mode (1.1 GHz in the 1.1 GHz speed grade), 100 MHz in scan shift.
+       Every port but the register port is timed to it.
    * - ``core_rst_n``
      - in
      - Core reset, active low. Asserted asynchronously, released through a two-flop synchronizer.
