@@ -120,6 +120,24 @@ the top's nets at ``u_bank0``'s scan and spare inputs. The regenerated text is c
 top-final-picture bank-final-picture`` in the release clone).
 ``make bank-digests-record`` then wrote the bank's digests as ``tests/cases/release_1_4_bank.sha256``.
 
+The release run repeated
+------------------------
+
+The release run was repeated on a replacement machine of the same kind, from a clean clone of commit 7324470
+(release 1.4's layouts and flow unchanged since cb3cc1a; the commits between touch documents only), on
+2026-12-22 from 11:24 to 12:53 UTC, with nothing in ``build/`` at the start::
+
+    make signoff SIGNOFF_FLAGS=--release      79 min (28 passed, 0 failed)
+    make views                                 passed
+    make check-package                         passed, about 9 min
+
+All four sign-offs gave SIGNOFF PASS (bank 29 checks, bank at 1.1 GHz 29, top 31, top at 1.1 GHz 30), and
+the release comparison with the sign-off record passed, so the figures above stand as recorded. The bank's
+GDS, DEF, netlist, SPEF, LEF and three Liberty views have the same SHA-256 digests as
+``tests/cases/release_1_4_bank.sha256``, and both trials' ``timing.txt`` give the same fixed-path, spare-delay
+and start-path figures as the runs table's trial rows. A clean clone's CI (``.ci/run``, no home folder)
+passed 8 of 8 steps on the same commit, beside the release run's first steps.
+
 Figures
 -------
 
