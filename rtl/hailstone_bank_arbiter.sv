@@ -1,9 +1,9 @@
 // Read port arbiter
 //
 // Each cycle the insert in P0 and the drain at the head of the drain queue may both go into P1. They
-// compete only when both need the SRAM read port, and then the insert wins unless the drain has been
-// refused for DRAIN_WAIT cycles. A drain that may take the location the insert beside it merges into
-// is held back for that cycle, and drains also wait for a drain credit.
+// compete when both need the SRAM read port, or when the drain may take the location that the insert
+// merges into. The insert wins unless the drain has been refused for DRAIN_WAIT cycles, and then the
+// drain goes and the insert waits. Drains also wait for a drain credit.
 module hailstone_bank_arbiter #(
   parameter int DRAIN_WAIT = 4
 ) (
@@ -41,14 +41,14 @@ module hailstone_bank_arbiter #(
   logic [2:0] wait_count;
   logic       drain_request;
   logic       drain_first;
-  logic       both_read;
+  logic       compete;
 
-  assign drain_request = drain_valid && drain_eligible && credits != 3'd0 && !drain_conflict;
+  assign drain_request = drain_valid && drain_eligible && credits != 3'd0;
   assign drain_first = wait_count == 3'(DRAIN_WAIT);
-  assign both_read = insert_valid && insert_read && drain_request && drain_read;
+  assign compete = insert_valid && drain_request && ((insert_read && drain_read) || drain_conflict);
 
-  assign insert_go = insert_valid && !(both_read && drain_first);
-  assign drain_go = drain_request && (!both_read || drain_first);
+  assign insert_go = insert_valid && !(compete && drain_first);
+  assign drain_go = drain_request && (!compete || drain_first);
 
   // refused cycles of the waiting drain
   always_ff @(posedge clock) begin
@@ -76,6 +76,10 @@ module hailstone_bank_arbiter #(
 
   one_reader : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(insert_go && insert_read && drain_go && drain_read));
+  no_conflict_pair : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
+    !(insert_go && drain_go && drain_conflict));
+  bounded_wait : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
+    wait_count <= 3'(DRAIN_WAIT));
   credit_range : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     credits <= 3'd6);
 

@@ -267,9 +267,9 @@ module hailstone_bank_pipeline #(
 
   assign p0_victim_hit = !p0_follow && (victim_live != '0);
 
-  // drains that may take the location of the insert beside them
-  assign conflict_way = !head_victim && head_bucket == p0_bucket
-    && (p0_follow || p0_signature_match[head_way]);
+  // Drains that may take the location of the insert beside them. A way drain and an insert that matches
+  // that way both need the read port, which already keeps them apart, so only a follower counts here.
+  assign conflict_way = !head_victim && head_bucket == p0_bucket && p0_follow;
   assign conflict_victim = head_victim
     && ((p0_victim_hit && p0_victim_index == head_location[INDEX_WIDTH-1:0])
      || (p0_follow && victim_target && victim_target_index == head_location[INDEX_WIDTH-1:0]));
