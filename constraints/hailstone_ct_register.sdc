@@ -14,8 +14,8 @@ set_output_delay {*}$register -min 0 $register_outputs
 set_input_delay {*}$core 0 [get_ports core_rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
 
-# Both resets are asynchronous at the pins and reach only the flops of their synchronizers, which assert
-# at once and release through two stages. One core period bounds the wire, and hold does not apply.
+# Both resets are asynchronous at the pins and reach only the first flops of their synchronizers, which
+# assert and release through two stages. One core period bounds the wire, and hold does not apply.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
 

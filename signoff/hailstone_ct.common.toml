@@ -31,7 +31,7 @@ reason = "no register is wider than eight bits, and a write to a counter clears 
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets at the pins, released through two-flop synchronizers"
+reason = "asynchronous resets at the pins, asserted and released through two-flop synchronizers"
 
 # The early group
 [[timing.offset]]

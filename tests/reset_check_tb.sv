@@ -8,10 +8,12 @@ module reset_check_tb;
   localparam int REGISTER_RESET_EDGES = 4;
   localparam int IDLE_CYCLES = 2000;
 
-  // Each reset enters the flops on its first edge and reaches the banks' outputs through the
-  // top's bank reset register and the bank's own, so every control output is known from the
-  // fourth edge of its clock after assertion.
-  localparam int KNOWN_AFTER_EDGES = 4;
+  // Each reset passes its two synchronizer stages and enters the flops of its domain on the third edge.
+  // It reaches the banks' outputs through the top's bank reset register and the bank's own, so every
+  // core control output is known from the sixth core edge after assertion, one edge to spare, and
+  // reg_ack from the third register edge.
+  localparam int CORE_KNOWN_AFTER_EDGES = 6;
+  localparam int REGISTER_KNOWN_AFTER_EDGES = 3;
 
   // The interface allows six core edges from the release until in_ready is high.
   localparam int READY_AFTER_EDGES = 6;
@@ -117,7 +119,7 @@ module reset_check_tb;
 
   // core domain, sampled mid-cycle
   always @(negedge core_clk) begin
-    if (core_edges_in_reset >= KNOWN_AFTER_EDGES) begin
+    if (core_edges_in_reset >= CORE_KNOWN_AFTER_EDGES) begin
       core_checks++;
       if ($isunknown({in_ready, l1_valid})) begin
         unknown_count++;
@@ -139,7 +141,7 @@ module reset_check_tb;
     end
 
     // low in reset, ready within six edges of the release
-    if (core_rst_n === 1'b0 && core_edges_in_reset >= KNOWN_AFTER_EDGES && (in_ready !== 1'b0 || l1_valid !== 1'b0)) begin
+    if (core_rst_n === 1'b0 && core_edges_in_reset >= CORE_KNOWN_AFTER_EDGES && (in_ready !== 1'b0 || l1_valid !== 1'b0)) begin
       rule_count++;
       if (rule_count <= 10) begin
         $error("%t: in core reset, in_ready %b, l1_valid %b", $realtime, in_ready, l1_valid);
@@ -155,7 +157,7 @@ module reset_check_tb;
 
   // register domain
   always @(negedge reg_clk) begin
-    if (register_edges_in_reset >= KNOWN_AFTER_EDGES) begin
+    if (register_edges_in_reset >= REGISTER_KNOWN_AFTER_EDGES) begin
       register_checks++;
       if ($isunknown(reg_ack)) begin
         unknown_count++;
@@ -164,7 +166,7 @@ module reset_check_tb;
         end
       end
     end
-    if (reg_rst_n === 1'b0 && register_edges_in_reset >= KNOWN_AFTER_EDGES && reg_ack !== 1'b0) begin
+    if (reg_rst_n === 1'b0 && register_edges_in_reset >= REGISTER_KNOWN_AFTER_EDGES && reg_ack !== 1'b0) begin
       rule_count++;
       if (rule_count <= 10) begin
         $error("%t: in register reset, reg_ack %b", $realtime, reg_ack);
@@ -192,8 +194,8 @@ module reset_check_tb;
       rule_count++;
     end
     if (unknown_count == 0 && rule_count == 0) begin
-      $display("PASS reset check: control outputs known at %0d core and %0d register samples, from edge %0d of reset",
-               core_checks, register_checks, KNOWN_AFTER_EDGES);
+      $display("PASS reset check: control outputs known at %0d core and %0d register samples, from core edge %0d and register edge %0d of reset",
+               core_checks, register_checks, CORE_KNOWN_AFTER_EDGES, REGISTER_KNOWN_AFTER_EDGES);
     end else begin
       $display("FAIL reset check: %0d unknown control samples, %0d reset rule misses", unknown_count, rule_count);
     end
