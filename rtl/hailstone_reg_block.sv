@@ -161,6 +161,20 @@ module hailstone_reg_block (
     endcase
   end
 
+  // Both resets load flops that they do not reset, so each must change only on a rising edge. Each is
+  // sampled at the falling edge and must still hold that value at the next rising edge. The flops feed
+  // only the assertion, and synthesis drops them.
+  logic       fall_seen = 1'b0;
+  logic [1:0] resets_at_fall;
+
+  always_ff @(negedge clock) begin
+    fall_seen <= 1'b1;
+    resets_at_fall <= {reset, handshake_reset};
+  end
+
+  resets_on_rising_edge : assert property (@(posedge clock) disable iff (fall_seen !== 1'b1 || ^resets_at_fall === 1'bx)
+    {reset, handshake_reset} === resets_at_fall);
+
   // handshake
   always_ff @(posedge clock) begin
     if (handshake_reset) begin
