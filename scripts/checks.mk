@@ -61,9 +61,10 @@ define summary
 	fi
 endef
 
-# Four-state reset check of the RTL, the bank netlist and the top netlist with its bank netlists
+# Four-state reset check of the RTL, the bank netlist and the top netlist with its bank netlists, and the
+# reset edge check of the top's RTL
 RESET_FOLDER := $(CHECK_FOLDER)/reset
-RESET_RUNS := rtl_top rtl_bank synth_bank synth_top
+RESET_RUNS := rtl_top rtl_edges rtl_bank synth_bank synth_top
 RTL_FILES := $(sort $(wildcard rtl/*.sv)) models/fakeregfile_64x64.sv
 BANK_SYNTH := build/synth/hailstone_bank/synth.v
 TOP_SYNTH := build/synth/hailstone_ct/synth.v
@@ -73,6 +74,12 @@ check-reset: $(foreach run,$(RESET_RUNS),$(RESET_FOLDER)/$(run)/verdict)
 
 $(RESET_FOLDER)/rtl_top/verdict: FORCE
 	$(call simulation_run,$(@D),reset_check_tb,tests/reset_check_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL))
+
+# The edge check watches the synchronizers' outputs and the bank reset registers by their RTL names, which
+# synthesis flattens and renames, so it runs on the RTL only. The netlists are covered by the four-state
+# check's runs, which do not time the resets' changes.
+$(RESET_FOLDER)/rtl_edges/verdict: FORCE
+	$(call simulation_run,$(@D),reset_edge_check_tb,tests/reset_edge_check_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL))
 
 $(RESET_FOLDER)/rtl_bank/verdict: FORCE
 	$(call simulation_run,$(@D),reset_check_bank_tb,tests/reset_check_bank_tb.sv $(RTL_FILES) $(CLOCK_GATE_MODEL))
