@@ -92,11 +92,14 @@ $(RESET_FOLDER)/synth_top/verdict: $(CHECK_FOLDER)/cells/models.sha FORCE
 	$(call simulation_run,$(@D),reset_check_tb,tests/reset_check_tb.sv $(TOP_SYNTH) $(BANK_SYNTH) \
 	  models/fakeregfile_64x64.sv $(CELL_MODELS))
 
-# The reset check must fail on a copy of the RTL in which l1_valid has lost its reset.
+# The reset check must fail on a copy of the RTL in which l1_valid has lost its reset, and the reset edge
+# check on a copy whose reset synchronizers assert as soon as their pin falls.
 RESET_BAD_FOLDER := $(CHECK_FOLDER)/reset_bad
 RESET_BAD_PATCH := tests/cases/reset_check_no_l1_valid_reset.patch
+RESET_EDGE_BAD_FOLDER := $(CHECK_FOLDER)/reset_edge_bad
+RESET_EDGE_BAD_PATCH := tests/cases/reset_sync_async_assertion.patch
 
-check-reset-bad: $(RESET_BAD_PATCH)
+check-reset-bad: $(RESET_BAD_PATCH) $(RESET_EDGE_BAD_PATCH)
 	@rm -rf $(RESET_BAD_FOLDER)
 	@mkdir -p $(RESET_BAD_FOLDER)
 	@cp -r rtl $(RESET_BAD_FOLDER)/rtl
@@ -109,6 +112,19 @@ check-reset-bad: $(RESET_BAD_PATCH)
 	  echo "PASS reset check on bad input: it failed as it must"; \
 	else \
 	  echo "FAIL reset check on bad input: it did not fail on unknown control outputs"; false; \
+	fi
+	@rm -rf $(RESET_EDGE_BAD_FOLDER)
+	@mkdir -p $(RESET_EDGE_BAD_FOLDER)
+	@cp -r rtl $(RESET_EDGE_BAD_FOLDER)/rtl
+	patch -d $(RESET_EDGE_BAD_FOLDER) -p1 < $(RESET_EDGE_BAD_PATCH)
+	$(call simulation_run,$(RESET_EDGE_BAD_FOLDER)/rtl_edges,reset_edge_check_tb,tests/reset_edge_check_tb.sv \
+	  $(RESET_EDGE_BAD_FOLDER)/rtl/*.sv models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL))
+	@cat $(RESET_EDGE_BAD_FOLDER)/rtl_edges/verdict
+	@grep -m3 -o "[0-9.]* ns: .*" $(RESET_EDGE_BAD_FOLDER)/rtl_edges/sim.log || true
+	@if grep -q "FAIL reset edge check: [1-9][0-9]* reset changes off" $(RESET_EDGE_BAD_FOLDER)/rtl_edges/verdict; then \
+	  echo "PASS reset edge check on bad input: it failed as it must"; \
+	else \
+	  echo "FAIL reset edge check on bad input: it did not fail on a reset change off a rising edge"; false; \
 	fi
 
 # Scan shift check of the placed and stitched netlists: bank, bank after routing when present, top
