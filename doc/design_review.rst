@@ -23,8 +23,9 @@ First review
      - Four-line beats that an instruction's four beats share need 1.25 reads per cycle from one read port,
        so intake settles at 0.8 beats per cycle.
      - high
-     - Signatures in flops, so a new line is placed without a read. Reads never exceed inserts, and drains
-       take the read slots that inserts leave free.
+     - Signatures in flops, so a new line is placed without a read unless its signature matches a way held
+       in its bucket. Reads exceed inserts only by such aliases, and drains take the read slots that inserts
+       leave free.
      - ``test=workload`` (``beats_per_cycle`` at least 0.99)
    * - R2
      - Two eight-line beats accepted back to back put the second beat's last line in the queue 13 cycles

@@ -158,8 +158,9 @@ Throughput
 ~~~~~~~~~~
 
 The table accepts one beat per cycle as long as each bank gets at most one line per beat, new lines arrive no
-faster than one per cycle, ``l1_ready`` stays high and ``CONTROL.ENABLE`` is set. The sustained workload of
-the testbench measures this.
+faster than one per cycle, no new line's signature matches that of a line held in a way of its bucket, no
+insert finds its bucket and the victim buffer full, ``l1_ready`` stays high and ``CONTROL.ENABLE`` is set. The
+sustained workload of the testbench measures this.
 
 L1 requests
 -----------

@@ -415,8 +415,10 @@ and the top ignores them: the top's registers behind ``ins_credit`` and ``sts_*`
 top's core reset register, one edge ahead of the bank's, and the bank's last pulses reach them while they
 are held. This rests on the interface's minimum reset of three edges.
 
-Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
-its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.
+Each line costs one read to drain and one read per later insert that finds it. A new line whose signature
+matches a way held in its bucket costs one more read, so a bank's reads exceed its inserts only by such
+aliases, which are rare with random addresses. The table therefore accepts one beat per cycle while each bank
+gets at most one line per beat and no new line aliases a held way.
 
 Sizing
 ~~~~~~
