@@ -364,8 +364,9 @@ Where requests meet
    * - FLUSH cleared while lines are leaving
      - Younger lines wait for older held lines.
    * - Register write against intake
-     - A change of HOLD or FLUSH applies from the cycle after the core side performs the write. Lines that
-       were held or sent before it are unaffected, so the exact line that sees the new value is free.
+     - A change of HOLD or FLUSH applies from the cycle after the core side performs the write. Lines already
+       sent are unaffected. Held lines are tested against the new value, so lowering HOLD or setting FLUSH
+       can release them at once, and the exact line that first sees the new value is free.
    * - Register access against a core reset
      - An open request is served after the reset. A write performed before the reset is overwritten by
        the reset values.
