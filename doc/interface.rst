@@ -49,7 +49,8 @@ Intake
 
 The address unit sends one quarter warp per beat on a valid/ready handshake. A beat is accepted on a rising
 edge of ``core_clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_ready`` comes straight from a
-flop. The address unit must hold a beat stable while ``in_valid`` is high and ``in_ready`` is low.
+flop. The address unit must hold a beat stable while ``in_valid`` is high and ``in_ready`` is low. It may
+withdraw a beat that has not been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,8 @@ flop. The address unit must hold a beat stable while ``in_valid`` is high and ``
    * - ``in_beat``
      - in
      - 2
-     - Which quarter of the warp this beat carries (lanes ``8*beat`` to ``8*beat+7`` of the warp).
+     - Which quarter of the warp this beat carries (lanes ``8*beat`` to ``8*beat+7`` of the warp). An
+       instruction sends each beat index at most once.
    * - ``in_tag``
      - in
      - 8
