@@ -258,7 +258,8 @@ Address unit rules
 ------------------
 
 A beat must be held stable while ``in_valid`` is high and ``in_ready`` low. A pair of warp ID and instruction
-tag must not be reused until every lane accepted with it has appeared in an L1 request.
+tag must not be reused until every lane accepted with it has appeared in an L1 request (offered on
+``l1_valid``, taken or not).
 
 Scan
 ----

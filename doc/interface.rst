@@ -234,9 +234,10 @@ Reuse of warp and tag
 ~~~~~~~~~~~~~~~~~~~~~
 
 The address unit must not reuse a pair of warp ID and instruction tag while lanes sent with it are still in
-the table. A pair is free again once every lane accepted with it has appeared in an L1 request. The address
-unit can know this by counting the lanes of the instruction in the ``l1_lanes`` of requests that carry its
-warp and tag. A reused pair would merge the second instruction's lanes into the first's request.
+the table. A pair is free again once every lane accepted with it has appeared in an L1 request (offered on
+``l1_valid``, taken or not). The address unit can know this by counting the lanes of the instruction in the
+``l1_lanes`` of requests that carry its warp and tag. A reused pair would merge the second instruction's lanes
+into the first's request.
 
 Register port
 -------------
