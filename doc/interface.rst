@@ -219,7 +219,9 @@ its bank. Every pass has its own stamp, and a later pass always has a later stam
 every cycle except those in which ``l1_valid`` is high and ``l1_ready`` is low, and also once for each pass
 steered during such a cycle. A line is held until the counter has advanced ``HOLD`` times past its stamp, or
 while ``CONTROL.FLUSH`` is set. Held lines are not sent. A line therefore never leaves before ``HOLD``
-cycles after the acceptance of the beat that allocated it.
+cycles after the acceptance of the beat that allocated it. With ``l1_ready`` high and no other line in the
+table, a line is offered max(``HOLD``, 5) + 8 cycles after its beat is accepted, or 13 cycles with ``FLUSH``
+set.
 
 Lines leave oldest first. The order is that of the pass that allocated each line, then bank index, then slot.
 The testbench can compute it from the beats: the allocating insert of a request is the one from the earliest
@@ -276,8 +278,9 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
 falls, ``reg_ack`` falls. The fields must be stable while ``reg_req`` is high. A new request may start once
-``reg_ack`` is low. An access takes a few cycles of each clock, and its write takes effect in the core domain
-before ``reg_ack`` rises. Addresses not listed read as zero and ignore writes, and are still acknowledged.
+``reg_ack`` is low. ``reg_ack`` rises at most six ``reg_clk`` cycles after ``reg_req`` rises, at the rated
+clocks, and a write takes effect in the core domain before ``reg_ack`` rises. Addresses not listed read as
+zero and ignore writes, and are still acknowledged.
 
 Registers
 ~~~~~~~~~
