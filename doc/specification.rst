@@ -192,7 +192,8 @@ L1 stage, so the stage sees them consistently. The L1 stage picks the buffered l
 ties going to the lower bank index, and sends it only when no other bank reports an older unsent line. The
 choice is made a cycle ahead into a next-line register, so a line takes two cycles from its buffer to
 ``l1_valid``, and ``l1_ready`` only loads the next-line and output registers, pops the buffer and opens the
-stamp counter's clock gate. The chosen line is held in the output register until ``l1_ready``.
+stamp counter's clock gate. The next-line register also loads whenever it is empty, so in an L1 stall the
+stage holds two lines. The chosen line is held in the output register until ``l1_ready``.
 
 ``cfg_hold``, ``cfg_flush`` and ``stamp_now`` reach each bank through the spine register beside it, a cycle
 late. ``stamp_now`` at a bank is therefore never ahead of a slot's stamp, so no line becomes eligible early.
@@ -227,7 +228,8 @@ Bank ports
 ~~~~~~~~~~
 
 Every bank port but the spare pins is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
-``W*s`` for a field of width *W*.
+``W*s`` for a field of width *W*. An insert's ``ins_credit`` and ``sts_*`` pulses, and a drain's ``drn_*``
+outputs, come on the edge after its P1.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +362,9 @@ uses its own model with the LEF's pins. The design reads ``rdata_out`` only in t
 Read-merge-write
 ~~~~~~~~~~~~~~~~
 
-Each cycle the arbiter issues at most one insert and at most one drain into P0.
+Each cycle the arbiter lets at most one insert and at most one drain into P1. The insert comes from P0, and
+the drain straight from the drain queue head, so with a credit and nothing holding it ``drn_valid`` rises on
+the third edge after the ``stamp_now`` that makes the line eligible.
 
 - An insert is the input queue head. Its entry stays in the queue until P1 commits it, so the queue head is
   also the overflow retry.
