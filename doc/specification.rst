@@ -371,11 +371,12 @@ the third edge after the ``stamp_now`` that makes the line eligible.
 - A drain is the ticket at the drain queue head, eligible when ``stamp_now - stamp`` (modulo 4096) is at
   least ``cfg_hold``, or while ``cfg_flush`` is set, and only while the bank holds a drain credit.
 - An insert needs a read only if its signature matches a valid way of its bucket. A way drain needs a read,
-  a victim drain needs none. When both need the read, the insert wins unless the drain has waited four
-  cycles.
-- The drain is held for one cycle when it would take a location that the insert issued beside it may merge
-  into: a victim entry that the insert's search hits, or a way of the insert's bucket whose signature
-  matches. The insert goes ahead, so the drain waits at most a few cycles.
+  a victim drain needs none.
+- The insert and the drain do not go into P1 together when both need the read, or when the drain may take
+  a location that the insert may merge into (a victim entry that the insert's search hits, and for a
+  follower the locations given below). An insert that may merge into the drain's way needs the read, so the read port
+  alone keeps those two apart. The insert goes first unless the drain has been refused four times, and
+  then the drain goes into P1 and the insert waits in P0.
 
 In P0 an insert reads the valid and signature flops of its bucket and searches the victim buffer by key,
 both corrected by what the P1 in progress allocates, merges or clears. With no signature match the line is not
@@ -396,11 +397,14 @@ writes only after its read, an insert of the same key right after a drain sees t
 new line.
 
 An insert that has the same key as the insert in P1 follows it. It needs no read and merges into the
-location that P1's registered outcome gives, in its own P1. Beside a follower, the drain is held for either way
-of its bucket and for the victim entry that P1 may take. The drain's wait counts cycles in which it was
-eligible, had a credit, had no conflict and lost the read port, and at four it wins the read. After an
-overflow, the oldest queue entry is retried once any drain leaves P1, whatever location that drain freed. It
-may overflow again, but ``sts_overflow`` pulses once per insert.
+location that P1's registered outcome gives, in its own P1. Beside a follower, the drain may take its
+location when it drains either way of its bucket or the victim entry that P1 may take. A follower held back
+for a drain no longer follows in the next cycle, because P1 then holds the drain, and it searches its bucket
+and the victim buffer again, corrected by the drain in P1. The drain's wait counts cycles in which it was
+eligible, had a credit and was refused, for the read port or for a location alike, so no stream of inserts
+keeps an eligible drain for more than four refused cycles. After an overflow, the oldest queue entry is
+retried once any drain leaves P1, whatever location that drain freed. It may overflow again, but
+``sts_overflow`` pulses once per insert.
 
 SRAM A and B words hold the line tag in bits 32 to 0, the sector mask in 36 to 33, the warp ID in 42 to 37 and
 the instruction tag in 50 to 43. Bits 63 to 51 are unused, because the stamp lives in the drain ticket, which
