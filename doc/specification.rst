@@ -441,11 +441,14 @@ Clocks, resets, scan and clock gates
 
 ``core_clk`` (1.0 ns in ``func``, or exactly 909 ps at the 1.1 GHz grade, and 10 ns in ``shift``) and
 ``reg_clk`` (10 ns in both) are asynchronous to each other. ``core_rst_n`` and ``reg_rst_n`` are active low
-and asynchronous at the pins. Each is synchronized by two flops in its own domain and then acts synchronously,
-so every other flop can be a scan flop (ASAP7 has no scan flop with an asynchronous reset). ``reg_rst_n`` is
-also synchronized into ``core_clk`` for the core side of the register handshake, so that a core reset cannot
-change an acknowledge that the front end is already reading. The top drives each bank's ``core_reset`` from a
-register of its own.
+and asynchronous at the pins. Each passes two flops of its own domain on assertion as well as on release, so
+the reset inside changes only on a rising edge of its clock and then acts synchronously, and every other flop
+can be a scan flop (ASAP7 has no scan flop with an asynchronous reset). Assertion is synchronized too because
+each reset also reaches the load of flops that it does not reset (HOLD, CONTROL, ``in_ready`` and the register
+block's acknowledge and read data). A reset that changed between edges could tear a register write or read,
+or leave ``in_ready`` metastable. ``reg_rst_n`` is also synchronized into ``core_clk`` for the core side of the register handshake, so that a
+core reset cannot change an acknowledge that the front end is already reading. The top drives each bank's
+``core_reset`` from a register of its own.
 
 Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement,
 so that placement sees the chains. At the top, repair may size a scan flop up within its family (``SDFHx2``
