@@ -20,14 +20,14 @@ Clocks and resets
        Every port but the register port is timed to it.
    * - ``core_rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released through a two-flop synchronizer.
+     - Core reset, active low, asynchronous. Asserted and released through a two-flop synchronizer.
    * - ``reg_clk``
      - in
      - Register port clock, 100 MHz, asynchronous to ``core_clk``.
    * - ``reg_rst_n``
      - in
-     - Register port reset, active low. Asserted asynchronously, released through a two-flop
-       synchronizer.
+     - Register port reset, active low, asynchronous. Asserted and released through a two-flop
+       synchronizer, and through another in ``core_clk`` for the core side of the handshake.
 
 Each reset must be held low across at least three rising edges of its own clock, with that clock
 running. The two resets are independent. A core reset alone empties the table, drops every line in flight and returns
@@ -38,11 +38,23 @@ normally. A register reset alone returns the front end to idle with ``reg_ack`` 
 After a register reset the front end takes a new request only once the core side of the handshake is idle
 again.
 
-While the core domain is in reset, ``in_ready`` and ``l1_valid`` are low. ``in_ready`` rises no later than
-the sixth ``core_clk`` rising edge after ``core_rst_n`` rises (two synchronizer stages, the bank reset
-register and the registered ready), and only once every bank is out of reset. A beat offered from the first
-cycle after the reset ends is accepted as soon as ``in_ready`` is high. While the register domain is in reset
-``reg_ack`` is low and ``reg_req`` is ignored.
+When ``core_rst_n`` falls at least a setup time before a rising edge E1 of ``core_clk``, the registers take
+their reset values on E3, the third rising edge after the fall, or one edge later when the fall lies inside
+the setup window of E1. A handshake of the intake or the L1 on E3 or before still completes: its beat is
+dropped with those accepted before it, and a line taken on it is delivered. From E3 until the reset ends,
+``in_ready`` and ``l1_valid`` are low. ``in_ready`` rises no later than the sixth ``core_clk`` rising edge
+after ``core_rst_n`` rises (two synchronizer stages, the bank reset register and the registered ready), and
+only once every bank is out of reset. A beat offered from the first cycle after the reset ends is accepted as
+soon as ``in_ready`` is high.
+
+The front end is idle, with ``reg_ack`` low and ``reg_req`` ignored, from the third ``reg_clk`` rising edge
+after ``reg_rst_n`` falls until the reset ends, and ``reg_ack`` may still rise on the first two of those
+edges. The core side of the handshake takes the register reset on the third ``core_clk`` rising edge after
+the fall, and serves no request until its copy of the reset ends. A request still held when the register
+reset ends is then served.
+
+``reg_clk`` may stop while no register access is open, and ``core_clk`` while no access is open and the table
+is idle.
 
 Intake
 ------
@@ -378,6 +390,11 @@ Where requests meet
        the reset values.
    * - Register access against a register reset
      - The access is abandoned, with ``reg_ack`` low. The core side may or may not have performed it.
+   * - Register access against both resets
+     - The access is abandoned, and every register keeps its reset value.
+   * - Register access that meets either reset, or both
+     - A write is performed whole or not at all. A read is answered with the whole value of the register, or
+       not yet answered.
    * - Core reset in mid-traffic
      - Every beat accepted before the reset is dropped, with no L1 request after it. Lines already
        taken by the L1 are unaffected.
