@@ -241,10 +241,11 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asynchronous at the pins, and each is synchronized by two
-flops in its own clock domain. Either may be asserted at any time, independently, and must be held low for
-at least three rising edges of its own clock with the clock running. ``reg_rst_n`` is also synchronized into
-``core_clk`` for the core side of the register handshake, so ``core_clk`` must run while ``reg_rst_n`` is
-released.
+flops in its own clock domain on assertion as well as release. Each reset therefore takes effect on the third
+rising edge of its clock after its pin falls, or the fourth when the fall meets the setup window of the first.
+Either may be asserted at any time, independently, and must be held low for at least three rising edges of
+its own clock with the clock running. ``reg_rst_n`` is also synchronized into ``core_clk`` for the core side
+of the register handshake, so ``core_clk`` must run while ``reg_rst_n`` is released.
 
 A core reset alone empties the table, drops every line in flight with no L1 request after it, returns every
 bank's insert credits to 32 and the registers to their reset values. While the core domain is in reset,
