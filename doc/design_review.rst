@@ -169,10 +169,6 @@ described in Bank protocol models.
      - The bank's oldest-line report also covers its oldest uncommitted insert.
      - The messages model (fault 5), the order check in every run
 
-One weakness is known and left as it is. The way half of the same-location drain hold is not needed for
-correctness (the messages model passes without it), and it can keep a way drain waiting while inserts to its
-bucket keep coming. A second one, the bucket fold, was fixed in release 1.1 (see Review of release 1.1).
-
 Review of the credit and status registers
 -----------------------------------------
 
@@ -497,3 +493,51 @@ limits did not cover ``core_clk_early``, whose period would have come from the 1
 optional entries for it at 0.909 ns with the same uncertainties. The period is written as exactly 909 ps,
 since 1e6/1100 ps misses 0.909 ns by more than the constraint check's tolerance. Both outline goals regained
 their derivation.
+
+Faults found after release 1.4
+------------------------------
+
+Two faults of release 1.4's RTL were shown after its release, each by a concrete case. Both are repaired in
+the RTL (specification, Read-merge-write and Clocks, resets, scan and clock gates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``VICTIM_ENTRIES`` at 24 and HOLD at 0x3C, 26 lines of one bank, bucket and signature fill both
+       ways and the victim buffer, the first of them (W) in way 0. From 12 cycles before W is eligible, 78
+       beats merge into the lines of that bucket, one per cycle. Each of these inserts matched W's way, so
+       the way half of the same-location hold took away W's request in every cycle and its wait never
+       advanced. W was offered 137 cycles after its beat was accepted, against HOLD + 8 = 68, and no line of
+       any bank was offered in between. The wait grows as 3 x (2 + ``VICTIM_ENTRIES``).
+     - high
+     - A cycle in which the drain is refused for a location counts towards its four refused cycles like one
+       lost to the read port, and at four the drain goes into P1 while the insert waits in P0. A follower
+       held back this way searches again. The way half of the hold is gone, because an insert that may
+       merge into the drain's way needs the read port, which already keeps the two apart.
+     - ``test=same_way``, with a starved-drain case of this kind that bounds W's offer delay, and the bank's
+       assertion that a drain's wait never passes four cycles
+   * - D2
+     - The reset synchronizers cleared on the fall of their reset, so the core reset and the ``core_clk``
+       copy of the register reset could change just before a ``core_clk`` edge, where each feeds the load
+       of flops that it does not reset. With HOLD at 0x40, ``reg_rst_n`` falling a few ps before the edge
+       that writes 0x0F could leave HOLD at a value never written (0x4F or 0x00), which the register reset
+       keeps, and a write that clears ENABLE could leave ``in_ready`` metastable. ``core_rst_n`` falling
+       just before the edge that serves a read of BEATS could raise ``reg_ack`` with part of the previous
+       read's data. RTL simulation resolves a reset edge to one side of the clock, so it cannot show the
+       race.
+     - high
+     - The reset synchronizers assert on a rising edge as well as release, so every reset inside changes
+       only on a rising edge of its clock. A core reset takes effect on the third ``core_clk`` edge after the
+       fall. A register write that meets a reset is performed whole or not at all, and a read is answered
+       with the whole value or not yet answered (interface document, Clocks and resets and Where requests
+       meet).
+     - The register block's assertion that both resets hold at each rising edge the value of the falling
+       edge before it, run in ``test=core_reset`` and ``test=reg_reset``, and ``make check-reset``, whose
+       run on the RTL checks that every reset of the top changes only at its clock's rising edge
