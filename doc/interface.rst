@@ -20,14 +20,14 @@ Clocks and resets
        Every port but the register port is timed to it.
    * - ``core_rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released through a two-flop synchronizer.
+     - Core reset, active low, asynchronous. Asserted and released through a two-flop synchronizer.
    * - ``reg_clk``
      - in
      - Register port clock, 100 MHz, asynchronous to ``core_clk``.
    * - ``reg_rst_n``
      - in
-     - Register port reset, active low. Asserted asynchronously, released through a two-flop
-       synchronizer.
+     - Register port reset, active low, asynchronous. Asserted and released through a two-flop
+       synchronizer, and through another in ``core_clk`` for the core side of the handshake.
 
 Each reset must be held low across at least three rising edges of its own clock, with that clock
 running. The two resets are independent. A core reset alone empties the table, drops every line in flight and returns
@@ -38,18 +38,31 @@ normally. A register reset alone returns the front end to idle with ``reg_ack`` 
 After a register reset the front end takes a new request only once the core side of the handshake is idle
 again.
 
-While the core domain is in reset, ``in_ready`` and ``l1_valid`` are low. ``in_ready`` rises no later than
-the sixth ``core_clk`` rising edge after ``core_rst_n`` rises (two synchronizer stages, the bank reset
-register and the registered ready), and only once every bank is out of reset. A beat offered from the first
-cycle after the reset ends is accepted as soon as ``in_ready`` is high. While the register domain is in reset
-``reg_ack`` is low and ``reg_req`` is ignored.
+When ``core_rst_n`` falls at least a setup time before a rising edge E1 of ``core_clk``, the registers take
+their reset values on E3, the third rising edge after the fall, or one edge later when the fall lies inside
+the setup window of E1. A handshake of the intake or the L1 on E3 or before still completes: its beat is
+dropped with those accepted before it, and a line taken on it is delivered. From E3 until the reset ends,
+``in_ready`` and ``l1_valid`` are low. ``in_ready`` rises no later than the sixth ``core_clk`` rising edge
+after ``core_rst_n`` rises (two synchronizer stages, the bank reset register and the registered ready), and
+only once every bank is out of reset. A beat offered from the first cycle after the reset ends is accepted as
+soon as ``in_ready`` is high.
+
+The front end is idle, with ``reg_ack`` low and ``reg_req`` ignored, from the third ``reg_clk`` rising edge
+after ``reg_rst_n`` falls until the reset ends, and ``reg_ack`` may still rise on the first two of those
+edges. The core side of the handshake takes the register reset on the third ``core_clk`` rising edge after
+the fall, and serves no request until its copy of the reset ends. A request still held when the register
+reset ends is then served.
+
+``reg_clk`` may stop while no register access is open, and ``core_clk`` while no access is open and the table
+is idle.
 
 Intake
 ------
 
 The address unit sends one quarter warp per beat on a valid/ready handshake. A beat is accepted on a rising
 edge of ``core_clk`` where ``in_valid`` and ``in_ready`` are both high. ``in_ready`` comes straight from a
-flop. The address unit must hold a beat stable while ``in_valid`` is high and ``in_ready`` is low.
+flop. The address unit must hold a beat stable while ``in_valid`` is high and ``in_ready`` is low. It may
+withdraw a beat that has not been accepted.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +90,8 @@ flop. The address unit must hold a beat stable while ``in_valid`` is high and ``
    * - ``in_beat``
      - in
      - 2
-     - Which quarter of the warp this beat carries (lanes ``8*beat`` to ``8*beat+7`` of the warp).
+     - Which quarter of the warp this beat carries (lanes ``8*beat`` to ``8*beat+7`` of the warp). An
+       instruction sends each beat index at most once.
    * - ``in_tag``
      - in
      - 8
@@ -158,8 +172,9 @@ Throughput
 ~~~~~~~~~~
 
 The table accepts one beat per cycle as long as each bank gets at most one line per beat, new lines arrive no
-faster than one per cycle, ``l1_ready`` stays high and ``CONTROL.ENABLE`` is set. The sustained workload of
-the testbench measures this.
+faster than one per cycle, no new line's signature matches that of a line held in a way of its bucket, no
+insert finds its bucket and the victim buffer full, ``l1_ready`` stays high and ``CONTROL.ENABLE`` is set. The
+sustained workload of the testbench measures this.
 
 L1 requests
 -----------
@@ -216,7 +231,9 @@ its bank. Every pass has its own stamp, and a later pass always has a later stam
 every cycle except those in which ``l1_valid`` is high and ``l1_ready`` is low, and also once for each pass
 steered during such a cycle. A line is held until the counter has advanced ``HOLD`` times past its stamp, or
 while ``CONTROL.FLUSH`` is set. Held lines are not sent. A line therefore never leaves before ``HOLD``
-cycles after the acceptance of the beat that allocated it.
+cycles after the acceptance of the beat that allocated it. With ``l1_ready`` high and no other line in the
+table, a line is offered max(``HOLD``, 5) + 8 cycles after its beat is accepted, or 13 cycles with ``FLUSH``
+set.
 
 Lines leave oldest first. The order is that of the pass that allocated each line, then bank index, then slot.
 The testbench can compute it from the beats: the allocating insert of a request is the one from the earliest
@@ -231,9 +248,10 @@ Reuse of warp and tag
 ~~~~~~~~~~~~~~~~~~~~~
 
 The address unit must not reuse a pair of warp ID and instruction tag while lanes sent with it are still in
-the table. A pair is free again once every lane accepted with it has appeared in an L1 request. The address
-unit can know this by counting the lanes of the instruction in the ``l1_lanes`` of requests that carry its
-warp and tag. A reused pair would merge the second instruction's lanes into the first's request.
+the table. A pair is free again once every lane accepted with it has appeared in an L1 request (offered on
+``l1_valid``, taken or not). The address unit can know this by counting the lanes of the instruction in the
+``l1_lanes`` of requests that carry its warp and tag. A reused pair would merge the second instruction's lanes
+into the first's request.
 
 Register port
 -------------
@@ -272,8 +290,9 @@ Register port
 
 The port uses a four-phase handshake on ``reg_clk``: ``reg_req`` rises, ``reg_ack`` rises, ``reg_req``
 falls, ``reg_ack`` falls. The fields must be stable while ``reg_req`` is high. A new request may start once
-``reg_ack`` is low. An access takes a few cycles of each clock, and its write takes effect in the core domain
-before ``reg_ack`` rises. Addresses not listed read as zero and ignore writes, and are still acknowledged.
+``reg_ack`` is low. ``reg_ack`` rises at most six ``reg_clk`` cycles after ``reg_req`` rises, at the rated
+clocks, and a write takes effect in the core domain before ``reg_ack`` rises. Addresses not listed read as
+zero and ignore writes, and are still acknowledged.
 
 Registers
 ~~~~~~~~~
@@ -363,13 +382,19 @@ Where requests meet
    * - FLUSH cleared while lines are leaving
      - Younger lines wait for older held lines.
    * - Register write against intake
-     - A change of HOLD or FLUSH applies from the cycle after the core side performs the write. Lines that
-       were held or sent before it are unaffected, so the exact line that sees the new value is free.
+     - A change of HOLD or FLUSH applies from the cycle after the core side performs the write. Lines already
+       sent are unaffected. Held lines are tested against the new value, so lowering HOLD or setting FLUSH
+       can release them at once, and the exact line that first sees the new value is free.
    * - Register access against a core reset
      - An open request is served after the reset. A write performed before the reset is overwritten by
        the reset values.
    * - Register access against a register reset
      - The access is abandoned, with ``reg_ack`` low. The core side may or may not have performed it.
+   * - Register access against both resets
+     - The access is abandoned, and every register keeps its reset value.
+   * - Register access that meets either reset, or both
+     - A write is performed whole or not at all. A read is answered with the whole value of the register, or
+       not yet answered.
    * - Core reset in mid-traffic
      - Every beat accepted before the reset is dropped, with no L1 request after it. Lines already
        taken by the L1 are unaffected.

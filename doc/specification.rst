@@ -192,7 +192,8 @@ L1 stage, so the stage sees them consistently. The L1 stage picks the buffered l
 ties going to the lower bank index, and sends it only when no other bank reports an older unsent line. The
 choice is made a cycle ahead into a next-line register, so a line takes two cycles from its buffer to
 ``l1_valid``, and ``l1_ready`` only loads the next-line and output registers, pops the buffer and opens the
-stamp counter's clock gate. The chosen line is held in the output register until ``l1_ready``.
+stamp counter's clock gate. The next-line register also loads whenever it is empty, so in an L1 stall the
+stage holds two lines. The chosen line is held in the output register until ``l1_ready``.
 
 ``cfg_hold``, ``cfg_flush`` and ``stamp_now`` reach each bank through the spine register beside it, a cycle
 late. ``stamp_now`` at a bank is therefore never ahead of a slot's stamp, so no line becomes eligible early.
@@ -227,7 +228,8 @@ Bank ports
 ~~~~~~~~~~
 
 Every bank port but the spare pins is registered inside the bank. Slot *s* of a two-slot field is in bits ``W*s+W-1`` to
-``W*s`` for a field of width *W*.
+``W*s`` for a field of width *W*. An insert's ``ins_credit`` and ``sts_*`` pulses, and a drain's ``drn_*``
+outputs, come on the edge after its P1.
 
 .. list-table::
    :header-rows: 1
@@ -360,18 +362,21 @@ uses its own model with the LEF's pins. The design reads ``rdata_out`` only in t
 Read-merge-write
 ~~~~~~~~~~~~~~~~
 
-Each cycle the arbiter issues at most one insert and at most one drain into P0.
+Each cycle the arbiter lets at most one insert and at most one drain into P1. The insert comes from P0, and
+the drain straight from the drain queue head, so with a credit and nothing holding it ``drn_valid`` rises on
+the third edge after the ``stamp_now`` that makes the line eligible.
 
 - An insert is the input queue head. Its entry stays in the queue until P1 commits it, so the queue head is
   also the overflow retry.
 - A drain is the ticket at the drain queue head, eligible when ``stamp_now - stamp`` (modulo 4096) is at
   least ``cfg_hold``, or while ``cfg_flush`` is set, and only while the bank holds a drain credit.
 - An insert needs a read only if its signature matches a valid way of its bucket. A way drain needs a read,
-  a victim drain needs none. When both need the read, the insert wins unless the drain has waited four
-  cycles.
-- The drain is held for one cycle when it would take a location that the insert issued beside it may merge
-  into: a victim entry that the insert's search hits, or a way of the insert's bucket whose signature
-  matches. The insert goes ahead, so the drain waits at most a few cycles.
+  a victim drain needs none.
+- The insert and the drain do not go into P1 together when both need the read, or when the drain may take
+  a location that the insert may merge into (a victim entry that the insert's search hits, and for a
+  follower the locations given below). An insert that may merge into the drain's way needs the read, so the read port
+  alone keeps those two apart. The insert goes first unless the drain has been refused four times, and
+  then the drain goes into P1 and the insert waits in P0.
 
 In P0 an insert reads the valid and signature flops of its bucket and searches the victim buffer by key,
 both corrected by what the P1 in progress allocates, merges or clears. With no signature match the line is not
@@ -392,11 +397,14 @@ writes only after its read, an insert of the same key right after a drain sees t
 new line.
 
 An insert that has the same key as the insert in P1 follows it. It needs no read and merges into the
-location that P1's registered outcome gives, in its own P1. Beside a follower, the drain is held for either way
-of its bucket and for the victim entry that P1 may take. The drain's wait counts cycles in which it was
-eligible, had a credit, had no conflict and lost the read port, and at four it wins the read. After an
-overflow, the oldest queue entry is retried once any drain leaves P1, whatever location that drain freed. It
-may overflow again, but ``sts_overflow`` pulses once per insert.
+location that P1's registered outcome gives, in its own P1. Beside a follower, the drain may take its
+location when it drains either way of its bucket or the victim entry that P1 may take. A follower held back
+for a drain no longer follows in the next cycle, because P1 then holds the drain, and it searches its bucket
+and the victim buffer again, corrected by the drain in P1. The drain's wait counts cycles in which it was
+eligible, had a credit and was refused, for the read port or for a location alike, so no stream of inserts
+keeps an eligible drain for more than four refused cycles. After an overflow, the oldest queue entry is
+retried once any drain leaves P1, whatever location that drain freed. It may overflow again, but
+``sts_overflow`` pulses once per insert.
 
 SRAM A and B words hold the line tag in bits 32 to 0, the sector mask in 36 to 33, the warp ID in 42 to 37 and
 the instruction tag in 50 to 43. Bits 63 to 51 are unused, because the stamp lives in the drain ticket, which
@@ -415,8 +423,10 @@ and the top ignores them: the top's registers behind ``ins_credit`` and ``sts_*`
 top's core reset register, one edge ahead of the bank's, and the bank's last pulses reach them while they
 are held. This rests on the interface's minimum reset of three edges.
 
-Each line costs one read to drain and one read per later insert that finds it, so a bank's reads never exceed
-its inserts. The table therefore accepts one beat per cycle while each bank gets at most one line per beat.
+Each line costs one read to drain and one read per later insert that finds it. A new line whose signature
+matches a way held in its bucket costs one more read, so a bank's reads exceed its inserts only by such
+aliases, which are rare with random addresses. The table therefore accepts one beat per cycle while each bank
+gets at most one line per beat and no new line aliases a held way.
 
 Sizing
 ~~~~~~
@@ -431,11 +441,14 @@ Clocks, resets, scan and clock gates
 
 ``core_clk`` (1.0 ns in ``func``, or exactly 909 ps at the 1.1 GHz grade, and 10 ns in ``shift``) and
 ``reg_clk`` (10 ns in both) are asynchronous to each other. ``core_rst_n`` and ``reg_rst_n`` are active low
-and asynchronous at the pins. Each is synchronized by two flops in its own domain and then acts synchronously,
-so every other flop can be a scan flop (ASAP7 has no scan flop with an asynchronous reset). ``reg_rst_n`` is
-also synchronized into ``core_clk`` for the core side of the register handshake, so that a core reset cannot
-change an acknowledge that the front end is already reading. The top drives each bank's ``core_reset`` from a
-register of its own.
+and asynchronous at the pins. Each passes two flops of its own domain on assertion as well as on release, so
+the reset inside changes only on a rising edge of its clock and then acts synchronously, and every other flop
+can be a scan flop (ASAP7 has no scan flop with an asynchronous reset). Assertion is synchronized too because
+each reset also reaches the load of flops that it does not reset (HOLD, CONTROL, ``in_ready`` and the register
+block's acknowledge and read data). A reset that changed between edges could tear a register write or read,
+or leave ``in_ready`` metastable. ``reg_rst_n`` is also synchronized into ``core_clk`` for the core side of the register handshake, so that a
+core reset cannot change an acknowledge that the front end is already reading. The top drives each bank's
+``core_reset`` from a register of its own.
 
 Scan flops are ``SDFHx1``, swapped in after the floorplan and stitched by location after global placement,
 so that placement sees the chains. At the top, repair may size a scan flop up within its family (``SDFHx2``
