@@ -522,7 +522,7 @@ the RTL (specification, Read-merge-write and Clocks, resets, scan and clock gate
        held back this way searches again. The way half of the hold is gone, because an insert that may
        merge into the drain's way needs the read port, which already keeps the two apart.
      - ``test=same_way``, with a starved-drain case of this kind that bounds W's offer delay, and the bank's
-       assertion that a drain's wait never passes four cycles
+       assertion that an eligible drain with a credit is held at most four cycles, whatever holds it
    * - D2
      - The reset synchronizers cleared on the fall of their reset, so the core reset and the ``core_clk``
        copy of the register reset could change just before a ``core_clk`` edge, where each feeds the load
@@ -539,5 +539,6 @@ the RTL (specification, Read-merge-write and Clocks, resets, scan and clock gate
        with the whole value or not yet answered (interface document, Clocks and resets and Where requests
        meet).
      - The register block's assertion that both resets hold at each rising edge the value of the falling
-       edge before it, run in ``test=core_reset`` and ``test=reg_reset``, and ``make check-reset``, whose
-       run on the RTL checks that every reset of the top changes only at its clock's rising edge
+       edge before it, which sees a change in the second half of a cycle, run in ``test=core_reset`` and
+       ``test=reg_reset``, and ``make check-reset``, whose run on the RTL checks at any phase that every
+       reset of the top changes only at its clock's rising edge

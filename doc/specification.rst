@@ -866,11 +866,14 @@ The RTL is frozen at commit d5a2456 ("Assertions wait for the first reset"), aft
 and judged by the sign-off command. From here an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason.
 
-Three changes have been made since. Commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
+Five changes have been made since. Commit 2596e0c registers the banks' ``ins_credit`` and ``sts_*`` at the top,
 for the budget overruns that the flat timing of the first routed assembly showed (see Insert credits). The
 bank's RTL was unchanged from the freeze until release 1.3, which adds its four spare inputs and four spare
 outputs (design review, Q4). Release 1.1's change of the folds was first a patch applied to a
 copy, and is now in ``rtl/`` with its reference model and tests (Release 1.1). Release 1.2 changes no RTL, and release 1.3 changes no function.
+After release 1.4, the bank's arbiter counts a cycle in which a drain is held for the insert beside it as
+refused, and the reset synchronizers assert on the clock as well as release, for the two faults in the
+design review (Faults found after release 1.4).
 
 Release 1.1
 -----------

@@ -78,8 +78,21 @@ module hailstone_bank_arbiter #(
     !(insert_go && insert_read && drain_go && drain_read));
   no_conflict_pair : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     !(insert_go && drain_go && drain_conflict));
+
+  // An eligible drain with a credit goes after at most DRAIN_WAIT refused cycles, whatever refused it.
+  // The count feeds only the assertion, and synthesis drops it.
+  logic [7:0] held_cycles;
+
+  always_ff @(posedge clock) begin
+    if (reset || drain_go || !(drain_valid && drain_eligible && credits != 3'd0)) begin
+      held_cycles <= '0;
+    end else if (held_cycles != '1) begin
+      held_cycles <= held_cycles + 8'd1;
+    end
+  end
+
   bounded_wait : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
-    wait_count <= 3'(DRAIN_WAIT));
+    held_cycles <= 8'(DRAIN_WAIT));
   credit_range : assert property (@(posedge clock) disable iff (reset !== 1'b0 || !reset_seen)
     credits <= 3'd6);
 
