@@ -108,7 +108,9 @@ var
   p1_drain: DrainStage;
   forward: Forward;
   retry_wait: boolean;
-  drain_wait: 0..DRAIN_WAIT;
+
+  -- one above the limit, so that an overrun is reported by the invariant rather than the type
+  drain_wait: 0..DRAIN_WAIT + 1;
 
   -- checks
   lanes_pushed: array[Key] of LaneCount;
@@ -425,9 +427,10 @@ ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
     insert_reads: boolean;
     drain_location: Location;
     drain_reads: boolean;
+    conflict: boolean;
+    compete: boolean;
     issue_insert: boolean;
     issue_drain: boolean;
-    lost_port: boolean;
     next_insert: InsertStage;
     next_drain: DrainStage;
     key: Key;
@@ -562,30 +565,37 @@ ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
     -- P0 drain and the arbiter
     issue_insert := has_candidate;
     issue_drain := ready;
-    lost_port := false;
     undefine drain_location;
     drain_reads := false;
+    conflict := false;
+    compete := false;
     if ready then
       drain_location := ticket[0];
       drain_reads := is_way(drain_location);
-      if has_candidate then
-        if is_way(drain_location) then
-          if drain_location / WAYS = candidate_bucket & match[drain_location % WAYS] then
-            issue_drain := false;
-          end;
-        elsif victim_hit != NO_VICTIM & drain_location = victim_location(victim_hit) then
-          issue_drain := false;
-        end;
+
+      -- A way drain beside an insert that matches its way is kept apart by the read port, so only a
+      -- victim hit on the drain's entry is a location conflict.
+      if victim_hit != NO_VICTIM then
+        conflict := drain_location = victim_location(victim_hit);
       end;
-      if issue_drain & issue_insert & insert_reads & drain_reads then
-        if drain_wait >= DRAIN_WAIT then
+      compete := has_candidate & ((insert_reads & drain_reads) | conflict);
+
+      if compete then
+        if drain_wait = DRAIN_WAIT then
           issue_insert := false;
         else
           issue_drain := false;
-          lost_port := true;
         end;
       end;
     end;
+
+    -- arbiter checks
+    assert !ready | drain_wait < DRAIN_WAIT | issue_drain "drain refused after its wait";
+    cover "drain goes ahead of an insert that may merge into its location"
+      issue_drain & has_candidate & !issue_insert
+      & (conflict | (drain_reads & drain_location / WAYS = candidate_bucket & match[drain_location % WAYS]));
+    cover "victim drain reaches its wait through hits on its entry"
+      conflict & !issue_drain & drain_wait = DRAIN_WAIT - 1;
 
     -- an overflow in P1 squashes the insert issued beside it
     if overflow then
@@ -627,9 +637,10 @@ ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
       undefine ticket[tickets];
     end;
 
+    -- every refused cycle counts, whether lost to the read port or to a conflict
     if issue_drain then
       drain_wait := 0;
-    elsif lost_port & drain_wait < DRAIN_WAIT then
+    elsif ready then
       drain_wait := drain_wait + 1;
     end;
 
@@ -717,6 +728,9 @@ invariant "drain queue in stamp order"
     t + 1 < tickets -> location_stamp(ticket[t]) < location_stamp(ticket[t + 1])
   end;
 
+invariant "drain wait within its limit"
+  drain_wait <= DRAIN_WAIT;
+
 invariant "one ticket per line"
   forall l: Location do
     location_valid(l)
@@ -757,5 +771,5 @@ cover "insert and drain in P1 together"
 cover "insert waits for a drain"
   retry_wait & queued = QUEUE;
 
-cover "drain has waited for the read port"
+cover "drain refused up to its limit"
   drain_wait = DRAIN_WAIT;
