@@ -62,14 +62,21 @@ the same edge, and a freed way's words are undefined in the model, so any use of
 
 Keys 0 to 3 share bucket 0, key 4 is alone in bucket 1, and even and odd keys have one signature each, so
 two keys in a bucket can match one signature. Keys 0 and 1 have two beats, seven inserts in all. The drain
-wins the read port after waiting two cycles instead of four. Order is checked by stamps in queue order: the
-drain queue stays in stamp order, and no line leaves while an older one is held.
+goes ahead of the insert after it has been refused twice instead of four times. Order is checked by stamps in
+queue order: the drain queue stays in stamp order, and no line leaves while an older one is held.
+
+The arbiter is checked as well. The drain's wait never exceeds two, and a drain that is eligible with a
+credit once its wait has reached two is issued in that cycle. Two covers make the run reach a drain that goes
+ahead of an insert that may merge into its location, and a victim drain that reaches its wait through inserts
+that hit its entry.
 
 Results
 -------
 
-Run on 2026-12-20 with ``make model`` (Rumur 2025.02.02, four threads), which took 171 s in all with the
-generation and compilation of both checkers:
+The message model's figures are from ``make model`` on 2026-12-20, which took 171 s in all with the
+generation and compilation of both checkers. The pipeline model's are from ``make model`` on 2026-12-22,
+after the arbiter change below, which took 173 s in all and gave the message model the same states and rules
+as before (63 s). Both runs used Rumur 2025.02.02 on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +94,10 @@ generation and compilation of both checkers:
      - 71 s
      - no error, every cover reached
    * - ``bank_pipeline``
-     - 212 bits
-     - 438,530
-     - 1,880,672
-     - 83 s
+     - 213 bits
+     - 557,324
+     - 2,369,636
+     - 95 s
      - no error, every cover reached
 
 The message model was first run with four passes, two beats for every key, writes of ``HOLD`` and stamps kept
@@ -101,7 +108,9 @@ little margin against the five-minute limit, so we cut it to one victim entry, w
 three-entry queue and a second key with two beats.
 
 The previous version of the message model had 4-bit stamps, no window and a report of unsent lines only,
-and explored 2,477,934 states in 76 s. The pipeline model has not changed since then.
+and explored 2,477,934 states in 76 s. Before its arbiter change, the pipeline model had 212 bits of state and
+explored 438,530 states (1,880,672 rules) in 83 s in the run of 2026-12-20. The repaired arbiter lets a
+drain go in cycles where the old hold kept it back, which gives the extra states (faults 20 and 23).
 
 What the specification must state
 ---------------------------------
@@ -146,12 +155,15 @@ previous version of the message model assumed, and the model now checks them as 
        The insert is reissued in the next cycle.
      - The model takes this choice. A release that never comes stops the bank (fault 18).
    * - An insert squashed by an overflow still counts for that cycle's arbitration.
-     - It may take the read port or hold the drain for one cycle. The model allows this and found no fault.
-   * - The same-location hold applies to victim entries only. The wait that gives a drain the read port
-       counts cycles lost to the read port.
-     - A way drain and an insert that matches that way both need the read port, so the way half of the rule
-       never separates them. With it, inserts can hold a way drain after it has waited four cycles. Without
-       it the model passes (fault 20).
+     - It may take the read port or refuse the drain for one cycle, which the drain's wait counts. The model
+       allows this and found no fault.
+   * - The insert and the drain compete when both need the read port, or when the drain is of a victim entry
+       that the insert's search hits. The insert wins unless the drain has been refused four times, and then
+       the drain goes and the insert waits in P0. Every refused cycle counts, whatever the reason.
+     - A way drain and an insert that matches that way both need the read port, so a way half of the
+       conflict changes nothing (fault 24). A hold that takes the drain's request away without counting
+       lets inserts keep back a drain that has reached its wait (fault 23), and never lets a held victim
+       drain's wait grow (fault 20).
    * - The two queue writes of one cycle carry different keys.
      - They come from one pass, which merged its lines in T1.
 
@@ -172,15 +184,24 @@ each cycle), sector masks, warp and tag fields beyond the key, a second victim e
 several entries and the lowest-index choice), queues deeper than three, and the wait of four cycles. Order
 across banks is left to the message model.
 
+The pipeline model has no followers. An insert with the key of the insert in P1 is searched like any other,
+with the search corrected by P1's outcome in the same cycle, so it reads the bucket or hits the victim entry,
+and a drain beside it competes through the read port or the victim conflict. The design's conflicts beside
+a follower (either way of its bucket, and the victim entry that P1 may take) are therefore not checked. At
+this size no insert hits a victim entry whose drain has already been refused twice, so a drain going ahead
+of an insert is reached beside a way match only. A victim drain reaching its wait through hits is reached.
+
 Neither model checks throughput or latency, which the testbench measures.
 
 Faults tried
 ------------
 
 Each check was seen to fail on a copy of a model with one rule removed or changed. The copies were not kept.
-Faults 1 to 8, 21 and 22 were run on the message model as it now stands. Faults 9 to 20 are from the
-pipeline model, which has not changed. On a copy with 4-bit stamps and no window, the cover of the window
-was not reached and the run failed.
+Faults 1 to 8, 21 and 22 were run on the message model as it now stands. Faults 9 to 11 and 13 to 19 were
+run on the pipeline model before its arbiter change and have not been run again. Faults 12, 20 and 23 to 25
+were run on 2026-12-22 on copies of the pipeline model as it now stands, each generated, compiled and run as
+``make model`` does. On a copy with 4-bit stamps and no window, the cover of the window was not reached and
+the run failed.
 Rumur searches breadth first, so the traces are short. Keys are numbered as in the models (lane *n* of a key is its
 beat *n*).
 
@@ -245,10 +266,10 @@ beat *n*).
      - Key 0, key 2 (same signature), key 0 again. The drain of key 0's way is issued while the second beat
        merges in P1, and the drain sends the line without it.
    * - 12
-     - Pipeline: no same-location hold
+     - Pipeline: no victim conflict, so a victim drain and an insert that hits its entry go together
      - data (a merge into a draining entry)
-     - Bucket 0 full, key 1 in the victim entry. The drain of the entry and key 1's second beat are issued in
-       one cycle and the merge is lost.
+     - Keys 0 and 2 fill bucket 0, and key 1 takes the victim entry. The drain of the entry and key 1's
+       second beat are issued in one cycle and the merge is lost.
    * - 13
      - Pipeline: the whole SRAM C word forwarded
      - data
@@ -282,9 +303,11 @@ beat *n*).
      - Key 0 places bucket 0 way 0, key 4 places bucket 1 way 0, and key 0's second beat takes key 4's
        forwarded word, misses and places key 0 again.
    * - 20
-     - Pipeline: same-location hold without the way half
-     - none
-     - No error in 554,316 states (108 s).
+     - Pipeline: same-location hold without the way half (a victim conflict takes the drain's request away
+       and is not counted)
+     - cover of a victim drain reaching its wait through hits
+     - Not reached in 554,316 states (18 s). The held drain's wait stays at zero, so the wait checks cannot
+       see it. Before the arbiter change this copy passed, in the same number of states (108 s).
    * - 21
      - Messages: report without the boundary register
      - none
@@ -293,6 +316,23 @@ beat *n*).
      - Messages: registered oldest stamp without the output register
      - stamp wrap
      - As fault 4 with the window in place. The refused line is not counted, so intake stays open.
+   * - 23
+     - Pipeline: the old hold (a way drain beside an insert that matches its way, or a victim drain beside
+       an insert that hits its entry, loses its request for the cycle, and the cycle is not counted)
+     - drain refused after its wait
+     - Keys 0 and 1 fill bucket 0. The drain of key 0's way 0 loses the read port to key 1's second beat and
+       then to key 3, both reading way 1, and key 0's second beat, which matches way 0, then holds it at its
+       wait. With that assertion removed, neither new cover is reached in 438,530 states (17 s), the count
+       of the model before the change.
+   * - 24
+     - Pipeline: way half of the conflict restored (a way drain in conflict with an insert that matches its
+       way)
+     - none
+     - No error in 557,324 states (72 s), the states of the model. The read port already separates the pair.
+   * - 25
+     - Pipeline: the drain's wait counts every cycle in which the drain is not issued, eligible or not
+     - drain wait within its limit
+     - The wait reaches three in the first three cycles, before any drain is eligible.
 
 Directed tests
 --------------
@@ -389,3 +429,6 @@ appears in exactly one L1 request.
      - 19
      - ``HOLD`` 64, empty buckets b and c. Beats on K (bucket b), X (bucket c) and K in consecutive passes.
      - One request for K with both beats' lanes, one for X.
+
+Fault 23 has no directed test yet. ``drain_wait_trials`` checks a way drain against a stream of inserts into
+other buckets that need the read port, which is only the read-port half of the rule.
