@@ -1,6 +1,6 @@
 # Synthesis of one level at the slow corner
 
-set options [dict merge {parameters {} blackbox {} macros {}} $argv]
+set options [dict merge {parameters {} blackbox {} macros {} effort medium} $argv]
 set out [dict get $options out]
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out
@@ -62,7 +62,8 @@ read_sdc -read_dir /opt/signoff [dict get $options sdc]
 # zero keeps the estimated clock tree from adding to inputs and taking from outputs.
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/hints
+# High effort also builds at medium and keeps the better of the two.
+synthesize -effort [dict get $options effort] -stages $out/hints
 
 # results
 report_results > $out/results.txt
