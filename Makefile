@@ -66,11 +66,15 @@ build/synth/hailstone_bank/synth.v: build/synth/hailstone_bank/inputs.sha
 synth-top: build/synth/hailstone_ct/synth.v
 
 build/synth/hailstone_ct/inputs.sha: FORCE
-	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) CORE_PERIOD=$(CORE_PERIOD))
+	$(call stamp,$(SOURCES) $(CONSTRAINTS) tools/synthesis.tcl,$(SYNTHESIS_VERSION) $(VT) CORE_PERIOD=$(CORE_PERIOD) $(TOP_EFFORT))
+
+# The top's cell count moves by about 2% with the order in which synthesis meets the gates, more than its
+# target leaves, so the top is built at high effort, which also builds at medium and keeps the better.
+TOP_EFFORT := effort high
 
 build/synth/hailstone_ct/synth.v: build/synth/hailstone_ct/inputs.sha
 	$(SYNTHESIS) top hailstone_ct sources "$(SOURCES)" sdc constraints/hailstone_ct_func.sdc \
-	  out $(@D) threads $(THREADS) vt "$(VT)" blackbox hailstone_bank \
+	  out $(@D) threads $(THREADS) vt "$(VT)" blackbox hailstone_bank $(TOP_EFFORT) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; false; }
 	@grep -h "FLOW-040" $(@D)/synth.log
 

@@ -93,8 +93,9 @@ set spare_reach 25.0
 # clock tree
 set clock_wire_layer M5
 # The trunk runs up the left margin and along the left channel to the spine's centre, with a buffer
-# at most trunk_step um apart.
-set trunk_step 80.0
+# at most trunk_step um apart. Five buffers put the published mean below inside the range of the trunk's
+# flavours (about -20 to +40 ps at SS), which must cover the tree's spread of some 30 ps between placements.
+set trunk_step 50.0
 set trunk_buffer BUFx24_ASAP7_75t_L
 # Mean clock arrival at the balanced registers that the integration notes publish (497.6 ps at SS and
 # 295.3 ps at FF), as balanced_mean reads it on release 1.3's final top with sign-off's extraction: late at
