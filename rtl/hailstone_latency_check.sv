@@ -13,12 +13,18 @@ module hailstone_latency_check (
   input  logic [3:0][1:0] steered
 );
 
-  // Assertions wait for the first reset, since a random start may break them before it acts. The start
-  // value is for simulation, and synthesis drops the flop, which feeds only assertions.
-  logic reset_seen = 1'b0;
+  // Assertions wait for the first reset of four cycles or more. From a random start the reset synchronizer
+  // and the reset registers behind it can pulse for up to three cycles before the real reset arrives. The
+  // start values are for simulation, and synthesis drops the flops, which feed only assertions.
+  logic [1:0] reset_cycles = 2'd0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (!reset) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
