@@ -154,10 +154,11 @@ corner and +3.2 ps at the fast, within the 5 ps that release 1.4 allows it. The 
 are not counted in the mean, and the spare flops are. ``make mean-arrival`` measures the same mean flat,
 midway between early and late, with both levels' extractions, and holds it within 5 ps of release 1.3's by
 the same measure: 500.2 ps against 497.8 ps at the slow corner and 308.2 ps against 303.6 ps at the fast in the
-release 1.4 run, +2.4 and +4.6 ps. The fast corner uses most of that allowance. The top's routed repair
-chooses the trunk buffers' threshold flavour to hold the mean there (two RVT and one LVT in release 1.4),
-since the tree below the root moves it by about 10 ps from one placement to the next (specification, Release
-1.4).
+release 1.4 run, +2.4 and +4.6 ps, and 493.7 ps and 303.2 ps on the repaired layouts, -4.1 and -0.4 ps
+(record Repair of the drain wait and the resets). The top's routed repair chooses the threshold flavour of
+the trunk's buffers to hold the mean there (two RVT and one LVT of three in release 1.4, all five LVT on the
+repaired layouts), since the tree below the root moves it by 10 to 30 ps from one placement to the next
+(specification, Release 1.4).
 
 The mean of ``reg_clk`` is 33.5 ps later than release 1.3's at the slow corner and 19.6 ps at the fast.
 The register port's budgets are 5 ns each way, so this leaves its timing far inside them, but a neighbour
@@ -379,8 +380,10 @@ The result must pass the sign-off command's frozen check against the released la
 ``base_layers``, ``pins``, ``pin_order`` and ``outline`` kept, and the routed netlist must be proved
 equivalent to the RTL with the fix's patch applied. The trials did this with one fix at each level (a reset
 value of HOLD at the top, an extra term in the bank's flush enable from ``spare_in[1]``), and both passed on
-release 1.3's layouts and again on release 1.4's in the release 1.4 run. There the fixed paths kept at least
-+99.1 ps of setup at SS at 909 ps and +11.5 ps of hold at FF.
+release 1.3's layouts, on release 1.4's in the release 1.4 run and on the repaired layouts. On release 1.4's
+the fixed paths kept at least +99.1 ps of setup at SS at 909 ps and +11.5 ps of hold at FF. On the repaired
+layouts they keep at least +101.8 ps of setup, but the bank's fixed path misses hold at FF by 1.8 ps with
+its pad, so a fix there needs a second spare buffer.
 
 One spare gate with its wire adds 51 to 67 ps at SS in release 1.3's trials and 55 to 75 ps in release
 1.4's (``AO22x2``, 21 to 35 ps at FF), and a spare buffer about 31 ps. The cell's own delay dominates, and
@@ -388,10 +391,10 @@ the wire adds at most a few ps. A path can take a gate of a fix only when its se
 spare input pin fed straight into a spare gate missed hold at FF by 6.8 ps in the bank's first trial,
 because the pin has no input buffer, and needed a spare buffer as a pad.
 
-At 1.0 GHz release 1.4 keeps at least +125.3 ps of setup flat, room for one gate on every path. At 1.1 GHz
-a metal-only fix can touch only a path whose setup slack exceeds one spare gate with its wire. ``make
-reserve`` counts the end points by setup slack at SS at 909 ps, with more than 67 ps taken as room for one
-gate. Run on the release 1.4 build after its release run (record Release 1.4), it counted:
+At 1.0 GHz the repaired layouts keep at least +128.8 ps of setup flat, room for one gate on every path. At
+1.1 GHz a metal-only fix can touch only a path whose setup slack exceeds one spare gate with its wire.
+``make reserve`` counts the end points by setup slack at SS at 909 ps, with more than 67 ps taken as room for
+one gate. Run on the repaired layouts (record Repair of the drain wait and the resets), it counted:
 
 .. list-table::
    :header-rows: 1
@@ -401,29 +404,29 @@ gate. Run on the release 1.4 build after its release run (record Release 1.4), i
      - Top alone
      - Flat
    * - 20 to 40 ps
-     - 6
      - 0
-     - 24
+     - 0
+     - 0
    * - 40 to 67 ps
-     - 79
-     - 16
-     - 328
+     - 2
+     - 17
+     - 25
    * - 67 to 100 ps
-     - 173
-     - 104
-     - 770
+     - 119
+     - 115
+     - 591
    * - more than 100 ps
-     - 19,832
-     - 10,979
-     - 88,989
+     - 19,969
+     - 10,964
+     - 89,492
    * - more than 67 ps, of all timed end points
-     - 20,005 of 20,090 (99.6%)
-     - 11,083 of 11,099 (99.9%)
-     - 89,759 of 90,111 (99.6%)
+     - 20,088 of 20,090 (100.0%)
+     - 11,079 of 11,096 (99.8%)
+     - 90,083 of 90,108 (100.0%)
 
-No end point has less than 20 ps. The 352 flat end points with 67 ps or less, 85 in the bank alone and 16 at
-the top alone, cannot take a spare gate at 1.1 GHz. One AO22 of release 1.4's top trial took 75.4 ps, so an end point
-between 67 and 76 ps may not fit one either.
+No end point has less than 40 ps. The 25 flat end points with 67 ps or less, 2 in the bank alone and 17 at
+the top alone, cannot take a spare gate at 1.1 GHz. One AO22 of release 1.4's top trial took 75.4 ps, so an
+end point between 67 and 76 ps may not fit one either.
 
 Constraints
 -----------

@@ -76,7 +76,9 @@ buffers, and the bank 24,973. The bank also gains four spare inputs, ``spare_in[
 four spare outputs, ``spare_out[3:0]``, held low, for metal-only fixes. They stand on its east edge beside the
 insert and drain groups (Floorplan). At the top each spare input is tied low and each spare output left open.
 Release 1.4, laid out at 909 ps, places 21,083 cells at the top with 129 hold buffers and 25,063 in a bank,
-within the 21,100 and 25,722 that the grade allows (Release 1.4).
+within the 21,100 and 25,722 that the grade allows (Release 1.4). The repaired RTL after release 1.4, with
+the top synthesized at high effort, places 20,747 at the top with 387 hold buffers and 25,309 in a bank
+(record Repair of the drain wait and the resets).
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
@@ -1104,14 +1106,15 @@ In the release 1.4 run the bank's tree trimmed 25 of its 340 gated branches, and
 from +14.1 to +3.5 ps after the ungated mean by the tree stage's estimate, while the earliest stayed at -10.5
 ps. At the top no branch lay more than 2.5 ps after the mean, so none was trimmed.
 
-The top's routed repair chooses the flavour of the three trunk buffers. The neighbours are clocked to the
-balanced registers' mean arrival, which the integration notes publish, and the tree below the root moved that
-mean by about 10 ps from one placement to the next. On sign-off's extraction, the repair tries the first
+The top's routed repair chooses the flavour of the trunk buffers, one at most every 50 um, five in all. The
+neighbours are clocked to the balanced registers' mean arrival, which the integration notes publish, and the
+tree below the root moved that mean by 10 to 30 ps from one placement to the next. On sign-off's extraction, the repair tries the first
 *n* trunk buffers from the corner in RVT, which adds delay mostly at the slow corner, or in SLVT, which
 takes it off, with the rest in LVT, and keeps the choice that brings the mean nearest release 1.3's (533.1 ps
 late at SS and 283.3 ps early at FF, as the flow reads release 1.3's final top). A flavour keeps the cell's
-footprint and pins, so no wire changes. In the release 1.4 run the first two took RVT, and the flow read the
-mean at 537.0 ps late at SS and 286.9 ps early at FF.
+footprint and pins, so no wire changes. In the release 1.4 run, with three trunk buffers 80 um apart, the
+first two took RVT, and the flow read the mean at 537.0 ps late at SS and 286.9 ps early at FF. On the
+repaired layouts all five stay LVT, at 529.7 ps and 282.4 ps.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~

@@ -634,3 +634,57 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - unchanged, 2 spares used
      - Release 1.4
+   * - bank, repaired arbiter and resets, sign-off at both grades
+     - both sign-offs PASS but for the testbench's checks, run before its reset timing moved
+     - +153.0 ps at 1000 ps, +62.0 ps at 909 ps
+     - 0
+     - +11.4 ps
+     - 0
+     - 0
+     - 25,309 cells and 240 spares
+     - Repair of the drain wait and the resets
+   * - top, repaired RTL at medium effort, trunk of three buffers
+     - sign-off at 1.0 GHz; placed-cell goal failed
+     - +120.5 ps at 1000 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 0
+     - 21,358 cells (at most 21,100)
+     - Repair of the drain wait and the resets
+   * - top, high effort, trunk of three buffers
+     - final layout; ``make mean-arrival`` failed (-22.4 ps at SS, -17.5 ps at FF)
+     - +51.9 ps at 909 ps (flow)
+     - 0
+     - +10.3 ps (flow)
+     - 0
+     - 0
+     - 20,503 cells
+     - Repair of the drain wait and the resets
+   * - top, high effort, trunk of five buffers, sign-off at both grades
+     - both sign-offs PASS but for the testbench's checks; every project check of ``make signoff`` PASS
+     - +128.9 ps at 1000 ps, +52.4 ps at 909 ps, flat +128.8 and +52.4 ps
+     - 0
+     - +10.2 ps, flat +10.2 ps
+     - 0
+     - 0
+     - 20,747 cells and 225 spares
+     - Repair of the drain wait and the resets
+   * - bank, metal-only trial on the repaired layout (``spare_in[1]`` ORed into ``flush_q``)
+     - frozen check PASS, equivalence to the patched RTL, fixed path timed at 1000 and 909 ps
+     - fixed path +101.8 ps at 909 ps, +172.8 ps at 1000 ps, level not timed
+     - not timed
+     - fixed path -1.8 ps
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Repair of the drain wait and the resets
+   * - top, metal-only trial on the repaired layout (HOLD resets to 0x20)
+     - frozen check PASS, equivalence to the patched RTL, fixed paths timed at 1000 and 909 ps
+     - fixed paths +309.1 and +320.2 ps at 909 ps, level not timed
+     - not timed
+     - fixed paths +55.0 and +70.6 ps
+     - not reported
+     - 0 router
+     - unchanged, 2 spares used
+     - Repair of the drain wait and the resets
