@@ -430,5 +430,8 @@ appears in exactly one L1 request.
      - ``HOLD`` 64, empty buckets b and c. Beats on K (bucket b), X (bucket c) and K in consecutive passes.
      - One request for K with both beats' lanes, one for X.
 
-Fault 23 has no directed test yet. ``drain_wait_trials`` checks a way drain against a stream of inserts into
-other buckets that need the read port, which is only the read-port half of the rule.
+Fault 23's directed test is the starved-drain case of ``test=same_way``: 26 keys of one bank, bucket and
+signature fill both ways and the victim buffer, and from 12 cycles before the first line is eligible 78
+beats merge into them, one per cycle. The first line must be offered within HOLD + 16 cycles of its beat (73
+on the repaired RTL, 140 on release 1.4's). ``drain_wait_trials`` checks a way drain against a stream of
+inserts into other buckets that need the read port, which is only the read-port half of the rule.

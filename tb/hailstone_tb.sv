@@ -105,13 +105,17 @@ module hailstone_tb;
   end
 
   // 10.013 ns and an odd start keep the two clocks drifting against each other
+  localparam real REG_START_NS = 3.71;
+  localparam real REG_HIGH_NS = 5.006;
+  localparam real REG_PERIOD_NS = 10.013;
+
   initial begin
-    #3.71;
+    #(REG_START_NS);
     forever begin
       reg_clk = 1'b1;
-      #5.006;
+      #(REG_HIGH_NS);
       reg_clk = 1'b0;
-      #5.007;
+      #(REG_PERIOD_NS - REG_HIGH_NS);
     end
   end
 
@@ -151,7 +155,8 @@ module hailstone_tb;
   int unsigned instr_next = 1;
 
   bit core_checks = 1'b0;
-  bit core_low_prev = 1'b0;
+  int core_low_edges = 0;
+  bit reset_handshakes = 1'b0;
   int since_release = 0;
   longint step = 0;
   bit stall_prev = 1'b0;
@@ -171,14 +176,17 @@ module hailstone_tb;
   longint taken_by_bank[4];
   longint multipass_accept_cycle = -1;
   realtime core_fall_time = -100.0;
-  realtime reg_fall_time = -100.0;
+  realtime core_rise_time = -100.0;
   int ready_rise_edge = -1;
   bit offered_at_release = 1'b0;
   bit accepted_since_release = 1'b0;
   int offered_at_release_count = 0;
   int ready_rise_worst = 0;
+  int late_takes = 0;
+  int late_drops = 0;
   bit reg_checks = 1'b0;
-  bit reg_low_prev = 1'b0;
+  int reg_low_edges = 0;
+  int reg_since_release = 0;
   bit ack_prev = 1'b0;
   logic [31:0] ack_data = '0;
   realtime req_rise_time = -100.0;
@@ -206,99 +214,127 @@ module hailstone_tb;
     end
   endfunction
 
-  // Core-side monitor, checker and intake decisions
+  // A beat accepted while the core reset takes effect is dropped with it
+  function automatic void drop_beat();
+    beat_item dropped;
+    dropped = intake_q.pop_front();
+    accept_cycle_of[dropped.instr * 4 + dropped.beat] = -2;
+    release_beat(dropped);
+  endfunction
+
+  function automatic void l1_side();
+    if (stall_prev && (!l1_valid || {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag} != l1_prev))
+      fail("l1_valid or an l1 field changed while the L1 stalled");
+    if (l1_valid && l1_ready) begin
+      take_request();
+      ready_since_take = 0;
+    end else if (l1_ready) begin
+      ready_since_take++;
+    end
+    stall_prev = l1_valid && !l1_ready;
+    l1_prev = {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag};
+  endfunction
+
+  // Core-side monitor, checker and intake decisions. A core reset takes effect on the third core_clk edge
+  // with core_rst_n low. Handshakes on the first three edges still complete: their beats are dropped with
+  // the reset and their lines are delivered. in_ready and l1_valid are low from the fourth edge with
+  // core_rst_n low through the second edge after it rises, since the synchronizer delays the release too.
 
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst_n) begin
-      if (core_checks && core_low_prev) begin
-        if (in_ready) fail("in_ready is high during core reset");
-        if (l1_valid) fail("l1_valid is high during core reset");
-      end
-      if (!core_low_prev) begin
-        // a request taken on the first edge was taken before the reset acted
-        if (core_checks && l1_valid && l1_ready) take_request();
-        model.reset();
-        enable_off = 1'b0;
-      end
-      if (in_valid && in_ready && intake_q.size() > 0) begin
-        beat_item dropped;
-        dropped = intake_q.pop_front();
-        accept_cycle_of[dropped.instr * 4 + dropped.beat] = -2;
-        release_beat(dropped);
-      end
-      core_checks = 1'b1;
-      core_low_prev = 1'b1;
+      if (core_low_edges == 0) reset_handshakes = core_checks;
+      core_low_edges++;
       since_release = 0;
       ready_rise_edge = -1;
       accepted_since_release = 1'b0;
+    end else begin
+      core_low_edges = 0;
+      if (since_release < 1000) since_release++;
+    end
+
+    if (core_low_edges >= 1 && core_low_edges <= 3) begin
+      // handshakes count only once a first reset has acted
+      if (reset_handshakes) begin
+        if (core_low_edges > 1 && l1_valid && l1_ready) late_takes++;
+        l1_side();
+      end
+      if (in_valid && in_ready && intake_q.size() > 0) begin
+        if (core_low_edges > 1) late_drops++;
+        drop_beat();
+      end
+      if (core_low_edges == 3) begin
+        model.reset();
+        enable_off = 1'b0;
+        stall_prev = 1'b0;
+        ready_since_take = 0;
+      end
+      core_checks = 1'b1;
+    end else if (core_low_edges > 3) begin
+      if (core_checks) begin
+        if (in_ready) fail("in_ready is high during core reset");
+        if (l1_valid) fail("l1_valid is high during core reset");
+      end
+      if (in_valid && in_ready && intake_q.size() > 0) drop_beat();
       stall_prev = 1'b0;
       ready_since_take = 0;
-    end else begin
-      core_low_prev = 1'b0;
-      if (since_release < 1000) since_release++;
-      if (core_checks) begin
+    end else if (core_checks) begin
 
-        // in_ready after the reset, which a multi-pass beat taken at once may drop again
-        if (in_ready && ready_rise_edge < 0) begin
-          ready_rise_edge = since_release - 1;
-          if (ready_rise_edge > ready_rise_worst) ready_rise_worst = ready_rise_edge;
-        end
-        if (since_release == 7 && ready_rise_edge < 0)
-          fail("in_ready did not rise by the sixth core_clk edge after core_rst_n rose");
-
-        // a beat offered from the first cycle after the reset goes in once in_ready is high
-        if (since_release == 1) offered_at_release = in_valid;
-        if (since_release == 7 && offered_at_release) begin
-          offered_at_release_count++;
-          if (!accepted_since_release) fail("the beat offered after core reset was not accepted by the seventh edge");
-        end
-
-        // L1 side
-        if (stall_prev && (!l1_valid || {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag} != l1_prev))
-          fail("l1_valid or an l1 field changed while the L1 stalled");
-        if (l1_valid && l1_ready) begin
-          take_request();
-          ready_since_take = 0;
-        end else if (l1_ready) begin
-          ready_since_take++;
-        end
-        stall_prev = l1_valid && !l1_ready;
-        l1_prev = {l1_line, l1_sector, l1_lanes, l1_warp, l1_tag};
-
-        // intake
-        if (stat_on) begin
-          stat_valid += longint'(in_valid);
-          stat_accepted += longint'(in_valid && in_ready);
-        end
-        if (in_valid && in_ready) begin
-          beat_item b;
-          int passes;
-          bit reuse;
-          b = intake_q.pop_front();
-          if (enable_off) fail("a beat was accepted after CONTROL.ENABLE was cleared");
-          accepted_since_release = 1'b1;
-          reuse = model.accept(b, cycle, step, passes);
-          model_errors();
-          reuse_check : assert (!reuse)
-            else $error("warp %0d tag %0d reused while lanes sent with it are still in the table", b.warp, b.tag);
-          accept_cycle_of[b.instr * 4 + b.beat] = cycle;
-          if (passes > 1) multipass_accept_cycle = cycle;
-          release_beat(b);
-        end
-
-        // a line past its hold window while the L1 takes nothing
-        if (ready_since_take >= 64) begin
-          longint oldest;
-          oldest = model.oldest_step();
-          if (oldest >= 0 && step - oldest >= model.cfg_hold_max + 64) begin
-            fail($sformatf("no request for %0d ready cycles while a lane accepted %0d steps ago is in the table",
-                           ready_since_take, step - oldest));
-            ready_since_take = 0;
-          end
-        end
-        if (!(l1_valid && !l1_ready)) step++;
+      // the synchronizer holds the reset for two more edges
+      if (since_release <= 2) begin
+        if (in_ready) fail("in_ready is high on one of the first two core_clk edges after core_rst_n rose");
+        if (l1_valid) fail("l1_valid is high on one of the first two core_clk edges after core_rst_n rose");
       end
+
+      // in_ready after the reset, which a multi-pass beat taken at once may drop again
+      if (in_ready && ready_rise_edge < 0) begin
+        ready_rise_edge = since_release - 1;
+        if (ready_rise_edge > ready_rise_worst) ready_rise_worst = ready_rise_edge;
+      end
+      if (since_release == 7 && ready_rise_edge < 0)
+        fail("in_ready did not rise by the sixth core_clk edge after core_rst_n rose");
+
+      // a beat offered from the first cycle after the reset goes in once in_ready is high
+      if (since_release == 1) offered_at_release = in_valid;
+      if (since_release == 7 && offered_at_release) begin
+        offered_at_release_count++;
+        if (!accepted_since_release) fail("the beat offered after core reset was not accepted by the seventh edge");
+      end
+
+      l1_side();
+
+      // intake
+      if (stat_on) begin
+        stat_valid += longint'(in_valid);
+        stat_accepted += longint'(in_valid && in_ready);
+      end
+      if (in_valid && in_ready) begin
+        beat_item b;
+        int passes;
+        bit reuse;
+        b = intake_q.pop_front();
+        if (enable_off) fail("a beat was accepted after CONTROL.ENABLE was cleared");
+        accepted_since_release = 1'b1;
+        reuse = model.accept(b, cycle, step, passes);
+        model_errors();
+        reuse_check : assert (!reuse)
+          else $error("warp %0d tag %0d reused while lanes sent with it are still in the table", b.warp, b.tag);
+        accept_cycle_of[b.instr * 4 + b.beat] = cycle;
+        if (passes > 1) multipass_accept_cycle = cycle;
+        release_beat(b);
+      end
+
+      // a line past its hold window while the L1 takes nothing
+      if (ready_since_take >= 64) begin
+        longint oldest;
+        oldest = model.oldest_step();
+        if (oldest >= 0 && step - oldest >= model.cfg_hold_max + 64) begin
+          fail($sformatf("no request for %0d ready cycles while a lane accepted %0d steps ago is in the table",
+                         ready_since_take, step - oldest));
+          ready_since_take = 0;
+        end
+      end
+      if (!(l1_valid && !l1_ready)) step++;
     end
 
     // intake for the next cycle
@@ -342,29 +378,37 @@ module hailstone_tb;
   always @(posedge core_clk) core_edge_time = $realtime;
   always @(posedge reg_clk) reg_edge_time = $realtime;
 
+  // Both resets act on clock edges, so not even their assertion changes an output between edges
   always @(in_ready or l1_valid or l1_line or l1_sector or l1_lanes or l1_warp or l1_tag) begin
-    if (core_checks && $realtime != core_edge_time && $realtime != core_fall_time)
+    if (core_checks && $realtime != core_edge_time)
       fail("in_ready or an L1 output changed between core_clk edges");
   end
 
   always @(reg_ack or reg_rdata) begin
-    if (reg_checks && $realtime != reg_edge_time && $realtime != reg_fall_time)
+    if (reg_checks && $realtime != reg_edge_time)
       fail("reg_ack or reg_rdata changed between reg_clk edges");
   end
 
-  // Register port monitor
+  // Register port monitor. A register reset takes effect on the third reg_clk edge with reg_rst_n low, and
+  // reg_ack may still rise on the first two. It is low from the fourth edge with reg_rst_n low through the
+  // second edge after it rises. The core side serves no request from the third core_clk edge of a core
+  // reset until after it ends, so a request made after core_rst_n fell is never acknowledged during it.
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      if (reg_checks && reg_low_prev && reg_ack) fail("reg_ack is high during register reset");
+      reg_low_edges++;
+      reg_since_release = 0;
+      if (reg_checks && reg_low_edges > 3 && reg_ack) fail("reg_ack is high during register reset");
       reg_checks = 1'b1;
-      reg_low_prev = 1'b1;
     end else begin
-      reg_low_prev = 1'b0;
+      reg_low_edges = 0;
+      if (reg_since_release < 1000) reg_since_release++;
+      if (reg_checks && reg_since_release <= 2 && reg_ack)
+        fail("reg_ack is high on one of the first two reg_clk edges after reg_rst_n rose");
       if (reg_checks) begin
         if (reg_ack && !ack_prev) begin
           if (!reg_req) fail("reg_ack rose with no request");
-          if (!core_rst_n && req_rise_time > core_fall_time + 10.0)
+          if (!core_rst_n && req_rise_time > core_fall_time)
             fail("reg_ack rose during core reset for a request made after the reset began");
           ack_data = reg_rdata;
           ack_rise_time = $realtime;
@@ -471,33 +515,73 @@ module hailstone_tb;
 
   // Resets
 
-  // Within 50 ps of a core_clk rising edge
-  function automatic bit near_core_edge();
+  // Phase of core_clk as a fraction of its period, zero at a rising edge
+  function automatic real core_phase();
     real phase;
     phase = $realtime - 0.01 - period_ns / 2.0;
     phase = phase - period_ns * $floor(phase / period_ns);
+    return phase / period_ns;
+  endfunction
+
+  // Within 50 ps of a core_clk rising edge
+  function automatic bit near_core_edge();
+    real phase;
+    phase = core_phase() * period_ns;
     return phase < 0.05 || phase > period_ns - 0.05;
   endfunction
 
+  // Within 50 ps of either reg_clk edge
+  function automatic bit near_reg_edge();
+    real phase;
+    phase = $realtime - REG_START_NS;
+    phase = phase - REG_PERIOD_NS * $floor(phase / REG_PERIOD_NS);
+    return phase < 0.05 || phase > REG_PERIOD_NS - 0.05 || (phase > REG_HIGH_NS - 0.05 && phase < REG_HIGH_NS + 0.05);
+  endfunction
+
+  task automatic to_core_phase(input real fraction);
+    real wait_ns;
+    wait_ns = (fraction - core_phase()) * period_ns;
+    if (wait_ns < 0.0) wait_ns += period_ns;
+    #(wait_ns);
+  endtask
+
+  // Phases at which resets fall during register accesses, two after the rising edge of core_clk and two
+  // after the falling edge. The old asynchronous assertion of a reset made a fall in the second half of the
+  // cycle change the reset between the two edges.
+  function automatic real reset_phase(input int index);
+    case (index % 4)
+      0: return 0.3;
+      1: return 0.8;
+      2: return 0.65;
+      default: return 0.15;
+    endcase
+  endfunction
+
   // An edge of core_rst_n at the same time as a core_clk edge races the flops against the bench's own
-  // sampling, so it is moved 100 ps later.
+  // sampling, so it is moved 100 ps later. The pulse covers at least three rising edges, the interface's
+  // minimum, whatever its length.
   task automatic core_reset_pulse(input real length_ns);
     if (near_core_edge()) #0.1;
     core_rst_n = 1'b0;
     core_fall_time = $realtime;
     #(length_ns);
+    while (core_low_edges < 3) @(negedge core_clk);
     if (near_core_edge()) #0.1;
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
   endtask
 
-  // The bench's register master is reset too, so reg_req drops at the start or the end of the reset
+  // The bench's register master is reset too, so reg_req drops at the start or the end of the reset. A fall
+  // near a reg_clk edge is moved by one core_clk period, which keeps its phase to core_clk.
   task automatic reg_reset_pulse(input real length_ns, input bit drop_late);
+    while (near_reg_edge()) #(period_ns);
     reg_rst_n = 1'b0;
-    reg_fall_time = $realtime;
     if (!drop_late) reg_req = 1'b0;
     #(length_ns);
+    while (reg_low_edges < 3) @(negedge reg_clk);
     reg_req = 1'b0;
     #0.5;
+    while (near_reg_edge()) #0.1;
     reg_rst_n = 1'b1;
   endtask
 
@@ -802,17 +886,18 @@ module hailstone_tb;
     set_control(1'b1, 1'b0);
   endtask
 
-  // Both resets at start-up
+  // Both resets at start-up, the register reset across four reg_clk edges
   task automatic power_up();
     #0.2;
     core_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     core_fall_time = $realtime;
-    reg_fall_time = $realtime;
-    #23.3;
+    #35.0;
     reg_rst_n = 1'b1;
     #7.1;
+    if (near_core_edge()) #0.1;
     core_rst_n = 1'b1;
+    core_rise_time = $realtime;
   endtask
 
   // Runs
@@ -1521,14 +1606,15 @@ module hailstone_tb;
     reset_edge = cycle;
     core_reset_pulse(6.3);
 
-    // steered on edge e + 2, credited back on edge e + 10
+    // Steered on edge e + 2 and credited back on edge e + 10. The reset takes effect on the third edge after
+    // reset_edge, so lines steered up to the second and not credited back by it are in flight.
     foreach (in_flight[bank]) in_flight[bank] = 0;
     foreach (burst[n]) begin
       longint accepted;
       if (!accept_cycle_of.exists(burst[n].instr * 4)) continue;
       accepted = accept_cycle_of[burst[n].instr * 4];
       if (accepted < first) continue;
-      if (accepted + ACCEPT_TO_STEER <= reset_edge && accepted + ACCEPT_TO_STEER + STEER_TO_CREDIT > reset_edge)
+      if (accepted + ACCEPT_TO_STEER <= reset_edge + 2 && accepted + ACCEPT_TO_STEER + STEER_TO_CREDIT > reset_edge + 2)
         foreach (in_flight[bank]) in_flight[bank] += 2;
     end
     $display("core reset %0d edges into a burst: lines in flight in banks 0 to 3: %0d %0d %0d %0d",
@@ -1542,17 +1628,23 @@ module hailstone_tb;
   task automatic run_core_reset();
     int before_reset;
     int after_reset;
+    int read_acks_in_reset;
+    int write_acks_in_reset;
     l1_mode = 1;
     l1_ready_pct = 80;
     start_traffic(1);
     wait_cycles(300);
     before_reset = 0;
     after_reset = 0;
+    read_acks_in_reset = 0;
+    write_acks_in_reset = 0;
     for (int trial = 0; trial < 29; trial++) begin
       logic [31:0] value;
       logic [31:0] got;
       bit done;
       realtime reset_time;
+      realtime write_req_time;
+      realtime write_ack_time;
       value = 32'h80 + 32'(trial);
 
       if (trial < 6) begin
@@ -1573,6 +1665,7 @@ module hailstone_tb;
           begin
             wait (reg_req === 1'b1);
             #(0.7 + 2.6 * real'(trial - 6));
+            to_core_phase(reset_phase(trial));
             reset_time = $realtime;
             core_reset_pulse(9.7 + 3.3 * real'(trial % 5));
           end
@@ -1580,6 +1673,11 @@ module hailstone_tb;
         if (!done) fail("a read open across a core reset was not completed");
         if (ack_rise_time > req_rise_time && ack_rise_time < reset_time) begin
           if (got != value) fail($sformatf("read acknowledged before the core reset returned %h, expected %h", got, value));
+        end else if (ack_rise_time > req_rise_time && ack_rise_time < core_rise_time) begin
+          // served before the reset took effect, since no request is served from then until it ends
+          if (got != value) fail($sformatf("read acknowledged during the core reset returned %h, expected %h", got, value));
+          before_reset++;
+          read_acks_in_reset++;
         end else if (got == value) begin
           before_reset++;
         end else if (got == 32'h40) begin
@@ -1595,14 +1693,20 @@ module hailstone_tb;
           begin
             wait (reg_req === 1'b1);
             #(2.3 + 5.3 * real'(trial - 22));
+            to_core_phase(reset_phase(trial));
             reset_time = $realtime;
-            core_reset_pulse(13.1);
+            core_reset_pulse(13.1 + 8.0 * real'(trial - 22));
           end
         join
         if (!done) fail("a write open across a core reset was not completed");
+        // the read below has handshake times of its own
+        write_req_time = req_rise_time;
+        write_ack_time = ack_rise_time;
         reg_read(HOLD, got);
-        if (ack_rise_time > req_rise_time && ack_rise_time < reset_time) begin
-          if (got != 32'h40) fail($sformatf("HOLD reads %h, a write done before the core reset must be overwritten", got));
+        if (write_ack_time > write_req_time && write_ack_time < core_rise_time) begin
+          if (write_ack_time > reset_time) write_acks_in_reset++;
+          if (got != 32'h40)
+            fail($sformatf("HOLD reads %h, a write acknowledged before the core reset ended must be overwritten", got));
         end else if (got != value && got != 32'h40) begin
           fail($sformatf("HOLD reads %h after a write across a core reset, expected %h or 40", got, value));
         end
@@ -1631,6 +1735,16 @@ module hailstone_tb;
     credit_reset_every_bank(9);
     $display("FIGURE reads_served_before_core_reset %0d", before_reset);
     $display("FIGURE reads_served_after_core_reset %0d", after_reset);
+    $display("FIGURE reads_acknowledged_in_core_reset %0d", read_acks_in_reset);
+    $display("FIGURE writes_acknowledged_in_core_reset %0d", write_acks_in_reset);
+    $display("FIGURE lines_taken_on_second_or_third_reset_edge %0d", late_takes);
+    $display("FIGURE beats_dropped_on_second_or_third_reset_edge %0d", late_drops);
+    if (read_acks_in_reset == 0 || write_acks_in_reset == 0)
+      fail($sformatf("%0d reads and %0d writes were acknowledged during a core reset, expected some of each",
+                     read_acks_in_reset, write_acks_in_reset));
+    if (late_takes == 0 || late_drops == 0)
+      fail($sformatf("%0d lines were taken and %0d beats accepted on the second or third edge of a core reset, expected some of each",
+                     late_takes, late_drops));
     if (before_reset == 0) fail("no read was served by the core side just before a core reset");
     if (after_reset == 0) fail("no read was served after a core reset");
     $display("FIGURE beats_offered_at_reset_release %0d", offered_at_release_count);
@@ -1663,12 +1777,14 @@ module hailstone_tb;
           begin
             wait (reg_req === 1'b1);
             #(0.3 + 2.3 * real'(trial / 3) + 0.9 * real'(kind));
-            reg_reset_pulse(7.3 + 6.7 * real'(trial % 4), trial % 2 == 1);
+            to_core_phase(reset_phase(trial / 3));
+            reg_reset_pulse(31.3 + 6.7 * real'(trial % 4), trial % 2 == 1);
           end
         join
       end else begin
         #(1.9 * real'(trial));
-        reg_reset_pulse(11.3, 1'b0);
+        to_core_phase(reset_phase(trial / 3));
+        reg_reset_pulse(31.3, 1'b0);
       end
 
       // an access in the first register cycle after the reset
@@ -2145,12 +2261,111 @@ module hailstone_tb;
     end
   endtask
 
+  localparam int STARVE_HOLD = 60;
+  localparam int STARVE_KEYS = 26;
+  localparam int STARVE_YOUNGER = 8;
+  localparam int STARVE_START = 48;
+  localparam int STARVE_ATTEMPTS = 64;
+
+  // W and a second key fill the two ways of one bucket, and 24 more keys of that bucket and signature fill
+  // the victim buffer. From 12 cycles before W is eligible every key merges its later beats, one per cycle,
+  // and each of those inserts needs the read port that W's drain needs too.
+  task automatic starved_drain();
+    int hold_before;
+    int bank;
+    int unsigned instrs[STARVE_KEYS];
+    logic [5:0] warps[STARVE_KEYS];
+    logic [7:0] tags[STARVE_KEYS];
+    logic [32:0] key_lines[STARVE_KEYS];
+    logic [32:0] lines[$];
+    int lane_line[8];
+    beat_item b;
+    beat_item w_beat;
+    longint start, offered, bound;
+
+    hold_before = model.cfg_hold;
+    set_hold(STARVE_HOLD);
+    l1_mode = 0;
+    bank = $urandom_range(3);
+
+    // keys whose lines share W's bank, bucket and signature
+    new_instruction(4, instrs[0], warps[0], tags[0]);
+    key_lines[0] = line_in_bank(bank);
+    for (int k = 1; k < STARVE_KEYS; k++) begin
+      logic [32:0] line;
+      bit found;
+      new_instruction(4, instrs[k], warps[k], tags[k]);
+      found = 0;
+      for (int attempt = 0; attempt < STARVE_ATTEMPTS && !found; attempt++) begin
+        bit solved;
+        solved = alias_line(key_lines[0], warps[0], tags[0], warps[k], tags[k], '0, '0, line);
+        found = solved && key_folds(line, warps[k], tags[k]) == key_folds(key_lines[0], warps[0], tags[0]);
+      end
+      if (!found) begin
+        fail($sformatf("no line tag found with the bank, bucket and signature of line %h in %0d attempts",
+                       key_lines[0], STARVE_ATTEMPTS));
+        finish_test();
+      end
+      key_lines[k] = line;
+    end
+
+    // first beats back to back, then younger lines of another bank
+    for (int k = 0; k < STARVE_KEYS; k++) begin
+      lines = '{key_lines[k]};
+      foreach (lane_line[i]) lane_line[i] = (i == k % 8) ? 0 : -1;
+      beat_of_lines(lines, lane_line, 0, instrs[k], warps[k], tags[k], b);
+      push_beat(b);
+      if (k == 0) w_beat = b;
+    end
+    for (int n = 0; n < STARVE_YOUNGER; n++) begin
+      int unsigned instr;
+      logic [5:0] warp;
+      logic [7:0] tag;
+      new_instruction(1, instr, warp, tag);
+      lines = '{line_in_bank((bank + 1 + n % 3) % 4)};
+      foreach (lane_line[i]) lane_line[i] = (i == n) ? 0 : -1;
+      beat_of_lines(lines, lane_line, 0, instr, warp, tag, b);
+      push_beat(b);
+    end
+    wait_accepted(w_beat);
+    start = accept_cycle_of[instrs[0] * 4];
+
+    // beats 1 to 3 of keys 2 to 26 and then W's key, one per cycle
+    while (cycle < start + STARVE_START) @(posedge core_clk);
+    for (int beat_index = 1; beat_index < 4; beat_index++) begin
+      for (int n = 1; n <= STARVE_KEYS; n++) begin
+        int k;
+        k = n % STARVE_KEYS;
+        lines = '{key_lines[k]};
+        foreach (lane_line[i]) lane_line[i] = (i == k % 8) ? 0 : -1;
+        beat_of_lines(lines, lane_line, beat_index, instrs[k], warps[k], tags[k], b);
+        push_beat(b);
+      end
+    end
+    wait_drained(4000);
+
+    // An isolated line is offered HOLD + 8 cycles after acceptance. The drain wins the read after four
+    // refused cycles, and we allow four more.
+    bound = STARVE_HOLD + 8 + 4 + 4;
+    offered = model.first_taken(instrs[0], key_lines[0]);
+    if (offered < 0) begin
+      fail($sformatf("line %h of bank %0d was never requested", key_lines[0], bank));
+      offered = cycle;
+    end
+    $display("FIGURE starved_drain_offer_cycles %0d", offered - start);
+    if (offered - start > bound)
+      fail($sformatf("the way drain of line %h was offered %0d cycles after acceptance beside inserts of its bucket and signature, expected %0d at most",
+                     key_lines[0], offered - start, bound));
+    set_hold(hold_before);
+  endtask
+
   // Insert and drain of one way in both orders, and a way reused by a new key at once
   task automatic run_same_way();
     int joined, split;
     joined = 0;
     split = 0;
     drain_wait_trials();
+    starved_drain();
     set_hold(30);
     l1_mode = 0;
     for (int trial = 0; trial < 36; trial++) begin
