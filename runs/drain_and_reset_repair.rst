@@ -101,3 +101,11 @@ The bank's metal-only trial keeps setup but its fixed path misses hold at FF by 
 bank gave +11.5 ps; ``make trials`` judges setup only, so this stands as a weakness in the README. ``make
 reserve`` counts 25 flat end points with 67 ps or less at 909 ps, none under 40 ps (352 and 20 ps in
 release 1.4). ``make views`` and ``make check-package`` passed on the same build.
+
+Once the testbench had the new reset timing and the starved-drain case, its checks were run again on the
+same build with ``--record --only bench,coverage,mutants,gatesim,faults,power,ir`` for each of the four
+configurations. Every one of those checks passed in all four (bench 15 and 16 runs, gate runs 24 of 24,
+mutants, coverage, and the top's five faults), and power came to 29.79 / 31.79 mW for the bank and 125.30 /
+133.89 mW for the top. The record in ``runs/signoff.csv`` holds both runs' figures. No single ``make
+signoff`` has run on the final commit: the layout checks passed in the first run and the function checks
+in the second, on the same layouts and netlists, and SIGNOFF PASS from one whole run is still to be shown.
