@@ -106,6 +106,25 @@ Once the testbench had the new reset timing and the starved-drain case, its chec
 same build with ``--record --only bench,coverage,mutants,gatesim,faults,power,ir`` for each of the four
 configurations. Every one of those checks passed in all four (bench 15 and 16 runs, gate runs 24 of 24,
 mutants, coverage, and the top's five faults), and power came to 29.79 / 31.79 mW for the bank and 125.30 /
-133.89 mW for the top. The record in ``runs/signoff.csv`` holds both runs' figures. No single ``make
-signoff`` has run on the final commit: the layout checks passed in the first run and the function checks
-in the second, on the same layouts and netlists, and SIGNOFF PASS from one whole run is still to be shown.
+133.89 mW for the top.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=4`` then ran once from a clean clone of commit 76c66d7, the
+final sources, on an empty build folder: synthesis, both layouts, the views and every check, in 102.8
+minutes. Excerpt::
+
+    SIGNOFF PASS hailstone_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hailstone_bank_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS hailstone_ct: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    SIGNOFF PASS hailstone_ct_1100: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS mean arrival at slow: 493.7 ps against 497.8 ps ..., moved -4.1 ps, limit 5.0 ps
+    PASS VSS: top 0.76% + bank 0.75% = 1.51% (at most 3.0%)       1.1 GHz
+    fixed path flush_in_buf min fast 1000 ps end flush_q$_DFF_P_/D slack -1.8
+    28 passed, 0 failed
+
+The layouts came out as in the runs above: every slack, cell count, drop and arrival figure is the same,
+and so are the bank's trial figures. Only the top's power moved, to 125.39 mW at 1.0 GHz and 134.00 mW at
+1.1 GHz (0.1%), with the banks' 29.79 and 31.79 mW unchanged; ``runs/signoff.csv`` holds this run's record.
+``make views`` and ``make check-package`` then passed on the same build, with the pin plan unchanged.

@@ -132,7 +132,7 @@ hailstone_ct,hold_slack_ns,0.010167
 hailstone_ct,max_delays_ns,1
 hailstone_ct,period_ns,1
 hailstone_ct,placed_cells_without_spares,20747
-hailstone_ct,power_mw,125.295
+hailstone_ct,power_mw,125.387
 hailstone_ct,setup_slack_ns,0.128867
 hailstone_ct,synth_cells,15439
 hailstone_ct,timed_endpoints,22192
@@ -182,7 +182,7 @@ hailstone_ct_1100,hold_slack_ns,0.010167
 hailstone_ct_1100,max_delays_ns,0.909
 hailstone_ct_1100,period_ns,0.909
 hailstone_ct_1100,placed_cells_without_spares,20747
-hailstone_ct_1100,power_mw,133.887
+hailstone_ct_1100,power_mw,134.002
 hailstone_ct_1100,setup_slack_ns,0.052355
 hailstone_ct_1100,synth_cells,15439
 hailstone_ct_1100,timed_endpoints,22192
