@@ -174,6 +174,7 @@ module hailstone_bank_pipeline #(
   logic conflict_way;
   logic conflict_victim;
   logic blocked;
+  logic alias_read;
 
   // placement in P1
   logic [1:0]             place_valid;
@@ -286,6 +287,7 @@ module hailstone_bank_pipeline #(
     .reset          (reset),
     .insert_valid   (p0_valid),
     .insert_read    (p0_read),
+    .alias_read     (alias_read),
     .drain_valid    (head_valid),
     .drain_eligible (head_eligible),
     .drain_read     (!head_victim),
@@ -368,6 +370,7 @@ module hailstone_bank_pipeline #(
   assign allocate_way[0] = free_write[0] && hit == 2'b00;
   assign allocate_way[1] = free_write[1] && hit == 2'b00;
   assign allocate_victim = victim_write && hit == 2'b00;
+  assign alias_read = p1_valid && p1_signature_match != 2'b00 && hit == 2'b00;
   assign overflow = p1_valid && !placed && (place_valid == 2'b11) && !victim_free_any;
   assign commit = p1_valid && !overflow;
   assign rewind = overflow;
