@@ -124,6 +124,29 @@ if {[llength $roots] != 1} {
 }
 set root [[lindex $roots 0] getInst]
 $root setLocation {*}[lindex $stations end]
+
+# The buffers below the root down to the first one with several loads form a chain, which the tree
+# builder placed on the way from the corner pin. Each buffer of the chain but the last moves back along
+# the trunk by root_hang_stations, so that the chain's wire out and back is the same in every placement.
+set chain {}
+set driver $root
+while {1} {
+  set loads {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMaster] getName] ni $clock_buffers} {
+    break
+  }
+  set driver [lindex $loads 0]
+  lappend chain $driver
+}
+foreach buffer [lrange $chain 0 end-1] {
+  $buffer setLocation {*}[lindex $stations end-$root_hang_stations]
+  puts "clock buffer [$buffer getName] moved back along the trunk by $root_hang_stations stations"
+}
 [lindex $roots 0] disconnect
 set previous $port_net
 set trunk {}

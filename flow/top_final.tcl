@@ -15,7 +15,12 @@ early_branch_to_core_clk
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
-# fill
+# fill, with SLVT fill cells as well where the routed repair gave trunk buffers that flavour
+if {[llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] *_SL]]} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_SL
+  }
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -105,6 +105,10 @@ set balanced_mean_published {533.1 283.3}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root BUFx12f_ASAP7_75t_L
 set clock_skew_limit 30
+# The chain of single-load buffers below the root hangs two trunk steps back from it. Its wire, some
+# 190 um out and back, changes less between corners than the buffers do, and puts the mean at both
+# corners within the trunk flavours' reach of the published figures.
+set root_hang_stations 2
 set bank_clock_pin core_clk
 # Early group: the registers of each part are clocked ahead of the balanced leaves by its offset (ps at the
 # slow corner, by the flow's estimate), through their own clock gate hung from a tap higher up the tree.
