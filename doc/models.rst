@@ -61,22 +61,25 @@ the drain queue head is eligible and has a drain credit. The SRAM returns the wo
 the same edge, and a freed way's words are undefined in the model, so any use of stale data stops the run.
 
 Keys 0 to 3 share bucket 0, key 4 is alone in bucket 1, and even and odd keys have one signature each, so
-two keys in a bucket can match one signature. Keys 0 and 1 have two beats, seven inserts in all. The drain
-goes ahead of the insert after it has been refused twice instead of four times. Order is checked by stamps in
-queue order: the drain queue stays in stamp order, and no line leaves while an older one is held.
+two keys in a bucket can match one signature. Keys 0 and 1 have two beats, seven inserts in all. A refused
+drain may go ahead of the insert after two refused cycles instead of four, and must after three instead of
+511. The count of reads owed to the drains is left out: whether the bank owes a read is a free input in every
+cycle, so the model covers every order in which the count lets drains go. Order is checked by stamps in queue
+order: the drain queue stays in stamp order, and no line leaves while an older one is held.
 
-The arbiter is checked as well. The drain's wait never exceeds two, and a drain that is eligible with a
-credit once its wait has reached two is issued in that cycle. Two covers make the run reach a drain that goes
-ahead of an insert that may merge into its location, and a victim drain that reaches its wait through inserts
-that hit its entry.
+The arbiter is checked as well. The drain's wait never exceeds three, and a drain that is eligible with a
+credit once its wait has reached three is issued in that cycle. Covers make the run reach a drain that goes
+ahead of an insert that may merge into its location, a way drain that takes the read from an insert, a drain
+refused past its wait and up to its limit, and a victim drain that reaches its wait through inserts that hit
+its entry.
 
 Results
 -------
 
 The message model's figures are from ``make model`` on 2026-12-20, which took 171 s in all with the
-generation and compilation of both checkers. The pipeline model's are from ``make model`` on 2026-12-22,
-after the arbiter change below, which took 173 s in all and gave the message model the same states and rules
-as before (63 s). Both runs used Rumur 2025.02.02 on four threads.
+generation and compilation of both checkers. The pipeline model's are from ``make model`` on 2026-12-23,
+after the count of owed reads went into the arbiter, which gave the message model the same states and rules
+as before (44 s). Both runs used Rumur 2025.02.02 on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +98,9 @@ as before (63 s). Both runs used Rumur 2025.02.02 on four threads.
      - no error, every cover reached
    * - ``bank_pipeline``
      - 213 bits
-     - 557,324
-     - 2,369,636
-     - 95 s
+     - 567,144
+     - 4,793,632
+     - 143 s
      - no error, every cover reached
 
 The message model was first run with four passes, two beats for every key, writes of ``HOLD`` and stamps kept
@@ -110,7 +113,10 @@ three-entry queue and a second key with two beats.
 The previous version of the message model had 4-bit stamps, no window and a report of unsent lines only,
 and explored 2,477,934 states in 76 s. Before its arbiter change, the pipeline model had 212 bits of state and
 explored 438,530 states (1,880,672 rules) in 83 s in the run of 2026-12-20. The repaired arbiter lets a
-drain go in cycles where the old hold kept it back, which gives the extra states (faults 20 and 23).
+drain go in cycles where the old hold kept it back, which gives the extra states (faults 20 and 23). With the
+arbiter before the count of owed reads, it explored 557,324 states (2,369,636 rules) in 95 s. The free choice
+of whether a read is owed doubles the rules fired, and the limit of three adds the states of a drain refused
+past its wait.
 
 What the specification must state
 ---------------------------------
@@ -158,12 +164,15 @@ previous version of the message model assumed, and the model now checks them as 
      - It may take the read port or refuse the drain for one cycle, which the drain's wait counts. The model
        allows this and found no fault.
    * - The insert and the drain compete when both need the read port, or when the drain is of a victim entry
-       that the insert's search hits. The insert wins unless the drain has been refused four times, and then
-       the drain goes and the insert waits in P0. Every refused cycle counts, whatever the reason.
+       that the insert's search hits. The insert wins. A drain refused four times goes first beside a
+       location conflict or while the bank owes its drains a read, and a drain refused 511 times goes first
+       in any case, while the insert waits in P0. Every refused cycle counts, whatever the reason.
      - A way drain and an insert that matches that way both need the read port, so a way half of the
        conflict changes nothing (fault 24). A hold that takes the drain's request away without counting
        lets inserts keep back a drain that has reached its wait (fault 23), and never lets a held victim
-       drain's wait grow (fault 20).
+       drain's wait grow (fault 20). Without the limit, inserts that need the read keep a drain back for
+       as long as the bank owes no read (fault 26). The conflict half of the rule at the wait is not reached
+       at this size (fault 27).
    * - The two queue writes of one cycle carry different keys.
      - They come from one pass, which merged its lines in T1.
 
@@ -181,7 +190,7 @@ model's margin at 3 bits is two steps.
 
 The pipeline model leaves out the top, the stamp counter and the hold window (eligibility is a free input
 each cycle), sector masks, warp and tag fields beyond the key, a second victim entry (the search among
-several entries and the lowest-index choice), queues deeper than three, and the wait of four cycles. Order
+several entries and the lowest-index choice), queues deeper than three, the wait of four cycles and the limit of 511, and the count of reads owed. Order
 across banks is left to the message model.
 
 The pipeline model has no followers. An insert with the key of the insert in P1 is searched like any other,
@@ -199,8 +208,8 @@ Faults tried
 Each check was seen to fail on a copy of a model with one rule removed or changed. The copies were not kept.
 Faults 1 to 8, 21 and 22 were run on the message model as it now stands. Faults 9 to 11 and 13 to 19 were
 run on the pipeline model before its arbiter change and have not been run again. Faults 12, 20 and 23 to 25
-were run on 2026-12-22 on copies of the pipeline model as it now stands, each generated, compiled and run as
-``make model`` does. On a copy with 4-bit stamps and no window, the cover of the window was not reached and
+were run on 2026-12-22 on copies of the pipeline model before the count of owed reads, and faults 26 and 27
+on 2026-12-23 on copies of it as it now stands, each generated, compiled and run as ``make model`` does. On a copy with 4-bit stamps and no window, the cover of the window was not reached and
 the run failed.
 Rumur searches breadth first, so the traces are short. Keys are numbered as in the models (lane *n* of a key is its
 beat *n*).
@@ -333,6 +342,18 @@ beat *n*).
      - Pipeline: the drain's wait counts every cycle in which the drain is not issued, eligible or not
      - drain wait within its limit
      - The wait reaches three in the first three cycles, before any drain is eligible.
+   * - 26
+     - Pipeline: no limit (a refused drain goes first only after its wait, beside a conflict or with a read
+       owed)
+     - drain refused after its limit
+     - Keys 0 and 1 fill bucket 0. With no read owed, the drain of key 0's way is refused three times in a
+       row for the read port, by the second beats of keys 0 and 1 and by key 2, each matching a way of the
+       bucket.
+   * - 27
+     - Pipeline: a location conflict no longer lets a drain at its wait go first
+     - none
+     - No error in 567,144 states (147 s), the states of the model. No insert hits a victim entry whose drain
+       has already been refused twice, so a drain at its wait never meets a conflict here.
 
 Directed tests
 --------------

@@ -11,8 +11,9 @@ const
   LANES: 2;
   INSERTS: 7;
 
-  -- the design waits four cycles
+  -- the design's wait is four refused cycles and its limit 511
   DRAIN_WAIT: 2;
+  DRAIN_LIMIT: 3;
 
   LOCATIONS: BUCKETS * WAYS + VICTIMS;
   NO_KEY: KEYS;
@@ -110,7 +111,7 @@ var
   retry_wait: boolean;
 
   -- one above the limit, so that an overrun is reported by the invariant rather than the type
-  drain_wait: 0..DRAIN_WAIT + 1;
+  drain_wait: 0..DRAIN_LIMIT + 1;
 
   -- checks
   lanes_pushed: array[Key] of LaneCount;
@@ -390,8 +391,9 @@ begin
 end;
 
 -- first and second are the queue writes of the cycle, ready says that the drain queue head
--- is eligible and the bank holds a drain credit
-ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
+-- is eligible and the bank holds a drain credit, and owed that the bank owes its drains a read.
+-- The model leaves the count of aliases out and lets owed take either value in every cycle.
+ruleset first: KeyChoice; second: KeyChoice; ready: boolean; owed: boolean do
   rule "cycle"
     pushes_allowed(first, second) & (ready -> tickets > 0)
   ==>
@@ -581,7 +583,7 @@ ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
       compete := has_candidate & ((insert_reads & drain_reads) | conflict);
 
       if compete then
-        if drain_wait = DRAIN_WAIT then
+        if (drain_wait >= DRAIN_WAIT & (conflict | owed)) | drain_wait = DRAIN_LIMIT then
           issue_insert := false;
         else
           issue_drain := false;
@@ -590,12 +592,14 @@ ruleset first: KeyChoice; second: KeyChoice; ready: boolean do
     end;
 
     -- arbiter checks
-    assert !ready | drain_wait < DRAIN_WAIT | issue_drain "drain refused after its wait";
+    assert !ready | drain_wait < DRAIN_LIMIT | issue_drain "drain refused after its limit";
     cover "drain goes ahead of an insert that may merge into its location"
       issue_drain & has_candidate & !issue_insert
       & (conflict | (drain_reads & drain_location / WAYS = candidate_bucket & match[drain_location % WAYS]));
     cover "victim drain reaches its wait through hits on its entry"
       conflict & !issue_drain & drain_wait = DRAIN_WAIT - 1;
+    cover "way drain takes the read from an insert"
+      issue_drain & has_candidate & !issue_insert & insert_reads & drain_reads;
 
     -- an overflow in P1 squashes the insert issued beside it
     if overflow then
@@ -729,7 +733,7 @@ invariant "drain queue in stamp order"
   end;
 
 invariant "drain wait within its limit"
-  drain_wait <= DRAIN_WAIT;
+  drain_wait <= DRAIN_LIMIT;
 
 invariant "one ticket per line"
   forall l: Location do
@@ -771,5 +775,8 @@ cover "insert and drain in P1 together"
 cover "insert waits for a drain"
   retry_wait & queued = QUEUE;
 
+cover "drain refused past its wait"
+  drain_wait = DRAIN_WAIT + 1;
+
 cover "drain refused up to its limit"
-  drain_wait = DRAIN_WAIT;
+  drain_wait = DRAIN_LIMIT;
