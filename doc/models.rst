@@ -434,4 +434,7 @@ Fault 23's directed test is the starved-drain case of ``test=same_way``: 26 keys
 signature fill both ways and the victim buffer, and from 12 cycles before the first line is eligible 78
 beats merge into them, one per cycle. The first line must be offered within HOLD + 16 cycles of its beat (73
 on the repaired RTL, 140 on release 1.4's). ``drain_wait_trials`` checks a way drain against a stream of
-inserts into other buckets that need the read port, which is only the read-port half of the rule.
+inserts into other buckets that need the read port, which is only the read-port half of the rule. Beside
+merges the inserts go first, and the drain enters P1 in the first cycle that the stream leaves the read port
+free, as many cycles late as the stream's inserts still took it once the drain was eligible. Beside aliases
+the bank owes its drains a read, and the drain goes after exactly four refused cycles.

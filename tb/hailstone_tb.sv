@@ -2119,76 +2119,182 @@ module hailstone_tb;
 
   localparam int DRAIN_WAIT_HOLD = 24;
   localparam int DRAIN_WAIT_LEAD = 8;
+  localparam int DRAIN_WAIT_LINES = 8;
   localparam int DRAIN_WAIT_STREAM = 24;
+  localparam int DRAIN_WAIT_REFUSED = 4;
+  localparam int DRAIN_WAIT_ALONE = DRAIN_WAIT_HOLD + 9;
   localparam int VICTIM_RACE_HOLD = 24;
 
-  // Line X of one bank, then lines Y1 and Y2 of the stream's bank, then a stream of single-lane inserts that
-  // merge into Y1 and Y2 in turn while X becomes eligible. Gives the cycles from X's acceptance to its request.
-  task automatic drain_wait_trial(input int bank, input int stream_bank, output longint latency);
-    int unsigned x_instr, y_instr;
-    logic [5:0] x_warp, y_warp;
-    logic [7:0] x_tag, y_tag;
+  // An insert accepted on edge e enters P1 on edge e + 7, and a drain that enters P1 on edge q is offered
+  // on q + 4 and taken on q + 5 with l1_ready high.
+  localparam int ACCEPT_TO_P1 = 7;
+  localparam int P1_TO_TAKE = 5;
+
+  // Line X of one bank, then lines Y of the stream's bank in eight other buckets, so that the drain of X is
+  // never held for a location. From before X is eligible a stream of single-lane inserts reaches P0 back to
+  // back, and each of them needs the read port. Without aliases the stream merges beats 1 to 3 of every Y,
+  // so every key sends each beat index once. With aliases every insert is a new key of a pair of its own with
+  // the bank, bucket and signature of a Y. Gives the cycles from X's acceptance to its request, the edge of
+  // X's acceptance and the edges on which the stream's inserts enter P1 when each goes in its first cycle.
+  task automatic drain_wait_trial(input int bank, input int stream_bank, input bit aliased, output longint latency,
+                                  output longint start, output longint read_edges[$]);
+    int unsigned x_instr;
+    int unsigned y_instrs[DRAIN_WAIT_LINES];
+    int unsigned stream_instrs[DRAIN_WAIT_STREAM];
+    logic [5:0] x_warp;
+    logic [5:0] y_warps[DRAIN_WAIT_LINES];
+    logic [5:0] stream_warps[DRAIN_WAIT_STREAM];
+    logic [7:0] x_tag;
+    logic [7:0] y_tags[DRAIN_WAIT_LINES];
+    logic [7:0] stream_tags[DRAIN_WAIT_STREAM];
     logic [32:0] x_line;
-    logic [32:0] x_lines[$];
+    logic [32:0] y_lines[DRAIN_WAIT_LINES];
+    logic [32:0] stream_lines[DRAIN_WAIT_STREAM];
+    bit bucket_used[64];
     logic [32:0] lines[$];
     int lane_line[8];
     beat_item b;
-    longint start;
-    new_instruction(1, x_instr, x_warp, x_tag);
-    new_instruction(1 + DRAIN_WAIT_STREAM, y_instr, y_warp, y_tag);
-    x_line = line_in_bank(bank);
+    beat_item stream_beats[$];
 
-    // Y1 and Y2 outside X's bucket, so the drain of X is never held for them
-    lines.delete();
-    while (lines.size() < 2) begin
-      logic [32:0] line;
-      line = line_in_bank(stream_bank);
-      if (lines.size() == 1 && line == lines[0]) continue;
-      if (stream_bank == bank && bucket_fold(line, y_warp, y_tag) == bucket_fold(x_line, x_warp, x_tag)) continue;
-      lines.push_back(line);
+    new_instruction(1, x_instr, x_warp, x_tag);
+    x_line = line_in_bank(bank);
+    foreach (bucket_used[k]) bucket_used[k] = 1'b0;
+    if (stream_bank == bank) bucket_used[bucket_fold(x_line, x_warp, x_tag)] = 1'b1;
+    for (int j = 0; j < DRAIN_WAIT_LINES; j++) begin
+      int bucket;
+      new_instruction(aliased ? 1 : 4, y_instrs[j], y_warps[j], y_tags[j]);
+      do begin
+        y_lines[j] = line_in_bank(stream_bank);
+        bucket = int'(bucket_fold(y_lines[j], y_warps[j], y_tags[j]));
+      end while (bucket_used[bucket]);
+      bucket_used[bucket] = 1'b1;
     end
 
-    x_lines = '{x_line};
+    // aliases of the Y lines in turn
+    if (aliased) begin
+      for (int n = 0; n < DRAIN_WAIT_STREAM; n++) begin
+        int j;
+        j = n % DRAIN_WAIT_LINES;
+        new_instruction(1, stream_instrs[n], stream_warps[n], stream_tags[n]);
+        if (!alias_line(y_lines[j], y_warps[j], y_tags[j], stream_warps[n], stream_tags[n], '0, '0, stream_lines[n]) ||
+            key_folds(stream_lines[n], stream_warps[n], stream_tags[n]) != key_folds(y_lines[j], y_warps[j], y_tags[j])) begin
+          fail($sformatf("no line tag found with the bank, bucket and signature of line %h", y_lines[j]));
+          finish_test();
+        end
+      end
+    end
+
+    lines = '{x_line};
     foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
-    beat_of_lines(x_lines, lane_line, 0, x_instr, x_warp, x_tag, b);
+    beat_of_lines(lines, lane_line, 0, x_instr, x_warp, x_tag, b);
     push_beat(b);
-    foreach (lane_line[i]) lane_line[i] = (i < 2) ? i : -1;
-    beat_of_lines(lines, lane_line, 0, y_instr, y_warp, y_tag, b);
-    push_beat(b);
+    for (int j = 0; j < DRAIN_WAIT_LINES; j++) begin
+      lines = '{y_lines[j]};
+      foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+      beat_of_lines(lines, lane_line, 0, y_instrs[j], y_warps[j], y_tags[j], b);
+      push_beat(b);
+    end
     wait_accepted(b);
     start = accept_cycle_of[x_instr * 4];
 
-    // lanes 2 and up of Y's pair, one per beat, reach P0 back to back from before X is eligible
+    // one insert per beat, from DRAIN_WAIT_LEAD cycles before X is eligible
     while (cycle < start + DRAIN_WAIT_HOLD - DRAIN_WAIT_LEAD) @(posedge core_clk);
-    for (int lane = 2; lane < 2 + DRAIN_WAIT_STREAM; lane++) begin
-      foreach (lane_line[i]) lane_line[i] = (i == lane % 8) ? lane % 2 : -1;
-      beat_of_lines(lines, lane_line, lane / 8, y_instr, y_warp, y_tag, b);
+    for (int n = 0; n < DRAIN_WAIT_STREAM; n++) begin
+      int j;
+      j = n % DRAIN_WAIT_LINES;
+      if (aliased) begin
+        lines = '{stream_lines[n]};
+        foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+        beat_of_lines(lines, lane_line, 0, stream_instrs[n], stream_warps[n], stream_tags[n], b);
+      end else begin
+        lines = '{y_lines[j]};
+        foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+        beat_of_lines(lines, lane_line, 1 + n / DRAIN_WAIT_LINES, y_instrs[j], y_warps[j], y_tags[j], b);
+      end
       push_beat(b);
+      stream_beats.push_back(b);
     end
     wait_drained(2000);
-    latency = model.first_taken(x_instr, x_line) - accept_cycle_of[x_instr * 4];
+    latency = model.first_taken(x_instr, x_line) - start;
+    read_edges.delete();
+    foreach (stream_beats[n])
+      read_edges.push_back(accept_cycle_of[stream_beats[n].instr * 4 + stream_beats[n].beat] + ACCEPT_TO_P1);
   endtask
 
+  // Cycles in which the stream's inserts take the read port, counted from the edge on which X alone enters
+  // P1. With every insert going first this is how long X is refused.
+  function automatic int stream_cover(input longint first_edge, input longint read_edges[$]);
+    int covered;
+    bit found;
+    covered = 0;
+    do begin
+      found = 0;
+      foreach (read_edges[n]) if (read_edges[n] == first_edge + covered) found = 1;
+      if (found) covered++;
+    end while (found);
+    return covered;
+  endfunction
+
   // A way drain against inserts that need the read port, in every bank. The first trial in each bank is its
-  // first drain after the reset, so the refused-cycle count starts from its reset value.
+  // first drain after the reset, so the refused-cycle count starts from its reset value. Without aliases
+  // the insert goes first, and X enters P1 in the first cycle that the stream leaves the read port free. After
+  // an alias the bank owes its drains a read, so X takes it from an insert once it has been refused four
+  // times. Alone, X is offered HOLD + 8 cycles after its beat and taken on the next edge.
   task automatic drain_wait_trials();
-    longint contended[4];
-    longint contended_again[4];
     longint alone[4];
+    longint contended[4][3];
+    longint refused[4][3];
+    longint lead[4];
+    string trial_names[3] = '{"merges, first after the reset", "merges, repeated", "aliases"};
     set_hold(DRAIN_WAIT_HOLD);
     l1_mode = 0;
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended[bank]);
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, (bank + 1) % 4, alone[bank]);
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended_again[bank]);
-    for (int bank = 0; bank < 4; bank++) begin
-      $display("drain wait bank %0d: %0d cycles alone, %0d and %0d against inserts", bank, alone[bank],
-               contended[bank], contended_again[bank]);
-      if (contended[bank] != alone[bank] + 4 || contended_again[bank] != alone[bank] + 4)
-        fail($sformatf("a way drain of bank %0d against inserts that need the read left %0d and %0d cycles %s",
-                       bank, contended[bank] - alone[bank], contended_again[bank] - alone[bank],
-                       "later than alone, expected 4"));
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        longint latency, start, first_edge;
+        longint read_edges[$];
+        int column;
+        column = (trial == 0) ? 0 : trial - 1;
+        drain_wait_trial(bank, (trial == 1) ? (bank + 1) % 4 : bank, trial == 3, latency, start, read_edges);
+        if (trial == 1) begin
+          alone[bank] = latency;
+        end else begin
+          contended[bank][column] = latency;
+          first_edge = start + DRAIN_WAIT_ALONE - P1_TO_TAKE;
+          refused[bank][column] = stream_cover(first_edge, read_edges);
+          // an alias counted before X's fourth refusal
+          if (trial == 3) lead[bank] = stream_cover(first_edge - 2, read_edges) - 2;
+        end
+      end
     end
-    $display("FIGURE drain_refused_cycles %0d", contended[0] - alone[0]);
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("drain wait bank %0d: %0d cycles alone, %0d and %0d against merges, %0d against aliases", bank,
+               alone[bank], contended[bank][0], contended[bank][1], contended[bank][2]);
+      if (alone[bank] != DRAIN_WAIT_ALONE)
+        fail($sformatf("a way drain of bank %0d alone was taken %0d cycles after its beat, expected %0d", bank,
+                       alone[bank], DRAIN_WAIT_ALONE));
+      for (int column = 0; column < 3; column++) begin
+        longint wanted;
+        if (column < 2) begin
+          // the stream must outlast the old wait of four, or the check could not tell the rules apart
+          if (refused[bank][column] <= DRAIN_WAIT_REFUSED)
+            fail($sformatf("in bank %0d the stream of merges (%s) takes the read port for only %0d cycles after X is eligible",
+                           bank, trial_names[column], refused[bank][column]));
+          wanted = refused[bank][column];
+        end else begin
+          if (lead[bank] < DRAIN_WAIT_REFUSED)
+            fail($sformatf("in bank %0d the stream of aliases takes the read port for only %0d cycles from two before X is eligible",
+                           bank, lead[bank] + 2));
+          wanted = DRAIN_WAIT_REFUSED;
+        end
+        $display("drain wait bank %0d, %s: the stream holds the read port for %0d cycles from X's first edge, X waited %0d, expected %0d",
+                 bank, trial_names[column], refused[bank][column], contended[bank][column] - alone[bank], wanted);
+        if (contended[bank][column] - alone[bank] != wanted)
+          fail($sformatf("a way drain of bank %0d against a stream of %s was taken %0d cycles later than alone, expected %0d",
+                         bank, trial_names[column], contended[bank][column] - alone[bank], wanted));
+      end
+    end
+    $display("FIGURE drain_refused_cycles %0d", contended[0][0] - alone[0]);
+    $display("FIGURE drain_refused_cycles_alias %0d", contended[0][2] - alone[0]);
   endtask
 
   // The victim line's own insert against its drain, one offset per trial. The banks drain independently, so
