@@ -1447,6 +1447,157 @@ module hailstone_tb;
     complete(1'b1);
   endtask
 
+  // Interleaved instructions
+
+  localparam int INTERLEAVE_HOLD = 78;
+  localparam int INTERLEAVE_WARMUP = 1000;
+  localparam int INTERLEAVE_WINDOW = 12000;
+  localparam int SWEEP_WARMUP = 500;
+  localparam int SWEEP_WINDOW = 2000;
+  localparam int DRAIN_BUFFER_ENTRIES = 6;
+
+  bit interleave_on = 1'b0;
+  bit interleave_running = 1'b0;
+  int interleave_group = 4;
+  int interleave_banks = 2;
+  bit next_signature_set = 1'b0;
+  logic [7:0] next_signature[4][64];
+
+  // A new line of a bank in a random bucket, with the next signature of that bucket. Signatures of a bucket
+  // repeat only after 256 new lines, long after the earlier line with that signature has left, so no new
+  // line aliases a held one.
+  function automatic logic [32:0] interleave_line(input int bank, input logic [5:0] warp, input logic [7:0] tag);
+    logic [32:0] line;
+    logic [15:0] folds;
+    int bucket;
+    bucket = $urandom_range(63);
+    folds = {2'(bank), 6'(bucket), next_signature[bank][bucket]};
+    next_signature[bank][bucket]++;
+    if (!alias_line('0, '0, '0, warp, tag, '0, folds, line) || key_folds(line, warp, tag) != folds) begin
+      fail($sformatf("no line tag found with bank %0d, bucket %0d and signature %h for warp %0d tag %0d", bank,
+                     bucket, folds[7:0], warp, tag));
+      return random_line();
+    end
+    return line;
+  endfunction
+
+  // Groups of instructions with their own warp and tag, each with one new line in each of the first banks.
+  // Beat 0 of every instruction of the group goes first, then beat 1 of each, and so on. Every beat has all
+  // eight lanes valid and gives each of those banks one line, on lanes of equal count.
+  task automatic interleave_traffic();
+    interleave_running = 1'b1;
+    if (!next_signature_set) begin
+      foreach (next_signature[bank, bucket]) next_signature[bank][bucket] = 8'($urandom_range(255));
+      next_signature_set = 1'b1;
+    end
+    while (interleave_on) begin
+      int unsigned instrs[8];
+      logic [5:0] warps[8];
+      logic [7:0] tags[8];
+      logic [32:0] lines[8][4];
+      if (intake_q.size() >= 64) begin
+        @(posedge core_clk);
+        continue;
+      end
+      for (int i = 0; i < interleave_group; i++) begin
+        new_instruction(4, instrs[i], warps[i], tags[i]);
+        for (int bank = 0; bank < interleave_banks; bank++)
+          lines[i][bank] = interleave_line(bank, warps[i], tags[i]);
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int i = 0; i < interleave_group; i++) begin
+          beat_item b;
+          b = new_beat(instrs[i], warps[i], tags[i], beat);
+          b.lane_valid = 8'hFF;
+          for (int lane = 0; lane < 8; lane++)
+            b.addr[lane] = word_address(lines[i][lane * interleave_banks / 8], 8 * beat + lane);
+          push_beat(b);
+        end
+      end
+    end
+    interleave_running = 1'b0;
+  endtask
+
+  // One case from an empty table: warm-up, the measured window with in_valid high in every cycle, then the
+  // drain. Gives the accepted beats per valid cycle and the overflows counted over the whole case.
+  task automatic interleave_case(input int group, input int banks, input int hold, input int warmup,
+                                 input int window, output real rate, output int overflow_count);
+    logic [31:0] overflows_before, overflows;
+    l1_mode = 0;
+    intake_gap_pct = 0;
+    pool_warps = 64;
+    pool_tags = 256;
+    set_hold(hold);
+    reg_read(OVERFLOWS, overflows_before);
+    interleave_group = group;
+    interleave_banks = banks;
+    interleave_on = 1'b1;
+    fork
+      interleave_traffic();
+    join_none
+    wait_cycles(warmup);
+    stat_valid = 0;
+    stat_accepted = 0;
+    stat_on = 1'b1;
+    wait_cycles(window);
+    stat_on = 1'b0;
+    interleave_on = 1'b0;
+    if (stat_valid != window)
+      fail($sformatf("intake was offered in only %0d of the %0d measured cycles", stat_valid, window));
+    rate = (stat_valid > 0) ? real'(stat_accepted) / real'(stat_valid) : 0.0;
+    wait (!interleave_running);
+    wait_intake_empty(20000);
+    wait_drained(20000);
+    reg_read(OVERFLOWS, overflows);
+    overflow_count = int'(overflows - overflows_before);
+  endtask
+
+  // Four instructions in a group, lines in banks 0 and 1, HOLD 0x4E
+  task automatic run_interleaved();
+    real rate;
+    int overflow_count;
+    set_control(1'b1, 1'b0);
+    interleave_case(4, 2, INTERLEAVE_HOLD, INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate, overflow_count);
+    $display("FIGURE interleaved_beats_per_cycle %0.4f", rate);
+    $display("FIGURE interleaved_overflows %0d", overflow_count);
+    if (rate < 0.99) fail($sformatf("interleaved instructions: %0.4f beats per valid cycle, below 0.99", rate));
+    if (overflow_count != 0) fail($sformatf("interleaved instructions: %0d overflows, expected none", overflow_count));
+    set_hold(64);
+    complete(1'b1);
+  endtask
+
+  // Groups of the given sizes, three HOLD values a third of the group's period of 4k cycles apart. With four
+  // banks new lines arrive at one per cycle and each bank gets k of them in consecutive cycles. Beside them
+  // it can drain at most its six drain buffer entries, so with k above six the case lies outside the
+  // throughput condition and its figures are only reported.
+  task automatic interleave_sweep(input int banks, input int first_group, input int last_group);
+    set_control(1'b1, 1'b0);
+    for (int group = first_group; group <= last_group; group++) begin
+      for (int j = 0; j < 3; j++) begin
+        int hold;
+        real rate;
+        int overflow_count;
+        string name;
+        bit checked;
+        hold = 60 + (4 * group * j) / 3;
+        checked = banks < 4 || group <= DRAIN_BUFFER_ENTRIES;
+        interleave_case(group, banks, hold, SWEEP_WARMUP, SWEEP_WINDOW, rate, overflow_count);
+        name = $sformatf("interleave_banks%0d_group%0d_hold%0d", banks, group, hold);
+        $display("FIGURE %s_beats_per_cycle %0.4f", name, rate);
+        $display("FIGURE %s_overflows %0d", name, overflow_count);
+        if (!checked) begin
+          $display("%s lies outside the throughput condition: %0d new lines in consecutive cycles per bank at one new line per cycle, not checked",
+                   name, group);
+        end else begin
+          if (rate < 0.99) fail($sformatf("%s: %0.4f beats per valid cycle, below 0.99", name, rate));
+          if (overflow_count != 0) fail($sformatf("%s: %0d overflows, expected none", name, overflow_count));
+        end
+      end
+    end
+    set_hold(64);
+    complete(1'b1);
+  endtask
+
   // Back-to-back beats of four passes, then a stream of mixed passes
   task automatic run_multipass();
     int back_to_back;
@@ -3038,6 +3189,11 @@ module hailstone_tb;
           "registers": run_registers();
           "random": run_random();
           "divergent": run_divergent();
+          "interleaved": run_interleaved();
+          "interleave_two_small": interleave_sweep(2, 2, 5);
+          "interleave_two_large": interleave_sweep(2, 6, 8);
+          "interleave_four_small": interleave_sweep(4, 2, 5);
+          "interleave_four_large": interleave_sweep(4, 6, 8);
           default: fail($sformatf("no run named %s", names[n]));
         endcase
       end
