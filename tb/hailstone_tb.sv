@@ -1455,6 +1455,7 @@ module hailstone_tb;
   localparam int SWEEP_WARMUP = 500;
   localparam int SWEEP_WINDOW = 2000;
   localparam int DRAIN_BUFFER_ENTRIES = 6;
+  localparam int SOLVE_ATTEMPTS = 64;
 
   bit interleave_on = 1'b0;
   bit interleave_running = 1'b0;
@@ -1463,9 +1464,12 @@ module hailstone_tb;
   bit next_signature_set = 1'b0;
   logic [7:0] next_signature[4][64];
 
+  logic [15:0] line_basis[16];
+  logic [32:0] line_basis_bits[16];
+
   // A new line of a bank in a random bucket, with the next signature of that bucket. Signatures of a bucket
   // repeat only after 256 new lines, long after the earlier line with that signature has left, so no new
-  // line aliases a held one.
+  // line aliases a held one. The basis of the folds over every line tag bit is made once per run.
   function automatic logic [32:0] interleave_line(input int bank, input logic [5:0] warp, input logic [7:0] tag);
     logic [32:0] line;
     logic [15:0] folds;
@@ -1473,21 +1477,31 @@ module hailstone_tb;
     bucket = $urandom_range(63);
     folds = {2'(bank), 6'(bucket), next_signature[bank][bucket]};
     next_signature[bank][bucket]++;
-    if (!alias_line('0, '0, '0, warp, tag, '0, folds, line) || key_folds(line, warp, tag) != folds) begin
-      fail($sformatf("no line tag found with bank %0d, bucket %0d and signature %h for warp %0d tag %0d", bank,
-                     bucket, folds[7:0], warp, tag));
-      return random_line();
+    for (int attempt = 0; attempt < SOLVE_ATTEMPTS; attempt++) begin
+      logic [15:0] residual;
+      line = random_line();
+      residual = key_folds(line, warp, tag) ^ folds;
+      for (int b = 15; b >= 0; b--) begin
+        if (!residual[b]) continue;
+        residual ^= line_basis[b];
+        line ^= line_basis_bits[b];
+      end
+      if (key_folds(line, warp, tag) == folds) return line;
     end
+    fail($sformatf("no line tag found with bank %0d, bucket %0d and signature %h for warp %0d tag %0d in %0d attempts",
+                   bank, bucket, folds[7:0], warp, tag, SOLVE_ATTEMPTS));
     return line;
   endfunction
 
-  // Groups of instructions with their own warp and tag, each with one new line in each of the first banks.
+  // Groups of instructions with their own warp and tag, each with one new line in each bank from 0 up.
   // Beat 0 of every instruction of the group goes first, then beat 1 of each, and so on. Every beat has all
   // eight lanes valid and gives each of those banks one line, on lanes of equal count.
   task automatic interleave_traffic();
     interleave_running = 1'b1;
     if (!next_signature_set) begin
       foreach (next_signature[bank, bucket]) next_signature[bank][bucket] = 8'($urandom_range(255));
+      if (fold_basis('0, line_basis, line_basis_bits) != 16)
+        fail("the folds of the line tag do not reach every bank, bucket and signature");
       next_signature_set = 1'b1;
     end
     while (interleave_on) begin
@@ -1518,58 +1532,80 @@ module hailstone_tb;
     interleave_running = 1'b0;
   endtask
 
-  // One case from an empty table: warm-up, the measured window with in_valid high in every cycle, then the
-  // drain. Gives the accepted beats per valid cycle and the overflows counted over the whole case.
-  task automatic interleave_case(input int group, input int banks, input int hold, input int warmup,
-                                 input int window, output real rate, output int overflow_count);
-    logic [31:0] overflows_before, overflows;
+  // The generator keeps running across cases and takes a new group size or bank count at its next group
+  task automatic interleave_start(input int group, input int banks);
     l1_mode = 0;
     intake_gap_pct = 0;
     pool_warps = 64;
     pool_tags = 256;
-    set_hold(hold);
-    reg_read(OVERFLOWS, overflows_before);
     interleave_group = group;
     interleave_banks = banks;
-    interleave_on = 1'b1;
-    fork
-      interleave_traffic();
-    join_none
-    wait_cycles(warmup);
+    if (!interleave_on) begin
+      interleave_on = 1'b1;
+      fork
+        interleave_traffic();
+      join_none
+    end
+  endtask
+
+  task automatic interleave_stop();
+    interleave_on = 1'b0;
+    wait (!interleave_running);
+    wait_intake_empty(20000);
+    wait_drained(20000);
+  endtask
+
+  // Accepted beats per valid cycle from the end of the warm-up, with in_valid high in every cycle, and the
+  // overflows between the reads of OVERFLOWS on either side of the window. The warm-up counts from the
+  // given cycle, so that register accesses before it take none of the window.
+  task automatic interleave_measure(input longint start, input int warmup, input int window, output real rate,
+                                    output int overflow_count);
+    logic [31:0] overflows_before, overflows;
+    reg_read(OVERFLOWS, overflows_before);
+    while (cycle < start + warmup) @(posedge core_clk);
+    if (cycle > start + warmup) fail($sformatf("the warm-up took %0d cycles, more than %0d", cycle - start, warmup));
     stat_valid = 0;
     stat_accepted = 0;
     stat_on = 1'b1;
     wait_cycles(window);
     stat_on = 1'b0;
-    interleave_on = 1'b0;
+    reg_read(OVERFLOWS, overflows);
     if (stat_valid != window)
       fail($sformatf("intake was offered in only %0d of the %0d measured cycles", stat_valid, window));
     rate = (stat_valid > 0) ? real'(stat_accepted) / real'(stat_valid) : 0.0;
-    wait (!interleave_running);
-    wait_intake_empty(20000);
-    wait_drained(20000);
-    reg_read(OVERFLOWS, overflows);
     overflow_count = int'(overflows - overflows_before);
   endtask
 
-  // Four instructions in a group, lines in banks 0 and 1, HOLD 0x4E
+  // Four instructions in a group, lines in banks 0 and 1, HOLD 0x4E. The overflows are counted from before
+  // the first beat until every line has left.
   task automatic run_interleaved();
+    logic [31:0] overflows_before, overflows;
+    longint start;
     real rate;
-    int overflow_count;
+    int window_overflows;
     set_control(1'b1, 1'b0);
-    interleave_case(4, 2, INTERLEAVE_HOLD, INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate, overflow_count);
+    set_hold(INTERLEAVE_HOLD);
+    reg_read(OVERFLOWS, overflows_before);
+    start = cycle;
+    interleave_start(4, 2);
+    interleave_measure(start, INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate, window_overflows);
+    interleave_stop();
+    reg_read(OVERFLOWS, overflows);
     $display("FIGURE interleaved_beats_per_cycle %0.4f", rate);
-    $display("FIGURE interleaved_overflows %0d", overflow_count);
+    $display("FIGURE interleaved_overflows %0d", overflows - overflows_before);
     if (rate < 0.99) fail($sformatf("interleaved instructions: %0.4f beats per valid cycle, below 0.99", rate));
-    if (overflow_count != 0) fail($sformatf("interleaved instructions: %0d overflows, expected none", overflow_count));
+    if (overflows != overflows_before)
+      fail($sformatf("interleaved instructions: %0d overflows, expected none", overflows - overflows_before));
     set_hold(64);
     complete(1'b1);
   endtask
 
-  // Groups of the given sizes, three HOLD values a third of the group's period of 4k cycles apart. With four
-  // banks new lines arrive at one per cycle and each bank gets k of them in consecutive cycles. Beside them
-  // it can drain at most its six drain buffer entries, so with k above six the case lies outside the
-  // throughput condition and its figures are only reported.
+  // Groups of the given sizes, three HOLD values a third of the group's period of 4k cycles apart, one case
+  // after another in one stream, each with its own warm-up. Cases inside the throughput condition come first.
+  // With four banks new lines arrive at one per cycle
+  // and each bank gets k of them in consecutive cycles. Beside them it can drain at most its six drain buffer
+  // entries, so with k above six the case lies outside the throughput condition and its figures are only
+  // reported.
   task automatic interleave_sweep(input int banks, input int first_group, input int last_group);
     set_control(1'b1, 1'b0);
     for (int group = first_group; group <= last_group; group++) begin
@@ -1579,14 +1615,20 @@ module hailstone_tb;
         int overflow_count;
         string name;
         bit checked;
+        longint start;
         hold = 60 + (4 * group * j) / 3;
         checked = banks < 4 || group <= DRAIN_BUFFER_ENTRIES;
-        interleave_case(group, banks, hold, SWEEP_WARMUP, SWEEP_WINDOW, rate, overflow_count);
+        // a case outside the condition starts from an empty table, so that it inherits no backlog
+        if (!checked) interleave_stop();
+        start = cycle;
+        interleave_start(group, banks);
+        set_hold(hold);
+        interleave_measure(start, SWEEP_WARMUP, SWEEP_WINDOW, rate, overflow_count);
         name = $sformatf("interleave_banks%0d_group%0d_hold%0d", banks, group, hold);
         $display("FIGURE %s_beats_per_cycle %0.4f", name, rate);
         $display("FIGURE %s_overflows %0d", name, overflow_count);
         if (!checked) begin
-          $display("%s lies outside the throughput condition: %0d new lines in consecutive cycles per bank at one new line per cycle, not checked",
+          $display("%s lies outside the throughput condition (%0d new lines in consecutive cycles per bank at one new line per cycle), so its rate and overflows are not checked",
                    name, group);
         end else begin
           if (rate < 0.99) fail($sformatf("%s: %0.4f beats per valid cycle, below 0.99", name, rate));
@@ -1594,6 +1636,7 @@ module hailstone_tb;
         end
       end
     end
+    interleave_stop();
     set_hold(64);
     complete(1'b1);
   endtask
@@ -2325,13 +2368,22 @@ module hailstone_tb;
     if (aliased) begin
       for (int n = 0; n < DRAIN_WAIT_STREAM; n++) begin
         int j;
+        logic [32:0] line;
+        bit found;
         j = n % DRAIN_WAIT_LINES;
         new_instruction(1, stream_instrs[n], stream_warps[n], stream_tags[n]);
-        if (!alias_line(y_lines[j], y_warps[j], y_tags[j], stream_warps[n], stream_tags[n], '0, '0, stream_lines[n]) ||
-            key_folds(stream_lines[n], stream_warps[n], stream_tags[n]) != key_folds(y_lines[j], y_warps[j], y_tags[j])) begin
-          fail($sformatf("no line tag found with the bank, bucket and signature of line %h", y_lines[j]));
+        found = 0;
+        for (int attempt = 0; attempt < SOLVE_ATTEMPTS && !found; attempt++) begin
+          bit solved;
+          solved = alias_line(y_lines[j], y_warps[j], y_tags[j], stream_warps[n], stream_tags[n], '0, '0, line);
+          found = solved && key_folds(line, stream_warps[n], stream_tags[n]) == key_folds(y_lines[j], y_warps[j], y_tags[j]);
+        end
+        if (!found) begin
+          fail($sformatf("no line tag found with the bank, bucket and signature of line %h in %0d attempts",
+                         y_lines[j], SOLVE_ATTEMPTS));
           finish_test();
         end
+        stream_lines[n] = line;
       end
     end
 
