@@ -1447,6 +1447,200 @@ module hailstone_tb;
     complete(1'b1);
   endtask
 
+  // Interleaved instructions
+
+  localparam int INTERLEAVE_HOLD = 78;
+  localparam int INTERLEAVE_WARMUP = 1000;
+  localparam int INTERLEAVE_WINDOW = 12000;
+  localparam int SWEEP_WARMUP = 500;
+  localparam int SWEEP_WINDOW = 2000;
+  localparam int DRAIN_BUFFER_ENTRIES = 6;
+  localparam int SOLVE_ATTEMPTS = 64;
+
+  bit interleave_on = 1'b0;
+  bit interleave_running = 1'b0;
+  int interleave_group = 4;
+  int interleave_banks = 2;
+  bit next_signature_set = 1'b0;
+  logic [7:0] next_signature[4][64];
+
+  logic [15:0] line_basis[16];
+  logic [32:0] line_basis_bits[16];
+
+  // A new line of a bank in a random bucket, with the next signature of that bucket. Signatures of a bucket
+  // repeat only after 256 new lines, long after the earlier line with that signature has left, so no new
+  // line aliases a held one. The basis of the folds over every line tag bit is made once per run.
+  function automatic logic [32:0] interleave_line(input int bank, input logic [5:0] warp, input logic [7:0] tag);
+    logic [32:0] line;
+    logic [15:0] folds;
+    int bucket;
+    bucket = $urandom_range(63);
+    folds = {2'(bank), 6'(bucket), next_signature[bank][bucket]};
+    next_signature[bank][bucket]++;
+    for (int attempt = 0; attempt < SOLVE_ATTEMPTS; attempt++) begin
+      logic [15:0] residual;
+      line = random_line();
+      residual = key_folds(line, warp, tag) ^ folds;
+      for (int b = 15; b >= 0; b--) begin
+        if (!residual[b]) continue;
+        residual ^= line_basis[b];
+        line ^= line_basis_bits[b];
+      end
+      if (key_folds(line, warp, tag) == folds) return line;
+    end
+    fail($sformatf("no line tag found with bank %0d, bucket %0d and signature %h for warp %0d tag %0d in %0d attempts",
+                   bank, bucket, folds[7:0], warp, tag, SOLVE_ATTEMPTS));
+    return line;
+  endfunction
+
+  // Groups of instructions with their own warp and tag, each with one new line in each bank from 0 up.
+  // Beat 0 of every instruction of the group goes first, then beat 1 of each, and so on. Every beat has all
+  // eight lanes valid and gives each of those banks one line, on lanes of equal count.
+  task automatic interleave_traffic();
+    interleave_running = 1'b1;
+    if (!next_signature_set) begin
+      foreach (next_signature[bank, bucket]) next_signature[bank][bucket] = 8'($urandom_range(255));
+      if (fold_basis('0, line_basis, line_basis_bits) != 16)
+        fail("the folds of the line tag do not reach every bank, bucket and signature");
+      next_signature_set = 1'b1;
+    end
+    while (interleave_on) begin
+      int unsigned instrs[8];
+      logic [5:0] warps[8];
+      logic [7:0] tags[8];
+      logic [32:0] lines[8][4];
+      if (intake_q.size() >= 64) begin
+        @(posedge core_clk);
+        continue;
+      end
+      for (int i = 0; i < interleave_group; i++) begin
+        new_instruction(4, instrs[i], warps[i], tags[i]);
+        for (int bank = 0; bank < interleave_banks; bank++)
+          lines[i][bank] = interleave_line(bank, warps[i], tags[i]);
+      end
+      for (int beat = 0; beat < 4; beat++) begin
+        for (int i = 0; i < interleave_group; i++) begin
+          beat_item b;
+          b = new_beat(instrs[i], warps[i], tags[i], beat);
+          b.lane_valid = 8'hFF;
+          for (int lane = 0; lane < 8; lane++)
+            b.addr[lane] = word_address(lines[i][lane * interleave_banks / 8], 8 * beat + lane);
+          push_beat(b);
+        end
+      end
+    end
+    interleave_running = 1'b0;
+  endtask
+
+  // The generator keeps running across cases and takes a new group size or bank count at its next group
+  task automatic interleave_start(input int group, input int banks);
+    l1_mode = 0;
+    intake_gap_pct = 0;
+    pool_warps = 64;
+    pool_tags = 256;
+    interleave_group = group;
+    interleave_banks = banks;
+    if (!interleave_on) begin
+      interleave_on = 1'b1;
+      fork
+        interleave_traffic();
+      join_none
+    end
+  endtask
+
+  task automatic interleave_stop();
+    interleave_on = 1'b0;
+    wait (!interleave_running);
+    wait_intake_empty(20000);
+    wait_drained(20000);
+  endtask
+
+  // Accepted beats per valid cycle from the end of the warm-up, with in_valid high in every cycle, and the
+  // overflows between the reads of OVERFLOWS on either side of the window. The warm-up counts from the
+  // given cycle, so that register accesses before it take none of the window.
+  task automatic interleave_measure(input longint start, input int warmup, input int window, output real rate,
+                                    output int overflow_count);
+    logic [31:0] overflows_before, overflows;
+    reg_read(OVERFLOWS, overflows_before);
+    while (cycle < start + warmup) @(posedge core_clk);
+    if (cycle > start + warmup) fail($sformatf("the warm-up took %0d cycles, more than %0d", cycle - start, warmup));
+    stat_valid = 0;
+    stat_accepted = 0;
+    stat_on = 1'b1;
+    wait_cycles(window);
+    stat_on = 1'b0;
+    reg_read(OVERFLOWS, overflows);
+    if (stat_valid != window)
+      fail($sformatf("intake was offered in only %0d of the %0d measured cycles", stat_valid, window));
+    rate = (stat_valid > 0) ? real'(stat_accepted) / real'(stat_valid) : 0.0;
+    overflow_count = int'(overflows - overflows_before);
+  endtask
+
+  // Four instructions in a group, lines in banks 0 and 1, HOLD 0x4E. The overflows are counted from before
+  // the first beat until every line has left.
+  task automatic run_interleaved();
+    logic [31:0] overflows_before, overflows;
+    longint start;
+    real rate;
+    int window_overflows;
+    set_control(1'b1, 1'b0);
+    set_hold(INTERLEAVE_HOLD);
+    reg_read(OVERFLOWS, overflows_before);
+    start = cycle;
+    interleave_start(4, 2);
+    interleave_measure(start, INTERLEAVE_WARMUP, INTERLEAVE_WINDOW, rate, window_overflows);
+    interleave_stop();
+    reg_read(OVERFLOWS, overflows);
+    $display("FIGURE interleaved_beats_per_cycle %0.4f", rate);
+    $display("FIGURE interleaved_overflows %0d", overflows - overflows_before);
+    if (rate < 0.99) fail($sformatf("interleaved instructions: %0.4f beats per valid cycle, below 0.99", rate));
+    if (overflows != overflows_before)
+      fail($sformatf("interleaved instructions: %0d overflows, expected none", overflows - overflows_before));
+    set_hold(64);
+    complete(1'b1);
+  endtask
+
+  // Groups of the given sizes, three HOLD values a third of the group's period of 4k cycles apart, one case
+  // after another in one stream, each with its own warm-up. Cases inside the throughput condition come first.
+  // With four banks new lines arrive at one per cycle
+  // and each bank gets k of them in consecutive cycles. Beside them it can drain at most its six drain buffer
+  // entries, so with k above six the case lies outside the throughput condition and its figures are only
+  // reported.
+  task automatic interleave_sweep(input int banks, input int first_group, input int last_group);
+    set_control(1'b1, 1'b0);
+    for (int group = first_group; group <= last_group; group++) begin
+      for (int j = 0; j < 3; j++) begin
+        int hold;
+        real rate;
+        int overflow_count;
+        string name;
+        bit checked;
+        longint start;
+        hold = 60 + (4 * group * j) / 3;
+        checked = banks < 4 || group <= DRAIN_BUFFER_ENTRIES;
+        // a case outside the condition starts from an empty table, so that it inherits no backlog
+        if (!checked) interleave_stop();
+        start = cycle;
+        interleave_start(group, banks);
+        set_hold(hold);
+        interleave_measure(start, SWEEP_WARMUP, SWEEP_WINDOW, rate, overflow_count);
+        name = $sformatf("interleave_banks%0d_group%0d_hold%0d", banks, group, hold);
+        $display("FIGURE %s_beats_per_cycle %0.4f", name, rate);
+        $display("FIGURE %s_overflows %0d", name, overflow_count);
+        if (!checked) begin
+          $display("%s lies outside the throughput condition (%0d new lines in consecutive cycles per bank at one new line per cycle), so its rate and overflows are not checked",
+                   name, group);
+        end else begin
+          if (rate < 0.99) fail($sformatf("%s: %0.4f beats per valid cycle, below 0.99", name, rate));
+          if (overflow_count != 0) fail($sformatf("%s: %0d overflows, expected none", name, overflow_count));
+        end
+      end
+    end
+    interleave_stop();
+    set_hold(64);
+    complete(1'b1);
+  endtask
+
   // Back-to-back beats of four passes, then a stream of mixed passes
   task automatic run_multipass();
     int back_to_back;
@@ -2119,76 +2313,191 @@ module hailstone_tb;
 
   localparam int DRAIN_WAIT_HOLD = 24;
   localparam int DRAIN_WAIT_LEAD = 8;
+  localparam int DRAIN_WAIT_LINES = 8;
   localparam int DRAIN_WAIT_STREAM = 24;
+  localparam int DRAIN_WAIT_REFUSED = 4;
+  localparam int DRAIN_WAIT_ALONE = DRAIN_WAIT_HOLD + 9;
   localparam int VICTIM_RACE_HOLD = 24;
 
-  // Line X of one bank, then lines Y1 and Y2 of the stream's bank, then a stream of single-lane inserts that
-  // merge into Y1 and Y2 in turn while X becomes eligible. Gives the cycles from X's acceptance to its request.
-  task automatic drain_wait_trial(input int bank, input int stream_bank, output longint latency);
-    int unsigned x_instr, y_instr;
-    logic [5:0] x_warp, y_warp;
-    logic [7:0] x_tag, y_tag;
+  // An insert accepted on edge e enters P1 on edge e + 7, and a drain that enters P1 on edge q is offered
+  // on q + 4 and taken on q + 5 with l1_ready high.
+  localparam int ACCEPT_TO_P1 = 7;
+  localparam int P1_TO_TAKE = 5;
+
+  // Line X of one bank, then lines Y of the stream's bank in eight other buckets, so that the drain of X is
+  // never held for a location. From before X is eligible a stream of single-lane inserts reaches P0 back to
+  // back, and each of them needs the read port. Without aliases the stream merges beats 1 to 3 of every Y,
+  // so every key sends each beat index once. With aliases every insert is a new key of a pair of its own with
+  // the bank, bucket and signature of a Y. Gives the cycles from X's acceptance to its request, the edge of
+  // X's acceptance and the edges on which the stream's inserts enter P1 when each goes in its first cycle.
+  task automatic drain_wait_trial(input int bank, input int stream_bank, input bit aliased, output longint latency,
+                                  output longint start, output longint read_edges[$]);
+    int unsigned x_instr;
+    int unsigned y_instrs[DRAIN_WAIT_LINES];
+    int unsigned stream_instrs[DRAIN_WAIT_STREAM];
+    logic [5:0] x_warp;
+    logic [5:0] y_warps[DRAIN_WAIT_LINES];
+    logic [5:0] stream_warps[DRAIN_WAIT_STREAM];
+    logic [7:0] x_tag;
+    logic [7:0] y_tags[DRAIN_WAIT_LINES];
+    logic [7:0] stream_tags[DRAIN_WAIT_STREAM];
     logic [32:0] x_line;
-    logic [32:0] x_lines[$];
+    logic [32:0] y_lines[DRAIN_WAIT_LINES];
+    logic [32:0] stream_lines[DRAIN_WAIT_STREAM];
+    bit bucket_used[64];
     logic [32:0] lines[$];
     int lane_line[8];
     beat_item b;
-    longint start;
-    new_instruction(1, x_instr, x_warp, x_tag);
-    new_instruction(1 + DRAIN_WAIT_STREAM, y_instr, y_warp, y_tag);
-    x_line = line_in_bank(bank);
+    beat_item stream_beats[$];
 
-    // Y1 and Y2 outside X's bucket, so the drain of X is never held for them
-    lines.delete();
-    while (lines.size() < 2) begin
-      logic [32:0] line;
-      line = line_in_bank(stream_bank);
-      if (lines.size() == 1 && line == lines[0]) continue;
-      if (stream_bank == bank && bucket_fold(line, y_warp, y_tag) == bucket_fold(x_line, x_warp, x_tag)) continue;
-      lines.push_back(line);
+    new_instruction(1, x_instr, x_warp, x_tag);
+    x_line = line_in_bank(bank);
+    foreach (bucket_used[k]) bucket_used[k] = 1'b0;
+    if (stream_bank == bank) bucket_used[bucket_fold(x_line, x_warp, x_tag)] = 1'b1;
+    for (int j = 0; j < DRAIN_WAIT_LINES; j++) begin
+      int bucket;
+      new_instruction(aliased ? 1 : 4, y_instrs[j], y_warps[j], y_tags[j]);
+      do begin
+        y_lines[j] = line_in_bank(stream_bank);
+        bucket = int'(bucket_fold(y_lines[j], y_warps[j], y_tags[j]));
+      end while (bucket_used[bucket]);
+      bucket_used[bucket] = 1'b1;
     end
 
-    x_lines = '{x_line};
+    // aliases of the Y lines in turn
+    if (aliased) begin
+      for (int n = 0; n < DRAIN_WAIT_STREAM; n++) begin
+        int j;
+        logic [32:0] line;
+        bit found;
+        j = n % DRAIN_WAIT_LINES;
+        new_instruction(1, stream_instrs[n], stream_warps[n], stream_tags[n]);
+        found = 0;
+        for (int attempt = 0; attempt < SOLVE_ATTEMPTS && !found; attempt++) begin
+          bit solved;
+          solved = alias_line(y_lines[j], y_warps[j], y_tags[j], stream_warps[n], stream_tags[n], '0, '0, line);
+          found = solved && key_folds(line, stream_warps[n], stream_tags[n]) == key_folds(y_lines[j], y_warps[j], y_tags[j]);
+        end
+        if (!found) begin
+          fail($sformatf("no line tag found with the bank, bucket and signature of line %h in %0d attempts",
+                         y_lines[j], SOLVE_ATTEMPTS));
+          finish_test();
+        end
+        stream_lines[n] = line;
+      end
+    end
+
+    lines = '{x_line};
     foreach (lane_line[i]) lane_line[i] = (i == 0) ? 0 : -1;
-    beat_of_lines(x_lines, lane_line, 0, x_instr, x_warp, x_tag, b);
+    beat_of_lines(lines, lane_line, 0, x_instr, x_warp, x_tag, b);
     push_beat(b);
-    foreach (lane_line[i]) lane_line[i] = (i < 2) ? i : -1;
-    beat_of_lines(lines, lane_line, 0, y_instr, y_warp, y_tag, b);
-    push_beat(b);
+    for (int j = 0; j < DRAIN_WAIT_LINES; j++) begin
+      lines = '{y_lines[j]};
+      foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+      beat_of_lines(lines, lane_line, 0, y_instrs[j], y_warps[j], y_tags[j], b);
+      push_beat(b);
+    end
     wait_accepted(b);
     start = accept_cycle_of[x_instr * 4];
 
-    // lanes 2 and up of Y's pair, one per beat, reach P0 back to back from before X is eligible
+    // one insert per beat, from DRAIN_WAIT_LEAD cycles before X is eligible
     while (cycle < start + DRAIN_WAIT_HOLD - DRAIN_WAIT_LEAD) @(posedge core_clk);
-    for (int lane = 2; lane < 2 + DRAIN_WAIT_STREAM; lane++) begin
-      foreach (lane_line[i]) lane_line[i] = (i == lane % 8) ? lane % 2 : -1;
-      beat_of_lines(lines, lane_line, lane / 8, y_instr, y_warp, y_tag, b);
+    for (int n = 0; n < DRAIN_WAIT_STREAM; n++) begin
+      int j;
+      j = n % DRAIN_WAIT_LINES;
+      if (aliased) begin
+        lines = '{stream_lines[n]};
+        foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+        beat_of_lines(lines, lane_line, 0, stream_instrs[n], stream_warps[n], stream_tags[n], b);
+      end else begin
+        lines = '{y_lines[j]};
+        foreach (lane_line[i]) lane_line[i] = (i == j) ? 0 : -1;
+        beat_of_lines(lines, lane_line, 1 + n / DRAIN_WAIT_LINES, y_instrs[j], y_warps[j], y_tags[j], b);
+      end
       push_beat(b);
+      stream_beats.push_back(b);
     end
     wait_drained(2000);
-    latency = model.first_taken(x_instr, x_line) - accept_cycle_of[x_instr * 4];
+    latency = model.first_taken(x_instr, x_line) - start;
+    read_edges.delete();
+    foreach (stream_beats[n])
+      read_edges.push_back(accept_cycle_of[stream_beats[n].instr * 4 + stream_beats[n].beat] + ACCEPT_TO_P1);
   endtask
 
+  // Cycles in which the stream's inserts take the read port, counted from the edge on which X alone enters
+  // P1. With every insert going first this is how long X is refused.
+  function automatic int stream_cover(input longint first_edge, input longint read_edges[$]);
+    int covered;
+    bit found;
+    covered = 0;
+    do begin
+      found = 0;
+      foreach (read_edges[n]) if (read_edges[n] == first_edge + covered) found = 1;
+      if (found) covered++;
+    end while (found);
+    return covered;
+  endfunction
+
   // A way drain against inserts that need the read port, in every bank. The first trial in each bank is its
-  // first drain after the reset, so the refused-cycle count starts from its reset value.
+  // first drain after the reset, so the refused-cycle count starts from its reset value. Without aliases
+  // the insert goes first, and X enters P1 in the first cycle that the stream leaves the read port free. After
+  // an alias the bank owes its drains a read, so X takes it from an insert once it has been refused four
+  // times. Alone, X is offered HOLD + 8 cycles after its beat and taken on the next edge.
   task automatic drain_wait_trials();
-    longint contended[4];
-    longint contended_again[4];
     longint alone[4];
+    longint contended[4][3];
+    longint refused[4][3];
+    longint lead[4];
+    string trial_names[3] = '{"merges, first after the reset", "merges, repeated", "aliases"};
     set_hold(DRAIN_WAIT_HOLD);
     l1_mode = 0;
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended[bank]);
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, (bank + 1) % 4, alone[bank]);
-    for (int bank = 0; bank < 4; bank++) drain_wait_trial(bank, bank, contended_again[bank]);
-    for (int bank = 0; bank < 4; bank++) begin
-      $display("drain wait bank %0d: %0d cycles alone, %0d and %0d against inserts", bank, alone[bank],
-               contended[bank], contended_again[bank]);
-      if (contended[bank] != alone[bank] + 4 || contended_again[bank] != alone[bank] + 4)
-        fail($sformatf("a way drain of bank %0d against inserts that need the read left %0d and %0d cycles %s",
-                       bank, contended[bank] - alone[bank], contended_again[bank] - alone[bank],
-                       "later than alone, expected 4"));
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        longint latency, start, first_edge;
+        longint read_edges[$];
+        int column;
+        column = (trial == 0) ? 0 : trial - 1;
+        drain_wait_trial(bank, (trial == 1) ? (bank + 1) % 4 : bank, trial == 3, latency, start, read_edges);
+        if (trial == 1) begin
+          alone[bank] = latency;
+        end else begin
+          contended[bank][column] = latency;
+          first_edge = start + DRAIN_WAIT_ALONE - P1_TO_TAKE;
+          refused[bank][column] = stream_cover(first_edge, read_edges);
+          // an alias counted before X's fourth refusal
+          if (trial == 3) lead[bank] = stream_cover(first_edge - 2, read_edges) - 2;
+        end
+      end
     end
-    $display("FIGURE drain_refused_cycles %0d", contended[0] - alone[0]);
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("drain wait bank %0d: %0d cycles alone, %0d and %0d against merges, %0d against aliases", bank,
+               alone[bank], contended[bank][0], contended[bank][1], contended[bank][2]);
+      if (alone[bank] != DRAIN_WAIT_ALONE)
+        fail($sformatf("a way drain of bank %0d alone was taken %0d cycles after its beat, expected %0d", bank,
+                       alone[bank], DRAIN_WAIT_ALONE));
+      for (int column = 0; column < 3; column++) begin
+        longint wanted;
+        if (column < 2) begin
+          // the stream must outlast the old wait of four, or the check could not tell the rules apart
+          if (refused[bank][column] <= DRAIN_WAIT_REFUSED)
+            fail($sformatf("in bank %0d the stream of merges (%s) takes the read port for only %0d cycles after X is eligible",
+                           bank, trial_names[column], refused[bank][column]));
+          wanted = refused[bank][column];
+        end else begin
+          if (lead[bank] < DRAIN_WAIT_REFUSED)
+            fail($sformatf("in bank %0d the stream of aliases takes the read port for only %0d cycles from two before X is eligible",
+                           bank, lead[bank] + 2));
+          wanted = DRAIN_WAIT_REFUSED;
+        end
+        $display("drain wait bank %0d, %s: the stream holds the read port for %0d cycles from X's first edge, X waited %0d, expected %0d",
+                 bank, trial_names[column], refused[bank][column], contended[bank][column] - alone[bank], wanted);
+        if (contended[bank][column] - alone[bank] != wanted)
+          fail($sformatf("a way drain of bank %0d against a stream of %s was taken %0d cycles later than alone, expected %0d",
+                         bank, trial_names[column], contended[bank][column] - alone[bank], wanted));
+      end
+    end
+    $display("FIGURE drain_refused_cycles %0d", contended[0][0] - alone[0]);
+    $display("FIGURE drain_refused_cycles_alias %0d", contended[0][2] - alone[0]);
   endtask
 
   // The victim line's own insert against its drain, one offset per trial. The banks drain independently, so
@@ -2932,6 +3241,11 @@ module hailstone_tb;
           "registers": run_registers();
           "random": run_random();
           "divergent": run_divergent();
+          "interleaved": run_interleaved();
+          "interleave_two_small": interleave_sweep(2, 2, 5);
+          "interleave_two_large": interleave_sweep(2, 6, 8);
+          "interleave_four_small": interleave_sweep(4, 2, 5);
+          "interleave_four_large": interleave_sweep(4, 6, 8);
           default: fail($sformatf("no run named %s", names[n]));
         endcase
       end
