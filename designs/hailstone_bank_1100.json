@@ -51,17 +51,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=multipass",
+      "+test=multipass,interleaved",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=l1_stall",
-      "+test=overflow",
+      "+test=l1_stall,interleave_two_small",
+      "+test=overflow,interleave_two_large",
       "+test=victim",
       "+test=same_way",
-      "+test=broadcast",
+      "+test=broadcast,interleave_four_large",
       "+test=flush",
       "+test=registers",
-      "+test=random"
+      "+test=random,interleave_four_small"
     ]
   },
   "spec": "doc/specification.rst",

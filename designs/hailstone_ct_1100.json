@@ -62,16 +62,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=multipass",
+      "+test=multipass,interleaved",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=l1_stall",
-      "+test=overflow",
+      "+test=l1_stall,interleave_two_small",
+      "+test=overflow,interleave_two_large",
       "+test=victim",
       "+test=same_way",
-      "+test=broadcast,flush",
+      "+test=broadcast,flush,interleave_four_large",
       "+test=registers",
-      "+test=random",
+      "+test=random,interleave_four_small",
       "+test=divergent"
     ]
   },
