@@ -497,8 +497,10 @@ their derivation.
 Faults found after release 1.4
 ------------------------------
 
-Two faults of release 1.4's RTL were shown after its release, each by a concrete case. Both are repaired in
-the RTL (specification, Read-merge-write and Clocks, resets, scan and clock gates).
+Three faults of release 1.4's RTL were shown after its release, each by a concrete case, and are repaired in
+the RTL (specification, Read-merge-write, Read port arbitration and Clocks, resets, scan and clock gates).
+Working the third repair through showed two streams inside the interface's former throughput condition that
+no arbiter serves at one beat per cycle (D4 and D5). The interface now states the condition without them.
 
 .. list-table::
    :header-rows: 1
@@ -542,3 +544,53 @@ the RTL (specification, Read-merge-write and Clocks, resets, scan and clock gate
        edge before it, which sees a change in the second half of a cycle, run in ``test=core_reset`` and
        ``test=reg_reset``, and ``make check-reset``, whose run on the RTL checks at any phase that every
        reset of the top changes only at its clock's rising edge
+   * - D3
+     - With ``VICTIM_ENTRIES`` at 24, HOLD at 0x4E and ``l1_ready`` high, instructions of two lines each, one
+       in bank 0 and one in bank 1, each line in a random bucket with a signature new to it, and all eight
+       lanes of every beat valid. ``in_valid`` is high in every cycle, and the beats go in groups of four
+       instructions: beat 0 of each, then beat 1 of each, and so on. After 1,000 cycles, 0.9507 beats were
+       accepted per cycle over 12,000 cycles, with no overflow. A bank sees four new lines and then twelve
+       merges, each needing the read. A drain that became eligible among the merges was refused four times
+       and then took the read from a merge, and the next group's new lines had one drain fewer to go beside,
+       so the bank fell one insert behind for each such drain. With five instructions in a group intake was
+       0.9263, and a longer fixed wait only moves the loss to more instructions in flight.
+     - high
+     - The insert goes first, and a refused drain takes the read from an insert after four refused cycles
+       only while the bank owes its drains a read, one for each signature alias since the read port last had
+       a cycle to spare. Otherwise it waits for a cycle whose insert needs no read. A location conflict lets
+       it go after four refused cycles as before, and after 511 it goes first in any case.
+     - ``interleaved`` (in ``test=multipass,interleaved``), the case itself over 12,000 cycles, 0.9507 on
+       the old arbiter and 1.0000 on the new; the sweeps ``interleave_two_small``, ``interleave_two_large``,
+       ``interleave_four_small`` and ``interleave_four_large`` with two to eight instructions in a group at
+       three HOLD values a third of the group's period apart, in two banks and in four, each against 0.99
+       and no overflow (0.8705 to 0.9935 on the old arbiter for most groups of three or more); ``test=same_way``,
+       whose starved-drain case still bounds W's offer delay and whose drain-wait trials check both halves of
+       the rule (a drain beside merges goes in the first cycle they leave the read free, beside aliases after
+       four refused cycles); the bank's assertions that a drain waits at most 511 refused cycles and takes a
+       read from an insert only after four
+   * - D4
+     - As D3 but each instruction has one line in each of the four banks, two lanes on each, so that new
+       lines arrive at one per cycle. With eight instructions in a group the sweep's 2,000-cycle windows gave
+       0.9910 and 0.9950 with overflows, and a 12,000-cycle simulation of seven instructions at HOLD 0x4E,
+       outside the testbench, gave 0.9882 with 21 overflows. A bank's drains can read only beside its new
+       lines, and each needs an entry of the bank's drain buffer at the top, which holds six. At one line per
+       cycle the L1 frees entries no faster than they fill, so a drain past the sixth of a run waits for the
+       next group, the held lines grow and buckets fill. With six instructions, or with lines in two banks,
+       intake is 1.0000.
+     - medium
+     - None in the RTL: a deeper drain buffer would change the top. The interface's throughput condition now
+       adds that while new lines arrive at one per cycle no bank gets more than six new lines in consecutive
+       cycles.
+     - ``interleave_four_large``, whose cases with seven and eight instructions are run and reported as
+       outside the condition
+   * - D5
+     - A line V of bucket b goes to a victim entry while both ways hold lines. Once one of them drains, a new
+       line N of bucket b with V's signature is placed in the free way, since no way holds that signature.
+       Every later insert of V then matches N's signature and reads the bucket before it finds V in the
+       victim buffer, so the bank needs more reads than cycles in a run of merges. Found by reasoning on the
+       RTL; no run has measured it.
+     - low
+     - None in the RTL. The reads are counted as aliases, so a drain may take one after four refused cycles.
+       The interface's condition now covers every insert, not only new lines: no insert's signature matches
+       that of another line held in a way of its bucket.
+     - not covered by a run

@@ -377,8 +377,8 @@ the third edge after the ``stamp_now`` that makes the line eligible.
 - The insert and the drain do not go into P1 together when both need the read, or when the drain may take
   a location that the insert may merge into (a victim entry that the insert's search hits, and for a
   follower the locations given below). An insert that may merge into the drain's way needs the read, so the read port
-  alone keeps those two apart. The insert goes first unless the drain has been refused four times, and
-  then the drain goes into P1 and the insert waits in P0.
+  alone keeps those two apart. The insert goes first, and a drain goes ahead of it only as described
+  below, with the insert then waiting in P0.
 
 In P0 an insert reads the valid and signature flops of its bucket and searches the victim buffer by key,
 both corrected by what the P1 in progress allocates, merges or clears. With no signature match the line is not
@@ -402,9 +402,7 @@ An insert that has the same key as the insert in P1 follows it. It needs no read
 location that P1's registered outcome gives, in its own P1. Beside a follower, the drain may take its
 location when it drains either way of its bucket or the victim entry that P1 may take. A follower held back
 for a drain no longer follows in the next cycle, because P1 then holds the drain, and it searches its bucket
-and the victim buffer again, corrected by the drain in P1. The drain's wait counts cycles in which it was
-eligible, had a credit and was refused, for the read port or for a location alike, so no stream of inserts
-keeps an eligible drain for more than four refused cycles. After an overflow, the oldest queue entry is
+and the victim buffer again, corrected by the drain in P1. After an overflow, the oldest queue entry is
 retried once any drain leaves P1, whatever location that drain freed. It may overflow again, but
 ``sts_overflow`` pulses once per insert.
 
@@ -425,10 +423,43 @@ and the top ignores them: the top's registers behind ``ins_credit`` and ``sts_*`
 top's core reset register, one edge ahead of the bank's, and the bank's last pulses reach them while they
 are held. This rests on the interface's minimum reset of three edges.
 
-Each line costs one read to drain and one read per later insert that finds it. A new line whose signature
-matches a way held in its bucket costs one more read, so a bank's reads exceed its inserts only by such
-aliases, which are rare with random addresses. The table therefore accepts one beat per cycle while each bank
-gets at most one line per beat and no new line aliases a held way.
+Read port arbitration
+~~~~~~~~~~~~~~~~~~~~~
+
+Each way line costs one read to drain and one read per later insert that finds it in its way. An insert
+whose signature matches a way that holds another key (a signature alias) costs one read more, whether it is
+a new line or a line held in a victim entry. So a bank's reads exceed what its inserts leave free only by
+aliases, which are rare with random addresses. The arbiter is built on this. The insert goes first, so a way
+drain normally reads in a cycle whose insert needs no read (a new line, a follower, a victim hit without a
+signature match) or whose P0 is empty. The drain's wait counts the cycles in which it was eligible, had a
+credit and was refused, for the read port or for a location alike. A drain refused four times goes first
+when a location keeps it from the insert, or while the bank owes its drains a read. A drain refused 511
+times goes first in any case.
+
+The bank owes its drains one read for each alias. A count of them, at most seven, rises by one in the cycle
+after an alias leaves P1 and falls by one when a drain takes the read port from an insert. It is cleared in
+any cycle in which no insert needs the read and no eligible way drain waits for it, since the inserts then
+leave enough reads free.
+
+Without aliases a waiting way drain finds its read within the merges of the lines already held. A way line
+takes at most three merges, because an instruction sends each beat index once and a warp and tag pair is
+reused only when free (interface document, Reuse of warp and tag), and a bank holds 128 way lines. At most
+384 inserts in a row therefore need the read, and the limit of 511 is never reached. Beside aliases or a
+location conflict the drain goes after four refused cycles.
+
+For example, four instructions interleaved beat by beat give a bank four new lines and then twelve merges in
+every 16 cycles. The drains that become eligible during the merges wait for the next group's new lines and
+go beside them, so the read port serves 16 inserts and four drains in 16 cycles. A fixed wait would let such
+a drain take the read from a merge, and the bank would fall one insert behind for each of them (design
+review, D3).
+
+Each drain also needs an entry of its bank's drain buffer at the top, which holds six lines. While new lines
+arrive at one per cycle the L1 frees entries no faster than they fill, so a run of more than six new lines in
+a bank leaves a drain without its read (design review, D4).
+
+The table therefore accepts one beat per cycle while each bank gets at most one line per beat, no insert
+aliases a held way, and, while new lines arrive at one per cycle, no bank gets more than six new lines in
+consecutive cycles.
 
 Sizing
 ~~~~~~
