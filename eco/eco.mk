@@ -204,7 +204,9 @@ trial_lefs_hailstone_bank = $(PLATFORM_LEFS)
 trial_gds_hailstone_ct = $(PLATFORM_GDS) $(abspath $(BANK_LAYOUT)/final.gds)
 trial_gds_hailstone_bank = $(PLATFORM_GDS)
 TRIAL_LIBRARIES = $(LIBRARIES) $(foreach vt,$(wordlist 2,3,$(VT)),$(KIT_LIBRARIES)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-trial_equivalence_hailstone_ct = libraries "$(TRIAL_LIBRARIES)" clocks "core_clk reg_clk" \
+# The routed repair may give the top's trunk buffers the SLVT flavour, so the top's proof reads that library.
+TRUNK_LIBRARY = $(KIT_LIBRARIES)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+trial_equivalence_hailstone_ct = libraries "$(TRIAL_LIBRARIES) $(TRUNK_LIBRARY)" clocks "core_clk reg_clk" \
   blackbox hailstone_bank rewire "u_bank0 scan_in scan_in\[7:0\]"
 trial_equivalence_hailstone_bank = libraries "$(TRIAL_LIBRARIES) $(MEMORY_LIBRARY)" parameters VICTIM_ENTRIES=$(VICTIM_ENTRIES) \
   clocks core_clk
