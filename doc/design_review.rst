@@ -570,9 +570,9 @@ no arbiter serves at one beat per cycle (D4 and D5). The interface now states th
        read from an insert only after four
    * - D4
      - As D3 but each instruction has one line in each of the four banks, two lanes on each, so that new
-       lines arrive at one per cycle. With eight instructions in a group the sweep's 2,000-cycle windows gave
-       0.9910 and 0.9950 with overflows, and a 12,000-cycle simulation of seven instructions at HOLD 0x4E,
-       outside the testbench, gave 0.9882 with 21 overflows. A bank's drains can read only beside its new
+       lines arrive at one per cycle. With eight instructions in a group at HOLD 60 the sweep's 2,000-cycle
+       window gave 0.9950 with two overflows, and a 12,000-cycle simulation of seven instructions at HOLD
+       0x4E, outside the testbench, gave 0.9882 with 21 overflows. A bank's drains can read only beside its new
        lines, and each needs an entry of the bank's drain buffer at the top, which holds six. At one line per
        cycle the L1 frees entries no faster than they fill, so a drain past the sixth of a run waits for the
        next group, the held lines grow and buckets fill. With six instructions, or with lines in two banks,

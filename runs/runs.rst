@@ -688,3 +688,39 @@ left out. Paths through the SRAMs rest on its typical-only view, so every slack 
      - 0 router
      - unchanged, 2 spares used
      - Repair of the drain wait and the resets
+   * - bank, repaired read port arbiter, whole ``make signoff``
+     - SIGNOFF PASS at both grades
+     - +160.0 ps at 1000 ps, +76.5 ps at 909 ps
+     - 0
+     - +9.2 ps
+     - 0
+     - 0
+     - 25,082 cells and 240 spares
+     - Repair of the read port arbiter
+   * - top, chain below the root where the tree builder put it
+     - routed repair; fill stopped on SLVT trunk buffers
+     - not timed at sign-off
+     - not timed
+     - not timed
+     - 0
+     - not reached
+     - 20,708 cells
+     - Repair of the read port arbiter
+   * - top, chain beside the root
+     - final layout; ``make mean-arrival`` failed at FF (-11.6 ps)
+     - +52.5 ps at 909 ps (flow)
+     - 0
+     - +9.8 ps (flow)
+     - 0
+     - 0
+     - 20,708 cells
+     - Repair of the read port arbiter
+   * - top, chain two trunk steps back, whole ``make signoff``
+     - SIGNOFF PASS at both grades, 28 of 28 steps
+     - +134.5 ps at 1000 ps, +43.5 ps at 909 ps, flat the same
+     - 0
+     - +10.4 ps, flat +10.4 ps
+     - 0
+     - 0
+     - 20,708 cells and 225 spares
+     - Repair of the read port arbiter
