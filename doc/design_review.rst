@@ -572,17 +572,23 @@ no arbiter serves at one beat per cycle (D4 and D5). The interface now states th
      - As D3 but each instruction has one line in each of the four banks, two lanes on each, so that new
        lines arrive at one per cycle. With eight instructions in a group at HOLD 60 the sweep's 2,000-cycle
        window gave 0.9950 with two overflows, and a 12,000-cycle simulation of seven instructions at HOLD
-       0x4E, outside the testbench, gave 0.9882 with 21 overflows. A bank's drains can read only beside its new
-       lines, and each needs an entry of the bank's drain buffer at the top, which holds six. At one line per
-       cycle the L1 frees entries no faster than they fill, so a drain past the sixth of a run waits for the
-       next group, the held lines grow and buckets fill. With six instructions, or with lines in two banks,
-       intake is 1.0000.
+       0x4E, outside the testbench, gave 0.9882 with 21 overflows. The loss does not need new lines at one
+       per cycle: with one line in each of banks 0, 1 and 2, so that new lines arrive at 0.75 per cycle, a
+       12,000-cycle simulation outside the testbench of twelve instructions in a group at HOLD 50 gave 0.9998
+       with one overflow. A bank's drains can read only beside its new lines, and each needs an entry of the
+       bank's drain buffer at the top, which holds six. The L1 takes one line per cycle from all the buffers
+       together, so when several banks get their runs of new lines in the same cycles a drain past the sixth
+       of a run waits for the next group, the held lines grow and buckets fill. With six instructions in a
+       group intake was 1.0000 with lines in two and in four banks (the sweeps) and in three (12,000-cycle
+       simulations outside the testbench at HOLD 50 and 72). Longer runs in fewer banks may still reach it
+       (seven and eight instructions with lines in two banks gave 1.0000 in the sweep), but the condition
+       does not promise it.
      - medium
      - None in the RTL: a deeper drain buffer would change the top. The interface's throughput condition now
-       adds that while new lines arrive at one per cycle no bank gets more than six new lines in consecutive
-       cycles.
+       adds that no bank gets more than six new lines in consecutive cycles, at any rate of new lines.
      - ``interleave_four_large``, whose cases with seven and eight instructions are run and reported as
-       outside the condition
+       outside the condition; the 12,000-cycle simulations named here were run on the repaired RTL with seed
+       1, outside the testbench, and are not part of sign-off
    * - D5
      - A line V of bucket b goes to a victim entry while both ways hold lines. Once one of them drains, a new
        line N of bucket b with V's signature is placed in the free way, since no way holds that signature.

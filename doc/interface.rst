@@ -174,9 +174,11 @@ Throughput
 The table accepts one beat per cycle as long as each bank gets at most one line per beat, new lines arrive no
 faster than one per cycle, no insert's signature matches that of another line held in a way of its bucket,
 no insert finds its bucket and the victim buffer full, ``l1_ready`` stays high and ``CONTROL.ENABLE`` is set.
-While new lines arrive at one per cycle, each bank must also get at most six new lines in consecutive
-cycles. Bucket and signature follow from the key (Hash folds). The testbench measures this with a random
-sustained workload and with instructions interleaved beat by beat, two to eight at a time.
+Each bank must also get at most six new lines in consecutive cycles, at any rate of new lines. Bucket and
+signature follow from the key (Hash folds). The testbench measures this with a random sustained workload and
+with instructions interleaved beat by beat, two to six at a time with lines in two banks and in four. It
+also holds groups of seven and eight instructions with lines in two banks to the same rate, beyond the
+condition, and only reports them with lines in four banks.
 
 Outside these conditions intake may fall below one beat per cycle, but no lane is lost and lines still leave
 oldest first. A drain that waits for the read port goes after at most 511 refused cycles.

@@ -453,13 +453,16 @@ go beside them, so the read port serves 16 inserts and four drains in 16 cycles.
 a drain take the read from a merge, and the bank would fall one insert behind for each of them (design
 review, D3).
 
-Each drain also needs an entry of its bank's drain buffer at the top, which holds six lines. While new lines
-arrive at one per cycle the L1 frees entries no faster than they fill, so a run of more than six new lines in
-a bank leaves a drain without its read (design review, D4).
+Each drain also needs an entry of its bank's drain buffer at the top, which holds six lines. While a bank's
+inserts need a read in most cycles, its way drains read only beside its new lines, so a run of new lines in
+a bank brings a run of drains. The L1 takes one line per cycle from all the drain buffers together, so where
+several banks get their runs in the same cycles their buffers fill faster than the L1 frees them, whatever
+the average rate of new lines. A run of more than six new lines in a bank can then leave a drain without an
+entry and so without its read (design review, D4).
 
-The table therefore accepts one beat per cycle while each bank gets at most one line per beat, no insert
-aliases a held way, and, while new lines arrive at one per cycle, no bank gets more than six new lines in
-consecutive cycles.
+The table therefore accepts one beat per cycle while each bank gets at most one line per beat, new lines
+arrive no faster than one per cycle, no insert aliases a held way, and no bank gets more than six new lines
+in consecutive cycles.
 
 Sizing
 ~~~~~~

@@ -1602,10 +1602,9 @@ module hailstone_tb;
 
   // Groups of the given sizes, three HOLD values a third of the group's period of 4k cycles apart, one case
   // after another in one stream, each with its own warm-up. Cases inside the throughput condition come first.
-  // With four banks new lines arrive at one per cycle
-  // and each bank gets k of them in consecutive cycles. Beside them it can drain at most its six drain buffer
-  // entries, so with k above six the case lies outside the throughput condition and its figures are only
-  // reported.
+  // Each bank with lines gets k new lines in consecutive cycles, and the throughput condition allows at most
+  // six, the entries of a bank's drain buffer. With two banks the cases with k above six are still held to
+  // 0.99 and no overflow; with four banks, where new lines arrive at one per cycle, they are only reported.
   task automatic interleave_sweep(input int banks, input int first_group, input int last_group);
     set_control(1'b1, 1'b0);
     for (int group = first_group; group <= last_group; group++) begin
