@@ -25,7 +25,7 @@ Levels
      - ``hailstone_ct``
      - 1
      - 17,000 of its own
-     - 20,500 of its own (20,486 in release 1.3)
+     - 20,500 of its own
      - none
    * - partition
      - ``hailstone_bank``
@@ -34,51 +34,55 @@ Levels
      - 24,900 each
      - three ``fakeregfile_64x64``
 
-The first estimates were made before synthesis. The planned sizes are the placed cells of the final layouts,
-taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks them down.
-Release 1.2 has 4 x 24,845 + 20,335 = 119,715 such cells, against about 113,000. The bank is within 4% of its
-estimate. The top's synthesized logic keeps 15,259 cells in the layout, under its estimate, and the layout
-adds the rest:
+The first estimates were made before synthesis. The planned sizes count the placed cells of a level's
+layout, taps and end caps aside (1,268 a bank and 3,614 at the top), as the cell accounting record breaks
+them down. The sign-off goals of both grades allow up to 25,722 in a bank and 21,100 at the top (Release
+1.4). The current layouts, from the sign-off run in the record Repair of the read port arbiter, have
+4 x 25,082 + 20,708 = 121,036 such cells, against about 113,000: 182 a bank and 208 at the top over the
+planned sizes, and within the goals. The bank is 4.5% over its first estimate and the top 22% over its
+own. ``make cell-origins`` breaks these cells down by the step that made them:
 
 .. list-table::
    :header-rows: 1
 
    * - Origin
-     - Top cells in release 1.2
+     - Top
+     - Bank
    * - Synthesized logic
-     - 15,259
+     - 15,395
+     - 20,830
    * - Electrical repair, the crosstalk cures among them
-     - 4,011
+     - 4,074
+     - 247
    * - Port buffers
      - 462
-   * - Clock tree, with the trunk and the two tap buffers of the early group
-     - 326
+     - 337
+   * - Clock tree, with the top's trunk
+     - 408
+     - 786
    * - Hold repair
-     - 126
+     - 152
+     - 824
    * - Timing repair
-     - 142
+     - 195
+     - 2,005
    * - Tie cells
-     - 9
+     - 22
+     - 53
    * - Total
-     - 20,335
+     - 20,708
+     - 25,082
 
-Most of the excess over 17,000 comes from the electrical repair, whose 4,011 cells are largely the layout
-tool's crosstalk cures on long nets of the spine among the banks (Release 1.2). Every port also has a buffer
-of its own, and the clock tree adds 326 cells. The intake's hold buffers, about 1,500 in release 1.0, are
-gone. Since T0 is clocked early (Clocking), 12 hold buffers are left between the intake pins and T0. Release
-1.0's top had 19,114 of these cells, and release 1.1's, after its ECO, 21,655. In release 1.2 the layout also
-gives cells on paths with more than 45 ps of setup slack back for power, and repairs the routed top once more
-on its extracted wires (Release 1.2).
+At the top the synthesized logic stays under the estimate of 17,000, and most of the excess comes from the
+electrical repair, whose cells are largely the layout tool's crosstalk cures on long nets of the spine among
+the banks (Release 1.2). Every port also has a buffer of its own. Since T0 is clocked early (Clocking), the
+intake pins need no chains of hold buffers; of the top's 152 hold buffers, 124 feed register data inputs,
+27 scan inputs and one a logic input.
 
-Release 1.3 adds spare cells to both levels, counted apart from these figures: 240 in each bank and 225 at
-the top (Spare cells). The top then has 20,486 placed cells, spares, taps and end caps aside, with 175 hold
-buffers, and the bank 24,973. The bank also gains four spare inputs, ``spare_in[3:0]``, read by nothing, and
-four spare outputs, ``spare_out[3:0]``, held low, for metal-only fixes. They stand on its east edge beside the
-insert and drain groups (Floorplan). At the top each spare input is tied low and each spare output left open.
-Release 1.4, laid out at 909 ps, places 21,083 cells at the top with 129 hold buffers and 25,063 in a bank,
-within the 21,100 and 25,722 that the grade allows (Release 1.4). The repaired RTL after release 1.4, with
-the top synthesized at high effort, places 20,747 at the top with 387 hold buffers and 25,309 in a bank
-(record Repair of the drain wait and the resets).
+Both levels also hold spare cells, counted apart from these figures: 240 in each bank and 225 at the top
+(Spare cells). The bank has four spare inputs, ``spare_in[3:0]``, read by nothing, and four spare outputs,
+``spare_out[3:0]``, held low, for metal-only fixes. They stand on its east edge beside the insert and drain
+groups (Floorplan). At the top each spare input is tied low and each spare output left open.
 
 Bank *b* serves the lines whose bank fold is *b*. ``u_bank0`` and ``u_bank1`` stand on the left of the spine,
 ``u_bank2`` and ``u_bank3`` are their mirror images on the right.
